@@ -1,0 +1,440 @@
+.. ============================================================================
+.. specification.rst : rodeo-rfc block specification
+.. ============================================================================
+
+==============================
+rodeo-rfc block specification
+==============================
+
+1 Design
+========
+
+rodeo-rfc cancels radio-frequency interference and crosstalk on one MGfast
+line port. Each FFT tone carries three receive ports: the pair's
+differential mode (port 0), its common mode (port 1) and a reference sensor
+(port 2). The block combines them with per-group weights and sends one tone to
+the FEQ. The slicer returns a decision for every output tone. The block then
+forms the residual of the three ports, accumulates its covariance over each
+group of 32 tones, merges the sum into a stored covariance, and solver lanes
+refresh the group's weights from the covariance and the channel vector that
+firmware writes.
+
+The block is one flat level named ``rodeo_rfc``. It runs at 1.125 GHz
+(889 ps) at the SS corner, 0.63 V, 100 C, and holds ten SRAM macros. The
+only parameter is ``LANES`` (1 to 3), the number of solver lanes. The value
+chosen from the trial synthesis is given in section 12.
+
+Tones arrive at one per cycle at most. An MGfast symbol carries 16,384 tones
+at about 48,000 symbols per second, which fills 70% of the cycles.
+
+2 Notation
+==========
+
+All arithmetic is on two's complement integers. A complex value is packed
+with the real part in the low half of its field. The operators below are used
+throughout.
+
+=================  ==========================================================
+Operator           Meaning
+=================  ==========================================================
+``rnd(x, k)``      ``floor((x + 2**(k-1)) / 2**k)`` for k >= 1, round half up;
+                   ``x`` for k = 0; ``x * 2**(-k)`` for k < 0
+``satN(x)``        x clamped to ``[-2**(N-1), 2**(N-1) - 1]``
+``conj(a)``        ``(a.re, satN(-a.im))`` at the width of ``a``
+``a * b``          complex product, exact: re = ar*br - ai*bi,
+                   im = ar*bi + ai*br
+``|a|**2``         ``a.re**2 + a.im**2``, exact
+=================  ==========================================================
+
+Every intermediate sum not marked with ``sat`` is exact at the width that
+the hardware gives it, so it cannot overflow. Each narrowing is written as
+``rnd`` followed by ``sat``.
+
+3 Interfaces and tone ordering
+==============================
+
+The ports and registers are specified in the interface document
+(rodeo-rfc interface, sections 1 and 4). This section gives the rules of
+traffic that the function depends on.
+
+3.1 Tones
+---------
+
+A tone is accepted at a rising edge of ``clk`` where ``fft_tvalid`` and
+``fft_tready`` are both 1. ``fft_tuser`` is the tone index ``t``. The group of
+the tone is ``g = t[13:5]`` and its place in the group is ``t[4:0]``.
+
+The FFT sends the tones of one symbol in increasing index order. The 32 tones
+of a group arrive on consecutive cycles. Idle cycles may fall between groups.
+A symbol starts at the first tone accepted after a core reset and at every
+tone whose index is not greater than the index of the tone accepted before
+it. The block counts symbols with a 2-bit symbol count ``s``, which is 0 for
+the first symbol after a core reset and wraps.
+
+3.2 Decisions
+-------------
+
+A decision is accepted at a rising edge of ``clk`` where ``dec_tvalid`` and
+``dec_tready`` are 1. ``dec_tdata`` holds ``d``, complex 12-bit, and
+``dec_tuser`` the tone index it answers. The slicer returns one decision for
+each output tone, in order, and each is accepted within 112 cycles after the
+edge at which the FEQ samples the tone.
+
+4 Tone path
+===========
+
+4.1 Function
+------------
+
+For each accepted tone with ports ``y0, y1, y2`` (complex 14-bit) the block
+sends one tone
+
+``z = sat16(rnd(conj(m0)*y0 + conj(m1)*y1 + conj(m2)*y2, E))``
+
+to the FEQ, where ``m0, m1, m2`` (complex 16-bit) and ``E`` (5-bit unsigned,
+0 to 31) are the weight set of the tone's group, and ``sat16`` and ``rnd``
+act on the real and imaginary parts alone. The sum of the three products is
+exact (34 bits). The conjugate is taken in the weight unit and nowhere else.
+The stored weights are ``w`` of the combiner ``w^H y``.
+
+The swept weight set is the pass-through set: ``m0 = 16384 + 0j``,
+``m1 = m2 = 0``, ``E = 14``, tag 0. With it, ``z = y0``.
+
+4.2 Weight read
+---------------
+
+A weight set is read from the weight memory at the first tone of each group
+run, which is a tone whose group differs from the held group, a tone that
+starts a symbol, or the first tone after a core reset (the held group carries
+a valid bit that the reset clears). The set read is held in the tone path's
+own weight register and serves every later tone until the next read. Nothing
+else loads that register.
+
+4.3 Pipeline
+------------
+
+The tone path is fixed at 8 cycles and never stalls. A tone accepted at
+edge ``n`` is presented on ``feq_tvalid``, ``feq_tdata`` and ``feq_tuser``
+after edge ``n + 7``, so the FEQ samples it at edge ``n + 8``. ``feq_tuser``
+carries the tone index unchanged.
+
+=======  =====================================================================
+Cycle    Work
+=======  =====================================================================
+0        input register at the pins
+1        group compare, weight memory address and enable
+2        weight memory access, weight register beside the macro
+3 to 4   twelve 16 x 14 real products, pipelined
+5        sum of the three complex products
+6        shift by ``E``, round half up, saturate to 16 bits
+7        output register at the pins
+=======  =====================================================================
+
+5 Adaptation loop
+=================
+
+5.1 Delay line and decision matching
+------------------------------------
+
+Every accepted tone enters the delay line as an entry holding its ports,
+its tone index, its symbol count and the edge at which it was accepted
+(``a``). The delay line holds 128 entries. The rule below keeps at most 126
+live, so it never overflows.
+
+Decisions wait in a decision queue of 8 entries. At each rising edge ``c`` the
+matcher does at most one of the following steps, in priority order, where
+``E`` is the oldest live entry that is eligible (``c - a >= 4``) and ``D`` is
+the decision at the head of the queue:
+
+1. ``D`` exists, ``E`` exists and ``D.index = E.index``: ``E`` retires as
+   matched with ``d = D.d``, and ``D`` leaves the queue.
+2. ``E`` exists and ``c - a >= 126``: ``E`` retires as missing (time-out).
+3. ``D`` and ``E`` exist and ``D`` is after ``E``: ``E`` retires as missing.
+4. ``D`` exists, and ``E`` does not exist or ``D`` is before ``E``: ``D`` is
+   dropped.
+
+``D`` is after ``E`` when ``(D.index - E.index) mod 16384`` lies in 1 to
+8191, and before it otherwise. A decision accepted at edge ``c`` joins the
+queue after the step of edge ``c``. If the queue is then full, the new
+decision is dropped. Each missing entry increments the missing counter and
+each dropped decision the dropped counter.
+
+Up to seven consecutive lost decisions cost only their own entries. A longer
+loss during an unbroken run of tones can also drop later decisions, until
+idle cycles let the queue drain.
+
+Decisions accepted while the memory sweep runs (section 7) are discarded and
+not counted. A core reset empties the delay line and the queue.
+
+5.2 Residual
+------------
+
+Each retired entry with ports ``y`` and, if matched, decision ``d`` gives the
+residual of each port ``k``:
+
+``e_k = sat10(rnd(y_k * 2**11 - h_k * d, 16))``
+
+per real and imaginary part, where ``h_k`` (complex 16-bit) is the channel
+vector of the entry's group. A full-scale port sample alone gives at most 256
+per component, so received interference cannot saturate the sum of a group,
+while ``y - h d`` can reach the 10-bit limit. A missing entry has no residual.
+
+The channel vector is read from the channel memory at the first retired entry
+of each group run. A firmware channel write therefore takes effect at the
+next run of that group.
+
+5.3 Outer product and accumulator
+---------------------------------
+
+The outer product of a matched entry has nine real values:
+
+=====  ======================================================  ==========
+Index  Value                                                   Width
+=====  ======================================================  ==========
+0      ``P00 = |e0|**2``                                       20 bits
+1      ``P11 = |e1|**2``                                       20 bits
+2      ``P22 = |e2|**2``                                       20 bits
+3, 4   ``P01 = e0 * conj(e1)``, real and imaginary             20 bits
+5, 6   ``P02 = e0 * conj(e2)``, real and imaginary             20 bits
+7, 8   ``P12 = e1 * conj(e2)``, real and imaginary             20 bits
+=====  ======================================================  ==========
+
+A missing entry has an outer product of zero. Eighteen 10 x 10 products form
+the nine values.
+
+Entries retire in tone order. A group is identified by its symbol count and
+group number. The group opens at its first retired entry, which loads its
+outer product into the nine 24-bit sums. Each later entry of the group adds
+its outer product in one cycle, ``S_i = sat24(S_i + P_i)``. The group closes
+when its entry with ``t[4:0] = 31`` retires, or when an entry of another
+group retires, which opens that group in the same cycle. A closed group that
+had at least one matched entry is handed to the merge. One with none is
+discarded.
+
+The accumulator loop is never split into partial sums. Its order of
+saturation is the order of the tones.
+
+5.4 Merge
+---------
+
+The merge updates the stored covariance ``R`` of the group with its sum
+``S``, entry by entry:
+
+``R_i = sat24(R_i + rnd(S_i - R_i, lambda))``, with ``lambda = FORGET + 1``
+
+where ``S_i - R_i`` is exact (25 bits) and ``FORGET`` (0 to 7) is the value of
+the symbol the group belongs to (section 6). The merge is done only when
+``ADAPT_EN`` of that symbol is 1. It reads ``R`` from the covariance memory,
+writes the result back, and then puts the group and its symbol count into
+the solver queue. With ``LANES = 1`` only groups whose parity ``g[0]`` equals
+the symbol count's parity ``s[0]`` enter the queue.
+
+The merge takes a new group sum every 8 cycles at most. A sum that arrives
+sooner, and a group that finds the solver queue full, are dropped, and the
+overrun counter is incremented. Neither happens in traffic that keeps to
+section 3.
+
+5.5 Solver queue
+----------------
+
+The solver queue is a FIFO of 128 entries, served in merge order. With two
+lanes at most 103 groups wait (section 11), and with one lane 52. Each free
+lane takes the group at the head.
+
+5.6 Solver lane
+---------------
+
+A lane reads ``R`` and ``h`` of its group and computes the weight set by the
+steps below, which define every result bit. Values are signed unless marked.
+A step that says *skip* ends the solve: the weight memory is not written and
+the pivot counter is incremented.
+
+Load and normalize
+  ``A_kk = sat24(R_kk + LOAD)`` for k = 0, 1, 2 with ``LOAD`` (16-bit
+  unsigned) of the group's symbol. The upper entries ``A_01 = R01``,
+  ``A_02 = R02``, ``A_12 = R12``, and the lower ones are their conjugates
+  (24-bit).
+  ``mx = max(A_00, A_11, A_22)``. If ``mx <= 0``: skip.
+  ``n = 22 - floor(log2(mx))``, 0 to 22. Every entry becomes
+  ``a = sat24(A * 2**n)``, so the largest diagonal entry lies in
+  ``[2**22, 2**23)``.
+
+Reciprocal square root ``rsqrt(p)``, for ``1 <= p < 2**23``
+  ``j = ceil((22 - floor(log2(p))) / 2)``, 0 to 11, and ``q = p * 2**(2j)``,
+  which lies in ``[2**22, 2**24)``.
+  The seed index is ``i = q[21:17]`` if ``q < 2**23`` and
+  ``i = 32 + q[22:18]`` otherwise. The seed ``y0 = SEED[i]`` (16-bit
+  unsigned) is given in section 5.7.
+  One Newton step:
+  ``u = rnd(y0 * y0, 16)``, ``v = rnd(q * u, 22)``, ``c = 196608 - v``,
+  ``y1 = rnd(y0 * c, 17)``.
+  The result is the pair ``r = (y1, j)``, 17-bit unsigned and 4-bit.
+  ``mulr(x, r) = sat32(rnd(x * y1, 16 - j))`` scales a real ``x`` by ``r``,
+  and a complex ``x`` part by part.
+
+Factor
+  ``p0 = a00``. If ``p0 <= 0``: skip. ``r0 = rsqrt(p0)``.
+  ``L10 = sat24(mulr(a10, r0))``, ``L20 = sat24(mulr(a20, r0))``.
+  ``p1 = sat24(a11 - rnd(|L10|**2, 22))``. If ``p1 <= 0``: skip.
+  ``r1 = rsqrt(p1)``.
+  ``t = sat24(a21 - rnd(L20 * conj(L10), 22))``, part by part.
+  ``L21 = sat24(mulr(t, r1))``.
+  ``p2 = sat24(sat24(a22 - rnd(|L20|**2, 22)) - rnd(|L21|**2, 22))``.
+  If ``p2 <= 0``: skip. ``r2 = rsqrt(p2)``.
+
+Forward substitution ``L z = h``
+  ``z0 = mulr(h0, r0)``.
+  ``z1 = mulr(sat32(h1 - rnd(L10 * z0, 22)), r1)``.
+  ``z2 = mulr(sat32(sat32(h2 - rnd(L20 * z0, 22)) - rnd(L21 * z1, 22)), r2)``.
+
+Back substitution ``L^H w = z``
+  ``w2 = mulr(z2, r2)``.
+  ``w1 = mulr(sat32(z1 - rnd(conj(L21) * w2, 22)), r1)``.
+  ``w0 = mulr(sat32(sat32(z0 - rnd(conj(L10) * w1, 22)) - rnd(conj(L20) * w2, 22)), r0)``.
+  Here ``conj`` acts at 24 bits and ``rnd`` on the real and imaginary parts
+  of each exact complex product alone.
+
+Pack
+  ``b`` is the smallest width such that all six parts of ``w0, w1, w2`` lie
+  in ``[-2**(b-1), 2**(b-1))`` (1 to 32). ``E0 = 42 - n - b``,
+  ``E = min(max(E0, 0), 31)``, ``sh = 26 - n - E``. Each part becomes
+  ``m = sat16(rnd(w, sh))``. The weight word holds ``m0, m1, m2``, ``E`` and
+  the symbol count of the solve as its tag.
+
+The stored weights then equal ``2**-4 * A**-1 * h`` in the units of ``R``
+and ``h``, up to rounding. The fixed gain of ``2**-4`` keeps typical noise
+levels inside the range of ``E``.
+
+A lane takes at most 80 cycles from its read of ``R`` to its weight write.
+
+5.7 Seed table
+--------------
+
+``SEED[i] = floor(65536 / sqrt(x_i) + 0.5)`` with ``x_i = 1 + (i + 0.5) / 32``
+for i = 0 to 31 and ``x_i = 2 + (i - 32 + 0.5) / 16`` for i = 32 to 63. The
+values, in decimal, are listed below, eight to a row.
+
+.. include:: seed_table.rst
+
+6 Configuration per symbol
+==========================
+
+``CTRL`` is double-buffered. Firmware writes the shadow copy. At the first
+tone of each symbol the block copies the shadow into the symbol's own
+setting, kept in a table of four entries indexed by the symbol count. A write
+therefore applies from the first symbol whose first tone is accepted after the
+access completes. For a first tone accepted during the access the order is
+free. Every merge, solve and stale check uses the setting of the symbol its
+data came from. A core reset clears the shadow and the table.
+
+7 Memories
+==========
+
+The ten macros are listed in the following table. ``g`` is the group.
+
+===========  =====================  =====  =========================================  ===========================
+Memory       Macro                  Count  Organization                               Users, in priority order
+===========  =====================  =====  =========================================  ===========================
+Covariance   fakeram_256x128        4      bank ``g[0]``, address ``g[8:1]``,         merge, lanes
+                                           two macros wide, 216 of 256 bits
+Channel      fakeram_256x128        2      bank ``g[0]``, address ``g[8:1]``,         residual, firmware, lanes
+                                           96 of 128 bits
+Weights      fakeram_256x128        2      bank ``g[0]``, address ``g[8:1]``,         weight unit, lanes, firmware
+                                           103 of 128 bits
+Delay line   fakeregfile_128x64     2      side by side, 128 bits, both ports on      input, matcher
+                                           ``clk``
+===========  =====================  =====  =========================================  ===========================
+
+The word layouts are given below, from bit 0 upwards.
+
+=============  ================================================================
+Word           Fields
+=============  ================================================================
+Covariance     ``R00, R11, R22, R01.re, R01.im, R02.re, R02.im, R12.re,
+               R12.im``, 24 bits each; bits 255:216 are 0
+Channel        ``h0, h1, h2``, complex 16-bit each; bits 127:96 are 0
+Weights        ``m0, m1, m2`` (complex 16-bit each), ``E`` in 100:96, tag in
+               102:101; bits 127:103 are 0
+Delay line     ``y0, y1, y2`` in 83:0, tone index in 97:84, symbol count in
+               99:98, accept edge (low 8 bits of a cycle count) in 107:100
+=============  ================================================================
+
+After a core reset the memory sweep writes every address of every
+single-port macro in 256 cycles: covariance and channel to zero, weights to
+the pass-through set with tag 0. ``fft_tready`` stays low until it ends.
+
+A lane's weight write that meets the weight unit's read of the same bank
+waits in a holding register beside the macro and is written in the next free
+cycle. Lane reads of the covariance and channel memories wait for free
+cycles in the same way.
+
+8 Refresh rule and stale weights
+================================
+
+The weights that a group's tones use in symbol ``s + 1`` are those solved
+from the covariance merged for that group in symbol ``s``. With ``LANES = 1`` a
+group is solved only in symbols of its own parity and keeps its weights for
+two symbols. The rule holds when a group's next tone comes no sooner than
+4,608 cycles after the last decision of its previous run, which the MGfast
+symbol period (23,437 cycles) gives.
+
+At each weight read (section 4.2) in symbol ``s`` the tag ``x`` of the word is
+checked. The read is stale if ``(s - x) mod 4`` is greater than 1 (2 with
+``LANES = 1``) while ``ADAPT_EN`` is 1 in symbol ``s`` and in the one
+(two with ``LANES = 1``) before it. Each stale read increments the stale
+counter.
+
+9 Clocks, resets and modes
+==========================
+
+The two clocks ``clk`` and ``pclk`` are asynchronous. The modes are listed
+below.
+
+======  =========  =========  ============================================
+Mode    ``clk``    ``pclk``   Case analysis
+======  =========  =========  ============================================
+func    0.889 ns   4.0 ns     ``scan_en = 0``, ``scan_mode = 0``
+shift   10 ns      10 ns      ``scan_en = 1``, ``scan_mode = 1``
+======  =========  =========  ============================================
+
+Each reset pin passes a two-stage synchronizer in its own domain, and every
+other flop takes a synchronous reset from it. Assertion and release both take
+effect two edges after the pin changes, so the clock must run during reset.
+With ``scan_mode = 1`` the synchronizer output is replaced by the pin.
+
+A core reset alone clears the core pipeline, the register file, the delay
+line, the decision queue, the accumulator and the solver queue, then runs the
+memory sweep. ``fft_tready`` is low until the sweep ends. ``dec_tready`` is
+low only while the core is in reset. A core-ready level, low from core reset
+until the sweep ends, crosses into the ``pclk`` domain through a
+synchronizer. While it is low the APB bridge ends every access, one already
+waiting included, with ``apb_pslverr = 1``, and nothing changes. The end of
+every sweep sets the sticky ``STATUS.CORE_RESET`` bit.
+
+An APB reset alone clears only the bridge's handshake state. The core keeps
+running with its configuration. The bridge's address, data and channel
+staging registers have no reset, so a transfer in flight is either finished
+with its own data or dropped, never done with corrupt data.
+
+Every clock gate's enable includes the synchronized reset of its domain.
+
+10 Floorplan
+============
+
+The block is an L: a bounding box of width W and height H (H about 1.4 W)
+with its upper-right quadrant removed for the FFT block. The long leg is the
+left half, the short leg the lower-right quadrant.
+
+======  ===============================  =======================================================
+Region  Place                            Contents
+======  ===============================  =======================================================
+A       upper-left, far end of long leg  input, weight unit, weight macros, delay line,
+                                         residual, outer product and accumulator
+B       lower-left, the corner           merge, covariance bank 0, channel macros, scheduler,
+                                         register file, APB bridge
+C       lower-right, the short leg       solver lanes, covariance bank 1
+======  ===============================  =======================================================
+
+FFT pins stand on the notch's vertical inner edge, FEQ and decision pins on
+the top edge of the long leg, and APB, clocks, resets and scan pins on the
+bottom edge. Signals route on M1 to M7, and M8 and M9 carry power.
