@@ -163,8 +163,8 @@ Up to seven consecutive lost decisions cost only their own entries. A longer
 loss during an unbroken run of tones can also drop later decisions, until
 idle cycles let the queue drain.
 
-Decisions accepted while the memory sweep runs (section 7) are discarded and
-not counted. A core reset empties the delay line and the queue.
+A decision accepted at an edge where ``fft_tready`` is 0 (while the memory
+sweep runs, section 7) is discarded and not counted. A core reset empties the delay line and the queue.
 
 5.2 Residual
 ------------
@@ -191,12 +191,12 @@ The outer product of a matched entry has nine real values:
 =====  ======================================================  ==========
 Index  Value                                                   Width
 =====  ======================================================  ==========
-0      ``P00 = |e0|**2``                                       20 bits
-1      ``P11 = |e1|**2``                                       20 bits
-2      ``P22 = |e2|**2``                                       20 bits
-3, 4   ``P01 = e0 * conj(e1)``, real and imaginary             20 bits
-5, 6   ``P02 = e0 * conj(e2)``, real and imaginary             20 bits
-7, 8   ``P12 = e1 * conj(e2)``, real and imaginary             20 bits
+0      ``P00 = |e0|**2``                                       21 bits
+1      ``P11 = |e1|**2``                                       21 bits
+2      ``P22 = |e2|**2``                                       21 bits
+3, 4   ``P01 = e0 * conj(e1)``, real and imaginary             21 bits
+5, 6   ``P02 = e0 * conj(e2)``, real and imaginary             21 bits
+7, 8   ``P12 = e1 * conj(e2)``, real and imaginary             21 bits
 =====  ======================================================  ==========
 
 A missing entry has an outer product of zero. Eighteen 10 x 10 products form
@@ -229,10 +229,11 @@ writes the result back, and then puts the group and its symbol count into
 the solver queue. With ``LANES = 1`` only groups whose parity ``g[0]`` equals
 the symbol count's parity ``s[0]`` enter the queue.
 
-The merge takes a new group sum every 8 cycles at most. A sum that arrives
-sooner, and a group that finds the solver queue full, are dropped, and the
-overrun counter is incremented. Neither happens in traffic that keeps to
-section 3.
+A sum whose symbol has ``ADAPT_EN = 0`` is ignored and not counted. The
+merge takes a new group sum 8 cycles after the last one at the earliest. A
+sum that arrives sooner is dropped and counted by the overrun counter. A group
+that finds the solver queue full is merged, but not queued, and is counted
+too. Neither happens in traffic that keeps to section 3.
 
 5.5 Solver queue
 ----------------
@@ -438,3 +439,60 @@ C       lower-right, the short leg       solver lanes, covariance bank 1
 FFT pins stand on the notch's vertical inner edge, FEQ and decision pins on
 the top edge of the long leg, and APB, clocks, resets and scan pins on the
 bottom edge. Signals route on M1 to M7, and M8 and M9 carry power.
+
+11 Budgets
+==========
+
+11.1 Timing
+-----------
+
+The main timing budgets at the slow corner are derived in the following
+table. Setup uncertainty is 27 ps and on-chip variation 5% early and late.
+
+==========================================  ===================================
+Path                                        Budget
+==========================================  ===================================
+Register to register                        889 - 27 = 862 ps, less 5% OCV
+FFT input to register                       889 - 320 - 27 = 542 ps
+Decision input to register                  889 - 445 - 27 = 417 ps
+Register to FEQ output                      889 - 445 - 27 = 417 ps
+APB input to register, register to output   4,000 - 1,800 - 27 = 2,173 ps
+SRAM read to the register beside the macro  218 ps x 1.10 + wire + setup,
+                                            about 300 ps
+==========================================  ===================================
+
+The accumulator loop (register, 24-bit saturating add, load multiplexer,
+register) and the tone path carry no timing exception.
+
+11.2 Solver queue
+-----------------
+
+Groups close every 32 cycles during a burst of tones. Two lanes at 80 cycles
+retire one group every 40 cycles, so at the end of a symbol's 16,384 tones
+``512 - 16,384 / 40 = 103`` groups wait, and the last is solved about 4,100
+cycles after its decisions. One lane under the parity rule leaves 52 waiting.
+The 128-entry queue covers both. Three lanes never let more than a few wait.
+
+11.3 Delay line
+---------------
+
+An entry lives at most 126 cycles (section 5.1), and one enters each cycle
+at most, so at most 126 of the 128 entries are live.
+
+11.4 Area
+---------
+
+The macros take ``8 x 1,404.5 + 2 x 280.9 = 11,798`` um2. The outline is set
+so that standard cells after scan insertion and macros fill 54% of the L. The
+measured cell counts and the resulting outline are recorded in section 12.
+
+11.5 Power and static drop
+--------------------------
+
+Liberty's clock-pin energy gives 3.03 mW for each 256x128 macro and 6.05 mW
+for each 128x64 at 1.125 GHz, since the macro clocks are never gated. That
+is at least the 3 mW and 2 mW at full access that the analysis must count, so
+no macro power is added on top, and the macros draw at least
+``8 x 3 + 2 x 2 = 28`` mW. The logic is estimated at about 20 mW. The grid
+feeds every bump over its 16 um pad on wide M8 and M9 straps, aiming at 2%
+of static drop against the 2.5% limit.
