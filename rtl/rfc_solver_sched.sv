@@ -6,6 +6,7 @@ module rfc_solver_sched #(
 ) (
     input  wire                  clk,
     input  wire                  rst,
+    input  wire                  scan_en,
 
     input  wire                  q_push,
     input  wire [8:0]            q_group,
@@ -71,10 +72,24 @@ module rfc_solver_sched #(
     assign q_full = count[7];
     assign push   = q_push & ~q_full;
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            queue[tail] <= {q_sym, q_group};
+    // Each row has its own clock gate, so the rows need no load multiplexer
+    for (genvar k = 0; k < DEPTH; k++) begin : g_row
+        logic row_clk;
+
+        rfc_clock_gate u_row_gate (
+            .clk         (clk),
+            .enable      ((push & (tail == 7'(k))) | rst),
+            .test_enable (scan_en),
+            .gated_clk   (row_clk)
+        );
+
+        logic [10:0] entry;
+
+        always_ff @(posedge row_clk) begin
+            entry <= {q_sym, q_group};
         end
+
+        assign queue[k] = entry;
     end
 
     always_ff @(posedge clk) begin
@@ -181,9 +196,19 @@ module rfc_solver_sched #(
                 end
             end
         end
-        if (cov_rvalid) begin
-            lane_cov_data <= cov_rdata;
-        end
+    end
+
+    logic cov_data_clk;
+
+    rfc_clock_gate u_cov_data_gate (
+        .clk         (clk),
+        .enable      (cov_rvalid | rst),
+        .test_enable (scan_en),
+        .gated_clk   (cov_data_clk)
+    );
+
+    always_ff @(posedge cov_data_clk) begin
+        lane_cov_data <= cov_rdata;
     end
 
     // ========================================================================
@@ -225,9 +250,19 @@ module rfc_solver_sched #(
                 end
             end
         end
-        if (ch_rvalid) begin
-            lane_ch_data <= ch_rdata;
-        end
+    end
+
+    logic ch_data_clk;
+
+    rfc_clock_gate u_ch_data_gate (
+        .clk         (clk),
+        .enable      (ch_rvalid | rst),
+        .test_enable (scan_en),
+        .gated_clk   (ch_data_clk)
+    );
+
+    always_ff @(posedge ch_data_clk) begin
+        lane_ch_data <= ch_rdata;
     end
 
     // ========================================================================
@@ -245,7 +280,7 @@ module rfc_solver_sched #(
             wt_req       <= 1'b0;
             lane_wt_done <= '0;
         end else begin
-            if (~wt_active & (|lane_wt_req)) begin
+            if (wt_grant) begin
                 wt_active <= 1'b1;
                 wt_req    <= 1'b1;
             end else if (|lane_wt_done) begin
@@ -260,15 +295,25 @@ module rfc_solver_sched #(
         end
     end
 
+    logic wt_grant;
+    logic wt_data_clk;
+
+    assign wt_grant = ~wt_active & (|lane_wt_req);
+
+    rfc_clock_gate u_wt_data_gate (
+        .clk         (clk),
+        .enable      (wt_grant | rst),
+        .test_enable (scan_en),
+        .gated_clk   (wt_data_clk)
+    );
+
     // In the cycle that write_group loads, the group comes from lane_group
-    always_ff @(posedge clk) begin
-        if (~wt_active & (|lane_wt_req)) begin
-            wt_owner <= wt_pick;
-            for (int i = 0; i < LANES; i++) begin
-                if (wt_pick == 2'(i)) begin
-                    wt_wdata <= lane_wt_data[103*i +: 103];
-                    wt_group <= (busy_seen[i] & ~lane_busy[i]) ? lane_group[9*i +: 9] : write_group[i];
-                end
+    always_ff @(posedge wt_data_clk) begin
+        wt_owner <= wt_pick;
+        for (int i = 0; i < LANES; i++) begin
+            if (wt_pick == 2'(i)) begin
+                wt_wdata <= lane_wt_data[103*i +: 103];
+                wt_group <= (busy_seen[i] & ~lane_busy[i]) ? lane_group[9*i +: 9] : write_group[i];
             end
         end
     end
