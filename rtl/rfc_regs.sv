@@ -287,30 +287,12 @@ module rfc_regs #(
     // ------------------------------------------------------------------------
     // Acknowledge
     // ------------------------------------------------------------------------
-    // Register accesses answer in the next cycle. A channel write answers in
-    // the cycle the memory takes it, and a read when its data is valid.
-    logic        simple_ack;
-    logic [31:0] simple_rdata;
-    logic        simple_err;
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            simple_ack <= 1'b0;
-        end else begin
-            simple_ack <= simple;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (simple) begin
-            simple_rdata <= req_write ? 32'd0 : read_mux;
-            simple_err   <= read_miss;
-        end
-    end
-
-    assign ack_valid  = simple_ack | (ch_done & ch_we) | ch_rvalid | wt_rvalid;
-    assign ack_rdata  = simple_ack ? simple_rdata : 32'd0;
-    assign ack_err    = simple_ack & simple_err;
+    // Register accesses answer in the cycle of the request. A channel write
+    // answers in the cycle the memory takes it, and a read when its data is
+    // valid.
+    assign ack_valid  = simple | (ch_done & ch_we) | ch_rvalid | wt_rvalid;
+    assign ack_rdata  = (simple & ~req_write) ? read_mux : 32'd0;
+    assign ack_err    = simple & read_miss;
     assign ack_chdata = ch_rdata;
 
 endmodule

@@ -352,6 +352,7 @@ module rodeo_rfc #(
     ) u_sched (
         .clk           (clk),
         .rst           (rst),
+        .scan_en       (scan_en),
         .q_push        (q_push),
         .q_group       (q_group),
         .q_sym         (q_sym),
