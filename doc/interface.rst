@@ -58,10 +58,12 @@ the usual setup and access phases and ends in the first access cycle with
 ``apb_pready = 1``.
 
 - Registers kept in the ``pclk`` domain (the channel staging words) end in
-  the first access cycle.
+  the first access cycle, unless a request abandoned by an APB reset is still
+  open in the crossing. The transfer then waits until the core has answered
+  it, so an open channel write never takes a mix of old and new words.
 - Registers kept in the core domain end after a request and acknowledge
-  crossing, a few ``pclk`` cycles later. The core has done the access when
-  the transfer ends.
+  crossing, five ``pclk`` cycles after the setup phase for a register read.
+  The core has done the access when the transfer ends.
 - An address outside the map ends in the first access cycle with
   ``apb_pslverr = 1``. A write there changes nothing, and a read returns 0.
 - While the core is in reset or sweeping, every transfer ends with
@@ -106,8 +108,11 @@ Offset   Name             Access  Reset       Fields
 
 ``CORE_RESET`` is set at the end of every memory sweep, the one after the
 first reset included, and tells firmware that the channel vectors must be
-written again. The other sticky bits are set whenever their counter
-increments.
+written again. The other sticky bits are set at every event that their
+counter counts, also when the counter stands at its limit. A bit that is set
+and written with 1 in the same cycle stays set. Writes to read-only registers
+are ignored, and reads of ``CH_CMD`` and ``WT_CMD`` return 0, both with
+``apb_pslverr = 0``.
 
 The channel staging words are kept in the ``pclk`` domain and have no reset.
 A write of ``CH_CMD`` with bit 31 = 0 copies the three staged words into the
