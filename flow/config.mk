@@ -1,0 +1,86 @@
+# ============================================================================
+# config.mk : physical flow settings of rodeo_rfc
+# ============================================================================
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME         = rodeo_rfc
+export DESIGN_NICKNAME     = rodeo_rfc
+export PLATFORM            = asap7
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/rodeo_rfc/synth/rodeo_rfc.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc
+export RFC_SDC_FILE        := $(SDC_FILE)
+export WORK_HOME           ?= $(PROJECT_DIR)/build/rodeo_rfc/flow
+
+export NUM_CORES           = 4
+export SKIP_REPORT_METRICS ?= 0
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# The macros have one typical view, read at both corners. The SDC gives them
+# the larger derate.
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS     = $(MACRO_LEFS)
+export ADDITIONAL_LIBS     = $(MACRO_LIBS)
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY     = fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The L is sized from one figure: standard cells, counted with their scan
+# flops, and macros over the area of the L.
+export RFC_UTILIZATION     ?= 0.54
+export RFC_ASPECT          = 1.4
+export RFC_OUTLINE_WIDTH   ?=
+
+export RFC_MACRO_CHANNEL   = 8.0
+export RFC_MACRO_HALO      = 1.0
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/post_pdn.tcl
+
+# Scan flops are swapped in once the outline is set. RFC_SCAN = 0 leaves
+# scan out for floorplan trials only.
+export RFC_SCAN            ?= 1
+ifeq ($(RFC_SCAN),1)
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+endif
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/detail_place.tcl
+
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export PLACE_DENSITY_LB_ADDON  = 0.20
+export TNS_END_PERCENT         = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER       = M2
+export MIN_CLK_ROUTING_LAYER   = M4
+export MAX_ROUTING_LAYER       = M7
+
+export HOLD_SLACK_MARGIN       = 10
+export SETUP_SLACK_MARGIN      = 0

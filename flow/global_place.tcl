@@ -1,0 +1,27 @@
+# ============================================================================
+# global_place.tcl : checks and DEF after timing-driven placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Every endpoint must be timed, the scan ports included once the chains are
+# stitched. The report lists any that are not, and the flow stops on them.
+set report $::env(REPORTS_DIR)/3_unconstrained.rpt
+check_setup -verbose -unconstrained_endpoints > $report
+set channel [open $report]
+set text    [read $channel]
+close $channel
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count] && $count > 0} {
+    utl::error FLW 931 "$count unconstrained endpoints, listed in $report."
+}
+
+# ----------------------------------------------------------------------------
+# Timing and DEF
+# ----------------------------------------------------------------------------
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $::env(REPORTS_DIR)/3_3_setup_paths.rpt
+
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
