@@ -271,8 +271,10 @@ module rfc_solver_sched #(
     logic       wt_active;
     logic [1:0] wt_owner;
     logic [1:0] wt_pick;
+    logic       wt_grant;
 
-    assign wt_pick = first_set(lane_wt_req);
+    assign wt_pick  = first_set(lane_wt_req);
+    assign wt_grant = ~wt_active & (|lane_wt_req);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -295,10 +297,7 @@ module rfc_solver_sched #(
         end
     end
 
-    logic wt_grant;
     logic wt_data_clk;
-
-    assign wt_grant = ~wt_active & (|lane_wt_req);
 
     rfc_clock_gate u_wt_data_gate (
         .clk         (clk),
