@@ -19,7 +19,17 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # The inner corner of the L is the one polygon point off the bounding box.
-foreach point [[$block getDieAreaPolygon] getPoints] {
+# The point list is a Tcl list in one tool and a vector object in another.
+set points [[$block getDieAreaPolygon] getPoints]
+if {[llength [lindex $points 0]] != 2} {
+    set vector $points
+    set points {}
+    for {set index 0} {$index < [$vector size]} {incr index} {
+        set point [$vector get $index]
+        lappend points [list [$point getX] [$point getY]]
+    }
+}
+foreach point $points {
     lassign $point x y
     if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
         set notch_x [expr {double($x) / $dbu}]
@@ -59,7 +69,8 @@ set ram_height     [expr {double([[$ram getMaster] getHeight]) / $dbu}]
 set regfile [dict get $memory delay_low]
 set regfile_width  [expr {double([[$regfile getMaster] getWidth]) / $dbu}]
 set regfile_height [expr {double([[$regfile getMaster] getHeight]) / $dbu}]
-set pitch          [expr {$ram_width + $channel}]
+set pitch          [expr {ceil(($ram_width + $channel) / $site_width - 1e-6) * $site_width}]
+set right_x        [expr {floor(($width - $ram_width) / $site_width + 1e-6) * $site_width}]
 set regfile_rows   [expr {ceil($regfile_height / $row_height - 1e-6) * $row_height}]
 
 # ----------------------------------------------------------------------------
@@ -91,8 +102,8 @@ place_memory [dict get $memory u_cov_mem00] $pitch                 0 MY
 place_memory [dict get $memory u_cov_mem01] [expr {2 * $pitch}]    0 MY
 
 # Region C: covariance bank 1 in the lower-right corner, pins facing west.
-place_memory [dict get $memory u_cov_mem11] [expr {$width - $ram_width}] 0 R0
-place_memory [dict get $memory u_cov_mem10] [expr {$width - $ram_width - $pitch}] 0 R0
+place_memory [dict get $memory u_cov_mem11] $right_x                      0 R0
+place_memory [dict get $memory u_cov_mem10] [expr {$right_x - $pitch}]   0 R0
 
 # ----------------------------------------------------------------------------
 # Legality

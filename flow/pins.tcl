@@ -12,7 +12,18 @@ set die    [$block getDieArea]
 set width  [$die xMax]
 set height [$die yMax]
 
-foreach point [[$block getDieAreaPolygon] getPoints] {
+# The inner corner of the L is the one polygon point off the bounding box.
+# The point list is a Tcl list in one tool and a vector object in another.
+set points [[$block getDieAreaPolygon] getPoints]
+if {[llength [lindex $points 0]] != 2} {
+    set vector $points
+    set points {}
+    for {set index 0} {$index < [$vector size]} {incr index} {
+        set point [$vector get $index]
+        lappend points [list [$point getX] [$point getY]]
+    }
+}
+foreach point $points {
     lassign $point x y
     if {$x != [$die xMin] && $x != $width && $y != [$die yMin] && $y != $height} {
         set notch_x $x
