@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile : rodeo_rfc from RTL to the hand-off views
+# ============================================================================
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN  := rodeo_rfc
+BUILD   := build/$(DESIGN)
+STAMPS  := $(BUILD)/stamps
+SYNTH   := $(BUILD)/synth
+FLOW    := $(abspath $(BUILD)/flow)
+RESULTS := $(FLOW)/results
+HANDOFF := $(BUILD)/handoff
+
+RTL        := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC   := constraints/func.sdc
+SHIFT_SDC  := constraints/shift.sdc
+FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)))
+
+NETLIST    := $(SYNTH)/$(DESIGN).v
+PLACED     := $(RESULTS)/3_3_place_gp.odb
+PLACED_DEF := $(RESULTS)/3_3_place_gp.def
+
+.PHONY: all synth floorplan place cts route final gds views signoff early \
+        eqcheck bench ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: gds
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hash of a stage's inputs and the command that uses them,
+# and is rewritten only when that hash changes. Targets depend on stamps, so
+# a stage is redone when its inputs' content changes, not their dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(NETLIST)
+
+$(STAMPS)/synth: FORCE
+	$(call content_stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS))
+
+$(NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH)
+	mkdir -p $(BUILD)
+	$(SYNTHESIS) $(SYNTH) $(FUNC_SDC) $(RTL) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The stages run in the flow of $(FLOW_HOME) with the project's settings and
+# hooks. It takes the netlist as given (-o), and its own stages follow one
+# another by date inside $(FLOW). The hooks source one another, so a change
+# of any flow file, constraint or netlist clears the layout and it is redone
+# from the floorplan.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) \
+       WORK_HOME=$(FLOW) RESULTS_DIR=$(RESULTS) LOG_DIR=$(FLOW)/logs \
+       REPORTS_DIR=$(FLOW)/reports OBJECTS_DIR=$(FLOW)/objects \
+       SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
+       OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+$(STAMPS)/layout: $(NETLIST) FORCE
+	$(call content_stamp,$(NETLIST) $(SYNTH)/$(DESIGN).sdc $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES) tools/tools.mk,$(OPENROAD_EXE) $(THREADS))
+
+$(STAMPS)/layout.ready: $(STAMPS)/layout
+	rm -rf $(RESULTS) $(FLOW)/logs $(FLOW)/reports $(FLOW)/objects
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH)/$(DESIGN).sdc $(RESULTS)/1_2_yosys.sdc
+	touch $@
+
+floorplan: $(STAMPS)/layout.ready
+	$(ORFS) floorplan
+
+# Through the global placement with placed ports, where the chains are
+# stitched and the netlist is proved against the RTL.
+place: $(STAMPS)/layout.ready
+	$(ORFS) $(PLACED)
+
+cts: $(STAMPS)/layout.ready
+	$(ORFS) cts
+
+route: $(STAMPS)/layout.ready
+	$(ORFS) route
+
+final: $(STAMPS)/layout.ready
+	$(ORFS) $(FLOW)/logs/6_report.log
+	cp $(RESULTS)/6_final.def $(RESULTS)/final.def
+
+gds: final
+	$(ORFS) gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Timing views come from the functional constraints without their driving
+# cells, which the timing model would count into every arc.
+views: gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(BUILD)/views.sdc
+	for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	        VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(BUILD)/views.sdc) VIEW_DIR=$(abspath $(HANDOFF)); \
+	done
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+eqcheck: place
+	$(EQUIVALENCE) $(PLACED) $(SYNTH) $(BUILD)/eqcheck $(RTL)
+
+early: place
+	test -f $(PLACED_DEF)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+bench:
+	$(BENCH) $(BUILD)/bench
+
+signoff: views
+	$(SIGNOFF) run signoff/$(DESIGN).toml
+
+# The landing checks: sources, bench and lock by sign-off, then the layout
+# through global placement, its proof against the RTL and the early checks.
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) --no-print-directory place eqcheck early
+
+clean:
+	rm -rf $(BUILD)

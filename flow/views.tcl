@@ -1,0 +1,30 @@
+# ============================================================================
+# views.tcl : hand-off timing view, abstract and parasitics of one corner
+# ============================================================================
+# Run once for each corner in a session of its own: with several corners
+# loaded, the fast view takes the slow clock-to-output and hides hold at the
+# top. VIEW_CORNER is slow or fast, VIEW_SDC the functional constraints
+# without their driving cells, VIEW_DIR the hand-off folder.
+
+set corner $::env(VIEW_CORNER)
+set out    $::env(VIEW_DIR)
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/rodeo_rfc_$corner.spef
+
+# The timing model counts source latency into its arcs, so it is taken out.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name rodeo_rfc_$corner $out/rodeo_rfc_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/rodeo_rfc.lef
+}
