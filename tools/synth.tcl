@@ -66,16 +66,6 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # ----------------------------------------------------------------------------
-# Hierarchy
-# ----------------------------------------------------------------------------
-# Logic is optimised across the units, but every cell keeps the path of its
-# unit in its name, so that the floorplan can find the units by query. The
-# synchronizers keep their borders whole, so that the reset pins and foreign
-# signals reach nothing but their first stages.
-set_keep_hierarchy -all -across
-set_keep_hierarchy -ports {rfc_sync rfc_reset_sync}
-
-# ----------------------------------------------------------------------------
 # Design and constraints
 # ----------------------------------------------------------------------------
 read_rtl -top rodeo_rfc -parameter LANES=2 $sources
@@ -86,11 +76,11 @@ synthesize -effort high -stages $out_dir/stages
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-write_netlist -flat -paths $out_dir/rodeo_rfc.v
+write_netlist $out_dir/rodeo_rfc.v
 file copy -force $sdc $out_dir/rodeo_rfc.sdc
 
 report_results                   > $out_dir/results.rpt
 report_cell_usage                > $out_dir/cells.rpt
 report_estimate -path_count 4    > $out_dir/estimate.rpt
 report_checks -group_count 20    > $out_dir/paths.rpt
-write_register_record -flat $out_dir/registers.tsv
+write_register_record $out_dir/registers.tsv
