@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : hand-off timing view, abstract and parasitics of one corner
+# views.tcl : hand-off timing view of one corner, abstract and parasitics
 # ============================================================================
 # Run once for each corner in a session of its own: with several corners
 # loaded, the fast view takes the slow clock-to-output and hides hold at the
@@ -14,12 +14,15 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+if {$corner eq "slow"} {
+    write_spef $out/rodeo_rfc.spef
+}
+
+# The port delays count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/rodeo_rfc_$corner.spef
 
 # The timing model counts source latency into its arcs, so it is taken out.
 set_clock_latency -source 0 [all_clocks]
