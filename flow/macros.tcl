@@ -71,28 +71,45 @@ set regfile_width  [expr {double([[$regfile getMaster] getWidth]) / $dbu}]
 set regfile_height [expr {double([[$regfile getMaster] getHeight]) / $dbu}]
 set pitch          [expr {ceil(($ram_width + $channel) / $site_width - 1e-6) * $site_width}]
 set right_x        [expr {floor(($width - $ram_width) / $site_width + 1e-6) * $site_width}]
-set regfile_rows   [expr {ceil($regfile_height / $row_height - 1e-6) * $row_height}]
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# x is snapped down to the site grid and y to the row grid, both on the
-# manufacturing grid. A position is the lower-left corner of the macro.
-proc place_memory {inst x y orient} {
-    upvar site_width site_width row_height row_height
-    set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
-    set y [expr {floor($y / $row_height + 1e-6) * $row_height}]
+# x is snapped to the site grid. y is snapped to a row that also puts the
+# macro's M4 pins on M4 tracks, or the router finds no access to them. A
+# position is the lower-left corner of the macro.
+set m4_tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_offset track_count track_pitch
+set row_dbu [$site getHeight]
+
+proc place_memory {inst x y orient {snap down}} {
+    upvar site_width site_width row_height row_height dbu dbu
+    upvar track_offset track_offset track_pitch track_pitch row_dbu row_dbu
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+            set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            break
+        }
+    }
+    set x   [expr {floor($x / $site_width + 1e-6) * $site_width}]
+    set row [expr {$snap eq "down" ? int(floor($y / $row_height + 1e-6)) : int(ceil($y / $row_height - 1e-6))}]
+    while {($row * $row_dbu + $pin_centre - $track_offset) % $track_pitch} {
+        incr row [expr {$snap eq "down" ? -1 : 1}]
+    }
+    set y [expr {double($row * $row_dbu) / $dbu}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
+    return $y
 }
 
 # Region A: weight banks in the upper-left corner and along the top edge,
 # the delay-line pair on the notch edge beside the FFT pins.
 place_memory [dict get $memory u_wt_mem00] 0                    [expr {$height - $ram_height}] MY
 place_memory [dict get $memory u_wt_mem10] $pitch               [expr {$height - $ram_height}] MY
-place_memory [dict get $memory delay_low]  [expr {$notch_x - $regfile_width}] $notch_y R0
+set low_y [place_memory [dict get $memory delay_low] [expr {$notch_x - $regfile_width}] $notch_y R0]
 place_memory [dict get $memory delay_high] [expr {$notch_x - $regfile_width}] \
-    [expr {$notch_y + $regfile_rows}] R0
+    [expr {$low_y + $regfile_height}] R0 up
 
 # Region B: channel banks on the left edge, covariance bank 0 along the
 # bottom edge, each mirrored so its pins face east.

@@ -148,7 +148,9 @@ if {[llength $macros] != 10} {
 }
 set reach   [expr {round($macro_channel * $dbu)}]
 set halo    [expr {round($macro_halo * $dbu)}]
-set edge    [expr {round(0.3 * $dbu)}]
+# A macro may stand up to one step of its placement grid (2.16 um, rows and
+# M4 tracks) off the edge that it is held against.
+set edge    [expr {round(2.2 * $dbu)}]
 foreach inst $macros {
     set name   [$inst getName]
     set box    [$inst getBBox]
