@@ -21,7 +21,7 @@ if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count] && $
 # ----------------------------------------------------------------------------
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded \
     > $::env(REPORTS_DIR)/3_3_setup_paths.rpt
 
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
