@@ -15,8 +15,8 @@ set_thread_count 4
 # Libraries
 # ----------------------------------------------------------------------------
 # LVT is read first, so it sets the units and is the main flavour. SLVT
-# serves the late paths. Its leakage price below holds it near 12% of the
-# cells, which leaves repair in the layout room under the specification's 25%.
+# serves the late paths. Its leakage price below holds it near a fifth of
+# the cells, under the specification's 25%.
 foreach flavour {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
@@ -54,7 +54,18 @@ set_dont_use {
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 set_port_buffer BUFx2_ASAP7_75t_L
-set_layout_estimate -figures {leak_price 0.1}
+
+# The layout runs the stock flow's scripts, which build longer wires and
+# deeper clock trees than the default estimate assumes. With the default, the
+# netlist met the clock by the estimate and missed it by 140 ps at global
+# placement. These figures are those fitted to that flow.
+set_layout_estimate -figures {
+    leak_price      0.1
+    wires           1.5
+    wire_lag        0.7
+    latency_buffers 2.6
+    latency_growth  0.3
+}
 
 # ----------------------------------------------------------------------------
 # Registers
@@ -64,6 +75,14 @@ set_layout_estimate -figures {leak_price 0.1}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# ----------------------------------------------------------------------------
+# Hierarchy
+# ----------------------------------------------------------------------------
+# Logic is optimised across the units as in a flat build, but each cell keeps
+# the path of its unit in its name, so that the layout can find units by
+# query.
+set_keep_hierarchy -all -across
 
 # ----------------------------------------------------------------------------
 # Design and constraints
@@ -76,11 +95,11 @@ synthesize -effort high -stages $out_dir/stages
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-write_netlist $out_dir/rodeo_rfc.v
+write_netlist -flat -paths $out_dir/rodeo_rfc.v
 file copy -force $sdc $out_dir/rodeo_rfc.sdc
 
 report_results                   > $out_dir/results.rpt
 report_cell_usage                > $out_dir/cells.rpt
 report_estimate -path_count 4    > $out_dir/estimate.rpt
 report_checks -group_count 20    > $out_dir/paths.rpt
-write_register_record $out_dir/registers.tsv
+write_register_record -flat $out_dir/registers.tsv
