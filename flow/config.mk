@@ -10,7 +10,15 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 export DESIGN_NAME         = rodeo_rfc
 export DESIGN_NICKNAME     = rodeo_rfc
 export PLATFORM            = asap7
-export ASAP7_USE_VT        = LVT RVT SLVT
+# LVT carries the design and SLVT the few paths that need it. RVT is left
+# out, since timing repair would swap most cells to it at the floorplan.
+export ASAP7_USE_VT        = LVT SLVT
+
+# Every flop must have a scan twin, so flops without one stay out. The
+# platform sets this list outright, hence the override. Scan flops stay free
+# so repair can size them once they are swapped in.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
+                                 DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/rodeo_rfc/synth/rodeo_rfc.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc

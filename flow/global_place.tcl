@@ -12,8 +12,9 @@ check_setup -verbose -unconstrained_endpoints > $report
 set channel [open $report]
 set text    [read $channel]
 close $channel
-if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count] && $count > 0} {
-    utl::error FLW 931 "$count unconstrained endpoints, listed in $report."
+# A clean design gives an empty report, so any text at all stops the flow.
+if {[string trim $text] ne ""} {
+    utl::error FLW 931 "check_setup is not clean, see $report."
 }
 
 # ----------------------------------------------------------------------------
