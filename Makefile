@@ -20,8 +20,8 @@ SHIFT_SDC  := constraints/shift.sdc
 FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)))
 
 NETLIST    := $(SYNTH)/$(DESIGN).v
-PLACED     := $(RESULTS)/3_3_place_gp.odb
-PLACED_DEF := $(RESULTS)/3_3_place_gp.def
+PLACED     := $(RESULTS)/3_place.odb
+PLACED_DEF := $(RESULTS)/3_place.def
 
 .PHONY: all synth floorplan place cts route final gds views signoff early \
         eqcheck bench ci clean FORCE
@@ -84,8 +84,8 @@ $(STAMPS)/layout.ready: $(STAMPS)/layout
 floorplan: $(STAMPS)/layout.ready
 	$(ORFS) floorplan
 
-# Through the global placement with placed ports, where the chains are
-# stitched and the netlist is proved against the RTL.
+# Through the legal placement: the chains are stitched after the first
+# global placement, and the placed netlist is proved against the RTL.
 place: $(STAMPS)/layout.ready
 	$(ORFS) $(PLACED)
 
@@ -135,11 +135,17 @@ bench:
 signoff: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml
 
-# The landing checks: sources, bench and lock by sign-off, then the layout
-# through global placement, its proof against the RTL and the early checks.
+# The landing checks: sources, bench, mutants and lock by sign-off, then the
+# layout through placement, its proof against the RTL, the early sign-off
+# checks and the project's own floorplan and SLVT checks.
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) --no-print-directory place eqcheck early
+	scripts/run_checks.sh \
+	    "function:$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/ci/function" \
+	    "place:$(MAKE) --no-print-directory place" \
+	    "eqcheck:$(MAKE) --no-print-directory eqcheck" \
+	    "early:$(MAKE) --no-print-directory early" \
+	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(PLACED_DEF) $(LAYOUT) scripts/check_floorplan.tcl" \
+	    "slvt:python3 scripts/check_slvt.py $(PLACED_DEF)"
 
 clean:
 	rm -rf $(BUILD)

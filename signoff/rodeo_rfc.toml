@@ -32,3 +32,41 @@ name  = "fakeram_256x128"
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Ports without a budget in the specification
+# ----------------------------------------------------------------------------
+# The resets are synchronized inside the block, so their delay from outside
+# only decides the edge at which a reset starts or ends.
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name     = "presetn"
+modes    = ["func"]
+input_ns = [0.0, 0.0]
+
+# Scan pins are static in functional mode; they get the slicer's budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# The tester drives and strobes every pin at 3 ns in the 10 ns shift cycle.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
