@@ -24,7 +24,7 @@ PLACED     := $(RESULTS)/3_place.odb
 PLACED_DEF := $(RESULTS)/3_place.def
 
 .PHONY: all synth floorplan place cts route final gds views signoff early \
-        eqcheck bench ci clean FORCE
+        eqcheck bench accum-slack ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -131,6 +131,14 @@ early: place
 
 bench:
 	$(BENCH) $(BUILD)/bench
+
+# Setup slack of the accumulator loop at SS, on a placed or routed stage.
+ACCUM_STAGE ?= 6_final
+accum-slack:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/accum_slack.tcl) RUN_LOG_NAME_STEM=accum_slack_$(ACCUM_STAGE) \
+	    ACCUM_STAGE=$(ACCUM_STAGE) > /dev/null
+	grep -E '^(accumulator loop|PASS|FAIL) ' $(FLOW)/logs/accum_slack_$(ACCUM_STAGE).log
+	grep -q '^PASS accum_slack' $(FLOW)/logs/accum_slack_$(ACCUM_STAGE).log
 
 signoff: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml
