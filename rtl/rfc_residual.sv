@@ -100,8 +100,12 @@ module rfc_residual (
     // Channel times decision
     // ------------------------------------------------------------------------
 
-    logic         [2:0][28:0] hd_re;
-    logic         [2:0][28:0] hd_im;
+    // The four real products of each port are kept apart, and their sum
+    // joins the rounding add of the next cycle.
+    logic         [2:0][27:0] hd_rr;
+    logic         [2:0][27:0] hd_ii;
+    logic         [2:0][27:0] hd_ri;
+    logic         [2:0][27:0] hd_ir;
     logic        [83:0] y_p;
     logic               valid_p;
     logic               matched_p;
@@ -120,8 +124,10 @@ module rfc_residual (
             d_re = d_q[DELAY-1][11:0];
             d_im = d_q[DELAY-1][23:12];
 
-            hd_re[k] <= 29'(h_re * d_re) - 29'(h_im * d_im);
-            hd_im[k] <= 29'(h_re * d_im) + 29'(h_im * d_re);
+            hd_rr[k] <= h_re * d_re;
+            hd_ii[k] <= h_im * d_im;
+            hd_ri[k] <= h_re * d_im;
+            hd_ir[k] <= h_im * d_re;
         end
         y_p       <= y_q[DELAY-1];
         matched_p <= matched_q[DELAY-1];
@@ -138,14 +144,50 @@ module rfc_residual (
     end
 
     // ------------------------------------------------------------------------
-    // Residual, round and saturate
+    // Residual and rounding
     // ------------------------------------------------------------------------
 
-    function automatic logic [9:0] residual(input logic signed [13:0] y, input logic signed [28:0] hd);
-        logic signed [30:0] difference;
-        logic signed [14:0] rounded;
-        difference = (31'(y) <<< 11) - 31'(hd) + 31'sd32768;
-        rounded    = 15'(difference >>> 16);
+    // Only bits 30:16 of the difference survive the rounding shift.
+    function automatic logic [14:0] round16(input logic signed [30:0] difference);
+        return 15'(difference >>> 16);
+    endfunction
+
+    logic [2:0][14:0] rounded_re;
+    logic [2:0][14:0] rounded_im;
+    logic             valid_r;
+    logic             matched_r;
+    logic      [13:0] index_r;
+    logic       [1:0] sym_r;
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 3; k++) begin
+            logic signed [30:0] y_re;
+            logic signed [30:0] y_im;
+
+            y_re = 31'($signed(y_p[28*k +: 14])) <<< 11;
+            y_im = 31'($signed(y_p[28*k+14 +: 14])) <<< 11;
+
+            rounded_re[k] <= round16(y_re - 31'($signed(hd_rr[k])) + 31'($signed(hd_ii[k])) + 31'sd32768);
+            rounded_im[k] <= round16(y_im - 31'($signed(hd_ri[k])) - 31'($signed(hd_ir[k])) + 31'sd32768);
+        end
+        matched_r <= matched_p;
+        index_r   <= index_p;
+        sym_r     <= sym_p;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            valid_r <= 1'b0;
+        end else begin
+            valid_r <= valid_p;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Saturation
+    // ------------------------------------------------------------------------
+
+    function automatic logic [9:0] saturate(input logic signed [14:0] rounded);
         if (rounded > 15'sd511) begin
             return 10'h1ff;
         end else if (rounded < -15'sd512) begin
@@ -157,19 +199,19 @@ module rfc_residual (
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 3; k++) begin
-            res_e[20*k +: 10]    <= residual(y_p[28*k +: 14], $signed(hd_re[k]));
-            res_e[20*k+10 +: 10] <= residual(y_p[28*k+14 +: 14], $signed(hd_im[k]));
+            res_e[20*k +: 10]    <= saturate($signed(rounded_re[k]));
+            res_e[20*k+10 +: 10] <= saturate($signed(rounded_im[k]));
         end
-        res_matched <= matched_p;
-        res_index   <= index_p;
-        res_sym     <= sym_p;
+        res_matched <= matched_r;
+        res_index   <= index_r;
+        res_sym     <= sym_r;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             res_valid <= 1'b0;
         end else begin
-            res_valid <= valid_p;
+            res_valid <= valid_r;
         end
     end
 
