@@ -178,27 +178,57 @@ module rfc_weight #(
     end
 
     // ------------------------------------------------------------------------
-    // Cycle 4: complex products of each port
+    // Cycle 4: carry-save sum of the twelve half products
     // ------------------------------------------------------------------------
 
-    logic [2:0][30:0] port_re_4;
-    logic [2:0][30:0] port_im_4;
+    function automatic logic [1:0][33:0] add3(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+        add3[0] = a ^ b ^ c;
+        add3[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    endfunction
+
+    // Five levels of 3:2 adders take thirteen terms to a sum and carry pair.
+    function automatic logic [1:0][33:0] compress(input logic [12:0][33:0] terms);
+        logic [3:0][1:0][33:0] level1;
+        logic [2:0][1:0][33:0] level2;
+        logic [1:0][1:0][33:0] level3;
+        logic      [1:0][33:0] level4;
+        level1[0] = add3(terms[0], terms[1], terms[2]);
+        level1[1] = add3(terms[3], terms[4], terms[5]);
+        level1[2] = add3(terms[6], terms[7], terms[8]);
+        level1[3] = add3(terms[9], terms[10], terms[11]);
+        level2[0] = add3(level1[0][0], level1[0][1], level1[1][0]);
+        level2[1] = add3(level1[1][1], level1[2][0], level1[2][1]);
+        level2[2] = add3(level1[3][0], level1[3][1], terms[12]);
+        level3[0] = add3(level2[0][0], level2[0][1], level2[1][0]);
+        level3[1] = add3(level2[1][1], level2[2][0], level2[2][1]);
+        level4    = add3(level3[0][0], level3[0][1], level3[1][0]);
+        return add3(level4[0], level4[1], level3[1][1]);
+    endfunction
+
+    // The real part subtracts two half products of each port as their
+    // complement, so the six missing ones enter as the last term.
+    logic [1:0][33:0] sum_re_4;
+    logic [1:0][33:0] sum_im_4;
 
     always_ff @(posedge clk) begin
+        logic [12:0][33:0] re_terms;
+        logic [12:0][33:0] im_terms;
+
         for (int k = 0; k < 3; k++) begin
-            logic signed [30:0] rr;
-            logic signed [30:0] ii;
-            logic signed [30:0] ri;
-            logic signed [30:0] ir;
-
-            rr = (31'($signed(upper_3[4*k]))   <<< 7) + 31'($signed(lower_3[4*k]));
-            ii = (31'($signed(upper_3[4*k+1])) <<< 7) + 31'($signed(lower_3[4*k+1]));
-            ri = (31'($signed(upper_3[4*k+2])) <<< 7) + 31'($signed(lower_3[4*k+2]));
-            ir = (31'($signed(upper_3[4*k+3])) <<< 7) + 31'($signed(lower_3[4*k+3]));
-
-            port_re_4[k] <= rr - ii;
-            port_im_4[k] <= ri + ir;
+            re_terms[4*k]   = 34'($signed(upper_3[4*k])) << 7;
+            re_terms[4*k+1] = 34'($signed(lower_3[4*k]));
+            re_terms[4*k+2] = ~(34'($signed(upper_3[4*k+1])) << 7);
+            re_terms[4*k+3] = ~34'($signed(lower_3[4*k+1]));
+            im_terms[4*k]   = 34'($signed(upper_3[4*k+2])) << 7;
+            im_terms[4*k+1] = 34'($signed(lower_3[4*k+2]));
+            im_terms[4*k+2] = 34'($signed(upper_3[4*k+3])) << 7;
+            im_terms[4*k+3] = 34'($signed(lower_3[4*k+3]));
         end
+        re_terms[12] = 34'd6;
+        im_terms[12] = 34'd0;
+
+        sum_re_4 <= compress(re_terms);
+        sum_im_4 <= compress(im_terms);
     end
 
     logic        valid_4;
@@ -244,8 +274,8 @@ module rfc_weight #(
     logic signed [33:0] sum_im_5;
 
     always_ff @(posedge clk) begin
-        sum_re_5 <= 34'($signed(port_re_4[0])) + 34'($signed(port_re_4[1])) + 34'($signed(port_re_4[2]));
-        sum_im_5 <= 34'($signed(port_im_4[0])) + 34'($signed(port_im_4[1])) + 34'($signed(port_im_4[2]));
+        sum_re_5 <= sum_re_4[0] + sum_re_4[1];
+        sum_im_5 <= sum_im_4[0] + sum_im_4[1];
     end
 
     logic        valid_5;
