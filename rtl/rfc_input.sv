@@ -65,9 +65,18 @@ module rfc_input (
     logic [13:0] last_index;
     logic  [1:0] symbol_count;
     logic        symbol_start;
+    logic        upper_less;
+    logic        upper_equal;
+    logic        lower_not_greater;
+
+    // The index arrives late at the pins, so its two halves are compared side
+    // by side rather than in one chain.
+    assign upper_less        = fft_tuser[13:7] < last_index[13:7];
+    assign upper_equal       = fft_tuser[13:7] == last_index[13:7];
+    assign lower_not_greater = fft_tuser[6:0] <= last_index[6:0];
 
     assign tone_accept  = fft_tvalid & fft_tready;
-    assign symbol_start = ~seen_tone | (fft_tuser <= last_index);
+    assign symbol_start = ~seen_tone | upper_less | (upper_equal & lower_not_greater);
 
     always_ff @(posedge clk) begin
         if (rst) begin
