@@ -49,10 +49,12 @@ module rfc_apb_bridge (
     logic        ack_toggle;
     logic        crossing_idle;
 
-    logic        pc_write;
-    logic [11:2] pc_addr;
-    logic [31:0] pc_wdata;
-    logic [31:0] stage [3];
+    // Write data bits 15:9 belong to no register, so they are not kept.
+    logic         pc_write;
+    logic  [11:2] pc_addr;
+    logic [31:16] pc_wdata_upper;
+    logic   [8:0] pc_wdata_lower;
+    logic  [31:0] stage [3];
 
     logic        core_err;
     logic [31:0] core_rdata;
@@ -115,7 +117,7 @@ module rfc_apb_bridge (
     assign abort        = (state == WAIT) & ~ready_sync;
     assign complete     = (state == WAIT) & ready_sync & (ack_sync == req_toggle);
     assign respond      = refuse | stage_read | stage_write | abort | complete;
-    assign channel_read = pc_write & (pc_addr == 10'h013) & pc_wdata[31];
+    assign channel_read = pc_write & (pc_addr == 10'h013) & pc_wdata_upper[31];
 
     always_ff @(posedge pclk) begin
         if (rst_apb) begin
@@ -167,9 +169,10 @@ module rfc_apb_bridge (
 
     always_ff @(posedge pclk) begin
         if (issue) begin
-            pc_write <= apb_pwrite;
-            pc_addr  <= word;
-            pc_wdata <= apb_pwdata;
+            pc_write       <= apb_pwrite;
+            pc_addr        <= word;
+            pc_wdata_upper <= apb_pwdata[31:16];
+            pc_wdata_lower <= apb_pwdata[8:0];
         end
     end
 
@@ -235,13 +238,19 @@ module rfc_apb_bridge (
         .gated_clk   (request_clk)
     );
 
+    logic [31:16] req_wdata_upper;
+    logic   [8:0] req_wdata_lower;
+
     // The request data has been stable since the toggle left pclk.
     always_ff @(posedge request_clk) begin
-        req_write  <= pc_write;
-        req_addr   <= pc_addr;
-        req_wdata  <= pc_wdata;
-        req_chdata <= {stage[2], stage[1], stage[0]};
+        req_write       <= pc_write;
+        req_addr        <= pc_addr;
+        req_wdata_upper <= pc_wdata_upper;
+        req_wdata_lower <= pc_wdata_lower;
+        req_chdata      <= {stage[2], stage[1], stage[0]};
     end
+
+    assign req_wdata = {req_wdata_upper, 7'd0, req_wdata_lower};
 
     // ------------------------------------------------------------------------
     // Acknowledge

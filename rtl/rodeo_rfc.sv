@@ -495,7 +495,10 @@ module rodeo_rfc #(
     // Memories
     // ========================================================================
     rfc_sram_sp #(
-        .WIDTH (256)
+        .WIDTH  (256),
+        .USED   (216),
+        .READS  (3'b011),
+        .WRITES (3'b001)
     ) u_cov_mem (
         .clk         (clk),
         .rst         (rst),
@@ -527,7 +530,10 @@ module rodeo_rfc #(
     );
 
     rfc_sram_sp #(
-        .WIDTH (128)
+        .WIDTH  (128),
+        .USED   (96),
+        .READS  (3'b111),
+        .WRITES (3'b010)
     ) u_ch_mem (
         .clk         (clk),
         .rst         (rst),
@@ -559,7 +565,10 @@ module rodeo_rfc #(
     );
 
     rfc_sram_sp #(
-        .WIDTH (128)
+        .WIDTH  (128),
+        .USED   (103),
+        .READS  (3'b101),
+        .WRITES (3'b010)
     ) u_wt_mem (
         .clk         (clk),
         .rst         (rst),
