@@ -119,6 +119,12 @@ module rfc_apb_bridge (
     assign respond      = refuse | stage_read | stage_write | abort | complete;
     assign channel_read = pc_write & (pc_addr == 10'h013) & pc_wdata_upper[31];
 
+    // Staging word read. Address bits 3:2 never select a fourth word here,
+    // and an indexed read of one would be unknown.
+    logic [31:0] staged_word;
+
+    assign staged_word = word[3] ? stage[2] : (word[2] ? stage[1] : stage[0]);
+
     always_ff @(posedge pclk) begin
         if (rst_apb) begin
             state <= IDLE;
@@ -143,7 +149,7 @@ module rfc_apb_bridge (
             apb_pready  <= respond;
             apb_pslverr <= refuse | abort | (complete & core_err);
             if (stage_read) begin
-                apb_prdata <= stage[word[3:2]];
+                apb_prdata <= staged_word;
             end else if (complete & ~core_err & ~pc_write) begin
                 apb_prdata <= core_rdata;
             end else begin
