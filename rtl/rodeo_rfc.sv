@@ -2,7 +2,7 @@
 // rodeo_rfc.sv : RFI and crosstalk canceller, block top level
 // ============================================================================
 module rodeo_rfc #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,
