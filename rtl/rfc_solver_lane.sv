@@ -79,25 +79,23 @@ module rfc_solver_lane (
     localparam logic [SLOTS-1:0] POST_B_SLOTS = slot_bit(S_V0IM) | slot_bit(S_V1IM) | slot_bit(S_V2IM)
                                               | slot_bit(S_L10IM) | slot_bit(S_L20IM) | slot_bit(S_L21IM);
     localparam logic [SLOTS-1:0] NEG_SLOTS    = slot_bit(S_L10NI) | slot_bit(S_L20NI) | slot_bit(S_L21NI);
-    localparam logic [SLOTS-1:0] XA_SLOTS     = slot_bit(S_R0) | slot_bit(S_R1) | slot_bit(S_R2)
-                                              | slot_bit(S_L10RE) | slot_bit(S_L20RE) | slot_bit(S_L21RE);
-    localparam logic [SLOTS-1:0] XB_SLOTS     = slot_bit(S_R0) | slot_bit(S_R1) | slot_bit(S_R2)
-                                              | slot_bit(S_L10IM) | slot_bit(S_L10NI) | slot_bit(S_L20IM)
-                                              | slot_bit(S_L20NI) | slot_bit(S_L21IM) | slot_bit(S_L21NI);
-    localparam logic [SLOTS-1:0] YA_SLOTS     = slot_bit(S_A10RE) | slot_bit(S_A20RE) | slot_bit(S_A21RE)
-                                              | slot_bit(S_V0RE) | slot_bit(S_V0IM) | slot_bit(S_V1RE)
-                                              | slot_bit(S_V1IM) | slot_bit(S_V2RE) | slot_bit(S_V2IM)
-                                              | slot_bit(S_C) | slot_bit(S_L10RE) | slot_bit(S_L10NI)
-                                              | slot_bit(S_L20RE) | slot_bit(S_L21RE);
-    localparam logic [SLOTS-1:0] YB_SLOTS     = slot_bit(S_A10IM) | slot_bit(S_A20IM) | slot_bit(S_A21IM)
-                                              | slot_bit(S_V0RE) | slot_bit(S_V0IM) | slot_bit(S_V1RE)
-                                              | slot_bit(S_V1IM) | slot_bit(S_V2RE) | slot_bit(S_V2IM)
-                                              | slot_bit(S_L10RE) | slot_bit(S_L10IM) | slot_bit(S_L10NI)
-                                              | slot_bit(S_L20IM) | slot_bit(S_L21IM);
-    localparam logic [SLOTS-1:0] BASE_SLOTS   = slot_bit(S_A11) | slot_bit(S_A22) | slot_bit(S_A21RE)
-                                              | slot_bit(S_A21IM) | slot_bit(S_V0RE) | slot_bit(S_V0IM)
-                                              | slot_bit(S_V1RE) | slot_bit(S_V1IM) | slot_bit(S_V2RE)
-                                              | slot_bit(S_V2IM);
+
+    // Slots each operand reads directly, in the order of its select bits
+    localparam int XA_COUNT   = 6;
+    localparam int XB_COUNT   = 9;
+    localparam int YA_COUNT   = 11;
+    localparam int YB_COUNT   = 11;
+    localparam int BASE_COUNT = 10;
+
+    localparam logic [4:0] XA_LIST [XA_COUNT] = '{S_R0, S_R1, S_R2, S_L10RE, S_L20RE, S_L21RE};
+    localparam logic [4:0] XB_LIST [XB_COUNT] = '{S_R0, S_R1, S_R2, S_L10IM, S_L20IM, S_L21IM,
+                                                  S_L10NI, S_L20NI, S_L21NI};
+    localparam logic [4:0] YA_LIST [YA_COUNT] = '{S_A10RE, S_A20RE, S_A21RE, S_V0RE, S_V0IM, S_V1RE,
+                                                  S_V1IM, S_V2RE, S_V2IM, S_L10RE, S_L10NI};
+    localparam logic [4:0] YB_LIST [YB_COUNT] = '{S_A10IM, S_A20IM, S_A21IM, S_V0RE, S_V0IM, S_V1RE,
+                                                  S_V1IM, S_V2RE, S_V2IM, S_L10RE, S_L10NI};
+    localparam logic [4:0] BASE_LIST [BASE_COUNT] = '{S_A11, S_A22, S_A21RE, S_A21IM, S_V0RE, S_V0IM,
+                                                      S_V1RE, S_V1IM, S_V2RE, S_V2IM};
 
     function automatic int slot_width(input int index);
         if (index < 9) begin
@@ -157,6 +155,15 @@ module rfc_solver_lane (
         logic       neg;
         logic [4:0] k;
     } stage_t;
+
+    typedef struct packed {
+        logic [1:0] sat;
+        logic [4:0] dest_a;
+        logic       we_b;
+        logic [4:0] dest_b;
+        logic       neg;
+        logic [4:0] k;
+    } result_t;
 
     function automatic micro_op_t op(
         input logic [4:0] xa,
@@ -222,9 +229,10 @@ module rfc_solver_lane (
 
     localparam logic [6:0] STEP_LOAD   = 7'd0;
     localparam logic [6:0] STEP_SCALE  = 7'd1;
-    localparam logic [6:0] STEP_NORM0  = 7'd2;
-    localparam logic [6:0] STEP_NORM1  = 7'd3;
-    localparam logic [6:0] STEP_NORM2  = 7'd4;
+    localparam logic [6:0] STEP_NORM   = 7'd2;
+
+    localparam logic [4:0] NORM_ORDER [9] = '{S_A00, S_A10RE, S_A10IM, S_A20RE, S_A20IM, S_A11, S_A22,
+                                               S_A21RE, S_A21IM};
     localparam logic [6:0] STEP_PREP0  = 7'd3;
     localparam logic [6:0] STEP_PREP1  = 7'd16;
     localparam logic [6:0] STEP_PREP2  = 7'd29;
@@ -233,6 +241,129 @@ module rfc_solver_lane (
     localparam logic [6:0] STEP_WIDTH0 = 7'd59;
     localparam logic [6:0] STEP_PACK   = 7'd60;
     localparam logic [6:0] STEP_WRITE  = 7'd67;
+
+    // ========================================================================
+    // Control word
+    // ========================================================================
+    // The control word of each step is decoded from the program a step ahead
+    // and registered, with one select bit per operand source. The bypass from
+    // the post stage is decoded with it, because the program fixes which
+    // entry is in the post stage at every step.
+    typedef struct packed {
+        logic                  valid;
+        logic [XA_COUNT-1:0]   xa_slot;
+        logic                  xa_post_a;
+        logic                  xa_prep;
+        logic                  xa_seed;
+        logic                  xa_pow2;
+        logic [XB_COUNT-1:0]   xb_slot;
+        logic                  xb_post_a;
+        logic                  xb_post_b;
+        logic                  xb_pow2;
+        logic [YA_COUNT-1:0]   ya_slot;
+        logic                  ya_post_a;
+        logic                  ya_prep;
+        logic [YB_COUNT-1:0]   yb_slot;
+        logic                  yb_post_a;
+        logic                  yb_post_b;
+        logic [BASE_COUNT-1:0] base_slot;
+        logic                  base_post_a;
+        logic                  base_prep;
+        logic [1:0]            mode;
+        logic                  sub;
+        logic [2:0]            kcode;
+        logic [1:0]            sat;
+        logic [4:0]            dest_a;
+        logic                  we_b;
+        logic [4:0]            dest_b;
+        logic                  neg;
+    } control_t;
+
+    typedef struct packed {
+        logic       load;
+        logic       scale;
+        logic [8:0] norm;
+        logic [2:0] prep;
+        logic [2:0] width;
+        logic       pack;
+        logic       write;
+    } strobe_t;
+
+    function automatic logic from_post_b(input logic [6:0] step, input logic [4:0] index);
+        return program_op(step - 7'd3).valid && program_op(step - 7'd3).we_b
+               && (index == program_op(step - 7'd3).dest_b);
+    endfunction
+
+    function automatic logic from_post_a(input logic [6:0] step, input logic [4:0] index);
+        return program_op(step - 7'd3).valid && (index == program_op(step - 7'd3).dest_a)
+               && !from_post_b(step, index);
+    endfunction
+
+    function automatic control_t control_of(input logic [6:0] step);
+        micro_op_t entry;
+        control_t  word;
+        entry = program_op(step);
+        word  = '0;
+
+        word.valid = entry.valid;
+
+        for (int i = 0; i < XA_COUNT; i++) begin
+            word.xa_slot[i] = (entry.xa == XA_LIST[i]) && !from_post_a(step, entry.xa) && !from_post_b(step, entry.xa);
+        end
+        word.xa_post_a = from_post_a(step, entry.xa);
+        word.xa_prep   = (entry.xa == SRC_PREP);
+        word.xa_seed   = (entry.xa == SRC_SEED);
+        word.xa_pow2   = (entry.xa == SRC_POW2);
+
+        for (int i = 0; i < XB_COUNT; i++) begin
+            word.xb_slot[i] = (entry.xb == XB_LIST[i]) && !from_post_a(step, entry.xb) && !from_post_b(step, entry.xb);
+        end
+        word.xb_post_a = from_post_a(step, entry.xb);
+        word.xb_post_b = from_post_b(step, entry.xb);
+        word.xb_pow2   = (entry.xb == SRC_POW2);
+
+        for (int i = 0; i < YA_COUNT; i++) begin
+            word.ya_slot[i] = (entry.ya == YA_LIST[i]) && !from_post_a(step, entry.ya) && !from_post_b(step, entry.ya);
+        end
+        word.ya_post_a = from_post_a(step, entry.ya);
+        word.ya_prep   = (entry.ya == SRC_PREP);
+
+        for (int i = 0; i < YB_COUNT; i++) begin
+            word.yb_slot[i] = (entry.yb == YB_LIST[i]) && !from_post_a(step, entry.yb) && !from_post_b(step, entry.yb);
+        end
+        word.yb_post_a = from_post_a(step, entry.yb);
+        word.yb_post_b = from_post_b(step, entry.yb);
+
+        for (int i = 0; i < BASE_COUNT; i++) begin
+            word.base_slot[i] = (entry.base == BASE_LIST[i]) && !from_post_a(step, entry.base) && !from_post_b(step, entry.base);
+        end
+        word.base_post_a = from_post_a(step, entry.base);
+        word.base_prep   = (entry.base == SRC_PREP);
+
+        word.mode   = entry.mode;
+        word.sub    = entry.sub;
+        word.kcode  = entry.kcode;
+        word.sat    = entry.sat;
+        word.dest_a = entry.dest_a;
+        word.we_b   = entry.we_b;
+        word.dest_b = entry.dest_b;
+        word.neg    = entry.neg;
+        return word;
+    endfunction
+
+    function automatic strobe_t strobe_of(input logic [6:0] step);
+        strobe_t word;
+        word.load  = (step == STEP_LOAD);
+        word.scale = (step == STEP_SCALE);
+        for (int i = 0; i < 9; i++) begin
+            word.norm[i] = (step == STEP_NORM + 7'(i));
+        end
+        word.prep  = {step == STEP_PREP2, step == STEP_PREP1, step == STEP_PREP0};
+        word.width = {step == STEP_WIDTH0, step == STEP_WIDTH1, step == STEP_WIDTH2};
+        word.pack  = (step == STEP_PACK);
+        word.write = (step == STEP_WRITE);
+        return word;
+    endfunction
 
     // ========================================================================
     // Arithmetic helpers
@@ -311,10 +442,28 @@ module rfc_solver_lane (
     logic [1:0] sym;
     logic       abort;
     logic       gated_clk;
+    control_t   ctl;
+    strobe_t    strobe;
+    control_t   control_rom [128];
+    strobe_t    strobe_rom [128];
+
+    // Tables built at elaboration
+    for (genvar i = 0; i < 128; i++) begin : g_rom
+        localparam control_t CONTROL = control_of(7'(i));
+        localparam strobe_t  STROBE  = strobe_of(7'(i));
+        assign control_rom[i] = CONTROL;
+        assign strobe_rom[i]  = STROBE;
+    end
 
     wire launch = busy & ~run & (have_cov | cov_done) & (have_ch | ch_done);
-    wire finish = run & (step == STEP_WRITE) & ~wt_req;
-    wire hold   = run & (step == STEP_WRITE) & wt_req;
+    wire finish = strobe.write & ~wt_req;
+    wire hold   = strobe.write & wt_req;
+
+    logic [6:0] step_advance;
+    logic       run_on;
+
+    assign step_advance = hold ? step : (step + 7'd1);
+    assign run_on       = run & ~abort & ~finish;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -329,6 +478,8 @@ module rfc_solver_lane (
             pivot_inc <= 1'b0;
         end else begin
             pivot_inc <= abort;
+            run       <= launch | run_on;
+            step      <= launch ? 7'd0 : (run ? step_advance : step);
 
             if (start & ~busy) begin
                 busy    <= 1'b1;
@@ -348,16 +499,26 @@ module rfc_solver_lane (
             end
 
             if (launch) begin
-                run      <= 1'b1;
-                step     <= 7'd0;
                 have_cov <= 1'b0;
                 have_ch  <= 1'b0;
             end else if (abort | finish) begin
-                run  <= 1'b0;
                 busy <= 1'b0;
-            end else if (run & ~hold) begin
-                step <= step + 7'd1;
             end
+        end
+    end
+
+    // The decode reads the current step, not the next one, to keep the memory
+    // handshakes off its path. The first step of a solve has no program entry
+    // and sets only the load strobe.
+    always_ff @(posedge gated_clk) begin
+        ctl    <= control_rom[step_advance];
+        strobe <= strobe_rom[step_advance];
+        if (~run_on | rst) begin
+            ctl.valid <= 1'b0;
+            strobe    <= '0;
+        end
+        if (launch & ~rst) begin
+            strobe <= strobe_rom[0];
         end
     end
 
@@ -394,11 +555,14 @@ module rfc_solver_lane (
     logic [15:0] load;
     logic [23:0] loaded [3];
     logic [23:0] conjugated [3];
-    logic signed [23:0] largest;
-    logic [23:0] norm_in [3];
-    logic [23:0] norm_out [3];
+    logic [22:0] positive_bits;
+    logic [23:0] norm_in;
+    logic [23:0] norm_out;
 
-    assign load = load_by_sym[16*sym +: 16];
+    // The symbol is fixed from the start, a cycle or more before the load step
+    always_ff @(posedge gated_clk) begin
+        load <= load_by_sym[16*sym +: 16];
+    end
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
@@ -419,46 +583,31 @@ module rfc_solver_lane (
         end
     end
 
+    // The OR of the positive diagonal entries has the leading one of the
+    // largest, which replaces the comparisons.
     always_comb begin
-        largest = $signed(rf[S_A00][23:0]);
-        if ($signed(rf[S_A11][23:0]) > largest) begin
-            largest = $signed(rf[S_A11][23:0]);
-        end
-        if ($signed(rf[S_A22][23:0]) > largest) begin
-            largest = $signed(rf[S_A22][23:0]);
+        positive_bits = 23'd0;
+        for (int k = 0; k < 3; k++) begin
+            positive_bits = positive_bits | (rf[k][22:0] & {23{~rf[k][23]}});
         end
     end
 
-    wire scale_skip = run & (step == STEP_SCALE) & (largest <= 24'sd0);
+    wire scale_skip = strobe.scale & (positive_bits == 23'd0);
 
     always_ff @(posedge gated_clk) begin
-        if (run & (step == STEP_SCALE)) begin
-            scale <= 5'd22 - floor_log2(largest[22:0]);
+        if (strobe.scale) begin
+            scale <= 5'd22 - floor_log2(positive_bits);
         end
     end
 
-    // Three shifters take the nine entries in three steps
+    // One shifter takes the nine entries in nine steps, each ahead of its
+    // first reader in the program.
     always_comb begin
-        case (step)
-            STEP_NORM0 : begin
-                norm_in[0] = rf[S_A00][23:0];
-                norm_in[1] = rf[S_A10RE][23:0];
-                norm_in[2] = rf[S_A10IM][23:0];
-            end
-            STEP_NORM1 : begin
-                norm_in[0] = rf[S_A20RE][23:0];
-                norm_in[1] = rf[S_A20IM][23:0];
-                norm_in[2] = rf[S_A11][23:0];
-            end
-            default : begin
-                norm_in[0] = rf[S_A21RE][23:0];
-                norm_in[1] = rf[S_A21IM][23:0];
-                norm_in[2] = rf[S_A22][23:0];
-            end
-        endcase
-        for (int k = 0; k < 3; k++) begin
-            norm_out[k] = scale_entry(norm_in[k], scale);
+        norm_in = 24'd0;
+        for (int i = 0; i < 9; i++) begin
+            norm_in = norm_in | ({24{strobe.norm[i]}} & rf[NORM_ORDER[i]][23:0]);
         end
+        norm_out = scale_entry(norm_in, scale);
     end
 
     // ========================================================================
@@ -474,16 +623,15 @@ module rfc_solver_lane (
     logic [15:0] seed_q;
     logic [3:0]  shift_q [3];
 
-    wire prep0 = run & (step == STEP_PREP0);
-    wire prep1 = run & (step == STEP_PREP1);
-    wire prep2 = run & (step == STEP_PREP2);
-
     always_comb begin
-        if (step == STEP_PREP0) begin
+        pivot = 24'd0;
+        if (strobe.prep[0]) begin
             pivot = rf[S_A00][23:0];
-        end else if (step == STEP_PREP1) begin
+        end
+        if (strobe.prep[1]) begin
             pivot = rf[S_A11][23:0];
-        end else begin
+        end
+        if (strobe.prep[2]) begin
             pivot = rf[S_A22][23:0];
         end
         pivot_log2 = floor_log2(pivot[22:0]);
@@ -502,20 +650,16 @@ module rfc_solver_lane (
         .seed_square (seed_square)
     );
 
-    wire pivot_skip = (prep0 | prep1 | prep2) & ($signed(pivot) <= 24'sd0);
+    wire pivot_skip = (|strobe.prep) & ($signed(pivot) <= 24'sd0);
 
     always_ff @(posedge gated_clk) begin
-        if (prep0 | prep1 | prep2) begin
+        if (|strobe.prep) begin
             seed_q <= seed;
         end
-        if (prep0) begin
-            shift_q[0] <= half_shift;
-        end
-        if (prep1) begin
-            shift_q[1] <= half_shift;
-        end
-        if (prep2) begin
-            shift_q[2] <= half_shift;
+        for (int k = 0; k < 3; k++) begin
+            if (strobe.prep[k]) begin
+                shift_q[k] <= half_shift;
+            end
         end
     end
 
@@ -534,34 +678,34 @@ module rfc_solver_lane (
     logic [15:0] pack_scale;
 
     always_comb begin
-        case (step)
-            STEP_WIDTH2 : begin
-                width_in_lo = rf[S_V2RE];
-                width_in_hi = rf[S_V2IM];
-            end
-            STEP_WIDTH1 : begin
-                width_in_lo = rf[S_V1RE];
-                width_in_hi = rf[S_V1IM];
-            end
-            default : begin
-                width_in_lo = rf[S_V0RE];
-                width_in_hi = rf[S_V0IM];
-            end
-        endcase
+        width_in_lo = 32'd0;
+        width_in_hi = 32'd0;
+        if (strobe.width[0]) begin
+            width_in_lo = rf[S_V2RE];
+            width_in_hi = rf[S_V2IM];
+        end
+        if (strobe.width[1]) begin
+            width_in_lo = rf[S_V1RE];
+            width_in_hi = rf[S_V1IM];
+        end
+        if (strobe.width[2]) begin
+            width_in_lo = rf[S_V0RE];
+            width_in_hi = rf[S_V0IM];
+        end
         width_lo = signed_width(width_in_lo);
         width_hi = signed_width(width_in_hi);
     end
 
     always_ff @(posedge gated_clk) begin
-        if (run & (step >= STEP_WIDTH2) & (step <= STEP_WIDTH0)) begin
+        if (|strobe.width) begin
             logic [5:0] widest;
             widest = (width_lo > width_hi) ? width_lo : width_hi;
-            if ((step == STEP_WIDTH2) | (widest > width_max)) begin
+            if (strobe.width[0] | (widest > width_max)) begin
                 width_max <= widest;
             end
         end
 
-        if (run & (step == STEP_PACK)) begin
+        if (strobe.pack) begin
             logic signed [7:0] unclamped;
             logic [4:0]        clamped;
             logic signed [7:0] shift;
@@ -589,7 +733,6 @@ module rfc_solver_lane (
     // ========================================================================
     // Operand registers
     // ========================================================================
-    micro_op_t   next_op;
     stage_t      m1_stage;
     logic        m1_valid;
     logic [23:0] operand_xa;
@@ -598,6 +741,11 @@ module rfc_solver_lane (
     logic [31:0] operand_yb;
     logic [31:0] operand_base;
     logic [4:0]  next_k;
+    logic [23:0] select_xa;
+    logic [31:0] select_ya;
+    logic [23:0] select_xb;
+    logic [31:0] select_yb;
+    logic [31:0] select_base;
 
     // Post stage outputs, forwarded to the operand registers
     logic        post_valid;
@@ -610,10 +758,8 @@ module rfc_solver_lane (
     logic [31:0] post_out_a;
     logic [31:0] post_out_b;
 
-    assign next_op = run ? program_op(step) : '0;
-
     always_comb begin
-        case (next_op.kcode)
+        case (ctl.kcode)
             K22     : next_k = 5'd22;
             K17     : next_k = 5'd17;
             KJ0     : next_k = 5'd16 - {1'b0, shift_q[0]};
@@ -623,93 +769,104 @@ module rfc_solver_lane (
         endcase
     end
 
-    // Results of the post stage bypass the register file
-    function automatic logic [31:0] read_slot(input logic [4:0] index, input logic [SLOTS-1:0] allowed);
-        logic [31:0] value;
-        value = 32'd0;
-        for (int i = 0; i < SLOTS; i++) begin
-            if (allowed[i] && (index == 5'(i))) begin
-                value = rf[i];
-            end
+    // Operand multiplexers
+    always_comb begin
+        select_xa = {24{ctl.xa_post_a}} & post_out_a[23:0];
+        select_xa = select_xa | ({24{ctl.xa_prep}} & {8'd0, seed_square});
+        select_xa = select_xa | ({24{ctl.xa_seed}} & {8'd0, seed_q});
+        select_xa = select_xa | ({24{ctl.xa_pow2}} & {8'd0, pack_scale});
+        for (int i = 0; i < XA_COUNT; i++) begin
+            select_xa = select_xa | ({24{ctl.xa_slot[i]}} & rf[XA_LIST[i]][23:0]);
         end
-        if (post_valid && (index == post_dest_a)) begin
-            value = post_out_a;
+
+        select_xb = {24{ctl.xb_post_a}} & post_out_a[23:0];
+        select_xb = select_xb | ({24{ctl.xb_post_b}} & post_out_b[23:0]);
+        select_xb = select_xb | ({24{ctl.xb_pow2}} & {8'd0, pack_scale});
+        for (int i = 0; i < XB_COUNT; i++) begin
+            select_xb = select_xb | ({24{ctl.xb_slot[i]}} & rf[XB_LIST[i]][23:0]);
         end
-        if (post_valid && post_we_b && (index == post_dest_b)) begin
-            value = post_out_b;
+
+        select_ya = {32{ctl.ya_post_a}} & post_out_a;
+        select_ya = select_ya | ({32{ctl.ya_prep}} & {8'd0, prep_q});
+        for (int i = 0; i < YA_COUNT; i++) begin
+            select_ya = select_ya | ({32{ctl.ya_slot[i]}} & rf[YA_LIST[i]]);
         end
-        return value;
-    endfunction
+
+        select_yb = {32{ctl.yb_post_a}} & post_out_a;
+        select_yb = select_yb | ({32{ctl.yb_post_b}} & post_out_b);
+        for (int i = 0; i < YB_COUNT; i++) begin
+            select_yb = select_yb | ({32{ctl.yb_slot[i]}} & rf[YB_LIST[i]]);
+        end
+
+        select_base = {32{ctl.base_post_a}} & post_out_a;
+        select_base = select_base | ({32{ctl.base_prep}} & 32'd196608);
+        for (int i = 0; i < BASE_COUNT; i++) begin
+            select_base = select_base | ({32{ctl.base_slot[i]}} & rf[BASE_LIST[i]]);
+        end
+    end
 
     always_ff @(posedge gated_clk) begin
-        m1_stage <= '{next_op.mode, next_op.sub, next_op.sat, next_op.dest_a, next_op.we_b,
-                      next_op.dest_b, next_op.neg, next_k};
-
-        if (next_op.xa == SRC_PREP) begin
-            operand_xa <= {8'd0, seed_square};
-        end else if (next_op.xa == SRC_SEED) begin
-            operand_xa <= {8'd0, seed_q};
-        end else if (next_op.xa == SRC_POW2) begin
-            operand_xa <= {8'd0, pack_scale};
-        end else begin
-            operand_xa <= 24'(read_slot(next_op.xa, XA_SLOTS));
-        end
-
-        if (next_op.xb == SRC_POW2) begin
-            operand_xb <= {8'd0, pack_scale};
-        end else begin
-            operand_xb <= 24'(read_slot(next_op.xb, XB_SLOTS));
-        end
-
-        if (next_op.ya == SRC_PREP) begin
-            operand_ya <= {8'd0, prep_q};
-        end else begin
-            operand_ya <= read_slot(next_op.ya, YA_SLOTS);
-        end
-
-        operand_yb <= read_slot(next_op.yb, YB_SLOTS);
-
-        if (next_op.base == SRC_PREP) begin
-            operand_base <= 32'd196608;
-        end else begin
-            operand_base <= read_slot(next_op.base, BASE_SLOTS);
-        end
+        m1_stage     <= '{ctl.mode, ctl.sub, ctl.sat, ctl.dest_a, ctl.we_b, ctl.dest_b, ctl.neg, next_k};
+        operand_xa   <= select_xa;
+        operand_xb   <= select_xb;
+        operand_ya   <= select_ya;
+        operand_yb   <= select_yb;
+        operand_base <= select_base;
     end
 
     // ========================================================================
     // Multiply, first stage: four partial products
     // ========================================================================
-    stage_t                  m2_stage;
+    // The rounding constant lies below bit k, where the shifted base is zero,
+    // and the two share one row of the tree. A subtracting step computes
+    // floor((base * 2**k - P + 2**(k-1) - 1) / 2**k), which equals
+    // base - rnd(P, k), so the post stage only shifts and clips.
+    localparam int RW = 26;
+
+    result_t                 m2_stage;
     logic                    m2_valid;
     logic signed [40:0]      product_a_low;
     logic signed [39:0]      product_a_high;
     logic signed [40:0]      product_b_low;
     logic signed [39:0]      product_b_high;
-    logic signed [TW-1:0]    base_shifted;
+    logic [TW-1:0]           addend_a;
+    logic [RW-1:0]           round_b;
+    logic [3:0]              row_invert;
+    logic [1:0]              row_keep;
+    logic [RW-1:0]           m1_round_b;
+    logic [RW-1:0]           m1_round_a;
+    logic                    m1_negate_a;
+    logic                    m1_negate_b;
+    logic                    m1_combine;
+
+    always_comb begin
+        m1_combine  = (m1_stage.mode != MODE_DUAL);
+        m1_negate_a = m1_stage.sub;
+        m1_negate_b = m1_stage.sub ^ (m1_stage.mode == MODE_DIFF);
+        m1_round_b  = (m1_stage.k == 5'd0) ? '0 : (RW'(1) << (m1_stage.k - 5'd1));
+        m1_round_a  = m1_round_b - RW'(m1_stage.sub) + (m1_negate_a ? RW'(2) : '0)
+                    + ((m1_combine & m1_negate_b) ? RW'(2) : '0);
+    end
 
     always_ff @(posedge gated_clk) begin
-        m2_stage       <= m1_stage;
+        m2_stage       <= '{m1_stage.sat, m1_stage.dest_a, m1_stage.we_b, m1_stage.dest_b, m1_stage.neg,
+                            m1_stage.k};
         product_a_low  <= $signed(operand_xa) * $signed({1'b0, operand_ya[15:0]});
         product_a_high <= $signed(operand_xa) * $signed(operand_ya[31:16]);
         product_b_low  <= $signed(operand_xb) * $signed({1'b0, operand_yb[15:0]});
         product_b_high <= $signed(operand_xb) * $signed(operand_yb[31:16]);
-        base_shifted   <= TW'($signed(operand_base)) <<< m1_stage.k;
+        addend_a       <= (TW'($signed(operand_base)) <<< m1_stage.k) | TW'(m1_round_a);
+        round_b        <= m1_round_b;
+        row_invert     <= {{2{m1_combine & m1_negate_b}}, {2{m1_negate_a}}};
+        row_keep       <= {2{m1_combine}};
     end
 
     // ========================================================================
     // Multiply, second stage: signed rows and rounding in one carry-save tree
     // ========================================================================
-    // A subtracting step computes floor((base * 2**k - P + 2**(k-1) - 1) / 2**k),
-    // which equals base - rnd(P, k), so the post stage only shifts and clips.
-    logic [TW-1:0]        row [6];
+    logic [TW-1:0]        row [5];
     logic [TW-1:0]        row_b [3];
-    logic [TW-1:0]        round_a;
-    logic [TW-1:0]        round_b;
-    logic                 negate_a;
-    logic                 negate_b;
-    logic                 combine;
-    logic [2*TW-1:0]      level1_a;
-    logic [2*TW-1:0]      level1_b;
+    logic [2*TW-1:0]      level1;
     logic [2*TW-1:0]      level2;
     logic [2*TW-1:0]      level3;
     logic [2*TW-1:0]      level_b;
@@ -717,29 +874,20 @@ module rfc_solver_lane (
     logic signed [TW-1:0] total_b;
 
     always_comb begin
-        combine  = (m2_stage.mode != MODE_DUAL);
-        negate_a = m2_stage.sub;
-        negate_b = m2_stage.sub ^ (m2_stage.mode == MODE_DIFF);
+        row[0] = TW'(product_a_low) ^ {TW{row_invert[0]}};
+        row[1] = (TW'(product_a_high) << 16) ^ {TW{row_invert[1]}};
+        row[2] = (TW'(product_b_low) & {TW{row_keep[0]}}) ^ {TW{row_invert[2]}};
+        row[3] = ((TW'(product_b_high) << 16) & {TW{row_keep[1]}}) ^ {TW{row_invert[3]}};
+        row[4] = addend_a;
 
-        round_b = (m2_stage.k == 5'd0) ? '0 : (TW'(1) << (m2_stage.k - 5'd1));
-        round_a = round_b - TW'(m2_stage.sub) + (negate_a ? TW'(2) : '0) + ((combine & negate_b) ? TW'(2) : '0);
-
-        row[0] = TW'(product_a_low) ^ {TW{negate_a}};
-        row[1] = (TW'(product_a_high) << 16) ^ {TW{negate_a}};
-        row[2] = combine ? (TW'(product_b_low) ^ {TW{negate_b}}) : '0;
-        row[3] = combine ? ((TW'(product_b_high) << 16) ^ {TW{negate_b}}) : '0;
-        row[4] = base_shifted;
-        row[5] = round_a;
-
-        level1_a = carry_save(row[0], row[1], row[2]);
-        level1_b = carry_save(row[3], row[4], row[5]);
-        level2   = carry_save(level1_a[TW-1:0], level1_a[2*TW-1:TW], level1_b[TW-1:0]);
-        level3   = carry_save(level2[TW-1:0], level2[2*TW-1:TW], level1_b[2*TW-1:TW]);
-        total_a  = $signed(level3[TW-1:0] + level3[2*TW-1:TW]);
+        level1  = carry_save(row[0], row[1], row[2]);
+        level2  = carry_save(level1[TW-1:0], level1[2*TW-1:TW], row[3]);
+        level3  = carry_save(level2[TW-1:0], level2[2*TW-1:TW], row[4]);
+        total_a = $signed(level3[TW-1:0] + level3[2*TW-1:TW]);
 
         row_b[0] = TW'(product_b_low);
         row_b[1] = TW'(product_b_high) << 16;
-        row_b[2] = round_b;
+        row_b[2] = TW'(round_b);
         level_b  = carry_save(row_b[0], row_b[1], row_b[2]);
         total_b  = $signed(level_b[TW-1:0] + level_b[2*TW-1:TW]);
     end
@@ -792,7 +940,7 @@ module rfc_solver_lane (
             post_valid <= 1'b0;
             neg_valid  <= 1'b0;
         end else begin
-            m1_valid   <= next_op.valid;
+            m1_valid   <= ctl.valid;
             m2_valid   <= m1_valid;
             post_valid <= m2_valid;
             neg_valid  <= post_valid & post_neg;
@@ -802,29 +950,19 @@ module rfc_solver_lane (
     // ========================================================================
     // Register file
     // ========================================================================
-    // Normalizing step and shifter of each covariance slot
-    function automatic logic [6:0] norm_step_of(input int index);
-        if ((index == 0) || (index == 3) || (index == 4)) begin
-            return STEP_NORM0;
-        end else if ((index == 5) || (index == 6) || (index == 1)) begin
-            return STEP_NORM1;
+    // Normalizing step of each covariance slot
+    function automatic int norm_step_of(input logic [4:0] index);
+        for (int k = 0; k < 9; k++) begin
+            if (NORM_ORDER[k] == index) begin
+                return k;
+            end
         end
-        return STEP_NORM2;
-    endfunction
-
-    function automatic int norm_shifter_of(input int index);
-        if ((index == 0) || (index == 5) || (index == 7)) begin
-            return 0;
-        end else if ((index == 3) || (index == 6) || (index == 8)) begin
-            return 1;
-        end
-        return 2;
+        return 0;
     endfunction
 
     // Covariance slots
     for (genvar i = 0; i < 9; i++) begin : g_cov_slot
-        localparam logic [6:0] NORM_STEP = norm_step_of(i);
-        localparam int NORM_SHIFTER       = norm_shifter_of(i);
+        localparam int NORM_STEP          = norm_step_of(5'(i));
         localparam bit DIAGONAL           = (i < 3);
         localparam bit IMAGINARY          = (i == 4) || (i == 6) || (i == 8);
         localparam int PAIR               = (i < 3) ? i : (i - 3) / 2;
@@ -833,12 +971,12 @@ module rfc_solver_lane (
         always_ff @(posedge gated_clk) begin
             if (cov_done) begin
                 value <= cov_data[24*i +: 24];
-            end else if (DIAGONAL && run && (step == STEP_LOAD)) begin
+            end else if (DIAGONAL && strobe.load) begin
                 value <= loaded[PAIR];
-            end else if (IMAGINARY && run && (step == STEP_LOAD)) begin
+            end else if (IMAGINARY && strobe.load) begin
                 value <= conjugated[PAIR];
-            end else if (run && (step == NORM_STEP)) begin
-                value <= norm_out[NORM_SHIFTER];
+            end else if (strobe.norm[NORM_STEP]) begin
+                value <= norm_out;
             end else if (POST_A_SLOTS[i] && post_valid && (post_dest_a == 5'(i))) begin
                 value <= post_out_a[23:0];
             end
