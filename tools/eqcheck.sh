@@ -29,7 +29,7 @@ done
 liberty+=("$kit/fakeram_256x128.lib" "$kit/fakeregfile_128x64.lib")
 
 # Reference from the RTL, without the scan outputs
-gatesyn ref --top rodeo_rfc -G LANES=2 \
+gatesyn ref --top rodeo_rfc \
     --lib "$kit/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
     --lib "$kit/fakeram_256x128.lib" --lib "$kit/fakeregfile_128x64.lib" \
     --remove-port scan_out \

@@ -87,7 +87,7 @@ set_keep_hierarchy -all -across
 # ----------------------------------------------------------------------------
 # Design and constraints
 # ----------------------------------------------------------------------------
-read_rtl -top rodeo_rfc -parameter LANES=2 $sources
+read_rtl -top rodeo_rfc $sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -effort high -stages $out_dir/stages
