@@ -261,10 +261,10 @@ proc source_port {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] -> kind]} {
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName] -> kind]} {
             return ""
         }
-        if {$kind eq "INV"} {
+        if {$kind in {INV CKINV}} {
             set inverted [expr {!$inverted}]
         }
         set net [[$driver findITerm A] getNet]
@@ -326,7 +326,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
             dict set on_chain [$inst getName] $chain
             incr length
             set net [[$inst findITerm SI] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             break
