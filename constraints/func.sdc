@@ -50,9 +50,10 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# Core reset. The pin is asynchronous and only its synchronizer samples it.
-# A zero delay at the mean clock arrival bounds the wire to one period.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
+# Core reset. The pin is asynchronous and only its synchronizer samples it,
+# so it takes the slicer's budget to bound the wire.
+set_input_delay  {*}$core_clock -max 445 [get_ports rst_n]
+set_input_delay  {*}$core_clock -min 0   [get_ports rst_n]
 
 # FFT tones, at the notch
 set fft_inputs [get_ports {fft_tvalid fft_tdata* fft_tuser*}]
@@ -86,8 +87,9 @@ set_output_delay {*}$core_clock -min 0   $core_scan_outputs
 # ----------------------------------------------------------------------------
 set apb_clock [at_mean_arrival pclk]
 
-# APB reset, asynchronous and bounded as the core reset
-set_input_delay {*}$apb_clock 0 [get_ports presetn]
+# APB reset, asynchronous and bounded by the APB budget
+set_input_delay  {*}$apb_clock -max 1800 [get_ports presetn]
+set_input_delay  {*}$apb_clock -min 0    [get_ports presetn]
 
 # APB
 set apb_inputs  [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]

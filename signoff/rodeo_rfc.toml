@@ -36,17 +36,17 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 # ----------------------------------------------------------------------------
 # Ports without a budget in the specification
 # ----------------------------------------------------------------------------
-# The resets are synchronized inside the block, so their delay from outside
-# only decides the edge at which a reset starts or ends.
+# The resets are synchronized inside the block; each takes the budget of
+# its clock's slowest interface.
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.445]
 
 [[timing.port]]
 name     = "presetn"
 modes    = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.8]
 
 # Scan pins are static in functional mode; they get the slicer's budget.
 [[timing.port]]
