@@ -22,12 +22,17 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 
-# Cells are smaller than a pixel at this size, so their density is shown.
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# Cells are smaller than a pixel at this size, so each unit is drawn in a
+# highlight colour of its own.
+set group 0
+foreach unit {u_weight u_delay u_residual u_covariance u_merge u_sched u_lane u_regs} {
+    select -type Inst -name "${unit}*" -highlight $group
+    incr group
+}
 
 # The image needs an explicit area when no window is shown.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set dbu   [$block getDbUnitsPerMicron]
 set area  [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 600 $::env(LAYOUT_PNG)
+save_image -area $area -width 420 $::env(LAYOUT_PNG)
