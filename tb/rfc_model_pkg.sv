@@ -2,6 +2,8 @@
 // rfc_model_pkg.sv : bit-exact reference model of the canceller
 // ============================================================================
 package rfc_model_pkg;
+    timeunit 1ns;
+    timeprecision 1ps;
 
     // ========================================================================
     // Fixed-point arithmetic

@@ -458,17 +458,21 @@ module rodeo_rfc_tb;
         end
     end
 
+    // Inputs change half a nanosecond after the edge, so that no process at
+    // the edge can see them early
     task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit err, input bit may_abandon = 0);
         int waited;
         @(posedge pclk);
-        apb_psel <= 1'b1;
-        apb_penable <= 1'b0;
-        apb_pwrite <= write;
-        apb_paddr <= address;
-        apb_pwdata <= wdata;
+        #0.5;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = address;
+        apb_pwdata = wdata;
         @(posedge pclk);
-        apb_penable <= 1'b1;
+        #0.5;
+        apb_penable = 1'b1;
         waited = 0;
         rdata = '0;
         err = 1'b0;
@@ -490,9 +494,10 @@ module rodeo_rfc_tb;
                 break;
             end
         end
-        apb_psel <= 1'b0;
-        apb_penable <= 1'b0;
         apb_done_edge = edge_count;
+        #0.5;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
     endtask
 
     task automatic reg_write(logic [11:0] address, logic [31:0] value);
@@ -1335,6 +1340,11 @@ module rodeo_rfc_tb;
     // ========================================================================
     // Run: errors
     // ========================================================================
+    task automatic show_counts();
+        $display("edge %0d: missing %0d, dropped %0d, stale %0d", edge_count, model.count[0], model.count[1],
+                 model.count[3]);
+    endtask
+
     task automatic lose_run(longint first, int count);
         for (int k = 0; k < count; k++) begin
             fault_kind[first + k] = FAULT_LOSE;
@@ -1351,27 +1361,33 @@ module rodeo_rfc_tb;
         lat_min = 30;
         lat_max = 30;
 
-        // Missing, extra, mismatched and late decisions in one unbroken burst
+        // Bursts of four groups with idle cycles between them, so that the
+        // decision queue drains before the next fault
         base = out_count;
         lose_run(base + 40, 2);
-        lose_run(base + 100, 7);
-        lose_run(base + 170, 8);
-        lose_run(base + 250, 20);
-        fault_kind[base + 330] = FAULT_EXTRA;
-        fault_arg[base + 330] = 5;
-        fault_kind[base + 360] = FAULT_EXTRA;
-        fault_arg[base + 360] = 0;
-        fault_kind[base + 400] = FAULT_INDEX;
-        fault_arg[base + 400] = 1;
-        fault_kind[base + 420] = FAULT_INDEX;
-        fault_arg[base + 420] = -3;
-        fault_kind[base + 450] = FAULT_INDEX;
-        fault_arg[base + 450] = 8192;
-        fault_kind[base + 470] = FAULT_LATE;
-        fault_arg[base + 470] = 116;
-        push_groups(0, 15, 0, 0);
+        lose_run(base + 80, 7);
+        lose_run(base + 128 + 40, 8);
+        lose_run(base + 256 + 40, 20);
+        base = base + 384;
+        fault_kind[base + 10] = FAULT_EXTRA;
+        fault_arg[base + 10] = 5;
+        fault_kind[base + 30] = FAULT_EXTRA;
+        fault_arg[base + 30] = 0;
+        fault_kind[base + 50] = FAULT_INDEX;
+        fault_arg[base + 50] = 1;
+        fault_kind[base + 70] = FAULT_INDEX;
+        fault_arg[base + 70] = -3;
+        fault_kind[base + 90] = FAULT_INDEX;
+        fault_arg[base + 90] = 8192;
+        fault_kind[base + 110] = FAULT_LATE;
+        fault_arg[base + 110] = 116;
+        for (int b = 0; b < 4; b++) begin
+            push_groups(4 * b, 4 * b + 3, 0, 0);
+            push_idle(200);
+        end
         settle();
         check_registers();
+        show_counts();
 
         // 112 lost in a burst
         base = out_count;
@@ -1379,6 +1395,7 @@ module rodeo_rfc_tb;
         push_groups(16, 31, 0, 0);
         settle();
         check_registers();
+        show_counts();
 
         // A group with every decision lost is not merged; a stalled slicer
         // lets a group time out and its late decisions are dropped
@@ -1397,6 +1414,7 @@ module rodeo_rfc_tb;
         push_group(43);
         settle();
         check_registers();
+        show_counts();
         check_weights(40);
         check_weights(41);
         check_weights(42);
@@ -1406,6 +1424,7 @@ module rodeo_rfc_tb;
         last_due = edge_count + 5;
         settle();
         check_registers();
+        show_counts();
 
         // Core reset in mid-burst, owed decisions delivered after the sweep
         base = out_count;
@@ -1420,6 +1439,7 @@ module rodeo_rfc_tb;
         dec_hold = 0;
         settle();
         check_registers();
+        show_counts();
 
         // Recurrence broken: the second run of group 7 starts before the
         // first has closed, so its weights are two symbols old
@@ -1436,6 +1456,7 @@ module rodeo_rfc_tb;
         push_group(7);
         settle();
         check_registers();
+        show_counts();
         check_weights(7);
         if (model.count[3] == 0) begin
             fail("the broken recurrence did not make a stale read in the model");
