@@ -388,8 +388,11 @@ module rodeo_rfc_tb;
         tone_taken = fft_tvalid && fft_tready;
         dec_taken = dec_tvalid && dec_tready;
 
+        // Outputs are judged once the first reset has acted
         check_ready(c);
-        check_output(c);
+        if (c > 4) begin
+            check_output(c);
+        end
         if (!core_live && rst_n && fft_tready) begin
             core_live = 1;
         end
@@ -1385,6 +1388,18 @@ module rodeo_rfc_tb;
             push_groups(4 * b, 4 * b + 3, 0, 0);
             push_idle(200);
         end
+
+        // The last decision of a group accepted 125 and 126 cycles after
+        // its tone: the first is matched, the second finds it timed out
+        base = base + 128;
+        fault_kind[base + 31] = FAULT_LATE;
+        fault_arg[base + 31] = 117;
+        fault_kind[base + 63] = FAULT_LATE;
+        fault_arg[base + 63] = 118;
+        push_group(32);
+        push_idle(200);
+        push_group(33);
+        push_idle(200);
         settle();
         check_registers();
         show_counts();
