@@ -496,3 +496,35 @@ no macro power is added on top, and the macros draw at least
 ``8 x 3 + 2 x 2 = 28`` mW. The logic is estimated at about 20 mW. The grid
 feeds every bump over its 16 um pad on wide M8 and M9 straps, aiming at 2%
 of static drop against the 2.5% limit.
+
+12 Sizing
+=========
+
+The trial synthesis counted the cells of each unit, with two lanes and every
+register kept. The counts below come from the first full synthesis, before
+the RTL changes that followed it (the lane rework and the trimming of
+registers that served no function).
+
+===============  ======  =====  ===============
+Instance         Cells   Flops  Area (um2)
+===============  ======  =====  ===============
+u_input          263     176    59
+u_weight         10,683  1,279  1,480
+u_delay          2,398   791    964 with macros
+u_residual       6,772   976    980
+u_covariance     6,002   893    844
+u_merge          3,771   895    582
+u_sched          3,643   1,936  803
+u_lane[i]        13,280  1,431  1,754
+u_regs           889     292    141
+u_apb            1,256   439    209
+memory wrappers  3,724   1,952  arbiters only
+===============  ======  =====  ===============
+
+With two lanes the design came to about 67,000 synthesized cells and 72,700
+placed, against the planned 50,000. One lane removes about 13,000, so
+``LANES`` is set to 1, which comes nearest the plan. The lane was then
+reworked to 11,300 cells. At ``LANES = 1`` the synthesized netlist has
+50,487 cells and 10,760 flops, and the legal placement 53,191 cells (run
+R03 of the runs table). The refresh rule of section 8 for one lane then
+applies, and the solver queue holds at most 52 groups.

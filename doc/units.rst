@@ -30,7 +30,8 @@ Outputs, each from a flop:
   ``tone_sym[1:0]``, ``tone_start`` (first tone of a symbol),
   ``tone_stamp[7:0]`` (low bits of a free-running cycle counter at the edge
   the tone was accepted).
-- ``dec_valid``, ``dec_d[23:0]``, ``dec_index[13:0]``, ``dec_stamp[7:0]``.
+- ``dec_valid``, ``dec_d[23:0]``, ``dec_index[13:0]``. A decision taken at
+  an edge where ``fft_tready`` is 0 is discarded here.
 - ``fft_tready``, ``dec_tready`` to the ports.
 
 Inputs: ``ready`` (sweep done), ``rst``.
@@ -55,13 +56,15 @@ is the retire stream, at most one entry a cycle:
   ``ret_index[13:0]``, ``ret_sym[1:0]``.
 - ``missing_inc``, ``dropped_inc`` to the register file.
 
-Input ``sweep`` discards decisions.
+The matcher's step for port edge ``c`` is taken at edge ``c + 1``, because
+the decision port register delays every decision by one cycle.
 
 2.4 Residual, ``u_residual`` (``rfc_residual``)
 -----------------------------------------------
 
 Reads the channel vector through port 0 of the channel banks at each group
-run, forms ``e`` and passes the retire stream on with a fixed latency:
+run, forms ``e`` in three stages (products, rounding add, saturation) and
+passes the retire stream on with a fixed latency:
 ``res_valid``, ``res_matched``, ``res_e[59:0]`` (``e0, e1, e2``, each re in
 the low 10 bits), ``res_index[13:0]``, ``res_sym[1:0]``.
 
@@ -97,7 +100,10 @@ the lane that asked.
 2.8 Solver lane, ``u_lane[i]`` (``rfc_solver_lane``)
 ----------------------------------------------------
 
-Solves one group (section 5.6 of the specification) within 80 cycles. Its
+Solves one group (section 5.6 of the specification) in 69 cycles from the
+arrival of its covariance word to its weight write. It is started by
+``start`` with ``start_sym`` and answers ``busy``; the scheduler keeps the
+group of each lane and addresses the memories for it. Its
 memory ports are request and done pairs: ``cov_req`` / ``cov_done`` with
 ``cov_data[215:0]``, ``ch_req`` / ``ch_done`` with ``ch_data[95:0]``,
 ``wt_req`` / ``wt_done`` with ``wt_data[102:0]``, all for its own group.
@@ -162,4 +168,6 @@ cycles after ``pK_done``. Port 0 is served in the cycle of its request and never
 waits. Ports 1 and 2 pass through a holding register beside the macro, so
 their ``pK_done`` comes one cycle after the request at the earliest. The
 inputs ``sweep``, ``sweep_addr[7:0]`` and ``sweep_wdata[WIDTH-1:0]`` write
-both banks at once and override all ports.
+both banks at once and override all ports. The parameters ``USED``,
+``READS`` and ``WRITES`` give the bits of the word in use and the ports that
+read or write, so no register is kept that serves nothing.
