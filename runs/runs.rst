@@ -22,8 +22,25 @@ Run    Commit    LANES   Stage        Cells       WNS (ps)   TNS (ps)   Hold (ps
 R01    a94d70b   2       global pl.   72,717      -28.0      -757       n/a        n/a      n/a       n/r       r01_rvt
 R02    3dc215b   2       global pl.   71,284      +10.1      0          n/a        n/a      n/a       n/r       r01_rvt
 R03    fde05dd   1       legal pl.    53,191      +40.2      0          n/a        n/a      n/a       8,929     r03_lanes
+R04    b9949b9   1       routed       62,646      +21.1      0          -1.3       0        200 / 0   9,645     r04_route
 =====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
-not recorded for that run. R03's accumulator loop has 111.3 ps of setup
-slack at the legal placement.
+not recorded for that run. R04's slacks are those of the sign-off timing
+check (extracted, setup at SS and hold at FF), and its DRC count is the
+router's own count, then the sign-off routing check's.
+
+2 Accumulator loop
+==================
+
+The setup slack of the accumulator loop at SS, from ``make accum-slack``, is
+recorded for every run in the following table.
+
+=====  ===========  ===============
+Run    Stage        Loop slack (ps)
+=====  ===========  ===============
+R02    legal pl.    +89.2 (LANES 2)
+R03    legal pl.    +111.3
+R04    routed       +172.5 (extracted)
+=====  ===========  ===============
+
