@@ -22,18 +22,23 @@ short leg. The FFT block fills the notch at the upper right.
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size with one solver lane, and the L is placed
-at 889 ps with positive slack. The layout has not yet been routed, so no
-whole sign-off run has been made.
+testbench are complete at full size with one solver lane, the L is placed at
+889 ps with positive slack, and a first routed layout (run R04) has passed
+most of sign-off's timing and layout checks. No whole sign-off run has been
+made yet.
 
 The targets of the specification and the measured results are given below.
-Figures from a placement are estimates without extraction.
+Figures from a placement are estimates without extraction; R04's are from
+sign-off's own extraction.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup uncertainty, 5% OCV | +40.2 ps worst setup slack, TNS 0, at legal placement | run R03, fde05dd |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup uncertainty, 5% OCV | +40.2 ps at legal placement; +21.1 ps routed and extracted, both modes | runs R03 (fde05dd), R04 (b9949b9) |
+| Hold at FF | 8 ps uncertainty | -1.3 ps on 2 of 22,581 endpoints (a scan path) | run R04 |
+| Port-register skew | within 5% of the period of the mean arrival | 46.5 ps against 44.45 ps at 9 FFT registers | run R04 |
+| Routing | M1 to M7 for signals, M8 and M9 for power | routed, no overflow, sign-off routing check clean | run R04 |
 | APB clock | 4 ns, asynchronous | included in R03 | run R03 |
-| Accumulator loop | no exception, slack recorded | +111.3 ps at legal placement | run R03 |
+| Accumulator loop | no exception, slack recorded | +111.3 ps at legal placement, +172.5 ps routed | runs R03, R04 |
 | Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone | testbench, all runs |
 | Throughput | 100 tones accepted per 100 offered | 100 | testbench `workload`, sign-off bench check |
 | Placed cells | about 50,000 | 53,191 (50,487 synthesized) | run R03 |
@@ -41,15 +46,18 @@ Figures from a placement are estimates without extraction.
 | SLVT share | at most 25% of cells | 11.0% | run R03 |
 | Port budgets, derates, exceptions | as the limits give them | early sign-off passes (lock, placement, sdc, constrained, exceptions) | run R03 |
 | Scan | full scan, 16 chains, chain 15 on `pclk` | 16 chains stitched by location, 15 of 705 or 706 flops and one of 175 | run R03 |
-| Hold at FF, IR drop, DRC, LVS | hold 8 ps uncertainty, drop within 2.5% per rail | not yet run | |
+| IR drop, power, DRC, LVS | drop within 2.5% per rail | not yet run | |
 | Sign-off | SIGNOFF PASS | not run whole | |
 
 What is closed: function against the bit-exact model in every bench run,
-placement at 889 ps with positive slack, the early constraint checks, and
-the equivalence of the placed netlist with the RTL. What is open is listed
-in [signoff/pending](signoff/pending): routing, the clock tree, every layout
-and timing check of a whole sign-off run, IR drop, and the project's own
-scan-shift and four-state simulations.
+placement at 889 ps with positive slack, the early constraint checks, the
+equivalence of the placed netlist with the RTL, and on the routed layout
+setup in both modes, routing, grid, macros, electrical limits and
+constraints. What is open is listed in [signoff/pending](signoff/pending):
+two hold endpoints and the port-register skew of R04, the checks that no
+run has made yet (power, IR drop, DRC, LVS, gate simulation, equivalence
+and crossings of the routed netlist), and the project's own scan-shift and
+four-state simulations.
 
 ## Building and testing
 
