@@ -64,8 +64,9 @@ R2-1   No unit conjugates the weights. With h = (1, j, 0)  high      The output 
 R2-2   Coherent interference saturates one diagonal sum    high      The residual drops five more bits, so a full-scale  ``saturate``, ``random``
        while the others do not, the second pivot turns               port sample gives at most 256 per component
        negative and the weights freeze                               (specification 5.2)
-R2-3   Static drop is signed off for one bump alignment,   medium    Open. Sign-off checks one bump position; the        not yet run
-       while eight instances see different ones                      worst offsets and orientations are to be run
+R2-3   Static drop is signed off for one bump alignment,   medium    Open. Until the worst offsets and orientations      not yet run
+       while eight instances see different ones                      are analysed, the integration notes require
+                                                                     unmirrored instances with origins on the bump grid
 R2-4   Two adjacent lost decisions discard every later     high      Ordered matching with an 8-entry decision queue     ``errors`` (losses of 2 to 112)
        decision of the symbol                                        (specification 5.1); a group with no matched
                                                                      decision is not merged. A loss of more than seven

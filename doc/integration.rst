@@ -1,0 +1,62 @@
+.. ============================================================================
+.. integration.rst : rodeo-rfc integration notes
+.. ============================================================================
+
+===========================
+rodeo-rfc integration notes
+===========================
+
+1 Hand-off
+==========
+
+The block is delivered as one hardened level, ``rodeo_rfc``, with the views
+listed below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
+from the routed database. The views of the current state are not signed off
+(see the README).
+
+=====================  ========================================================
+View                   Content
+=====================  ========================================================
+``rodeo_rfc.gds``      layout, macros as the kit's abstracts
+``rodeo_rfc.lef``      abstract with the L outline, pins and obstructions
+``rodeo_rfc_slow.lib``  timing model at SS, 0.63 V, 100 C
+``rodeo_rfc_fast.lib``  timing model at FF
+``rodeo_rfc.v``        routed netlist
+``rodeo_rfc.spef``     parasitics of the routed layout
+``func.sdc``           functional constraints
+``shift.sdc``          scan shift constraints
+=====================  ========================================================
+
+The timing models are written one corner to a session, from the functional
+constraints without their driving cells, because the model would otherwise
+count the driver into every arc.
+
+2 Placement on the chip
+=======================
+
+The block is an L. The FFT block fills the notch at the upper right of the
+bounding box and abuts the notch's vertical edge, where the FFT pins stand.
+The FEQ and slicer pins are on the top edge of the long leg, and APB, clocks,
+resets and scan on the bottom edge.
+
+Static drop was analysed with one VDD and one VSS bump every 50 um in each
+direction, with one bump over the delay-line macros, and the supply pins on
+M9. Other bump offsets and mirrored instances change the drop, and have not
+been analysed. Until they are, every instance must be placed unmirrored,
+with its origin on the 50 um bump grid at the same offset as in the analysis.
+
+3 Clocks and resets
+===================
+
+``clk`` and ``pclk`` are asynchronous. Each reset is synchronized inside the
+block in its own domain, so each clock must run while its reset is asserted,
+and a reset takes effect two edges after the pin changes. ``scan_mode`` must
+be 0 in functional use, and ``scan_en`` 0 outside scan shift.
+
+4 Supplies and drop
+===================
+
+The block's supply pins are on M9. Its own static drop adds to that of the
+chip's grid, so the chip's budget of 2.5% per rail is shared between the
+levels, and the block's figure from its sign-off run must be subtracted
+from what remains for the chip.
