@@ -22,6 +22,10 @@ LAYOUT       := $(OPENROAD_EXE) -threads $(THREADS) -exit
 # tools/bench.sh WORK_DIR runs every run of design.json's bench.
 BENCH := tools/bench.sh
 
+# tools/simulate.sh FILE_LIST TOP [PLUSARGS..] runs one testbench in four
+# states, for the project's own checks.
+SIMULATE := tools/simulate.sh
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
