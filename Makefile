@@ -140,6 +140,23 @@ accum-slack:
 	grep -E '^(accumulator loop|PASS|FAIL) ' $(FLOW)/logs/accum_slack_$(ACCUM_STAGE).log
 	grep -q '^PASS accum_slack' $(FLOW)/logs/accum_slack_$(ACCUM_STAGE).log
 
+# Shift through every scan chain of the routed netlist.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
+SCAN_WORK    ?= $(BUILD)/scan_shift
+
+.PHONY: scan-shift four-state
+scan-shift:
+	SIMULATE="$(SIMULATE)" scripts/scan_shift.sh $(SCAN_WORK) $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# No unknown control output after reset, on the RTL and the routed netlist.
+FOUR_STATE_RTL     ?= rtl
+FOUR_STATE_NETLIST ?= $(RESULTS)/6_final.v
+FOUR_STATE_WORK    ?= $(BUILD)/four_state
+
+four-state:
+	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(FOUR_STATE_WORK) $(FOUR_STATE_RTL) $(FOUR_STATE_NETLIST)
+
 signoff: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml
 
