@@ -50,5 +50,13 @@ arrival of the port registers. The router's 200 markers are end-of-line and
 short markers between the FFT pins and the region outside the polygon die.
 Sign-off's own routing check finds none of them.
 
+The project's own checks were run on the routed netlist. The scan-shift
+simulation shifted 2,400 bits through each of the 16 chains (15 of 705 or
+706 flops on ``clk``, one of 175 on ``pclk``) and every chain returned them
+after exactly its length (SCAN PASS). The four-state simulation from an
+unknown start found no control output unknown after reset, and all 125
+reset flops behind clock gates known, in the RTL and in the routed netlist
+(FOUR-STATE PASS).
+
 Next: a larger hold margin or a hold ECO on the routed database, a tree that
 holds the port registers to the mean, and the remaining sign-off checks.
