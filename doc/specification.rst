@@ -403,6 +403,13 @@ other flop takes a synchronous reset from it. Assertion and release both take
 effect two edges after the pin changes, so the clock must run during reset.
 With ``scan_mode = 1`` the synchronizer output is replaced by the pin.
 
+In cycles: if ``rst_n`` is first sampled low at edge ``n``, every core flop is
+cleared at edge ``n + 2``. A tone accepted at edge ``n`` or later is lost,
+and from edge ``n + 2`` on ``feq_tvalid``, ``fft_tready`` and ``dec_tready``
+are 0. Tones already in the tone path leave it normally up to that edge, so
+the FEQ may still sample a tone at edges ``n + 1`` and ``n + 2``. The APB
+domain behaves the same with ``presetn`` on ``pclk``.
+
 A core reset alone clears the core pipeline, the register file, the delay
 line, the decision queue, the accumulator and the solver queue, then runs the
 memory sweep. ``fft_tready`` is low until the sweep ends. ``dec_tready`` is
