@@ -59,9 +59,11 @@ and is entered with its outcome in this design.
 =====  ==================================================  ========  ==================================================  ===================================
 Item   Failing case                                        Severity  Fix                                                 Covered by
 =====  ==================================================  ========  ==================================================  ===================================
-R2-1   No unit conjugates the weights. With h = (1, j, 0)  high      The output is ``w^H y``; the weight unit alone      ``solver`` (output compared with
-       and a clean tone the output cancels to zero                   takes the conjugate (specification 4.1)             the transmitted decision)
-R2-2   Coherent interference saturates one diagonal sum    high      The residual drops five more bits, so a full-scale  ``saturate``, ``random``
+R2-1   No unit conjugates the weights. With h = (1, j, 0)  high      The output is ``w^H y``; the weight unit alone      ``solver``: with h = (1, j, 0) the
+       and a clean tone the output cancels to zero                   takes the conjugate (specification 4.1)             output's correlation with the
+                                                                                                                         transmitted decision is 0.997
+R2-2   Coherent interference saturates one diagonal sum    high      The residual drops five more bits, so a full-scale  ``saturate`` (every entry reaches
+                                                                                                                         its rail), ``random``
        while the others do not, the second pivot turns               port sample gives at most 256 per component
        negative and the weights freeze                               (specification 5.2)
 R2-3   Static drop is signed off for one bump alignment,   medium    Open. Until the worst offsets and orientations      not yet run

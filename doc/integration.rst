@@ -14,18 +14,18 @@ listed below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
 from the routed database. The views of the current state are not signed off
 (see the README).
 
-=====================  ========================================================
-View                   Content
-=====================  ========================================================
-``rodeo_rfc.gds``      layout, macros as the kit's abstracts
-``rodeo_rfc.lef``      abstract with the L outline, pins and obstructions
+======================  =======================================================
+View                    Content
+======================  =======================================================
+``rodeo_rfc.gds``       layout, macros as the kit's abstracts
+``rodeo_rfc.lef``       abstract with the L outline, pins and obstructions
 ``rodeo_rfc_slow.lib``  timing model at SS, 0.63 V, 100 C
 ``rodeo_rfc_fast.lib``  timing model at FF
-``rodeo_rfc.v``        routed netlist
-``rodeo_rfc.spef``     parasitics of the routed layout
-``func.sdc``           functional constraints
-``shift.sdc``          scan shift constraints
-=====================  ========================================================
+``rodeo_rfc.v``         routed netlist
+``rodeo_rfc.spef``      parasitics of the routed layout
+``func.sdc``            functional constraints
+``shift.sdc``           scan shift constraints
+======================  =======================================================
 
 The timing models are written one corner to a session, from the functional
 constraints without their driving cells, because the model would otherwise

@@ -2,9 +2,9 @@
 .. r01_rvt.rst : runs R01 and R02, threshold voltages at placement
 .. ============================================================================
 
-=======================================
+=========================================
 R01 and R02: threshold voltages in repair
-=======================================
+=========================================
 
 R01 placed the first full netlist (two lanes, 66,996 synthesized cells) in
 the L at 54%. Global placement missed 889 ps by 28.0 ps, with 90 failing
