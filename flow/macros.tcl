@@ -18,24 +18,10 @@ set site       [$first_row getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# The inner corner of the L is the one polygon point off the bounding box.
-# The point list is a Tcl list in one tool and a vector object in another.
-set points [[$block getDieAreaPolygon] getPoints]
-if {[llength [lindex $points 0]] != 2} {
-    set vector $points
-    set points {}
-    for {set index 0} {$index < [$vector size]} {incr index} {
-        set point [$vector get $index]
-        lappend points [list [$point getX] [$point getY]]
-    }
-}
-foreach point $points {
-    lassign $point x y
-    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
-        set notch_x [expr {double($x) / $dbu}]
-        set notch_y [expr {double($y) / $dbu}]
-    }
-}
+source [file join [file dirname [info script]] outline.tcl]
+lassign [notch_corner $block] notch_x notch_y
+set notch_x [expr {double($notch_x) / $dbu}]
+set notch_y [expr {double($notch_y) / $dbu}]
 
 # ----------------------------------------------------------------------------
 # Macros by memory, bank and column

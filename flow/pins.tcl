@@ -12,24 +12,8 @@ set die    [$block getDieArea]
 set width  [$die xMax]
 set height [$die yMax]
 
-# The inner corner of the L is the one polygon point off the bounding box.
-# The point list is a Tcl list in one tool and a vector object in another.
-set points [[$block getDieAreaPolygon] getPoints]
-if {[llength [lindex $points 0]] != 2} {
-    set vector $points
-    set points {}
-    for {set index 0} {$index < [$vector size]} {incr index} {
-        set point [$vector get $index]
-        lappend points [list [$point getX] [$point getY]]
-    }
-}
-foreach point $points {
-    lassign $point x y
-    if {$x != [$die xMin] && $x != $width && $y != [$die yMin] && $y != $height} {
-        set notch_x $x
-        set notch_y $y
-    }
-}
+source [file join [file dirname [info script]] outline.tcl]
+lassign [notch_corner $block] notch_x notch_y
 
 # Pin shapes, in database units: 0.024 um wide, reaching 0.084 um inside.
 set pin_width  24

@@ -4,6 +4,8 @@
 # FLOORPLAN_DEF=... PLACED_DEF=... openroad -no_init -exit scripts/check_floorplan.tcl
 # Exits 1 on any miss, and on a missing input.
 
+source [file join [file dirname [info script]] .. flow outline.tcl]
+
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : ""}]
 set placed_def    [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : ""}]
 set config        [file join [file dirname [info script]] .. flow config.mk]
@@ -70,22 +72,7 @@ proc load {def} {
     set width  [$die xMax]
     set height [$die yMax]
     set notch_x ""
-    set points [[$block getDieAreaPolygon] getPoints]
-    if {[llength [lindex $points 0]] != 2} {
-        set vector $points
-        set points {}
-        for {set index 0} {$index < [$vector size]} {incr index} {
-            set point [$vector get $index]
-            lappend points [list [$point getX] [$point getY]]
-        }
-    }
-    foreach point $points {
-        lassign $point x y
-        if {$x != 0 && $x != $width && $y != 0 && $y != $height} {
-            set notch_x $x
-            set notch_y $y
-        }
-    }
+    lassign [notch_corner $block] notch_x notch_y
     if {$notch_x eq ""} {
         miss "die of $def is not an L"
         set notch_x $width
