@@ -399,6 +399,9 @@ package rfc_model_pkg;
         logic [95:0]  acc_chan;
         longint       last_sum_edge;
 
+        // Groups put into the solver queue, which may find it full
+        int           queued;
+
         // Counters and sticky bits
         int           count [5];
         bit [6:0]     sticky;
@@ -456,6 +459,7 @@ package rfc_model_pkg;
             acc_open = 0;
             acc_matched = 0;
             last_sum_edge = -1000000;
+            queued = 0;
             for (int i = 0; i < 5; i++) begin
                 count[i] = 0;
             end
@@ -686,15 +690,14 @@ package rfc_model_pkg;
                 return;
             end
             ctrl = sym_ctrl[s];
+            if (!ctrl[0]) begin
+                return;
+            end
             if (c - last_sum_edge < 8) begin
-                last_sum_edge = c;
                 increment(OVERRUN);
                 return;
             end
             last_sum_edge = c;
-            if (!ctrl[0]) begin
-                return;
-            end
             lambda = int'(ctrl[6:4]) + 1;
             for (int i = 0; i < 9; i++) begin
                 cov[g][i] = sat(cov[g][i] + rnd(acc[i] - cov[g][i], lambda), 24);
@@ -702,6 +705,7 @@ package rfc_model_pkg;
             if (lanes == 1 && (g & 1) != (s & 1)) begin
                 return;
             end
+            queued++;
             solve_edge[g] = c;
             solve_load[g] = longint'(ctrl[31:16]);
             solve_sym[g] = s;
