@@ -65,7 +65,8 @@
       "+test=errors",
       "+test=solver",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -205,6 +205,7 @@ module rodeo_rfc_tb;
     longint      ready_edge;
     longint      first_accept_edge;
     int          sweep_cycles;
+    int          unmodelled_tones;
 
     // Slicer settings and injected faults, keyed by output number
     int          lat_min;
@@ -254,7 +255,12 @@ module rodeo_rfc_tb;
         end
     endfunction
 
+    // The ready levels lag rst_n by the synchronizer and their own register,
+    // so they are judged from the fourth edge after it falls
     function automatic void check_ready(longint c);
+        if (c < rst_fall_edge + 4) begin
+            return;
+        end
         if (!rst_n) begin
             if (c >= rst_fall_edge + 4 && (fft_tready || dec_tready)) begin
                 fail("a ready is high while the core is in reset");
@@ -393,7 +399,7 @@ module rodeo_rfc_tb;
         if (c > 4) begin
             check_output(c);
         end
-        if (!core_live && rst_n && fft_tready) begin
+        if (!core_live && rst_n && fft_tready && c >= rst_fall_edge + 4) begin
             core_live = 1;
         end
         if (core_live) begin
@@ -404,6 +410,8 @@ module rodeo_rfc_tb;
                     first_accept_edge = c;
                 end
             end
+        end else if (tone_taken) begin
+            unmodelled_tones++;
         end
         if (count_rate && fft_tvalid) begin
             offered_cycles++;
@@ -1151,6 +1159,26 @@ module rodeo_rfc_tb;
         end
         check_weights(5);
         check_registers();
+
+        // A reset that holds rst_n low at a single edge, in mid-burst. The
+        // tones accepted after rst_n falls are in the pipeline when the reset
+        // acts and must never reach the FEQ.
+        push_groups(0, 7, 0, 0);
+        wait_outputs(out_count + 100);
+        dec_hold = 1;
+        unmodelled_tones = 0;
+        assert_core_reset();
+        release_core_reset();
+        wait_cycles(40);
+        dec_hold = 0;
+        if (unmodelled_tones == 0) begin
+            fail("no tone was accepted between rst_n falling and the reset acting");
+        end
+        wait_live();
+        wait_cycles(20);
+        check_after_reset();
+        settle();
+        check_registers();
     endtask
 
     // ========================================================================
@@ -1338,6 +1366,49 @@ module rodeo_rfc_tb;
         settle();
         check_registers();
         check_weights(12);
+        firmware_behind_traffic(second);
+    endtask
+
+    // Single-tone runs of odd groups keep bank 1 of the weight memory busy
+    // with the weight unit's reads and, a decision latency later, bank 1 of
+    // the channel memory with the residual's reads. Firmware waits for free
+    // cycles in both. Two idle cycles in the tones open one free cycle in
+    // each bank: the channel write of group 1 takes the first free channel
+    // cycle, and the weight read of group 5 that follows it must still end
+    // with WT_DATA holding group 5's word, not the word of the read before.
+    task automatic firmware_behind_traffic(chan_t value);
+        localparam int LATENCY = 90;
+        localparam int FIRST_IDLE = 150;
+        localparam int SECOND_IDLE = 230;
+        localparam int TONES = 520;
+        int g;
+        set_ctrl(0, 0, 0);
+        lat_min = LATENCY;
+        lat_max = LATENCY;
+        check_weights(4);
+        if (model.wt[4] == model.wt[5]) begin
+            fail("groups 4 and 5 hold the same weights, so a stale WT_DATA would pass");
+        end
+        stage_channel(value);
+        g = 3;
+        for (int k = 0; k < TONES; k++) begin
+            if (k == FIRST_IDLE || k == SECOND_IDLE) begin
+                push_idle(1);
+            end
+            stim_q.push_back(make_tone(g, 31));
+            g = (g == 511) ? 3 : g + 2;
+        end
+
+        // The residual's reads begin a tone path and a decision latency
+        // after the first tone
+        wait_cycles(LATENCY + 20);
+        commit_channel(1);
+        group_chan[1] = value;
+        check_weights(5);
+        drain();
+        check_channel(1);
+        settle();
+        check_registers();
     endtask
 
     // ========================================================================
@@ -1597,6 +1668,91 @@ module rodeo_rfc_tb;
     endtask
 
     // ========================================================================
+    // Run: counters
+    // ========================================================================
+    // A read counts as stale only with ADAPT_EN set in its own symbol and in
+    // every symbol the age limit looks back over. Symbols 0 to 3 run with
+    // ADAPT_EN 1, 1, 0, 1, so group 0 is read in symbol 3 with weights of
+    // symbol 0 or 1 while adaptation was off in symbol 2.
+    task automatic stale_after_pause();
+        int adapt [4];
+        int tag;
+        int limit;
+        adapt = '{1, 1, 0, 1};
+        for (int s = 0; s < 4; s++) begin
+            set_ctrl(adapt[s] != 0, 1, 100);
+            if (s == 3) begin
+                tag = int'(model.wt[0][102:101]);
+                limit = (model.lanes == 1) ? 2 : 1;
+                if (((3 - tag) & 3) <= limit) begin
+                    fail($sformatf("group 0 has tag %0d, so its read in symbol 3 is young enough anyway", tag));
+                end
+            end
+            push_group(0);
+            push_group(1);
+            settle();
+        end
+        expect_equal("symbol count of the model", model.sym, 3);
+        check_registers();
+    endtask
+
+    // Single-tone groups close at their tone 31. Each even group comes 8
+    // cycles after the one before and is merged, and the odd group 1 to 7
+    // cycles behind it arrives too soon and is dropped. The 256 merges of one symbol
+    // also outrun the lanes and fill the solver queue, and a late sum can
+    // meet a full queue in one cycle. The lanes' speed sets how many merges
+    // find the queue full, so the count is held between the late sums alone
+    // and the late sums plus every queued merge.
+    task automatic overrun_burst();
+        logic [31:0] first;
+        logic [31:0] again;
+        longint      low;
+        longint      high;
+        int          queued_before;
+        int          lag;
+        set_ctrl(1, 0, 1000);
+        clear_counters();
+        queued_before = model.queued;
+        for (int k = 0; k < 256; k++) begin
+            lag = 1 + k % 7;
+            stim_q.push_back(make_tone(2 * k, 31));
+            push_idle(lag - 1);
+            stim_q.push_back(make_tone(2 * k + 1, 31));
+            push_idle(7 - lag);
+        end
+        drain();
+        wait_cycles(140 * 80);
+        low = model.count[4];
+        high = low + longint'(model.queued - queued_before);
+        if (low < 256) begin
+            fail($sformatf("the model counts only %0d late sums", low));
+        end
+
+        // Two reads in a row, since a read must not clear the counter
+        reg_read(OVERRUN_CNT, first);
+        reg_read(OVERRUN_CNT, again);
+        $display("overruns %0d, of which %0d late sums and %0d merges that found the queue full",
+                 first, low, longint'(first) - low);
+        if (longint'(first) < low || longint'(first) > high) begin
+            fail($sformatf("OVERRUN_CNT is %0d, outside %0d to %0d", first, low, high));
+        end
+        expect_equal("OVERRUN_CNT read again", again, first);
+        reg_check(STATUS, "STATUS after overruns");
+        reg_check(MISSING_CNT, "MISSING_CNT");
+        reg_check(DROPPED_CNT, "DROPPED_CNT");
+        reg_check(PIVOT_CNT, "PIVOT_CNT");
+        reg_check(STALE_CNT, "STALE_CNT");
+    endtask
+
+    task automatic run_counters();
+        power_up();
+        lat_min = 40;
+        lat_max = 40;
+        stale_after_pause();
+        overrun_burst();
+    endtask
+
+    // ========================================================================
     // Run: random
     // ========================================================================
     task automatic run_random();
@@ -1685,6 +1841,7 @@ module rodeo_rfc_tb;
             "errors":     run_errors();
             "solver":     run_solver();
             "random":     run_random();
+            "counters":   run_counters();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
 
