@@ -17,13 +17,13 @@ HANDOFF := $(BUILD)/handoff
 RTL        := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
-FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)))
+FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl)))
 
 NETLIST    := $(SYNTH)/$(DESIGN).v
 PLACED     := $(RESULTS)/3_place.odb
 PLACED_DEF := $(RESULTS)/3_place.def
 
-.PHONY: all synth floorplan place cts route final gds views signoff early \
+.PHONY: all synth floorplan place cts route final gds eco views signoff early \
         eqcheck bench accum-slack ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -103,6 +103,24 @@ gds: final
 	$(ORFS) gds
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# flow/eco.tcl repairs hold and the late port registers' clock on 6_final.odb
+# and writes 7_eco.odb, .def, .v and .spef. The flow streams only 6_final.def,
+# so 7_eco.gds is streamed here by the same script, cells and technology file.
+orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+eco: final
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
+	$(ORFS) do-klayout_tech do-klayout
+	KLAYOUT_CMD="$(call orfs_value,KLAYOUT_CMD)" GDS_ALLOW_EMPTY="$(call orfs_value,GDS_ALLOW_EMPTY)" \
+	    $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$(DESIGN) \
+	        -rd in_def=$(RESULTS)/7_eco.def -rd in_files="$(call orfs_value,GDS_FILES)" \
+	        -rd seal_file= -rd layer_map= -rd out_file=$(RESULTS)/7_eco.gds \
+	        -rd tech_file=$(FLOW)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	        > $(FLOW)/logs/7_eco_gds.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Timing views come from the functional constraints without their driving
@@ -127,7 +145,8 @@ eqcheck: place
 
 early: place
 	test -f $(PLACED_DEF)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	rm -rf $(BUILD)/early
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/early
 
 bench:
 	$(BENCH) $(BUILD)/bench
