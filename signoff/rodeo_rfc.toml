@@ -1,7 +1,7 @@
 # ============================================================================
 # rodeo_rfc.toml : sign-off configuration of the block
 # ============================================================================
-include = "signoff/rodeo_rfc.limits.toml"
+include = ["signoff/rodeo_rfc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # ----------------------------------------------------------------------------
