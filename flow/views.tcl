@@ -9,7 +9,7 @@
 set corner $::env(VIEW_CORNER)
 set out    $::env(VIEW_DIR)
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/7_eco.odb
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }

@@ -2,7 +2,7 @@
 # accum_slack.tcl : setup slack of the accumulator loop at SS
 # ============================================================================
 # Run in the flow's environment with ACCUM_STAGE set to a result stem such
-# as 3_place or 6_final. A routed stage is extracted, a placed one estimated.
+# as 3_place or 7_eco. A routed stage is extracted, a placed one estimated.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set stage $::env(ACCUM_STAGE)
@@ -12,7 +12,7 @@ if {![file exists $::env(RESULTS_DIR)/$sdc]} {
 }
 load_design $stage.odb $sdc
 
-if {[string match "5_*" $stage] || [string match "6_*" $stage]} {
+if {[regexp {^[567]_} $stage]} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
     estimate_parasitics -placement

@@ -9,8 +9,8 @@ design = "design.json"
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/rodeo_rfc/synth/rodeo_rfc.v"
-def   = "build/rodeo_rfc/flow/results/final.def"
-gds   = "build/rodeo_rfc/flow/results/6_final.gds"
+def   = "build/rodeo_rfc/flow/results/7_eco.def"
+gds   = "build/rodeo_rfc/flow/results/7_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
