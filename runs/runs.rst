@@ -23,6 +23,7 @@ R01    a94d70b   2       global pl.   72,717      -28.0      -757       n/a     
 R02    3dc215b   2       global pl.   71,284      +10.1      0          n/a        n/a      n/a       n/r       r01_rvt
 R03    fde05dd   1       legal pl.    53,191      +40.2      0          n/a        n/a      n/a       8,929     r03_lanes
 R04    b9949b9   1       routed       62,646      +21.1      0          -1.3       0        200 / 0   9,645     r04_route
+R05    478a996   1       ECO          62,709      +21.3      0          +8.3       0        200 / 0   n/r       r05_eco
 =====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -42,5 +43,6 @@ Run    Stage        Loop slack (ps)
 R02    legal pl.    +89.2 (LANES 2)
 R03    legal pl.    +111.3
 R04    routed       +172.5 (extracted)
+R05    ECO          +172.5 (extracted)
 =====  ===========  ===============
 
