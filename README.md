@@ -24,8 +24,9 @@ short leg. The FFT block fills the notch at the upper right.
 The design is **not signed off**. The RTL, the reference model and the
 testbench are complete at full size with one solver lane, the L is placed at
 889 ps with positive slack, and a first routed layout (run R04) has passed
-most of sign-off's timing and layout checks. No whole sign-off run has been
-made yet.
+most of sign-off's timing and layout checks. A scripted ECO on it (run R05)
+closed the last hold and port-skew misses of those checks. No whole
+sign-off run has been completed yet.
 
 The targets of the specification and the measured results are given below.
 Figures from a placement are estimates without extraction; R04's are from
@@ -33,12 +34,12 @@ sign-off's own extraction.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup uncertainty, 5% OCV | +40.2 ps at legal placement; +21.1 ps routed and extracted, both modes | runs R03 (fde05dd), R04 (b9949b9) |
-| Hold at FF | 8 ps uncertainty | -1.3 ps on 2 of 22,581 endpoints (a scan path) | run R04 |
-| Port-register skew | within 5% of the period of the mean arrival | 46.5 ps against 44.45 ps at 9 FFT registers | run R04 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup uncertainty, 5% OCV | +40.2 ps at legal placement; +21.3 ps routed and extracted, both modes | runs R03 (fde05dd), R05 (478a996) |
+| Hold at FF | 8 ps uncertainty | +8.3 ps after the ECO (-1.3 ps on 2 endpoints before) | runs R05 (478a996), R04 |
+| Port-register skew | within 5% of the period of the mean arrival | 39.5 ps against 44.45 ps after the ECO (46.5 ps before) | runs R05, R04 |
 | Routing | M1 to M7 for signals, M8 and M9 for power | routed, no overflow, sign-off routing check clean | run R04 |
 | APB clock | 4 ns, asynchronous | included in R03 | run R03 |
-| Accumulator loop | no exception, slack recorded | +111.3 ps at legal placement, +172.5 ps routed | runs R03, R04 |
+| Accumulator loop | no exception, slack recorded | +111.3 ps at legal placement, +172.5 ps routed | runs R03, R05 |
 | Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone | testbench, all runs |
 | Throughput | 100 tones accepted per 100 offered | 100 | testbench `workload`, sign-off bench check |
 | Placed cells | about 50,000 | 53,191 (50,487 synthesized) | run R03 |
@@ -53,9 +54,8 @@ What is closed: function against the bit-exact model in every bench run,
 placement at 889 ps with positive slack, the early constraint checks, the
 equivalence of the placed netlist with the RTL, and on the routed layout
 setup in both modes, routing, grid, macros, electrical limits and
-constraints. What is open is listed in [signoff/pending](signoff/pending):
-two hold endpoints and the port-register skew of R04, the checks that no
-run has made yet (power, IR drop, DRC, LVS, gate simulation, equivalence
+constraints. What is open is listed in [signoff/pending](signoff/pending) and below:
+the checks that no run has completed yet (power, IR drop, DRC, LVS, gate simulation, equivalence
 and crossings of the routed netlist), and the project's own scan-shift and
 four-state simulations.
 
