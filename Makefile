@@ -17,14 +17,14 @@ HANDOFF := $(BUILD)/handoff
 RTL        := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
-FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl)))
+FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl flow/eco.tcl flow/port_registers.tcl,$(wildcard flow/*.tcl)))
 
 NETLIST    := $(SYNTH)/$(DESIGN).v
 PLACED     := $(RESULTS)/3_place.odb
 PLACED_DEF := $(RESULTS)/3_place.def
 
 .PHONY: all synth floorplan place cts route final gds eco views signoff early \
-        eqcheck bench accum-slack power-sources ci clean FORCE
+        eqcheck bench accum-slack port-clock power-sources ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -150,6 +150,14 @@ early: place
 
 bench:
 	$(BENCH) $(BUILD)/bench
+
+# Insertion delay and skew at the port registers, on a routed stage.
+PORT_STAGE ?= 7_eco
+port-clock:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/port_clock.tcl) RUN_LOG_NAME_STEM=port_clock_$(PORT_STAGE) \
+	    PORT_STAGE=$(PORT_STAGE) > /dev/null
+	grep -E '^(slow|fast|PASS|FAIL)' $(FLOW)/logs/port_clock_$(PORT_STAGE).log
+	grep -q '^PASS port_clock' $(FLOW)/logs/port_clock_$(PORT_STAGE).log
 
 # Bump feed points of the static drop analysis, from the routed DEF.
 power-sources:

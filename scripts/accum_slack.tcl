@@ -6,14 +6,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set stage $::env(ACCUM_STAGE)
-set sdc   $stage.sdc
-if {![file exists $::env(RESULTS_DIR)/$sdc]} {
-    set sdc 2_floorplan.sdc
-}
-load_design $stage.odb $sdc
+source [file join [file dirname [info script]] stage_sdc.tcl]
+load_design $stage.odb [stage_sdc $stage]
 
 if {[regexp {^[567]_} $stage]} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    source [file join [file dirname [info script]] extracted.tcl]
+    read_extracted $stage
 } else {
     estimate_parasitics -placement
 }
