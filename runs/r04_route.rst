@@ -36,7 +36,7 @@ Hold buffers from the tree step  7,146
 Clock latency and skew (tree)    161 to 166 ps, 4.5 ps
 Setup slack, sign-off, SS        +21.1 ps
 Hold slack, sign-off, FF         -1.3 ps (2 endpoints)
-Accumulator loop, extracted      +172.5 ps
+Accumulator loop, extracted      +117.4 ps
 Global-route overflow            0
 Router's markers                 200, all on FFT pins at the notch
 Sign-off routing check           0 markers

@@ -35,14 +35,36 @@ router's own count, then the sign-off routing check's.
 ==================
 
 The setup slack of the accumulator loop at SS, from ``make accum-slack``, is
-recorded for every run in the following table.
+recorded for every run in the following table. A first reading of R04 gave
++172.5 ps because the extracted parasitics had not reached the timer and the
+clocks were ideal. The check now passes the extraction through a SPEF and
+reads the filled layout's constraints, with propagated clocks.
+
+The insertion delay and skew at the port registers, from ``make port-clock``
+(the plan's target is 30 ps from the mean of the port registers), are listed
+below for the routed runs.
+
+=====  ======  ==================  ==================
+Run    Corner  Insertion, mean     Farthest from mean
+=====  ======  ==================  ==================
+R04    SS      282.7 ps            28.7 ps
+R04    FF      172.5 ps            19.9 ps
+R05    SS      282.1 ps            26.5 ps
+R05    FF      171.8 ps            18.9 ps
+=====  ======  ==================  ==================
+
+Sign-off's own port-skew item measures from the mean arrival of all the
+clock's registers, so it reads larger figures (46.5 ps in R04, 39.5 ps in
+R05, against its 44.45 ps).
+
+The accumulator loop slacks are listed below.
 
 =====  ===========  ===============
 Run    Stage        Loop slack (ps)
 =====  ===========  ===============
 R02    legal pl.    +89.2 (LANES 2)
 R03    legal pl.    +111.3
-R04    routed       +172.5 (extracted)
-R05    ECO          +172.5 (extracted)
+R04    routed       +117.4 (extracted)
+R05    ECO          +117.5 (extracted)
 =====  ===========  ===============
 

@@ -39,7 +39,7 @@ sign-off's own extraction.
 | Port-register skew | within 5% of the period of the mean arrival | 39.5 ps against 44.45 ps after the ECO (46.5 ps before) | runs R05, R04 |
 | Routing | M1 to M7 for signals, M8 and M9 for power | routed, no overflow, sign-off routing check clean | run R04 |
 | APB clock | 4 ns, asynchronous | included in R03 | run R03 |
-| Accumulator loop | no exception, slack recorded | +111.3 ps at legal placement, +172.5 ps routed | runs R03, R05 |
+| Accumulator loop | no exception, slack recorded | +111.3 ps at legal placement, +117.5 ps routed and extracted | runs R03, R05 |
 | Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone | testbench, all runs |
 | Throughput | 100 tones accepted per 100 offered | 100 | testbench `workload`, sign-off bench check |
 | Placed cells | about 50,000 | 53,191 (50,487 synthesized) | run R03 |
