@@ -229,11 +229,14 @@ writes the result back, and then puts the group and its symbol count into
 the solver queue. With ``LANES = 1`` only groups whose parity ``g[0]`` equals
 the symbol count's parity ``s[0]`` enter the queue.
 
-A sum whose symbol has ``ADAPT_EN = 0`` is ignored and not counted. The
-merge takes a new group sum 8 cycles after the last one at the earliest. A
-sum that arrives sooner is dropped and counted by the overrun counter. A group
-that finds the solver queue full is merged, but not queued, and is counted
-too. Neither happens in traffic that keeps to section 3.
+A sum whose symbol has ``ADAPT_EN = 0`` is ignored and not counted, and
+does not restart the spacing below. The merge takes a new group sum 8 cycles
+after the last sum it took at the earliest. A sum that arrives sooner is
+dropped and counted by the overrun counter. A group that finds the solver
+queue full is merged, but not queued, and is counted too. How many groups
+find the queue full depends on the lane's time for each solve, which is
+bounded only from above, so that count is not specified. Neither happens in
+traffic that keeps to section 3.
 
 5.5 Solver queue
 ----------------
@@ -535,3 +538,40 @@ reworked to 11,300 cells. At ``LANES = 1`` the synthesized netlist has
 50,487 cells and 10,760 flops, and the legal placement 53,191 cells (run
 R03 of the runs table). The refresh rule of section 8 for one lane then
 applies, and the solver queue holds at most 52 groups.
+
+13 Verification
+===============
+
+The reference model is bit-exact and drives the scoreboard of the top-level
+testbench, which checks every FEQ tone, the tone latency, the ready rules,
+the registers and the weight words against it. Its runs are listed below.
+All ten take about 8 s together in Verilator.
+
+================  ================================================================
+Run               Checks
+================  ================================================================
+``workload``      four symbols at 70% of cycles with adaptation on; tone rate 100
+                  per 100 offered, no stale read and no overrun
+``saturate``      every covariance entry of one group at its rail, over several
+                  symbols
+``reset_core``    core reset in mid-traffic and between symbols, access in the
+                  first cycle after the sweep, one-edge reset in a burst
+``reset_apb``     APB reset in mid-transfer, access right after it
+``apb``           every register, CTRL at symbol edges, channel writes in the
+                  idle and busy windows, weight reads during traffic, both bank 1
+                  arbiters
+``errors``        missing, extra, late and mismatched decisions, losses of 2, 7,
+                  8, 20 and 112 decisions, reset with decisions owed
+``solver``        zero, small, singular and extreme covariances, quiet port, seed
+                  table ends, complex channel against the transmitted decision
+``counters``      stale count with adaptation paused, overruns, counter reads
+``random`` (2)    random gaps, data, forgetting shift and decision latency
+================  ================================================================
+
+Of the mutants that survived the first mutant run, five were caught by the
+tests added for them. Three change nothing at the ports. A constant in the
+lane's first-pivot multiplexer reaches it only in cycles whose result is not
+written. A forced negate flag in the lane's multiply stage matters only for
+steps that already negate. The scheduler's write-group hold matters only
+with two or more lanes, which the bench cannot select, since it may not
+override parameters.
