@@ -78,3 +78,23 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-aligned, so the two low address bits are ignored"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.ack_toggle", "u_apb.req_toggle", "u_sweep.ready"]
+reason = "request and acknowledge toggles and the core-ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.pc_write", "u_apb.pc_addr", "u_apb.pc_wdata_upper", "u_apb.pc_wdata_lower", "u_apb.stage"]
+to     = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata_upper", "u_apb.req_wdata_lower", "u_apb.req_chdata"]
+reason = "request words are held from the request toggle until the acknowledge; the core takes them once the synchronized toggle has changed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.core_chdata", "u_apb.core_err", "u_apb.core_rdata"]
+to     = ["u_apb.stage", "u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "answer words are held from the acknowledge toggle until the next request; the bridge takes them once the synchronized acknowledge has changed"
