@@ -192,15 +192,24 @@ FOUR_STATE_WORK    ?= $(BUILD)/four_state
 four-state:
 	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(FOUR_STATE_WORK) $(FOUR_STATE_RTL) $(FOUR_STATE_NETLIST)
 
+# Every result from the sources to the hand-off views, the whole sign-off
+# run, and the project's own checks of what sign-off does not measure.
 signoff: views
-	$(SIGNOFF) run signoff/$(DESIGN).toml
+	scripts/run_checks.sh \
+	    "signoff:rm -rf $(BUILD)/signoff && $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff" \
+	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/7_eco.def $(LAYOUT) scripts/check_floorplan.tcl" \
+	    "slvt:python3 scripts/check_slvt.py $(RESULTS)/7_eco.def" \
+	    "accum-slack:$(MAKE) --no-print-directory accum-slack ACCUM_STAGE=7_eco" \
+	    "port-clock:$(MAKE) --no-print-directory port-clock PORT_STAGE=7_eco" \
+	    "scan-shift:$(MAKE) --no-print-directory scan-shift" \
+	    "four-state:$(MAKE) --no-print-directory four-state"
 
-# The landing checks: sources, bench, mutants and lock by sign-off, then the
-# layout through placement, its proof against the RTL, the early sign-off
-# checks and the project's own floorplan and SLVT checks.
+# The landing checks: sources, bench, coverage, mutants and lock by
+# sign-off, then the layout through placement, its proof against the RTL,
+# the early sign-off checks and the project's own floorplan and SLVT checks.
 ci:
 	scripts/run_checks.sh \
-	    "function:$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/ci/function" \
+	    "function:$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function" \
 	    "place:$(MAKE) --no-print-directory place" \
 	    "eqcheck:$(MAKE) --no-print-directory eqcheck" \
 	    "early:$(MAKE) --no-print-directory early" \
