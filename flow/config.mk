@@ -50,10 +50,13 @@ export GDS_ALLOW_EMPTY     = fake.*
 # Floorplan
 # ----------------------------------------------------------------------------
 # The L is sized from one figure: standard cells, counted with their scan
-# flops, and macros over the area of the L.
+# flops, and macros over the area of the L. The width was frozen with the
+# RTL: 189.216 um gives an L of 189.216 x 264.6 um with the notch of
+# 94.608 x 132.3 um, which the frozen netlist fills to 54.2%. An empty
+# width sizes the L from the utilization again.
 export RFC_UTILIZATION     ?= 0.54
 export RFC_ASPECT          = 1.4
-export RFC_OUTLINE_WIDTH   ?=
+export RFC_OUTLINE_WIDTH   ?= 189.216
 
 export RFC_MACRO_CHANNEL   = 8.0
 export RFC_MACRO_HALO      = 1.0
