@@ -539,6 +539,13 @@ reworked to 11,300 cells. At ``LANES = 1`` the synthesized netlist has
 R03 of the runs table). The refresh rule of section 8 for one lane then
 applies, and the solver queue holds at most 52 groups.
 
+The RTL is frozen at commit ef0f2c9. A later change of the RTL needs a
+reason from a report, a review or a failing test. With the frozen netlist
+after scan insertion, standard cells take 8,536 um2 and macros 11,798 um2,
+so the outline is frozen at a bounding box of 189.216 by 264.6 um
+(50,067 um2) with a notch of 94.608 by 132.3 um, an L of 37,550 um2 filled
+to 54.2%.
+
 13 Verification
 ===============
 
