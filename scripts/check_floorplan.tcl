@@ -332,24 +332,23 @@ if {[dict size $on_chain] != $flops} {
     miss "[expr {$flops - [dict size $on_chain]}] of $flops scan flops are on no chain"
 }
 
-# Routing layers: signal wires stop at M7
+# Routing layers: signal wires stop at M7. The DEF's regular nets are read
+# as text, since the wire objects differ between the tools.
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-            incr high_wires
-        }
+set channel    [open $placed_def]
+set in_nets    0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        set in_nets 0
+    } elseif {$in_nets} {
+        incr high_wires [regexp -all {(?:ROUTED|NEW) M(?:8|9)\M} $line]
     }
 }
+close $channel
 if {$high_wires} {
-    miss "$high_wires signal wire shapes above M7"
+    miss "$high_wires signal wire segments above M7"
 }
 
 puts "check_floorplan: $misses misses"
