@@ -18,7 +18,7 @@ from the routed database. The views of the current state are not signed off
 View                    Content
 ======================  =======================================================
 ``rodeo_rfc.gds``       layout, macros as the kit's abstracts
-``rodeo_rfc.lef``       abstract with the L outline, pins and obstructions
+``rodeo_rfc.lef``       abstract with pins and obstructions (see below)
 ``rodeo_rfc_slow.lib``  timing model at SS, 0.63 V, 100 C
 ``rodeo_rfc_fast.lib``  timing model at FF
 ``rodeo_rfc.v``         routed netlist
@@ -26,6 +26,12 @@ View                    Content
 ``func.sdc``            functional constraints
 ``shift.sdc``           scan shift constraints
 ======================  =======================================================
+
+The abstract is written by the router's tool, which gives it the bounding
+box as its size and obstructs the whole box, the notch included, so it does
+not yet let the FFT block into the notch. Until the abstract follows the L,
+the notch must be cut out of its obstructions (or given an overlap shape of
+the L) at the chip level.
 
 The timing models are written one corner to a session, from the functional
 constraints without their driving cells, because the model would otherwise
