@@ -43,3 +43,31 @@ The worst port register at SS is now ``u_weight.feq_tuser[3]`` at 39.5 ps,
 tree script: the delay-line clock pins should get a buffer of their own
 there, and hold should be repaired on extracted wires in the flow, so the
 ECO is left with less to do.
+
+Whole sign-off run
+==================
+
+A whole sign-off run was then made on R05, with the structure allowance for
+the two ignored address bits and the crossing entries added. Every check
+passed but the static drop, which read 3.33% of VDD at the delay-line
+macros:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  ir           1 of 2 items passed
+     fail drop/VDD: 3.3284 % (at most 2.5), 21 mV at
+       u_delay.u_line_high.u_macro (90.418, 183.264)
+   SIGNOFF FAIL rodeo_rfc (not signed off): 27 passed; failed: ir
+
+The power check gave 54.4 mW, 37.7 mW of it in the macros, which is above
+the 28 mW that the analysis must count, so macro power is not counted twice
+and not short. The drop at the macros' VDD pins was 21 mV, against 8 mV at
+the cells beside them and 7 mV at the macros' VSS pins, so the cause lay in
+the grid over the macros rather than in the bumps. Run R06 changes the grid.

@@ -23,7 +23,8 @@ R01    a94d70b   2       global pl.   72,717      -28.0      -757       n/a     
 R02    3dc215b   2       global pl.   71,284      +10.1      0          n/a        n/a      n/a       n/r       r01_rvt
 R03    fde05dd   1       legal pl.    53,191      +40.2      0          n/a        n/a      n/a       8,929     r03_lanes
 R04    b9949b9   1       routed       62,646      +21.1      0          -1.3       0        200 / 0   9,645     r04_route
-R05    478a996   1       ECO          62,709      +21.3      0          +8.3       0        200 / 0   n/r       r05_eco
+R05    478a996   1       ECO          62,709      +21.3      0          +8.3       0        200 / 0   9,647     r05_eco
+R06    7d54851   1       ECO          64,365      -13.1      -23.8      -24.4      0        n/r / 0   n/r       r06_grid
 =====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -51,6 +52,8 @@ R04    SS      282.7 ps            28.7 ps
 R04    FF      172.5 ps            19.9 ps
 R05    SS      282.1 ps            26.5 ps
 R05    FF      171.8 ps            18.9 ps
+R06    SS      299.6 ps            37.4 ps
+R06    FF      181.8 ps            22.5 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
@@ -66,5 +69,6 @@ R02    legal pl.    +89.2 (LANES 2)
 R03    legal pl.    +111.3
 R04    routed       +117.4 (extracted)
 R05    ECO          +117.5 (extracted)
+R06    ECO          +60.2 (extracted)
 =====  ===========  ===============
 

@@ -11,7 +11,8 @@ ASAP7 as an L-shaped level, `rodeo_rfc`, at 1.125 GHz, with ten SRAM macros.
 
 ![Legal placement of run R03, cells coloured by unit](doc/images/layout.png)
 
-The picture is the legal placement of run R03 (commit fde05dd). Macros are
+The picture is the legal placement of run R03 (commit fde05dd); the routed
+runs use the same floorplan. Macros are
 pale green. The units are drawn in colour: the weight unit (green) at the
 weight macros in the far end of the long leg, the delay line's logic
 (yellow) beside its register files on the notch edge, the residual (cyan),
@@ -21,43 +22,47 @@ short leg. The FFT block fills the notch at the upper right.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size with one solver lane, the L is placed at
-889 ps with positive slack, and a first routed layout (run R04) has passed
-most of sign-off's timing and layout checks. A scripted ECO on it (run R05)
-closed the last hold and port-skew misses of those checks. No whole
-sign-off run has been completed yet.
+The design is **not signed off**. The RTL is complete at full size with one
+solver lane and frozen at commit ef0f2c9, and the outline is frozen at an L
+of 189.216 by 264.6 um filled to 54.2%. Two routed layouts have had whole
+sign-off runs:
 
-The targets of the specification and the measured results are given below.
-Figures from a placement are estimates without extraction; R04's are from
-sign-off's own extraction.
+- Run R05 (commit 478a996, the grid before 7d54851): every check passed but
+  the static drop, 3.33% of VDD at the delay-line macros against 2.5%.
+- Run R06 (commit 7d54851, the current scripts): a denser grid over the
+  delay line brought the drop to 1.04%, but the new routing left setup,
+  hold and clock-slew misses that the ECO did not recover.
 
-| Target | Specification | Measured | Source |
+The targets of the specification and the measured results of both runs are
+given below. Figures are from sign-off's own extraction unless marked.
+
+| Target | Specification | R05 | R06 |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup uncertainty, 5% OCV | +40.2 ps at legal placement; +21.3 ps routed and extracted, both modes | runs R03 (fde05dd), R05 (478a996) |
-| Hold at FF | 8 ps uncertainty | +8.3 ps after the ECO (-1.3 ps on 2 endpoints before) | runs R05 (478a996), R04 |
-| Port-register skew | within 5% of the period of the mean arrival | 39.5 ps against 44.45 ps after the ECO (46.5 ps before) | runs R05, R04 |
-| Routing | M1 to M7 for signals, M8 and M9 for power | routed, no overflow, sign-off routing check clean | run R04 |
-| APB clock | 4 ns, asynchronous | included in R03 | run R03 |
-| Accumulator loop | no exception, slack recorded | +111.3 ps at legal placement, +117.5 ps routed and extracted | runs R03, R05 |
-| Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone | testbench, all runs |
-| Throughput | 100 tones accepted per 100 offered | 100 | testbench `workload`, sign-off bench check |
-| Placed cells | about 50,000 | 53,191 (50,487 synthesized) | run R03 |
-| Utilization of the L | 54% at the floorplan, after scan insertion | 54.1% | run R03 |
-| SLVT share | at most 25% of cells | 11.0% | run R03 |
-| Port budgets, derates, exceptions | as the limits give them | early sign-off passes (lock, placement, sdc, constrained, exceptions) | run R03 |
-| Scan | full scan, 16 chains, chain 15 on `pclk` | 16 chains stitched by location, 15 of 705 or 706 flops and one of 175 | run R03 |
-| IR drop, power, DRC, LVS | drop within 2.5% per rail | not yet run | |
-| Sign-off | SIGNOFF PASS | not run whole | |
+| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +21.3 ps | -13.1 ps on 4 endpoints (decision inputs) |
+| Hold at FF | 8 ps uncertainty | +8.3 ps | -24.4 ps on 81 endpoints (scan paths) |
+| APB clock | 4 ns, asynchronous | met | met |
+| Port-register skew (sign-off) | within 5% of the period | 39.5 ps of 44.45 | 38.8 ps of 44.45 |
+| Port registers from their mean (plan, own check) | 30 ps | 26.5 ps | 37.4 ps |
+| Clock slew at registers, TT | 60 ps | 23.6 ps | 85.3 ps at 63 pins |
+| Accumulator loop, SS (own check) | no exception, recorded | +117.5 ps | +60.2 ps |
+| Static drop per rail | 2.5% | 3.33% (VDD) | 1.04% |
+| Power at SS | | 54.4 mW, 37.7 mW in macros | 54.2 mW |
+| Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone | same RTL |
+| Throughput | 100 tones per 100 offered | 100 | 100 |
+| Placed cells | about 50,000 | 62,709 (50,768 synthesized) | 64,365 |
+| Utilization of the L | 54% at the floorplan | 54.2% | 54.1% |
+| SLVT share (own check) | at most 25% | 10.2% | 3.4% |
+| Routing | M1 to M7, M8 and M9 for power | clean, no overflow | clean |
+| DRC, LVS, gate simulation, equivalence, crossings | clean | pass | pass |
+| Scan (own check) | 16 chains | 15 of 705 or 706 flops and one of 175, shift passes | shift passes |
+| Four-state after reset (own check) | no unknown control output | pass | pass |
+| Sign-off | SIGNOFF PASS | FAIL on ir | FAIL on slack and clocks |
 
-What is closed: function against the bit-exact model in every bench run,
-placement at 889 ps with positive slack, the early constraint checks, the
-equivalence of the placed netlist with the RTL, and on the routed layout
-setup in both modes, routing, grid, macros, electrical limits and
-constraints. What is open is listed in [signoff/pending](signoff/pending) and below:
-the checks that no run has completed yet (power, IR drop, DRC, LVS, gate simulation, equivalence
-and crossings of the routed netlist), and the project's own scan-shift and
-four-state simulations.
+What is open is listed in [signoff/pending](signoff/pending). The next work
+is in the record of run R06: a buffer of their own for the delay-line
+macros' clock pins in the clock-tree script, hold repair on extracted wires
+in the flow, and an ECO that spreads late port registers over several
+buffers. The hand-off abstract also still obstructs the notch.
 
 ## Building and testing
 
