@@ -24,7 +24,7 @@ R02    3dc215b   2       global pl.   71,284      +10.1      0          n/a     
 R03    fde05dd   1       legal pl.    53,191      +40.2      0          n/a        n/a      n/a       8,929     r03_lanes
 R04    b9949b9   1       routed       62,646      +21.1      0          -1.3       0        200 / 0   9,645     r04_route
 R05    478a996   1       ECO          62,709      +21.3      0          +8.3       0        200 / 0   9,647     r05_eco
-R06    7d54851   1       ECO          64,365      -13.1      -23.8      -24.4      0        n/r / 0   n/r       r06_grid
+R06    7d54851   1       ECO          64,365      -13.1      -23.8      -24.4      0        n/r / 0   9,836     r06_grid
 =====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was

@@ -46,7 +46,7 @@ given below. Figures are from sign-off's own extraction unless marked.
 | Clock slew at registers, TT | 60 ps | 23.6 ps | 85.3 ps at 63 pins |
 | Accumulator loop, SS (own check) | no exception, recorded | +117.5 ps | +60.2 ps |
 | Static drop per rail | 2.5% | 3.33% (VDD) | 1.04% |
-| Power at SS | | 54.4 mW, 37.7 mW in macros | 54.2 mW |
+| Power at SS | | 54.4 mW, 37.7 mW in macros | 54.2 mW, 37.7 mW in macros |
 | Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone | same RTL |
 | Throughput | 100 tones per 100 offered | 100 | 100 |
 | Placed cells | about 50,000 | 62,709 (50,768 synthesized) | 64,365 |
