@@ -24,7 +24,7 @@ PLACED     := $(RESULTS)/3_place.odb
 PLACED_DEF := $(RESULTS)/3_place.def
 
 .PHONY: all synth floorplan place cts route final gds eco views signoff early \
-        eqcheck bench accum-slack port-clock power-sources ci clean FORCE
+        equivalence bench accum-slack port-clock power-sources ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -140,8 +140,8 @@ views: eco
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-eqcheck: place
-	$(EQUIVALENCE) $(PLACED) $(SYNTH) $(BUILD)/eqcheck $(RTL)
+equivalence: place
+	$(EQUIVALENCE) $(PLACED) $(SYNTH) $(BUILD)/equivalence $(RTL)
 
 early: place
 	test -f $(PLACED_DEF)
@@ -211,7 +211,7 @@ ci:
 	scripts/run_checks.sh \
 	    "function:$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function" \
 	    "place:$(MAKE) --no-print-directory place" \
-	    "eqcheck:$(MAKE) --no-print-directory eqcheck" \
+	    "equivalence:$(MAKE) --no-print-directory equivalence" \
 	    "early:$(MAKE) --no-print-directory early" \
 	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(PLACED_DEF) $(LAYOUT) scripts/check_floorplan.tcl" \
 	    "slvt:python3 scripts/check_slvt.py $(PLACED_DEF)"
