@@ -151,13 +151,18 @@ early: place
 bench:
 	$(BENCH) $(BUILD)/bench
 
+# A check script in the flow's environment, on one result stage: it prints
+# its figures and PASS or FAIL with its name, and the log decides.
+define stage_check
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(1)_$(3) $(2)=$(3) > /dev/null || true
+	grep -E '^(slow:|fast:|accumulator loop|PASS|FAIL)' $(FLOW)/logs/$(1)_$(3).log
+	grep -q '^PASS $(1)' $(FLOW)/logs/$(1)_$(3).log
+endef
+
 # Insertion delay and skew at the port registers, on a routed stage.
 PORT_STAGE ?= 7_eco
 port-clock:
-	$(ORFS) run RUN_SCRIPT=$(abspath scripts/port_clock.tcl) RUN_LOG_NAME_STEM=port_clock_$(PORT_STAGE) \
-	    PORT_STAGE=$(PORT_STAGE) > /dev/null
-	grep -E '^(slow|fast|PASS|FAIL)' $(FLOW)/logs/port_clock_$(PORT_STAGE).log
-	grep -q '^PASS port_clock' $(FLOW)/logs/port_clock_$(PORT_STAGE).log
+	$(call stage_check,port_clock,PORT_STAGE,$(PORT_STAGE))
 
 # Bump feed points of the static drop analysis, from the routed DEF.
 power-sources:
@@ -170,10 +175,7 @@ power-sources:
 # Setup slack of the accumulator loop at SS, on a placed or routed stage.
 ACCUM_STAGE ?= 7_eco
 accum-slack:
-	$(ORFS) run RUN_SCRIPT=$(abspath scripts/accum_slack.tcl) RUN_LOG_NAME_STEM=accum_slack_$(ACCUM_STAGE) \
-	    ACCUM_STAGE=$(ACCUM_STAGE) > /dev/null
-	grep -E '^(accumulator loop|PASS|FAIL) ' $(FLOW)/logs/accum_slack_$(ACCUM_STAGE).log
-	grep -q '^PASS accum_slack' $(FLOW)/logs/accum_slack_$(ACCUM_STAGE).log
+	$(call stage_check,accum_slack,ACCUM_STAGE,$(ACCUM_STAGE))
 
 # Shift through every scan chain of the routed netlist.
 SCAN_NETLIST ?= $(RESULTS)/7_eco.v
