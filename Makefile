@@ -17,7 +17,7 @@ HANDOFF := $(BUILD)/handoff
 RTL        := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
-FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl flow/eco.tcl flow/port_registers.tcl,$(wildcard flow/*.tcl)))
+FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl)))
 
 NETLIST    := $(SYNTH)/$(DESIGN).v
 PLACED     := $(RESULTS)/3_place.odb
@@ -124,7 +124,8 @@ eco: final
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Timing views come from the functional constraints without their driving
-# cells, which the timing model would count into every arc.
+# cells, which the timing model would count into every arc. The abstract's
+# obstructions cover the bounding box, and are cut to the L.
 views: eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -136,6 +137,8 @@ views: eco
 	    $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	        VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(BUILD)/views.sdc) VIEW_DIR=$(abspath $(HANDOFF)); \
 	done
+	mv $(HANDOFF)/$(DESIGN).lef $(BUILD)/abstract_box.lef
+	python3 scripts/lef_outline.py clip $(BUILD)/abstract_box.lef $(RESULTS)/7_eco.def $(HANDOFF)/$(DESIGN).lef
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -204,7 +207,8 @@ signoff: views
 	    "accum-slack:$(MAKE) --no-print-directory accum-slack ACCUM_STAGE=7_eco" \
 	    "port-clock:$(MAKE) --no-print-directory port-clock PORT_STAGE=7_eco" \
 	    "scan-shift:$(MAKE) --no-print-directory scan-shift" \
-	    "four-state:$(MAKE) --no-print-directory four-state"
+	    "four-state:$(MAKE) --no-print-directory four-state" \
+	    "lef-outline:python3 scripts/lef_outline.py check $(HANDOFF)/$(DESIGN).lef $(RESULTS)/7_eco.def"
 
 # The landing checks: sources, bench, coverage, mutants and lock by
 # sign-off, then the layout through placement, its proof against the RTL,

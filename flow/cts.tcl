@@ -5,9 +5,9 @@
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
-# Each pin joins a leaf net of the register tree whose clock comes from the
-# same port through buffers alone, so the macro is clocked with the registers
-# around it and no clock gate stands in its path.
+# Each macro is clocked from the register tree, through buffers alone from
+# the same port, so it is clocked with the registers around it and no clock
+# gate stands in its path.
 set block [ord::get_db_block]
 
 proc ungated_root {net} {
@@ -55,37 +55,78 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each pin joins the net that feeds the leaf buffer nearest to it, so that it
-# is clocked one buffer ahead of the registers there, to pay for its wire.
+# Each macro gets a clock buffer of its own, beside the leaf buffer nearest
+# to its clock pins and fed from the net that feeds that leaf. The macro is
+# then clocked about one leaf load ahead of the registers there, which pays
+# for its wire, while the feed net takes one buffer input in place of the
+# macro pins' 25 fF each, which had slowed every leaf below it.
+source [file join [file dirname [info script]] port_registers.tcl]
+set macro_pins [dict create]
 foreach pin $::macro_clock_pins {
     lassign $pin iterm root
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend macro_pins [[$iterm getInst] getName] $pin
+}
+set index 0
+dict for {macro pins} $macro_pins {
+    set pin_x 0
+    set pin_y 0
+    foreach pin $pins {
+        set box [[lindex $pin 0] getBBox]
+        incr pin_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+        incr pin_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+    }
+    set root [lindex $pins 0 1]
     set best ""
     set best_distance 1e18
     dict for {net leaf} $leaves {
         lassign $leaf leaf_root feed x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$leaf_root eq $root && $distance < $best_distance} {
-            set best $feed
+            set best [list $feed $x $y]
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        utl::error FLW 962 "No register leaf of $root for [[$iterm getInst] getName]."
+        utl::error FLW 962 "No register leaf of $root for $macro."
     }
-    $iterm connect $best
-    utl::info FLW 963 [format "%s joins %s, %.1f um from its buffer." \
-        [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    lassign $best feed x y
+    set buffer [clock_buffer clkbuf_macro_$index BUFx12_ASAP7_75t_L $feed $x $y]
+    set net    [[$buffer findITerm Y] getNet]
+    foreach pin $pins {
+        [lindex $pin 0] connect $net
+    }
+    utl::info FLW 963 [format "%s takes %s from %s, %.1f um from its leaf buffer." \
+        $macro [$buffer getName] [$feed getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    incr index
 }
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The plan holds each port register within 30 ps of the mean arrival. Those
+# that the tree clocks more than 20 ps late at SS, by placement estimates,
+# get a buffer from their leaf's feed; the ECO on the routed block repeats
+# this for any that extraction still finds late.
+set ::clock_tree_built 1
+read_sdc $::env(RFC_SDC_FILE)
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set late {}
+foreach pin [port_register_clock_pins] {
+    set arrival [clock_arrival $pin slow]
+    if {$arrival ne "" && $arrival - $mean > 20.0} {
+        lappend late $pin
+    }
+}
+utl::info FLW 964 [format "%d port registers more than 20 ps after the mean arrival of %.1f ps." [llength $late] $mean]
+clock_registers_earlier $late clkbuf_early
 
 # ----------------------------------------------------------------------------
 # Timing repair with the built tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which the constraints can
-# give only once the tree exists, so they are read again here.
-set ::clock_tree_built 1
+# give only once the tree exists, so they are read again here, with the
+# tree as changed above.
 read_sdc $::env(RFC_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper

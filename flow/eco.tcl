@@ -27,7 +27,6 @@ foreach corner $::env(CORNERS) {
 }
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -84,113 +83,110 @@ proc cell_states {} {
     return $states
 }
 
-remove_fillers
-global_route -start_incremental
-set before [cell_states]
-
 # ----------------------------------------------------------------------------
-# Late port registers
+# One round: edits, legalization and routing of the touched nets
 # ----------------------------------------------------------------------------
-# Registers within 4 ps of the limit at SS leave their leaf for a buffer of
-# their own, fed from the net that feeds their leaf buffer and placed at its
-# driver, so they are clocked about one leaf buffer earlier.
-set late_limit [expr {$skew_limit - 4.0}]
-set mean       [mean_clock_arrival clk slow]
-set late       {}
-foreach pin $port_clock_pins {
-    set arrival [clock_arrival $pin slow]
-    if {$arrival eq "" || $arrival - $mean <= $late_limit} {
-        continue
-    }
-    set leaf   [[sta::sta_to_db_pin $pin] getNet]
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set feed [[[$driver getInst] findITerm A] getNet]
-    dict lappend late [$feed getName] $pin
-}
-
-set branch 0
-dict for {feed_name pins} $late {
-    set feed   [$block findNet $feed_name]
-    set driver [[$feed getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
-                    -load_pins_on_diff_nets -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                    -buffer_name clkbuf_port_$branch -net_name clknet_port_$branch]
-    set input [[sta::sta_to_db_inst $buffer] findITerm A]
-    $input disconnect
-    $input connect $feed
-    utl::report "[get_full_name $buffer] on $feed_name drives [llength $pins] late port registers"
-    foreach pin $pins {
-        utl::report [format "  %s at %+.1f ps" [get_full_name $pin] [expr {[clock_arrival $pin slow] - $mean}]]
-    }
-    incr branch
-}
-
-# ----------------------------------------------------------------------------
-# Hold repair
-# ----------------------------------------------------------------------------
-# The margin covers the gap between this extraction and sign-off's, which
-# was about 1 ps on the worst hold path.
-repair_timing -hold -hold_margin 3
-
-# ----------------------------------------------------------------------------
-# Legalization of the new and resized cells
-# ----------------------------------------------------------------------------
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        dict set changed $name 1
-    }
-}
-
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------------
-# A net is touched where one of its cells is new, resized or moved, or where
+# The edits run between the start and end of an incremental global route.
+# New and resized cells are legalized with every other cell locked, and a
+# net is rerouted where one of its cells is new, resized or moved, or where
 # one of its pins changed nets.
-set after   [cell_states]
-set touched {}
-dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-        continue
-    }
-    set nets [lindex $state 3]
-    if {[dict exists $before $name]} {
-        lappend nets {*}[lindex [dict get $before $name] 3]
-    }
-    foreach net $nets {
-        if {$net ne ""} {
-            dict set touched $net 1
+proc eco_round {round edits} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    set before [cell_states]
+    uplevel #0 $edits
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            dict set changed $name 1
         }
     }
-}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set after   [cell_states]
+    set touched {}
+    dict for {name state} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        set nets [lindex $state 3]
+        if {[dict exists $before $name]} {
+            lappend nets {*}[lindex [dict get $before $name] 3]
+        }
+        foreach net $nets {
+            if {$net ne ""} {
+                dict set touched $net 1
+            }
+        }
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::report "round $round: [dict size $changed] cells new or resized, [dict size $touched] nets rerouted"
+
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+    # Timing then reads the new wires
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/7_eco_round.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_round.spef
     }
 }
-utl::report "[dict size $changed] cells new or resized, [dict size $touched] nets rerouted"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Round 1: late port registers and hold
+# ----------------------------------------------------------------------------
+# Port registers more than 30 ps (the plan's figure) after the mean arrival
+# at SS get a buffer from their leaf's feed, in clusters that each hold the
+# clock slew limit. Hold is then repaired on the extracted wires; the margin
+# covers the gap between this extraction and sign-off's, which was about
+# 1 ps on the worst hold path.
+set mean [mean_clock_arrival clk slow]
+set late {}
+foreach pin $port_clock_pins {
+    set arrival [clock_arrival $pin slow]
+    if {$arrival ne "" && $arrival - $mean > 30.0} {
+        lappend late $pin
+        utl::report [format "late port register %s at %+.1f ps" [get_full_name $pin] [expr {$arrival - $mean}]]
+    }
+}
+eco_round 1 {
+    clock_registers_earlier $late clkbuf_port
+    repair_timing -hold -hold_margin 3
+}
+report_port_skew "round 1"
+
+# ----------------------------------------------------------------------------
+# Further rounds: hold on the rerouted wires
+# ----------------------------------------------------------------------------
+# Repair in a round sees estimates on the nets it touches; their detailed
+# wires can leave a few endpoints short, which the next round repairs.
+for {set round 2} {$round <= 3 && [worst_slack -min] < 0.0} {incr round} {
+    eco_round $round {
+        repair_timing -hold -hold_margin 3
+    }
+    report_port_skew "round $round"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -205,12 +201,6 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
 }
 report_port_skew after
-dict for {feed_name pins} $late {
-    foreach pin $pins {
-        utl::report [format "  %s at %+.1f ps" [get_full_name $pin] \
-                         [expr {[clock_arrival $pin slow] - [mean_clock_arrival clk slow]}]]
-    }
-}
 
 write_db $::env(RESULTS_DIR)/7_eco.odb
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# port_registers.tcl : clock pins and arrivals of the port registers
+# port_registers.tcl : port registers, their clock arrivals and clock buffers
 # ============================================================================
 
 # Clock arrival at a register pin, midway between early and late, as
@@ -29,4 +29,78 @@ proc port_register_clock_pins {} {
         }
     }
     return [dict values $clock_pins]
+}
+
+# ----------------------------------------------------------------------------
+# Earlier clock for chosen registers
+# ----------------------------------------------------------------------------
+# Registers that must be clocked earlier leave their leaf for a buffer of
+# their own, fed from the net that feeds their leaf buffer, so their clock
+# skips the leaf buffer's load. The registers of one feed are split by
+# location into clusters of at most max_loads, each with a buffer at its
+# centre. Returns the new buffers.
+proc cluster_by_location {points max_loads} {
+    if {[llength $points] <= $max_loads} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half   [expr {[llength $sorted] / 2}]
+    concat [cluster_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+           [cluster_by_location [lrange $sorted $half end] $max_loads]
+}
+
+# A clock buffer NAME of master CELL at x, y (database units), fed from the
+# net FEED and driving a new net clknet_NAME
+proc clock_buffer {name cell feed x y} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net    [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+proc clock_registers_earlier {pins prefix {max_loads 12} {cell BUFx8_ASAP7_75t_L}} {
+    set block [ord::get_db_block]
+    set feeds [dict create]
+    foreach pin $pins {
+        set iterm  [sta::sta_to_db_pin $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            continue
+        }
+        set leaf_buffer [$driver getInst]
+        if {![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        dict lappend feeds [[[$leaf_buffer findITerm A] getNet] getName] \
+            [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set buffers {}
+    dict for {feed_name points} $feeds {
+        set feed [$block findNet $feed_name]
+        foreach cluster [cluster_by_location $points $max_loads] {
+            set index [llength $buffers]
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $cluster {lindex $point 0}]] / double([llength $cluster]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster]))}]
+            set buffer [clock_buffer ${prefix}_$index $cell $feed $x $y]
+            set net    [[$buffer findITerm Y] getNet]
+            foreach point $cluster {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            utl::report "[$buffer getName] on $feed_name drives [llength $cluster] registers"
+            lappend buffers $buffer
+        }
+    }
+    return $buffers
 }
