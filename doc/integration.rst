@@ -27,11 +27,15 @@ View                    Content
 ``shift.sdc``           scan shift constraints
 ======================  =======================================================
 
-The abstract is written by the router's tool, which gives it the bounding
-box as its size and obstructs the whole box, the notch included, so it does
-not yet let the FFT block into the notch. Until the abstract follows the L,
-the notch must be cut out of its obstructions (or given an overlap shape of
-the L) at the chip level.
+The router's tool writes the abstract with the bounding box as its size and
+obstructions over the whole box. ``make views`` then cuts every obstruction
+to the L (``scripts/lef_outline.py``), so the notch is free for the FFT
+block; the abstract's ``SIZE`` stays the bounding box, as LEF requires. The
+same script's check, run by ``make signoff``, fails when any obstruction or
+pin shape of the hand-off abstract reaches outside the L. It allows 10 nm,
+since the rows start on the die edge and the rails and M9 supply straps that
+end on them stand 9 nm past it, as the kit's cells share rails where blocks
+abut.
 
 The timing models are written one corner to a session, from the functional
 constraints without their driving cells, because the model would otherwise

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+# ============================================================================
+# lef_outline.py : clip a hand-off abstract to the die outline
+# ============================================================================
+"""Clip the abstract of a non-rectangular block to its die outline.
+
+The router's tool writes the abstract of a block with its bounding box as
+size and obstructions that cover the box, so a polygon die such as the L of
+rodeo_rfc also obstructs its notch. This script reads the die outline from
+the routed DEF and writes the abstract with every obstruction rectangle cut
+to the outline.
+
+    lef_outline.py clip  IN.lef DESIGN.def OUT.lef
+    lef_outline.py check IN.lef DESIGN.def
+
+check fails when an obstruction or pin shape reaches more than REACH um
+outside the outline, when the outline or a shape cannot be read, or when
+there is no shape. The rows start on the die edge, so rails and the supply
+straps that end on them stand half a rail width (9 nm) past it, as the
+kit's cells share rails where blocks abut; REACH allows that alone.
+"""
+
+import re
+import sys
+
+RECT = re.compile(r"^(\s*)RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
+EPSILON = 1e-6
+REACH = 0.010
+
+
+def fail(message):
+    print(f"FAIL lef_outline: {message}")
+    sys.exit(1)
+
+
+def die_outline(def_path):
+    """Die outline of the DEF as a list of (x, y) points in microns."""
+    units = None
+    points = None
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
+            if match:
+                units = int(match.group(1))
+            if line.lstrip().startswith("DIEAREA"):
+                points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+                break
+    if units is None or not points:
+        fail(f"no UNITS or DIEAREA in {def_path}")
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+    return [(x / units, y / units) for x, y in points]
+
+
+def slabs(outline):
+    """The outline cut into rectangles by horizontal lines through its corners."""
+    edges = []
+    for (x0, y0), (x1, y1) in zip(outline, outline[1:] + outline[:1]):
+        if abs(x0 - x1) < EPSILON:
+            edges.append((x0, min(y0, y1), max(y0, y1)))
+        elif abs(y0 - y1) > EPSILON:
+            fail("the die outline is not rectilinear")
+    ys = sorted({y for _, y in outline})
+    rects = []
+    for bottom, top in zip(ys, ys[1:]):
+        middle = (bottom + top) / 2
+        crossings = sorted(x for x, low, high in edges if low < middle < high)
+        if len(crossings) % 2:
+            fail("the die outline does not close")
+        for left, right in zip(crossings[0::2], crossings[1::2]):
+            rects.append((left, bottom, right, top))
+    if not rects:
+        fail("the die outline has no area")
+    return rects
+
+
+def clip(rect, pieces):
+    x0, y0, x1, y1 = rect
+    for px0, py0, px1, py1 in pieces:
+        cx0, cy0, cx1, cy1 = max(x0, px0), max(y0, py0), min(x1, px1), min(y1, py1)
+        if cx1 - cx0 > EPSILON and cy1 - cy0 > EPSILON:
+            yield cx0, cy0, cx1, cy1
+
+
+def inside(rect, pieces):
+    """True when the rectangle, less REACH on each side, lies wholly in the
+    union of the pieces."""
+    rect = (rect[0] + REACH, rect[1] + REACH, rect[2] - REACH, rect[3] - REACH)
+    if rect[2] <= rect[0] or rect[3] <= rect[1]:
+        return True
+    area = (rect[2] - rect[0]) * (rect[3] - rect[1])
+    covered = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in clip(rect, pieces))
+    return covered >= area - EPSILON
+
+
+def shapes(lines):
+    """(line index, section, rectangle) of every RECT; fails on a POLYGON."""
+    section = None
+    found = []
+    for index, line in enumerate(lines):
+        word = line.split()[0] if line.split() else ""
+        if word in ("PIN", "OBS"):
+            section = word
+        elif word == "END" and section == "OBS":
+            section = None
+        elif word == "POLYGON" and section:
+            fail(f"line {index + 1}: POLYGON shapes are not read")
+        elif word == "RECT" and section:
+            match = RECT.match(line)
+            if not match:
+                fail(f"line {index + 1}: unparsed RECT: {line.strip()}")
+            found.append((index, section, tuple(float(value) for value in match.groups()[1:])))
+    if not found:
+        fail("no shapes in the abstract")
+    return found
+
+
+def main(argv):
+    if len(argv) < 4 or argv[1] not in ("clip", "check") or (argv[1] == "clip" and len(argv) != 5):
+        print(__doc__)
+        return 2
+    with open(argv[2]) as handle:
+        lines = handle.read().splitlines()
+    pieces = slabs(die_outline(argv[3]))
+    found = shapes(lines)
+
+    if argv[1] == "check":
+        outside = [(index, section) for index, section, rect in found if not inside(rect, pieces)]
+        for index, section in outside[:10]:
+            print(f"  line {index + 1}: {section} shape outside the outline: {lines[index].strip()}")
+        if outside:
+            fail(f"{len(outside)} of {len(found)} shapes reach outside the die outline")
+        print(f"PASS lef_outline: {len(found)} shapes inside the outline of {len(pieces)} rectangles")
+        return 0
+
+    replaced = {}
+    for index, section, rect in found:
+        if section != "OBS":
+            continue
+        indent = RECT.match(lines[index]).group(1)
+        replaced[index] = [f"{indent}RECT {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f} ;"
+                           for x0, y0, x1, y1 in clip(rect, pieces)]
+    out = []
+    for index, line in enumerate(lines):
+        out.extend(replaced.get(index, [line]))
+    with open(argv[4], "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print(f"clipped {len(replaced)} obstruction shapes to {len(pieces)} rectangles of the outline")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
