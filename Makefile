@@ -201,7 +201,7 @@ four-state:
 # run, and the project's own checks of what sign-off does not measure.
 signoff: views
 	scripts/run_checks.sh \
-	    "signoff:rm -rf $(BUILD)/signoff && $(SIGNOFF) run signoff/$(DESIGN).toml --out $(BUILD)/signoff" \
+	    "signoff:rm -rf $(BUILD)/signoff && $(SIGNOFF) run signoff/$(DESIGN).toml --record --out $(BUILD)/signoff" \
 	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/7_eco.def $(LAYOUT) scripts/check_floorplan.tcl" \
 	    "slvt:python3 scripts/check_slvt.py $(RESULTS)/7_eco.def" \
 	    "accum-slack:$(MAKE) --no-print-directory accum-slack ACCUM_STAGE=7_eco" \

@@ -6,7 +6,9 @@
 
 The chip's bumps stand on a 50 um grid for each rail, VSS 25 um above VDD in
 the same columns, and a VDD bump sits over the centre of the delay-line
-pair. Each bump feeds the block over its 16 um pad: every M9 strap of its
+pair. --offset DX DY moves the bump grid by DX and DY um from there, for
+the analysis of other placements on the chip's grid (a mirrored instance
+is another offset, as the grid is regular). Each bump feeds the block over its 16 um pad: every M9 strap of its
 net under the pad gets a feed point every 2 um along the pad.
 """
 
@@ -89,16 +91,21 @@ def feed_points(centre, straps, die):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: power_sources.py DEF")
-    die, delay, straps = read_def(sys.argv[1])
+    args = sys.argv[1:]
+    shift_x = shift_y = 0.0
+    if len(args) == 4 and args[1] == "--offset":
+        shift_x, shift_y = float(args[2]), float(args[3])
+        args = args[:1]
+    if len(args) != 1:
+        sys.exit("usage: power_sources.py DEF [--offset DX DY]")
+    die, delay, straps = read_def(args[0])
     if len(delay) != 2:
         sys.exit("power_sources: the delay-line pair is not in the DEF")
     if not straps["VDD"] or not straps["VSS"]:
         sys.exit("power_sources: no M9 straps in the DEF")
 
-    centre_x = (min(box[0] for box in delay) + max(box[2] for box in delay)) / 2
-    centre_y = (min(box[1] for box in delay) + max(box[3] for box in delay)) / 2
+    centre_x = (min(box[0] for box in delay) + max(box[2] for box in delay)) / 2 + shift_x
+    centre_y = (min(box[1] for box in delay) + max(box[3] for box in delay)) / 2 + shift_y
     width = max(x for x, _ in die)
     height = max(y for _, y in die)
 
