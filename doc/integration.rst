@@ -11,8 +11,8 @@ rodeo-rfc integration notes
 
 The block is delivered as one hardened level, ``rodeo_rfc``, with the views
 listed below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
-from the routed database. The views of the current state are not signed off
-(see the README).
+from the routed database. The layout they are written from was signed off
+in run R07 (see the README and the run's record).
 
 ======================  =======================================================
 View                    Content
@@ -49,11 +49,31 @@ bounding box and abuts the notch's vertical edge, where the FFT pins stand.
 The FEQ and slicer pins are on the top edge of the long leg, and APB, clocks,
 resets and scan on the bottom edge.
 
-Static drop was analysed with one VDD and one VSS bump every 50 um in each
-direction, with one bump over the delay-line macros, and the supply pins on
-M9. Other bump offsets and mirrored instances change the drop, and have not
-been analysed. Until they are, every instance must be placed unmirrored,
-with its origin on the 50 um bump grid at the same offset as in the analysis.
+Static drop was signed off with one VDD and one VSS bump every 50 um in
+each direction, VSS 25 um above VDD in the same columns, with one VDD bump
+over the centre of the delay-line macros, and the supply pins on M9. The
+bump grid was then moved by the offsets below (x and y, from that
+alignment), with the same sign-off IR check on the layout of run R07 (an
+identical layout but for the names of ten clock nets). A mirrored instance
+is another offset, since the grid is regular.
+
+===============  ==========  ==========
+Offset (um)      VDD drop    VSS drop
+===============  ==========  ==========
+0, 0 (signed)    0.99%       0.75%
+25, 25           1.58%       1.51%
+25, 0            1.67%       1.46%
+12.5, 37.5       2.21%       2.05%
+6.25, 12.5       2.18%       0.89%
+12.5, 0          2.26%       2.10%
+===============  ==========  ==========
+
+Every offset analysed stays under 2.5%, the worst at the delay-line macros
+where the VDD bumps nearest to them fall over the notch, which the FFT block
+owns. These are six samples, not a sweep of every offset, so until a sweep
+is run every instance should be placed unmirrored with its origin on the
+50 um bump grid at the signed-off offset, or the chip's analysis must
+include the block's grid.
 
 3 Clocks and resets
 ===================
