@@ -34,17 +34,21 @@ DR-4   A firmware write lands at a cycle the model         high      ``CTRL`` is
                                                                      and free in its busy window
 DR-5   The solver queue is shallower than the backlog of   high      128-entry FIFO in merge order; an update that       ``workload`` (overrun count stays 0)
        103 groups at the end of a burst                              finds it full is dropped and counted
-DR-6   Static drop reads about 2.8% with one feed point    high      Each bump feeds over its 16 um pad on wide M8 and   IR check of the first full sign-off
-       per bump                                                      M9 straps, a bump over the delay-line pair          run (not yet run)
+DR-6   Static drop reads about 2.8% with one feed point    high      Each bump feeds over its 16 um pad on wide M8 and   IR check of the whole sign-off
+       per bump                                                      M9 straps, a bump over the delay-line pair          runs: R05 3.33% of VDD, then a
+                                                                                                                         denser grid; R07 0.99% VDD, 0.75%
+                                                                                                                         VSS at SS
 DR-7   A lane write and a first-tone read meet at the      medium    Arbiter beside each macro with a holding register   ``workload``, ``apb``
        weight macro; a shared capture register is                    for the losing write; a weight register that only
        overwritten by a firmware read                                the tone path loads
 DR-8   A one-bit stale tag miscounts with one lane         medium    Two bits of symbol count in each weight word        ``workload``, ``errors``
 DR-9   The first symbol after a reset uses zero weights    medium    The held group has a valid bit that reset clears    ``reset_core``
 DR-10  Flops behind a clock gate miss the synchronous      medium    Every clock gate's enable includes its domain's     ``reset_core``, four-state check
-       reset                                                         reset                                               after reset (not yet run)
-DR-11  Macro power would be counted twice                  medium    ``power.macro_mw`` is not set; macro clocks are     power check of the first full
-                                                                     never gated                                         sign-off run (not yet run)
+       reset                                                         reset                                               after reset on the RTL and the
+                                                                                                                         routed netlist (R07: pass)
+DR-11  Macro power would be counted twice                  medium    ``power.macro_mw`` is not set; macro clocks are     power check of the whole sign-off
+                                                                     never gated                                         run R07: 54.2 mW at SS, 37.7 mW
+                                                                                                                         of it in the macros (at least 28)
 DR-12  Placed cells and area are 20 to 35% above the       medium    Utilization is measured after scan insertion at     first synthesis and placement
        estimate                                                      the floorplan stage; ``LANES`` is set from the      records in runs/
                                                                      trial synthesis
@@ -66,9 +70,10 @@ R2-2   Coherent interference saturates one diagonal sum    high      The residua
                                                                                                                          its rail), ``random``
        while the others do not, the second pivot turns               port sample gives at most 256 per component
        negative and the weights freeze                               (specification 5.2)
-R2-3   Static drop is signed off for one bump alignment,   medium    Open. Until the worst offsets and orientations      not yet run
-       while eight instances see different ones                      are analysed, the integration notes require
-                                                                     unmirrored instances with origins on the bump grid
+R2-3   Static drop is signed off for one bump alignment,   medium    Open. Five more offsets of the bump grid were       sign-off's IR check on R07's layout
+       while eight instances see different ones                      analysed, worst 2.26% of VDD; until a full sweep,   with shifted feed points
+                                                                     the integration notes require unmirrored            (integration notes, section 2)
+                                                                     instances with origins on the bump grid
 R2-4   Two adjacent lost decisions discard every later     high      Ordered matching with an 8-entry decision queue     ``errors`` (losses of 2 to 112)
        decision of the symbol                                        (specification 5.1); a group with no matched
                                                                      decision is not merged. A loss of more than seven

@@ -25,12 +25,14 @@ R03    fde05dd   1       legal pl.    53,191      +40.2      0          n/a     
 R04    b9949b9   1       routed       62,646      +21.1      0          -1.3       0        200 / 0   9,645     r04_route
 R05    478a996   1       ECO          62,709      +21.3      0          +8.3       0        200 / 0   9,647     r05_eco
 R06    7d54851   1       ECO          64,365      -13.1      -23.8      -24.4      0        n/r / 0   9,836     r06_grid
+R07    947af6b   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r07_clock
 =====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
 not recorded for that run. R04's slacks are those of the sign-off timing
 check (extracted, setup at SS and hold at FF), and its DRC count is the
-router's own count, then the sign-off routing check's.
+router's own count, then the sign-off routing check's. R06's and R07's slacks
+and areas are those of their whole sign-off runs (setup at SS, hold at FF).
 
 2 Accumulator loop
 ==================
@@ -54,6 +56,8 @@ R05    SS      282.1 ps            26.5 ps
 R05    FF      171.8 ps            18.9 ps
 R06    SS      299.6 ps            37.4 ps
 R06    FF      181.8 ps            22.5 ps
+R07    SS      273.0 ps            13.3 ps
+R07    FF      169.8 ps            12.3 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
@@ -70,5 +74,6 @@ R03    legal pl.    +111.3
 R04    routed       +117.4 (extracted)
 R05    ECO          +117.5 (extracted)
 R06    ECO          +60.2 (extracted)
+R07    ECO          +106.1 (extracted)
 =====  ===========  ===============
 

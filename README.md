@@ -9,60 +9,73 @@ tones, merged with a forgetting shift, and a solver lane refreshes the
 group's weights by Cholesky factorization. The block is hardened flat in
 ASAP7 as an L-shaped level, `rodeo_rfc`, at 1.125 GHz, with ten SRAM macros.
 
-![Legal placement of run R03, cells coloured by unit](doc/images/layout.png)
+![Routed layout of run R07, cells coloured by unit](doc/images/layout.png)
 
-The picture is the legal placement of run R03 (commit fde05dd); the routed
-runs use the same floorplan. Macros are
-pale green. The units are drawn in colour: the weight unit (green) at the
-weight macros in the far end of the long leg, the delay line's logic
-(yellow) beside its register files on the notch edge, the residual (cyan),
-the covariance array and accumulator (magenta), the merge (orange), the
-scheduler (dark green) and the solver lane (brown) toward the corner and the
-short leg. The FFT block fills the notch at the upper right.
+The picture is the routed layout of run R07 (commit 947af6b), with the
+supply straps above M4 hidden. Macros are pale green. The units are drawn
+in colour: the weight unit (green) at the weight macros in the far end of
+the long leg, the delay line's logic (yellow) beside its register files on
+the notch edge, the residual (cyan), the covariance array and accumulator
+(magenta), the merge (orange), the scheduler (dark green) and the solver
+lane (purple) toward the corner and the short leg. The FFT block fills the
+notch at the upper right (black).
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size with one
-solver lane and frozen at commit ef0f2c9, and the outline is frozen at an L
-of 189.216 by 264.6 um filled to 54.2%. Two routed layouts have had whole
-sign-off runs:
+The design is **signed off**: run R07, made by `make signoff` in a clean
+clone of commit 947af6b, ended with `SIGNOFF PASS rodeo_rfc: 27 passed`,
+and the project's own checks passed in the same run. Its layout was signed
+off again in the development checkout, where the locked limits are
+compared (run R07, `build/signoff_r07`; see
+[runs/r07_clock.rst](runs/r07_clock.rst)). The RTL is complete at full size
+with one solver lane and frozen at commit ef0f2c9, and the outline is
+frozen at an L of 189.216 by 264.6 um filled to 54.2%.
 
-- Run R05 (commit 478a996, the grid before 7d54851): every check passed but
-  the static drop, 3.33% of VDD at the delay-line macros against 2.5%.
-- Run R06 (commit 7d54851, the current scripts): a denser grid over the
-  delay line brought the drop to 1.04%, but the new routing left setup,
-  hold and clock-slew misses that the ECO did not recover.
-
-The targets of the specification and the measured results of both runs are
-given below. Figures are from sign-off's own extraction unless marked.
-
-| Target | Specification | R05 | R06 |
+| Target | Specification | R06 (7d54851) | R07 (947af6b) |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +21.3 ps | -13.1 ps on 4 endpoints (decision inputs) |
-| Hold at FF | 8 ps uncertainty | +8.3 ps | -24.4 ps on 81 endpoints (scan paths) |
+| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | -13.1 ps on 4 endpoints | +32.0 ps |
+| Hold at FF | 8 ps uncertainty | -24.4 ps on 81 endpoints | +8.7 ps |
 | APB clock | 4 ns, asynchronous | met | met |
-| Port-register skew (sign-off) | within 5% of the period | 39.5 ps of 44.45 | 38.8 ps of 44.45 |
-| Port registers from their mean (plan, own check) | 30 ps | 26.5 ps | 37.4 ps |
-| Clock slew at registers, TT | 60 ps | 23.6 ps | 85.3 ps at 63 pins |
-| Accumulator loop, SS (own check) | no exception, recorded | +117.5 ps | +60.2 ps |
-| Static drop per rail | 2.5% | 3.33% (VDD) | 1.04% |
-| Power at SS | | 54.4 mW, 37.7 mW in macros | 54.2 mW, 37.7 mW in macros |
+| Port-register skew (sign-off) | within 5% of the period | 38.8 ps of 44.45 | 10.5 ps of 44.45 |
+| Port registers from their mean (plan, own check) | 30 ps | 37.4 ps | 13.3 ps |
+| Clock slew at registers, TT | 60 ps | 85.3 ps at 63 pins | 25.1 ps |
+| Accumulator loop, SS (own check) | no exception, recorded | +60.2 ps | +106.1 ps |
+| Static drop per rail, bump over the delay line | 2.5% | 1.04% (VDD) | 0.99% VDD, 0.75% VSS |
+| Static drop at five other bump offsets | 2.5% | not run | worst 2.26% VDD, 2.10% VSS |
+| Power at SS | | 54.2 mW, 37.7 mW in macros | 54.2 mW |
 | Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone | same RTL |
 | Throughput | 100 tones per 100 offered | 100 | 100 |
-| Placed cells | about 50,000 | 62,709 (50,768 synthesized) | 64,365 |
-| Utilization of the L | 54% at the floorplan | 54.2% | 54.1% |
-| SLVT share (own check) | at most 25% | 10.2% | 3.4% |
-| Routing | M1 to M7, M8 and M9 for power | clean, no overflow | clean |
+| Placed cells | about 50,000 | 64,365 | 62,132 (50,768 synthesized) |
+| Utilization of the L | 54% at the floorplan | 54.1% | 54.1% |
+| SLVT share (own check) | at most 25% | 3.4% | 8.8% |
+| Routing | M1 to M7, M8 and M9 for power | clean | clean, no overflow |
 | DRC, LVS, gate simulation, equivalence, crossings | clean | pass | pass |
-| Scan (own check) | 16 chains | 15 of 705 or 706 flops and one of 175, shift passes | shift passes |
+| Scan (own check) | 16 chains | shift passes | 15 of 705 or 706 flops and one of 175, shift passes |
 | Four-state after reset (own check) | no unknown control output | pass | pass |
-| Sign-off | SIGNOFF PASS | FAIL on ir | FAIL on slack and clocks |
+| Hand-off abstract inside the L (own check) | notch free | not run | pass |
+| Sign-off | SIGNOFF PASS | FAIL on slack and clocks | SIGNOFF PASS |
 
-What is open is listed in [signoff/pending](signoff/pending). The next work
-is in the record of run R06: a buffer of their own for the delay-line
-macros' clock pins in the clock-tree script, hold repair on extracted wires
-in the flow, and an ECO that spreads late port registers over several
-buffers. The hand-off abstract also still obstructs the notch.
+Figures are from sign-off's own extraction unless marked as an own check.
+
+What sign-off passes with notes, and what stays open:
+
+- Macro timing and power are estimates: the SRAM macros have typical views
+  only (sign-off's notes). The specification's derate of 10% on them is in
+  the constraints.
+- Sign-off's RTL-to-netlist comparison rests on 20,000 random cycles for
+  1,098 of its 33,767 compare points (its note). The project's equivalence
+  target proves the placed netlist, before the clock tree and routing,
+  against the RTL.
+- Three mutants survive, each changing nothing at the ports
+  (specification, section 13).
+- The router reports 200 markers between the FFT pins and the area outside
+  the polygon die; sign-off's routing and DRC checks count none.
+- Open in [signoff/pending](signoff/pending): static drop is signed off for
+  the bump alignment of the plan, and five other offsets were analysed with
+  sign-off's IR check (all under 2.5%, worst 2.26% of VDD; integration
+  notes, section 2), but no full sweep has been run. More than seven
+  consecutive lost decisions in an unbroken run of tones also drop later
+  decisions until idle cycles come (specification, section 5.1).
 
 ## Building and testing
 
@@ -76,9 +89,18 @@ RTL, the early sign-off checks on the placed design, and the project's own
 floorplan and SLVT checks, and ends with a count of passed and failed checks.
 
 Other targets: `make synth`, `make place`, `make final` (routed),
-`make gds`, `make views` (hand-off GDS, LEF, Liberty per corner, netlist,
-SPEF and SDC under `build/rodeo_rfc/handoff/`), `make signoff` (every
-check), `make accum-slack ACCUM_STAGE=6_final`.
+`make gds`, `make eco` (hold and port-register repair on the routed
+database), `make views` (hand-off GDS, LEF cut to the L, Liberty per corner,
+netlist, SPEF and SDC under `build/rodeo_rfc/handoff/`),
+`make accum-slack ACCUM_STAGE=6_final`, and
+
+    make signoff
+
+which rebuilds every result from the sources to the hand-off views, runs
+the whole sign-off run with `--record`, and then the project's own checks:
+floorplan, SLVT share, accumulator loop, port-register clock, scan shift,
+four-state after reset and the abstract's outline. From a clean clone it
+took 41 minutes (run R07).
 
 ## Tools
 
