@@ -131,7 +131,8 @@ Static drop at other bump offsets
 =================================
 
 ``make ir-offset IR_OFFSET="X Y"`` moves the chip's bump grid by X and Y um
-from the signed-off alignment and runs sign-off's IR check alone. The
-results are in the integration notes, section 2: five offsets, all under
-2.5%, the worst 2.26% of VDD at (12.5, 0), where the VDD bumps nearest to
-the delay-line macros fall over the notch.
+from the signed-off alignment and runs sign-off's IR check alone. It was run
+for 19 offsets: every 12.5 um in both directions, and every 6.25 um in x
+where the drop peaks. All stayed under 2.5%; the worst was 2.26% of VDD at
+(12.5, 0), where the VDD column nearest to the delay-line macros falls over
+the notch. The table is in the integration notes, section 2.

@@ -29,7 +29,9 @@ off again in the development checkout, where the locked limits are
 compared (run R07, `build/signoff_r07`; see
 [runs/r07_clock.rst](runs/r07_clock.rst)). The RTL is complete at full size
 with one solver lane and frozen at commit ef0f2c9, and the outline is
-frozen at an L of 189.216 by 264.6 um filled to 54.2%.
+frozen at an L of 189.216 by 264.6 um (bounding box; die_area_um2 50,067,
+L 37,550 um2), sized to 54.2% (specification, section 12); the floorplan
+check reads 54.1%.
 
 | Target | Specification | R06 (7d54851) | R07 (947af6b) |
 |---|---|---|---|
@@ -41,8 +43,8 @@ frozen at an L of 189.216 by 264.6 um filled to 54.2%.
 | Clock slew at registers, TT | 60 ps | 85.3 ps at 63 pins | 25.1 ps |
 | Accumulator loop, SS (own check) | no exception, recorded | +60.2 ps | +106.1 ps |
 | Static drop per rail, bump over the delay line | 2.5% | 1.04% (VDD) | 0.99% VDD, 0.75% VSS |
-| Static drop at five other bump offsets | 2.5% | not run | worst 2.26% VDD, 2.10% VSS |
-| Power at SS | | 54.2 mW, 37.7 mW in macros | 54.2 mW |
+| Static drop at 19 other bump offsets (own sweep, sign-off's IR check) | 2.5% | not run | worst 2.26% VDD, 2.10% VSS |
+| Power at SS | | 54.2 mW, 37.7 mW in macros | 54.2 mW, 37.7 mW in macros |
 | Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone | same RTL |
 | Throughput | 100 tones per 100 offered | 100 | 100 |
 | Placed cells | about 50,000 | 64,365 | 62,132 (50,768 synthesized) |
@@ -70,12 +72,14 @@ What sign-off passes with notes, and what stays open:
   (specification, section 13).
 - The router reports 200 markers between the FFT pins and the area outside
   the polygon die; sign-off's routing and DRC checks count none.
-- Open in [signoff/pending](signoff/pending): static drop is signed off for
-  the bump alignment of the plan, and five other offsets were analysed with
-  sign-off's IR check (all under 2.5%, worst 2.26% of VDD; integration
-  notes, section 2), but no full sweep has been run. More than seven
-  consecutive lost decisions in an unbroken run of tones also drop later
-  decisions until idle cycles come (specification, section 5.1).
+- Static drop is signed off for the bump alignment of the plan. Sign-off's
+  IR check was also run with the bump grid moved by 19 other offsets, every
+  12.5 um and every 6.25 um in x where the drop peaks, which covers mirrored
+  instances: all under 2.5%, worst 2.26% of VDD (integration notes,
+  section 2). The drop between those samples was not computed.
+- Open in [signoff/pending](signoff/pending): more than seven consecutive
+  lost decisions in an unbroken run of tones also drop later decisions
+  until idle cycles come (specification, section 5.1).
 
 ## Building and testing
 
