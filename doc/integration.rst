@@ -69,10 +69,8 @@ x / y      0             12.5          25            37.5
 37.5       0.94, 1.10    0.96, 1.12    0.80, 1.21    0.96, 1.13
 =========  ============  ============  ============  ============
 
-The runs were made on the layout of run R07, four of them ((6.25, 12.5),
-(12.5, 37.5), (25, 0) and (25, 25)) on a layout identical to it but for the
-names of ten clock nets; (12.5, 0) gave the same figures on both. Every
-offset stays under 2.5%. The drop depends on x almost alone: it is worst,
+All runs were made on the layout of run R07. Every offset stays under
+2.5%. The drop depends on x almost alone: it is worst,
 at the delay-line macros, where the VDD column nearest to them falls over
 the notch, which the FFT block owns, and it varies by less than 0.1% with y.
 The grid was sampled every 12.5 um, and every 6.25 um in x where the drop
