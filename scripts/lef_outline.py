@@ -23,6 +23,8 @@ kit's cells share rails where blocks abut; REACH allows that alone.
 import re
 import sys
 
+from def_outline import die_outline
+
 RECT = re.compile(r"^(\s*)RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
 EPSILON = 1e-6
 REACH = 0.010
@@ -31,26 +33,6 @@ REACH = 0.010
 def fail(message):
     print(f"FAIL lef_outline: {message}")
     sys.exit(1)
-
-
-def die_outline(def_path):
-    """Die outline of the DEF as a list of (x, y) points in microns."""
-    units = None
-    points = None
-    with open(def_path) as handle:
-        for line in handle:
-            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
-            if match:
-                units = int(match.group(1))
-            if line.lstrip().startswith("DIEAREA"):
-                points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
-                break
-    if units is None or not points:
-        fail(f"no UNITS or DIEAREA in {def_path}")
-    if len(points) == 2:
-        (x0, y0), (x1, y1) = points
-        points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
-    return [(x / units, y / units) for x, y in points]
 
 
 def slabs(outline):
@@ -84,14 +66,22 @@ def clip(rect, pieces):
 
 
 def inside(rect, pieces):
-    """True when the rectangle, less REACH on each side, lies wholly in the
-    union of the pieces."""
-    rect = (rect[0] + REACH, rect[1] + REACH, rect[2] - REACH, rect[3] - REACH)
-    if rect[2] <= rect[0] or rect[3] <= rect[1]:
-        return True
-    area = (rect[2] - rect[0]) * (rect[3] - rect[1])
-    covered = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in clip(rect, pieces))
-    return covered >= area - EPSILON
+    """True when the rectangle lies wholly in the union of the pieces, each
+    grown by REACH. The grown pieces overlap, so the covered area is summed
+    over the cells of a grid through every edge."""
+    grown = [(x0 - REACH, y0 - REACH, x1 + REACH, y1 + REACH) for x0, y0, x1, y1 in pieces]
+    if rect[2] - rect[0] < EPSILON or rect[3] - rect[1] < EPSILON:
+        return all(any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in grown)
+                   for x in (rect[0], rect[2]) for y in (rect[1], rect[3]))
+    parts = list(clip(rect, grown))
+    xs = sorted({rect[0], rect[2], *(p[0] for p in parts), *(p[2] for p in parts)})
+    ys = sorted({rect[1], rect[3], *(p[1] for p in parts), *(p[3] for p in parts)})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in parts):
+                return False
+    return True
 
 
 def shapes(lines):
@@ -122,7 +112,10 @@ def main(argv):
         return 2
     with open(argv[2]) as handle:
         lines = handle.read().splitlines()
-    pieces = slabs(die_outline(argv[3]))
+    try:
+        pieces = slabs(die_outline(argv[3]))
+    except ValueError as error:
+        fail(str(error))
     found = shapes(lines)
 
     if argv[1] == "check":

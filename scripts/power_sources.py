@@ -17,6 +17,8 @@ import os
 import re
 import sys
 
+from def_outline import die_outline
+
 BUMP_PITCH = 50.0
 RAIL_OFFSET = 25.0
 PAD_SIZE = 16.0
@@ -35,8 +37,7 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) / units for value in re.findall(r"-?\d+", re.search(r"DIEAREA(.*?);", text).group(1))]
-    die_points = list(zip(die[0::2], die[1::2]))
+    die_points = die_outline(path)
 
     delay = []
     for name, master, x, y in re.findall(
