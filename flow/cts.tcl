@@ -110,16 +110,7 @@ dict for {macro pins} $macro_pins {
 set ::clock_tree_built 1
 read_sdc $::env(RFC_SDC_FILE)
 estimate_parasitics -placement
-set mean [mean_clock_arrival clk slow]
-set late {}
-foreach pin [port_register_clock_pins] {
-    set arrival [clock_arrival $pin slow]
-    if {$arrival ne "" && $arrival - $mean > 20.0} {
-        lappend late $pin
-    }
-}
-utl::info FLW 964 [format "%d port registers more than 20 ps after the mean arrival of %.1f ps." [llength $late] $mean]
-clock_registers_earlier $late clkbuf_early
+clock_registers_earlier [late_port_registers [port_register_clock_pins] 20.0] clkbuf_early
 
 # ----------------------------------------------------------------------------
 # Timing repair with the built tree

@@ -20,11 +20,8 @@ source $::env(FASTROUTE_TCL)
 
 # Each corner reads the SPEF by itself. Read once for both, fast-corner hold
 # came out several ps off sign-off's.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco_start.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_start.spef
-}
+source [file join [file dirname [info script]] .. scripts extracted.tcl]
+read_extracted_spef $::env(RESULTS_DIR)/7_eco_start.spef
 
 set block [ord::get_db_block]
 
@@ -144,11 +141,7 @@ proc eco_round {round edits} {
     detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
     # Timing then reads the new wires
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/7_eco_round.spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_round.spef
-    }
+    read_extracted_spef $::env(RESULTS_DIR)/7_eco_round.spef
 }
 
 remove_fillers
@@ -161,15 +154,7 @@ remove_fillers
 # clock slew limit. Hold is then repaired on the extracted wires; the margin
 # covers the gap between this extraction and sign-off's, which was about
 # 1 ps on the worst hold path.
-set mean [mean_clock_arrival clk slow]
-set late {}
-foreach pin $port_clock_pins {
-    set arrival [clock_arrival $pin slow]
-    if {$arrival ne "" && $arrival - $mean > 30.0} {
-        lappend late $pin
-        utl::report [format "late port register %s at %+.1f ps" [get_full_name $pin] [expr {$arrival - $mean}]]
-    }
-}
+set late [late_port_registers $port_clock_pins 30.0]
 eco_round 1 {
     clock_registers_earlier $late clkbuf_port
     repair_timing -hold -hold_margin 3
@@ -195,11 +180,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
-}
+read_extracted_spef $::env(RESULTS_DIR)/7_eco.spef
 report_port_skew after
 
 write_db $::env(RESULTS_DIR)/7_eco.odb

@@ -31,6 +31,23 @@ proc port_register_clock_pins {} {
     return [dict values $clock_pins]
 }
 
+# Clock pins among PINS that the clock reaches more than LIMIT ps after the
+# mean arrival of the clock's registers at SS, each reported
+proc late_port_registers {pins limit} {
+    set mean [mean_clock_arrival clk slow]
+    set late {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin slow]
+        if {$arrival ne "" && $arrival - $mean > $limit} {
+            lappend late $pin
+            utl::report [format "late port register %s at %+.1f ps" [get_full_name $pin] [expr {$arrival - $mean}]]
+        }
+    }
+    utl::report [format "%d port registers more than %.0f ps after the mean arrival of %.1f ps at SS" \
+                     [llength $late] $limit $mean]
+    return $late
+}
+
 # ----------------------------------------------------------------------------
 # Earlier clock for chosen registers
 # ----------------------------------------------------------------------------
