@@ -30,6 +30,13 @@ the run), on the same frozen netlist and floorplan:
   three). Late port registers are split over buffers of at most 12 loads.
 - ``make views`` cuts the hand-off abstract's obstructions to the L.
 
+A trial (R07t in the runs table) first ran the new tree and ECO scripts
+from the tree stage on R06's placement, and sign-off's slack and clocks
+checks alone on its ECO result: both passed, with setup +32.0 ps and hold
++8.7 ps. Its scripts were then committed as 7bb0a64, after a change that
+gave the ten macro clock nets other names and nothing else; the clean run
+below gave the same setup and hold slack.
+
 The run was made by ``make signoff`` in a clean clone of commit 947af6b: it
 synthesized the RTL, ran the flow to GDS, the ECO, the views, the whole
 sign-off run and the own checks in 41 minutes, and ended with 8 passed and 0

@@ -25,6 +25,7 @@ R03    fde05dd   1       legal pl.    53,191      +40.2      0          n/a     
 R04    b9949b9   1       routed       62,646      +21.1      0          -1.3       0        200 / 0   9,645     r04_route
 R05    478a996   1       ECO          62,709      +21.3      0          +8.3       0        200 / 0   9,647     r05_eco
 R06    7d54851   1       ECO          64,365      -13.1      -23.8      -24.4      0        n/r / 0   9,836     r06_grid
+R07t   7bb0a64   1       ECO          n/r         +32.0      0          +8.7       0        200 / 0   n/r       r07_clock
 R07    947af6b   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r07_clock
 =====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
 
@@ -33,6 +34,9 @@ not recorded for that run. R04's slacks are those of the sign-off timing
 check (extracted, setup at SS and hold at FF), and its DRC count is the
 router's own count, then the sign-off routing check's. R06's and R07's slacks
 and areas are those of their whole sign-off runs (setup at SS, hold at FF).
+R07t is the trial of R07's clock-tree and ECO scripts on R06's placement,
+judged by sign-off's slack and clocks checks alone; its scripts were
+committed as 7bb0a64 after a change that renamed ten clock nets only.
 
 2 Accumulator loop
 ==================

@@ -43,7 +43,7 @@ check reads 54.1%.
 | Clock slew at registers, TT | 60 ps | 85.3 ps at 63 pins | 25.1 ps |
 | Accumulator loop, SS (own check) | no exception, recorded | +60.2 ps | +106.1 ps |
 | Static drop per rail, bump over the delay line | 2.5% | 1.04% (VDD) | 0.99% VDD, 0.75% VSS |
-| Static drop at 19 other bump offsets (own sweep, sign-off's IR check) | 2.5% | not run | worst 2.26% VDD, 2.10% VSS |
+| Static drop at 19 other bump offsets (sign-off's IR check on the R07 layout, `make ir-offset` of a24e55c) | 2.5% | not run | worst 2.26% VDD, 2.10% VSS |
 | Power at SS | | 54.2 mW, 37.7 mW in macros | 54.2 mW, 37.7 mW in macros |
 | Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone | same RTL |
 | Throughput | 100 tones per 100 offered | 100 | 100 |
