@@ -1,0 +1,83 @@
+.. ============================================================================
+.. r08_repeat.rst : run R08, the signed-off layout rebuilt on a new machine
+.. ============================================================================
+
+======================================================
+R08: the signed-off design rebuilt from an empty build
+======================================================
+
+R08 repeats R07 with the flow scripts of commit 3c26d37, which changed how
+they are written and nothing they do: one procedure now picks the late port
+registers for both the clock-tree script and the ECO, and the ECO extracts
+its wires through the procedure the project's own checks already used. The
+run also checks that the repository rebuilds its results on a machine that
+holds none of them.
+
+It was made by ``make signoff`` in the development checkout at commit
+0b75272, with an empty build folder on a newly installed machine. It
+synthesized the RTL, ran the flow to GDS, the ECO and the views, the whole
+sign-off run with the lock compared, and the project's own checks, in 42
+minutes.
+
+Same layout as before the change
+================================
+
+Commit f2418a0, the last before the change, was built with ``make views``
+in a clean clone beside it, on the same machine. The two builds gave
+byte-identical ECO DEFs (apart from their date lines), netlists, hand-off
+LEFs and Liberty views; their GDS files differ only in the timestamps of
+their library and structure records.
+
+Whole sign-off run
+==================
+
+Excerpt of the run (``build/rodeo_rfc/signoff``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 467 s
+   PASS  clocks       16 of 16 items passed, 1448 s
+   PASS  drc          3 of 3 items passed, 1906 s
+   PASS  rtl          7 of 7 items passed, 2016 s
+   PASS  ir           2 of 2 items passed, 2084 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rodeo_rfc: 28 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+
+The 15 figures that ``--record`` wrote to ``runs/signoff.csv`` are R07's to
+the last digit, so that file did not change. The other readings of the
+report equal R07's as well: setup +32.0 ps at SS, hold +8.7 ps at FF and
++15.2 ps at TT, clock slew 25.1 ps at TT, port skew 10.5 ps at SS and
+11.5 ps at FF (limit 44.45), static drop 0.99% of VDD and 0.75% of VSS, and
+54.2 mW at SS with 37.7 mW in the macros.
+
+The project's own checks in the same run ended with 8 passed and 0 failed:
+floorplan (54.1% of the L, 16 chains), SLVT share 8.8%, accumulator loop
++106.1 ps over 216 registers, port registers 13.3 ps (SS) and 12.3 ps (FF)
+from their mean, scan shift through all 16 chains, four-state after reset,
+and the hand-off abstract inside the L (1,160 shapes).
+
+Sign-off's notes are those of R07: macro timing and power are estimates,
+since the macros have typical views only; 1,098 of 33,767 compare points of
+the RTL-to-netlist comparison rest on 20,000 random cycles; the DRC deck ran
+on 103 of the die's 513 windows.
+
+Other DRC windows
+=================
+
+Sign-off's DRC deck runs on a fifth of the die's windows, drawn by seed. To
+see more of the layout, the DRC check alone was run on R08's layout with
+seeds 1 to 4 (``signoff run signoff/rodeo_rfc.toml --only drc --seed N``),
+each in its own folder:
+
+.. code-block:: text
+
+   seed 1  PASS  drc  3 of 3 items passed, 2483 s
+   seed 2  PASS  drc  3 of 3 items passed, 2497 s
+   seed 3  PASS  drc  3 of 3 items passed, 2452 s
+   seed 4  PASS  drc  3 of 3 items passed, 2488 s
+
+Each ran on 103 windows and found no marker outside the rules that stock
+blocks also break. The draws can overlap, and how many distinct windows the
+five runs covered together was not counted.
