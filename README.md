@@ -79,7 +79,12 @@ What sign-off passes with notes, and what stays open:
 - Three mutants survive, each changing nothing at the ports
   (specification, section 13).
 - The router reports 200 markers between the FFT pins and the area outside
-  the polygon die; sign-off's routing and DRC checks count none.
+  the polygon die (100 shorts and 100 end-of-line spacings, one of each per
+  pin on the notch edge); sign-off's routing and DRC checks count none. Each
+  marker is 2 nm wide and centred on the notch edge, where the pin shape
+  and its wire end exactly, so the router takes the outside of the polygon
+  as an obstruction touching them; no metal crosses the edge (R08's route
+  report).
 - Static drop is signed off for the bump alignment of the plan. Sign-off's
   IR check was also run with the bump grid moved by 19 other offsets, every
   12.5 um and every 6.25 um in x where the drop peaks, which covers mirrored
