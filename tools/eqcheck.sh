@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # ============================================================================
-# eqcheck.sh : placed netlist against the RTL
+# eqcheck.sh : a layout's netlist against the RTL
 # ============================================================================
-# tools/eqcheck.sh PLACED_ODB SYNTH_DIR WORK_DIR SOURCES..
+# tools/eqcheck.sh LAYOUT_ODB SYNTH_DIR WORK_DIR SOURCES..
 set -euo pipefail
 
 placed=$(realpath "$1")
