@@ -24,7 +24,7 @@ PLACED     := $(RESULTS)/3_place.odb
 PLACED_DEF := $(RESULTS)/3_place.def
 
 .PHONY: all synth floorplan place cts route final gds eco views signoff early \
-        equivalence bench accum-slack port-clock power-sources ir-offset ci clean FORCE
+        equivalence equivalence-routed bench accum-slack port-clock power-sources ir-offset ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -146,6 +146,11 @@ views: eco
 equivalence: place
 	$(EQUIVALENCE) $(PLACED) $(SYNTH) $(BUILD)/equivalence $(RTL)
 
+# The routed netlist after the ECO, clock tree and hold buffers included.
+equivalence-routed:
+	test -f $(RESULTS)/7_eco.odb
+	$(EQUIVALENCE) $(RESULTS)/7_eco.odb $(SYNTH) $(BUILD)/equivalence_routed $(RTL)
+
 early: place
 	test -f $(PLACED_DEF)
 	rm -rf $(BUILD)/early
@@ -222,7 +227,8 @@ signoff: views
 	    "port-clock:$(MAKE) --no-print-directory port-clock PORT_STAGE=7_eco" \
 	    "scan-shift:$(MAKE) --no-print-directory scan-shift" \
 	    "four-state:$(MAKE) --no-print-directory four-state" \
-	    "lef-outline:python3 scripts/lef_outline.py check $(HANDOFF)/$(DESIGN).lef $(RESULTS)/7_eco.def"
+	    "lef-outline:python3 scripts/lef_outline.py check $(HANDOFF)/$(DESIGN).lef $(RESULTS)/7_eco.def" \
+	    "equivalence-routed:$(MAKE) --no-print-directory equivalence-routed"
 
 # The landing checks: sources, bench, coverage, mutants and lock by
 # sign-off, then the layout through placement, its proof against the RTL,
