@@ -11,7 +11,7 @@ mkdir -p "$work"
 
 # File list and runs from the design description
 python3 - "$work" <<'PYTHON'
-import json, sys
+import glob, json, sys
 work = sys.argv[1]
 design = json.load(open("design.json"))
 bench = design["bench"]
@@ -22,7 +22,9 @@ for define in design.get("defines", []) + bench.get("defines", []):
     words.append(f"+define+{define}")
 if bench.get("timescale"):
     words.append(f"--timescale {bench['timescale']}")
-words += design["files"] + bench["files"]
+# Macro and clock gate models, which the file list of the design leaves out
+models = sorted(glob.glob("rtl/models/*.sv") + glob.glob("tb/models/*.sv"))
+words += design["files"] + models + bench["files"]
 words.append(f"--top {bench['top']}")
 open(f"{work}/bench.f", "w").write("\n".join(words) + "\n")
 period = design["clocks"][0]["period_ns"]
