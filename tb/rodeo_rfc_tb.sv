@@ -1628,6 +1628,19 @@ module rodeo_rfc_tb;
         foreach (groups[k]) check_weights(groups[k]);
         check_registers();
 
+        // A load of 29 * 2**10 on the zero covariance of group 10 makes every
+        // pivot 29 * 2**18, where q * u of the Newton step ends exactly on a
+        // rounding half. A channel near full scale carries a change of 1 in c
+        // through to every weight part.
+        group_chan[10] = make_chan(cx(16380, -16376), cx(-16372, 16368), cx(16364, -16360));
+        write_channel(10, group_chan[10]);
+        set_ctrl(1, 0, 29696);
+        for (int s = 0; s < 2; s++) begin
+            push_group(10);
+            settle();
+        end
+        check_weights(10);
+
         // Complex channel (1, j, 0): after adaptation the output follows d
         set_ctrl(1, 1, 8);
         for (int s = 0; s < 4; s++) begin
