@@ -1686,11 +1686,14 @@ module rodeo_rfc_tb;
     // A read counts as stale only with ADAPT_EN set in its own symbol and in
     // every symbol the age limit looks back over. Symbols 0 to 3 run with
     // ADAPT_EN 1, 1, 0, 1, so group 0 is read in symbol 3 with weights of
-    // symbol 0 or 1 while adaptation was off in symbol 2.
+    // symbol 0 or 1 while adaptation was off in symbol 2. ADAPT_EN is cleared
+    // again between groups 0 and 1 of symbol 3, which must still merge and
+    // solve group 1 with the setting copied at the symbol's first tone.
     task automatic stale_after_pause();
-        int adapt [4];
-        int tag;
-        int limit;
+        int     adapt [4];
+        int     tag;
+        int     limit;
+        longint base;
         adapt = '{1, 1, 0, 1};
         for (int s = 0; s < 4; s++) begin
             set_ctrl(adapt[s] != 0, 1, 100);
@@ -1701,11 +1704,24 @@ module rodeo_rfc_tb;
                     fail($sformatf("group 0 has tag %0d, so its read in symbol 3 is young enough anyway", tag));
                 end
             end
+            base = out_count;
             push_group(0);
-            push_group(1);
+            if (s == 3) begin
+                push_idle(300);
+                push_group(1);
+                wait_outputs(base + 32);
+                set_ctrl(0, 1, 100);
+                if (stim_q.size() < 32) begin
+                    fail("the CTRL write inside symbol 3 ended after group 1 had started");
+                end
+            end else begin
+                push_group(1);
+            end
             settle();
         end
         expect_equal("symbol count of the model", model.sym, 3);
+        expect_equal("tag of group 1 in the model", model.wt[1][102:101], 3);
+        check_weights(1);
         check_registers();
     endtask
 
