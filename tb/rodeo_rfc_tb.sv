@@ -1367,6 +1367,7 @@ module rodeo_rfc_tb;
         check_registers();
         check_weights(12);
         firmware_behind_traffic(second);
+        weight_reads_behind_traffic();
     endtask
 
     // Single-tone runs of odd groups keep bank 1 of the weight memory busy
@@ -1408,6 +1409,40 @@ module rodeo_rfc_tb;
         drain();
         check_channel(1);
         settle();
+        check_registers();
+    endtask
+
+    // Weight reads of odd groups, one after another, while single-tone runs
+    // leave bank 1 of the weight memory one free cycle in every 250. Each
+    // read waits for a free cycle and must end with its own group's word,
+    // which differs from the word of the read before.
+    task automatic weight_reads_behind_traffic();
+        localparam int SPACING = 250;
+        localparam int TONES = 1500;
+        int groups [5];
+        int g;
+        groups = '{5, 7, 11, 13, 15};
+        for (int k = 1; k < 5; k++) begin
+            if (model.wt[groups[k]] == model.wt[groups[k - 1]]) begin
+                fail($sformatf("groups %0d and %0d hold the same weights", groups[k - 1], groups[k]));
+            end
+        end
+        g = 33;
+        for (int k = 0; k < TONES; k++) begin
+            if (k % SPACING == SPACING - 1) begin
+                push_idle(1);
+            end
+            stim_q.push_back(make_tone(g, 31));
+            g = (g == 511) ? 33 : g + 2;
+        end
+        wait_cycles(20);
+        foreach (groups[k]) begin
+            check_weights(groups[k]);
+        end
+        if (stim_q.size() == 0) begin
+            fail("the tones ended before the last weight read");
+        end
+        drain();
         check_registers();
     endtask
 
