@@ -1243,6 +1243,63 @@ module rodeo_rfc_tb;
         check_registers();
         check_weights(3);
         check_weights(100);
+        channel_write_abandoned();
+    endtask
+
+    // Single-tone runs of odd groups keep bank 1 of the channel memory busy
+    // with the residual's reads until one idle cycle late in the tones. A
+    // channel write of group 1 waits there when an APB reset abandons it, so
+    // the staging write right after the reset finds the crossing still open.
+    // It must wait for the core's answer and end normally, and group 1 must
+    // hold the words staged before the reset.
+    task automatic channel_write_abandoned();
+        localparam int LATENCY = 40;
+        localparam int IDLE_AT = 500;
+        localparam int TONES = 700;
+        chan_t       value;
+        logic [31:0] rdata;
+        bit          err;
+        longint      first_edge;
+        int          g;
+        set_ctrl(0, 3, 50);
+        lat_min = LATENCY;
+        lat_max = LATENCY;
+        value = random_chan(2500, 1200, 400);
+        stage_channel(value);
+        g = 3;
+        for (int k = 0; k < TONES; k++) begin
+            if (k == IDLE_AT) begin
+                push_idle(1);
+            end
+            stim_q.push_back(make_tone(g, 31));
+            g = (g == 511) ? 3 : g + 2;
+        end
+        first_edge = edge_count;
+        wait_cycles(LATENCY + 40);
+
+        fork
+            apb_abandoned(CH_CMD, 32'd1);
+        join_none
+        @(posedge pclk);
+        @(posedge pclk);
+        #0.5;
+        presetn = 1'b0;
+        repeat (3) @(posedge pclk);
+        #0.5;
+        presetn = 1'b1;
+        @(posedge pclk);
+        apb_access(1'b1, CH_DATA0, 32'h5A5A_A5A5, rdata, err);
+        if (err) begin
+            fail("staging write after the abandoned channel write ended with PSLVERR");
+        end
+        if (apb_done_edge < first_edge + IDLE_AT) begin
+            fail($sformatf("staging write ended at edge %0d, before the channel memory was free", apb_done_edge));
+        end
+        model.channel_write(1, value, edge_count);
+        group_chan[1] = value;
+        drain();
+        check_channel(1);
+        check_registers();
     endtask
 
     // ========================================================================
