@@ -563,15 +563,18 @@ Run               Checks
                   symbols
 ``reset_core``    core reset in mid-traffic and between symbols, access in the
                   first cycle after the sweep, one-edge reset in a burst
-``reset_apb``     APB reset in mid-transfer, access right after it
+``reset_apb``     APB reset in mid-transfer, access right after it, a channel
+                  write abandoned while it waits for its bank
 ``apb``           every register, CTRL at symbol edges, channel writes in the
                   idle and busy windows, weight reads during traffic, both bank 1
-                  arbiters
+                  arbiters, weight reads in a row behind traffic
 ``errors``        missing, extra, late and mismatched decisions, losses of 2, 7,
                   8, 20 and 112 decisions, reset with decisions owed
 ``solver``        zero, small, singular and extreme covariances, quiet port, seed
-                  table ends, complex channel against the transmitted decision
-``counters``      stale count with adaptation paused, overruns, counter reads
+                  table ends, pivots whose Newton product lies on a rounding half,
+                  complex channel against the transmitted decision
+``counters``      stale count with adaptation paused, CTRL written inside a
+                  symbol, overruns, counter reads
 ``random`` (2)    random gaps, data, forgetting shift and decision latency
 ================  ================================================================
 
@@ -582,3 +585,16 @@ written. A forced negate flag in the lane's multiply stage matters only for
 steps that already negate. The scheduler's write-group hold matters only
 with two or more lanes, which the bench cannot select, since it may not
 override parameters.
+
+A later mutant run left seven survivors. Four were caught by the tests added
+for them: the abandoned channel write, the weight reads in a row, the pivots
+on a rounding half and the CTRL write inside a symbol. Three change nothing
+at the ports in functional mode. A solver queue row whose clock gate takes
+the inverted clock is written half a cycle early, but a row is read only
+after the count has shown it written, and the count of a full queue blocks a
+write to the row at its head. An address bit inverted for every access of
+covariance bank 1 except the sweep moves the merge's and the lanes' words
+alike, and the sweep writes the same zeros to every address. A read-valid
+flag of channel bank 1 set during reset only loads the residual's held
+channel vector, which the first channel read after the sweep replaces before
+any entry uses it.
