@@ -586,10 +586,10 @@ steps that already negate. The scheduler's write-group hold matters only
 with two or more lanes, which the bench cannot select, since it may not
 override parameters.
 
-A later mutant run left seven survivors. Four were caught by the tests added
-for them: the abandoned channel write, the weight reads in a row, the pivots
-on a rounding half and the CTRL write inside a symbol. Three change nothing
-at the ports in functional mode. A solver queue row whose clock gate takes
+A second draw of mutants (seed 1) left seven survivors. Four were caught by
+the tests added for them: the abandoned channel write, the weight reads in a
+row, the pivots on a rounding half and the CTRL write inside a symbol. Three
+change nothing at the ports in functional mode. A solver queue row whose clock gate takes
 the inverted clock is written half a cycle early, but a row is read only
 after the count has shown it written, and the count of a full queue blocks a
 write to the row at its head. An address bit inverted for every access of
