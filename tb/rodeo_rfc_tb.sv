@@ -168,6 +168,8 @@ module rodeo_rfc_tb;
         endfunction
     endclass
 
+    // A call may evaluate its arguments in any order, so draws are taken
+    // into locals and never share one expression
     bench_random rng;
 
     // ========================================================================
@@ -716,6 +718,8 @@ module rodeo_rfc_tb;
         int     distance;
         int     amplitude;
         int     index;
+        int     rfi_re;
+        int     rfi_im;
         longint re;
         longint im;
         index = g * 32 + t;
@@ -733,7 +737,9 @@ module rodeo_rfc_tb;
         // Interferer, common to the three ports through their couplings
         distance = index > rfi_center ? index - rfi_center : rfi_center - index;
         amplitude = rfi_amplitude * 64 / (64 + distance);
-        rfi = cx(rng.range(-amplitude, amplitude), rng.range(-amplitude, amplitude));
+        rfi_im = rng.range(-amplitude, amplitude);
+        rfi_re = rng.range(-amplitude, amplitude);
+        rfi = cx(rfi_re, rfi_im);
 
         for (int k = 0; k < 3; k++) begin
             h = chan_part(group_chan[g], k);
@@ -1878,13 +1884,20 @@ module rodeo_rfc_tb;
     // ========================================================================
     task automatic run_random();
         chan_t classes [4];
+        int    gains [3];
         int    first;
         int    last;
+        bit    adapt;
+        int    forget;
+        int    load;
         power_up();
         rfi_center = rng.range(0, 16383);
         noise_sigma = rng.range(40, 200);
         for (int k = 0; k < 4; k++) begin
-            classes[k] = random_chan(rng.range(500, 4000), rng.range(100, 2000), rng.range(0, 800));
+            gains[2] = rng.range(0, 800);
+            gains[1] = rng.range(100, 2000);
+            gains[0] = rng.range(500, 4000);
+            classes[k] = random_chan(gains[0], gains[1], gains[2]);
         end
         for (int k = 0; k < 4; k++) begin
             stage_channel(classes[k]);
@@ -1894,7 +1907,10 @@ module rodeo_rfc_tb;
             end
         end
         for (int s = 0; s < 6; s++) begin
-            set_ctrl(rng.range(0, 5) != 0, rng.range(0, 7), rng.range(0, 3) == 0 ? 0 : rng.range(1, 4000));
+            load = rng.range(0, 3) == 0 ? 0 : rng.range(1, 4000);
+            forget = rng.range(0, 7);
+            adapt = rng.range(0, 5) != 0;
+            set_ctrl(adapt, forget, load);
             lat_min = rng.range(20, 60);
             lat_max = rng.range(lat_min, 100);
             if (rng.range(0, 2) == 0) begin
