@@ -58,9 +58,10 @@ the usual setup and access phases and ends in the first access cycle with
 ``apb_pready = 1``.
 
 - Registers kept in the ``pclk`` domain (the channel staging words) end in
-  the first access cycle, unless a request abandoned by an APB reset is still
-  open in the crossing. The transfer then waits until the core has answered
-  it, so an open channel write never takes a mix of old and new words.
+  the first access cycle, and a read returns the words as they are staged.
+  A write made while a request abandoned by an APB reset is still open in
+  the crossing waits until the core has answered that request, so an open
+  channel write never takes a mix of old and new words.
 - Registers kept in the core domain end after a request and acknowledge
   crossing, five ``pclk`` cycles after the setup phase for a register read.
   The core has done the access when the transfer ends.
