@@ -564,7 +564,8 @@ Run               Checks
 ``reset_core``    core reset in mid-traffic and between symbols, access in the
                   first cycle after the sweep, one-edge reset in a burst
 ``reset_apb``     APB reset in mid-transfer, access right after it, a channel
-                  write abandoned while it waits for its bank
+                  write abandoned while it waits for its bank, with staging
+                  reads and a staging write behind it
 ``apb``           every register, CTRL at symbol edges, channel writes in the
                   idle and busy windows, weight reads during traffic, both bank 1
                   arbiters, weight reads in a row behind traffic

@@ -461,6 +461,7 @@ module rodeo_rfc_tb;
     bit     apb_check_on;
     int     prdata_errors;
     longint apb_done_edge;
+    int     apb_wait_cycles;
 
     always @(posedge pclk) begin
         if (apb_check_on && presetn) begin
@@ -508,6 +509,7 @@ module rodeo_rfc_tb;
             end
         end
         apb_done_edge = edge_count;
+        apb_wait_cycles = waited;
         #0.5;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
@@ -1255,9 +1257,10 @@ module rodeo_rfc_tb;
     // Single-tone runs of odd groups keep bank 1 of the channel memory busy
     // with the residual's reads until one idle cycle late in the tones. A
     // channel write of group 1 waits there when an APB reset abandons it, so
-    // the staging write right after the reset finds the crossing still open.
-    // It must wait for the core's answer and end normally, and group 1 must
-    // hold the words staged before the reset.
+    // the staging reads and the staging write right after the reset find the
+    // crossing still open. The reads must end in the first access cycle with
+    // the staged words. The write must wait for the core's answer and end
+    // normally, and group 1 must hold the words staged before the reset.
     task automatic channel_write_abandoned();
         localparam int LATENCY = 40;
         localparam int IDLE_AT = 500;
@@ -1294,6 +1297,17 @@ module rodeo_rfc_tb;
         #0.5;
         presetn = 1'b1;
         @(posedge pclk);
+        for (int k = 0; k < 3; k++) begin
+            apb_access(1'b0, CH_DATA0 + 12'(4 * k), 32'd0, rdata, err);
+            if (err || apb_wait_cycles != 0) begin
+                fail($sformatf("staging read %0d with the crossing open: PSLVERR %0b after %0d wait cycles",
+                               k, err, apb_wait_cycles));
+            end
+            expect_equal($sformatf("staging word %0d with the crossing open", k), rdata, value[32 * k +: 32]);
+        end
+        if (apb_done_edge >= first_edge + IDLE_AT) begin
+            fail("the staging reads ended after the channel memory was free");
+        end
         apb_access(1'b1, CH_DATA0, 32'h5A5A_A5A5, rdata, err);
         if (err) begin
             fail("staging write after the abandoned channel write ended with PSLVERR");
