@@ -590,12 +590,20 @@ override parameters.
 A second draw of mutants (seed 1) left seven survivors. Four were caught by
 the tests added for them: the abandoned channel write, the weight reads in a
 row, the pivots on a rounding half and the CTRL write inside a symbol. Three
-change nothing at the ports in functional mode. A solver queue row whose clock gate takes
-the inverted clock is written half a cycle early, but a row is read only
-after the count has shown it written, and the count of a full queue blocks a
-write to the row at its head. An address bit inverted for every access of
+change nothing at the ports in functional mode. A solver queue row whose
+clock gate takes the inverted clock is written half a cycle early, but a row
+is read only after the count has shown it written, and the count of a full
+queue blocks a write to the row at its head. An address bit inverted for every access of
 covariance bank 1 except the sweep moves the merge's and the lanes' words
 alike, and the sweep writes the same zeros to every address. A read-valid
 flag of channel bank 1 set during reset only loads the residual's held
 channel vector, which the first channel read after the sweep replaces before
 any entry uses it.
+
+Every random value is drawn into a variable of its own, in a fixed order, so
+the simulator of the project's bench target and the one that sign-off uses
+give the same stimulus for a seed: the ten runs print the same edge counts
+and counters in both. One order is still left to the scheduler. The slicer
+model draws each decision latency from the same generator as the run's own
+draws, and in the workload run both can fall on one clock edge. Both
+simulators order them alike today, which the language does not guarantee.
