@@ -1192,10 +1192,24 @@ module rodeo_rfc_tb;
     // ========================================================================
     // Run: reset_apb
     // ========================================================================
-    task automatic apb_abandoned(logic [11:0] address, logic [31:0] value);
-        logic [31:0] rdata;
-        bit          err;
-        apb_access(1'b1, address, value, rdata, err, 1'b1);
+    // A write cut off in its access phase by an APB reset. The task returns
+    // at the first pclk edge after the reset.
+    task automatic apb_abandoned(logic [11:0] address, logic [31:0] value, int reset_cycles);
+        fork
+            begin
+                logic [31:0] rdata;
+                bit          err;
+                apb_access(1'b1, address, value, rdata, err, 1'b1);
+            end
+        join_none
+        @(posedge pclk);
+        @(posedge pclk);
+        #0.5;
+        presetn = 1'b0;
+        repeat (reset_cycles) @(posedge pclk);
+        #0.5;
+        presetn = 1'b1;
+        @(posedge pclk);
     endtask
 
     task automatic run_reset_apb();
@@ -1211,34 +1225,14 @@ module rodeo_rfc_tb;
         wait_cycles(1500);
 
         // A CTRL write of the value it holds, abandoned in its access phase
-        fork
-            apb_abandoned(CTRL, model.shadow);
-        join_none
-        @(posedge pclk);
-        @(posedge pclk);
-        #0.5;
-        presetn = 1'b0;
-        repeat (6) @(posedge pclk);
-        #0.5;
-        presetn = 1'b1;
-        @(posedge pclk);
+        apb_abandoned(CTRL, model.shadow, 6);
         reg_check(ID, "ID in the first transfer after the APB reset");
         reg_check(CTRL, "CTRL after the APB reset");
 
         // A staging write abandoned: the word is old or new
         reg_write(CH_DATA0 + 12'd4, 32'h1111_2222);
         previous = 32'h1111_2222;
-        fork
-            apb_abandoned(CH_DATA0 + 12'd4, 32'h3333_4444);
-        join_none
-        @(posedge pclk);
-        @(posedge pclk);
-        #0.5;
-        presetn = 1'b0;
-        repeat (3) @(posedge pclk);
-        #0.5;
-        presetn = 1'b1;
-        @(posedge pclk);
+        apb_abandoned(CH_DATA0 + 12'd4, 32'h3333_4444, 3);
         reg_read(CH_DATA0 + 12'd4, rdata);
         if (rdata != previous && rdata != 32'h3333_4444) begin
             fail($sformatf("staging word after an abandoned write reads 0x%08h", rdata));
@@ -1286,17 +1280,7 @@ module rodeo_rfc_tb;
         first_edge = edge_count;
         wait_cycles(LATENCY + 40);
 
-        fork
-            apb_abandoned(CH_CMD, 32'd1);
-        join_none
-        @(posedge pclk);
-        @(posedge pclk);
-        #0.5;
-        presetn = 1'b0;
-        repeat (3) @(posedge pclk);
-        #0.5;
-        presetn = 1'b1;
-        @(posedge pclk);
+        apb_abandoned(CH_CMD, 32'd1, 3);
         for (int k = 0; k < 3; k++) begin
             apb_access(1'b0, CH_DATA0 + 12'(4 * k), 32'd0, rdata, err);
             if (err || apb_wait_cycles != 0) begin
