@@ -81,3 +81,42 @@ each in its own folder:
 Each ran on 103 windows and found no marker outside the rules that stock
 blocks also break. The draws can overlap, and how many distinct windows the
 five runs covered together was not counted.
+
+Runs R09 and R10
+================
+
+Two more whole runs of ``make signoff`` followed on the same layout, in the
+development checkout with the lock compared. Neither changed the RTL or the
+flow scripts. The ECO stage was redone in each, as ``make signoff`` always
+does, and gave the same database.
+
+- R09, commit 674baca: ``make equivalence-routed`` joined the own checks.
+  It proves the netlist of the ECO's database, clock trees and hold buffers
+  included, equal to the RTL with scan held off, in under a minute. Fed an
+  RTL copy with one changed condition, it ended with no proof (exit 2),
+  which fails. The testbench gained the four tests that catch survivors of
+  a second mutant draw (seed 1; specification, section 13).
+- R10, commit 899eef6: the testbench draws its random values in a fixed
+  order, so both simulators give the same stimulus, and checks that a
+  staging read ends in the first access cycle while an abandoned request is
+  still open (interface, section 2).
+
+.. code-block:: text
+
+   R09  SIGNOFF PASS rodeo_rfc: 28 passed; not applicable: frozen, antenna,
+          rebuilt, levels, faults, record
+        9 passed, 0 failed
+   R10  SIGNOFF PASS rodeo_rfc: 28 passed; not applicable: frozen, antenna,
+          rebuilt, levels, faults, record
+        9 passed, 0 failed
+
+Both wrote the same 15 figures to ``runs/signoff.csv`` as R07 and R08, and
+R10's ECO DEF and netlist are byte-identical to those built from f2418a0.
+R10's coverage reads 99.0% of lines and 97.2% of branches, and its mutant
+check 96.7% of all mutants and 90.0% of control mutants caught.
+Sign-off's rtl check with seed 1 (64 other random runs) passed on R08's
+layout. Its mutant check with seed 1, last run on the testbench of commit
+6fa19d4, left only the three survivors that section 13 of the
+specification explains; 899eef6 moved three stretches of that testbench
+into one task without changing a run's edges or counters, and the seed-1
+draw was not run on it again.

@@ -28,6 +28,8 @@ R06    7d54851   1       ECO          64,365      -13.1      -23.8      -24.4   
 R07t   7bb0a64   1       ECO          n/r         +32.0      0          +8.7       0        200 / 0   n/r       r07_clock
 R07    947af6b   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r07_clock
 R08    0b75272   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
+R09    674baca   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
+R10    899eef6   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
 =====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -39,7 +41,8 @@ R07t is the trial of R07's clock-tree and ECO scripts on R06's placement,
 judged by sign-off's slack and clocks checks alone; its scripts were
 committed as 7bb0a64 after a change that renamed ten clock nets only.
 R08 rebuilt the design from an empty build folder on a new machine with
-the refactored flow scripts of 3c26d37; every figure equals R07's.
+the refactored flow scripts of 3c26d37; every figure equals R07's. R09 and
+R10 ran on the same layout after testbench and check changes.
 
 2 Accumulator loop
 ==================
@@ -67,6 +70,10 @@ R07    SS      273.0 ps            13.3 ps
 R07    FF      169.8 ps            12.3 ps
 R08    SS      273.0 ps            13.3 ps
 R08    FF      169.8 ps            12.3 ps
+R09    SS      273.0 ps            13.3 ps
+R09    FF      169.8 ps            12.3 ps
+R10    SS      273.0 ps            13.3 ps
+R10    FF      169.8 ps            12.3 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
@@ -86,5 +93,7 @@ R06    ECO          +60.2 (extracted)
 R07t   ECO          not run (the trial's database was not kept)
 R07    ECO          +106.1 (extracted)
 R08    ECO          +106.1 (extracted)
+R09    ECO          +106.1 (extracted)
+R10    ECO          +106.1 (extracted)
 =====  ===========  ===============
 

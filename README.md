@@ -22,23 +22,22 @@ notch at the upper right (black).
 
 ## Status
 
-The design is **signed off**: run R07, made by `make signoff` in a clean
-clone of commit 947af6b, ended with `SIGNOFF PASS rodeo_rfc: 27 passed`,
-and the project's own checks passed in the same run. Its layout was signed
-off again in the development checkout, where the locked limits are
-compared (run R07, `build/signoff_r07`; see
-[runs/r07_clock.rst](runs/r07_clock.rst)). Run R08 rebuilt everything with
-`make signoff` at commit 0b75272, whose flow scripts are those of the
-current commit, from an empty build folder on a new machine:
-`SIGNOFF PASS rodeo_rfc: 28 passed` with the lock compared, the own checks
-passed, and every figure equals R07's
-([runs/r08_repeat.rst](runs/r08_repeat.rst)). The RTL is complete at full size
+The design is **signed off**. The latest run, R10, made by `make signoff`
+at commit 899eef6 in the development checkout, where the locked limits are
+compared, ended with `SIGNOFF PASS rodeo_rfc: 28 passed`, and the project's
+nine own checks passed in the same run
+([runs/r08_repeat.rst](runs/r08_repeat.rst)); later commits change
+documents only. The first signed-off run was R07, made by `make signoff` in
+a clean clone of commit 947af6b ([runs/r07_clock.rst](runs/r07_clock.rst)).
+R08 rebuilt every result from an empty build folder on a new machine, and
+R09 and R10 followed testbench and check changes on the same layout. Every
+figure in the table below is the same in R07 to R10. The RTL is complete at full size
 with one solver lane and frozen at commit ef0f2c9, and the outline is
 frozen at an L of 189.216 by 264.6 um (bounding box; die_area_um2 50,067,
 L 37,550 um2), sized to 54.2% (specification, section 12); the floorplan
 check reads 54.1%.
 
-| Target | Specification | R06 (7d54851) | R07 (947af6b) and R08 (0b75272) |
+| Target | Specification | R06 (7d54851) | R07 to R10 (947af6b to 899eef6) |
 |---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | -13.1 ps on 4 endpoints | +32.0 ps |
 | Hold at FF | 8 ps uncertainty | -24.4 ps on 81 endpoints | +8.7 ps |
@@ -70,14 +69,21 @@ What sign-off passes with notes, and what stays open:
   only (sign-off's notes). The specification's derate of 10% on them is in
   the constraints.
 - Sign-off's RTL-to-netlist comparison rests on 20,000 random cycles for
-  1,098 of its 33,767 compare points (its note). The project's equivalence
-  target proves the placed netlist, before the clock tree and routing,
-  against the RTL.
+  1,098 of its 33,767 compare points (its note). The project's
+  `make equivalence-routed` proves the routed netlist after the ECO equal
+  to the RTL with scan held off, and `make signoff` runs it (R09, R10);
+  `make equivalence` proves the placed netlist in CI.
 - Sign-off's DRC deck runs on 103 of the die's 513 windows, drawn by seed.
   Four other draws (seeds 1 to 4) on R08's layout passed too; the windows
   they covered together were not counted.
-- Three mutants survive, each changing nothing at the ports
-  (specification, section 13).
+- Three mutants of sign-off's draw survive, each changing nothing at the
+  ports (specification, section 13). A second draw (seed 1) left seven:
+  four are now caught by tests added for them, and three change nothing at
+  the ports.
+- The testbench's slicer model draws decision latencies from the same
+  generator as the run's own draws, and both can fall on one clock edge.
+  The two simulators order them alike today, which the language does not
+  guarantee (specification, section 13).
 - The router reports 200 markers between the FFT pins and the area outside
   the polygon die (100 shorts and 100 end-of-line spacings, one of each per
   pin on the notch edge); sign-off's routing and DRC checks count none. Each
@@ -116,8 +122,9 @@ netlist, SPEF and SDC under `build/rodeo_rfc/handoff/`),
 which rebuilds every result from the sources to the hand-off views, runs
 the whole sign-off run with `--record`, and then the project's own checks:
 floorplan, SLVT share, accumulator loop, port-register clock, scan shift,
-four-state after reset and the abstract's outline. From a clean clone it
-took 41 minutes (run R07), and 42 from an empty build folder (run R08).
+four-state after reset, the abstract's outline and the proof of the
+routed netlist against the RTL. From a clean clone it took 41 minutes
+(run R07), and 42 from an empty build folder (run R08).
 
 ## Tools
 
