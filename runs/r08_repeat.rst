@@ -115,8 +115,6 @@ R10's ECO DEF and netlist are byte-identical to those built from f2418a0.
 R10's coverage reads 99.0% of lines and 97.2% of branches, and its mutant
 check 96.7% of all mutants and 90.0% of control mutants caught.
 Sign-off's rtl check with seed 1 (64 other random runs) passed on R08's
-layout. Its mutant check with seed 1, last run on the testbench of commit
-6fa19d4, left only the three survivors that section 13 of the
-specification explains; 899eef6 moved three stretches of that testbench
-into one task without changing a run's edges or counters, and the seed-1
-draw was not run on it again.
+layout. Its mutant check with seed 1, run on the testbench of commit
+899eef6, left only the three survivors that section 13 of the
+specification explains (5, 18 and 25 of that draw).
