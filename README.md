@@ -30,9 +30,11 @@ nine own checks passed in the same run
 documents only. The first signed-off run was R07, made by `make signoff` in
 a clean clone of commit 947af6b ([runs/r07_clock.rst](runs/r07_clock.rst)).
 R08 rebuilt every result from an empty build folder on a new machine, and
-R09 and R10 followed testbench and check changes on the same layout. Every
-figure in the table below is the same in R07 to R10. The RTL is complete at full size
-with one solver lane and frozen at commit ef0f2c9, and the outline is
+R09 and R10 followed testbench and check changes on the same layout. The
+last column's figures were read in R07 and again, unchanged, in R08 to R10,
+except the drop sweep, which ran on R07's layout alone. The RTL is complete
+at full size with one solver lane and frozen at commit ef0f2c9, and the
+outline is
 frozen at an L of 189.216 by 264.6 um (bounding box; die_area_um2 50,067,
 L 37,550 um2), sized to 54.2% (specification, section 12); the floorplan
 check reads 54.1%.
