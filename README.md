@@ -34,10 +34,9 @@ R09 and R10 followed testbench and check changes on the same layout. The
 last column's figures were read in R07 and again, unchanged, in R08 to R10,
 except the drop sweep, which ran on R07's layout alone. The RTL is complete
 at full size with one solver lane and frozen at commit ef0f2c9, and the
-outline is
-frozen at an L of 189.216 by 264.6 um (bounding box; die_area_um2 50,067,
-L 37,550 um2), sized to 54.2% (specification, section 12); the floorplan
-check reads 54.1%.
+outline is frozen at an L of 189.216 by 264.6 um (bounding box;
+die_area_um2 50,067, L 37,550 um2), sized to 54.2% (specification,
+section 12); the floorplan check reads 54.1%.
 
 | Target | Specification | R06 (7d54851) | R07 to R10 (947af6b to 899eef6) |
 |---|---|---|---|
