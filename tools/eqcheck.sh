@@ -5,7 +5,7 @@
 # tools/eqcheck.sh LAYOUT_ODB SYNTH_DIR WORK_DIR SOURCES..
 set -euo pipefail
 
-placed=$(realpath "$1")
+layout=$(realpath "$1")
 synth=$(realpath "$2")
 work=$(realpath -m "$3")
 shift 3
@@ -36,8 +36,8 @@ gatesyn ref --top rodeo_rfc \
     --findings "$work/in/reference.found" \
     -o "$work/in/reference.v" "${sources[@]}"
 
-# Placed netlist, without the scan outputs
-EQ_ODB=$placed EQ_NETLIST=$work/in/netlist.v \
+# Layout's netlist, without the scan outputs
+EQ_ODB=$layout EQ_NETLIST=$work/in/netlist.v \
     laypnr -threads 4 -exit "$tools/eqcheck_netlist.tcl" > "$work/netlist.log" 2>&1
 
 cp -r "$synth/stages" "$work/in/stages"
