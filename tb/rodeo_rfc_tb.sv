@@ -168,8 +168,8 @@ module rodeo_rfc_tb;
         endfunction
     endclass
 
-    // A call may evaluate its arguments in any order, so draws are taken
-    // into locals and never share one expression
+    // A call may evaluate its arguments in any order, so each draw goes
+    // into a local before the call
     bench_random rng;
 
     // ========================================================================
