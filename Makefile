@@ -110,7 +110,15 @@ gds: final
 # so 7_eco.gds is streamed here by the same script, cells and technology file.
 orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-eco: final
+# Both stages below are redone only when their inputs' content changes.
+ECO_FILES := flow/eco.tcl flow/port_registers.tcl scripts/extracted.tcl tools/tools.mk
+
+eco: $(RESULTS)/7_eco.gds
+
+$(STAMPS)/eco: final FORCE
+	$(call content_stamp,$(RESULTS)/6_final.odb $(ECO_FILES),$(OPENROAD_EXE) $(THREADS))
+
+$(RESULTS)/7_eco.gds: $(STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
 	$(ORFS) do-klayout_tech do-klayout
 	KLAYOUT_CMD="$(call orfs_value,KLAYOUT_CMD)" GDS_ALLOW_EMPTY="$(call orfs_value,GDS_ALLOW_EMPTY)" \
@@ -126,7 +134,14 @@ eco: final
 # Timing views come from the functional constraints without their driving
 # cells, which the timing model would count into every arc. The abstract's
 # obstructions cover the bounding box, and are cut to the L.
-views: eco
+VIEW_FILES := flow/views.tcl scripts/lef_outline.py scripts/def_outline.py $(FUNC_SDC) $(SHIFT_SDC)
+
+views: $(HANDOFF)/$(DESIGN).lef
+
+$(STAMPS)/views: $(RESULTS)/7_eco.gds FORCE
+	$(call content_stamp,$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.gds $(VIEW_FILES),$(OPENROAD_EXE))
+
+$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/7_eco.gds $(HANDOFF)/$(DESIGN).gds

@@ -115,7 +115,9 @@ floorplan and SLVT checks, and ends with a count of passed and failed checks.
 Other targets: `make synth`, `make place`, `make final` (routed),
 `make gds`, `make eco` (hold and port-register repair on the routed
 database), `make views` (hand-off GDS, LEF cut to the L, Liberty per corner,
-netlist, SPEF and SDC under `build/rodeo_rfc/handoff/`),
+netlist, SPEF and SDC under `build/rodeo_rfc/handoff/`; like synthesis and
+the layout, the ECO and the views are redone only when their inputs'
+content changes),
 `make accum-slack ACCUM_STAGE=6_final`, and
 
     make signoff
