@@ -118,3 +118,13 @@ Sign-off's rtl check with seed 1 (64 other random runs) passed on R08's
 layout. Its mutant check with seed 1, run on the testbench of commit
 899eef6, left only the three survivors that section 13 of the
 specification explains (5, 18 and 25 of that draw).
+
+Stages redone by content
+========================
+
+Commit 100a7be gave the ECO and the views content stamps, as synthesis and
+the layout had, so ``make signoff`` no longer repeats them on an unchanged
+layout. ``make views`` in a clean clone of that commit built every result
+with the same ECO DEF, netlist and hand-off LEF as R08 to R10; a second
+``make views`` then took 3 s and redid nothing. A change to a views script
+redid the views alone.
