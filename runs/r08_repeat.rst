@@ -128,3 +128,29 @@ layout. ``make views`` in a clean clone of that commit built every result
 with the same ECO DEF, netlist and hand-off LEF as R08 to R10; a second
 ``make views`` then took 3 s and redid nothing. A change to a views script
 redid the views alone.
+
+Run R11 on another new machine
+==============================
+
+R11 is ``make signoff`` at commit 819f4c3 in the development checkout, with
+an empty build folder on another newly installed machine. It rebuilt every
+result from the sources, ran the whole sign-off run with the lock compared
+and the project's nine own checks, in 49 minutes (40 of them in sign-off).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 438 s
+   PASS  clocks       16 of 16 items passed, 1855 s
+   PASS  drc          3 of 3 items passed, 1976 s
+   PASS  ir           2 of 2 items passed, 2372 s
+   SIGNOFF PASS rodeo_rfc: 28 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+   9 passed, 0 failed
+
+Its 15 recorded figures left ``runs/signoff.csv`` unchanged, and the other
+readings equal R07's: setup +32.0 ps at SS, hold +8.7 ps at FF, clock slew
+25.1 ps, port skew 11.5 ps at FF, static drop 0.99% of VDD, 54.2 mW at SS,
+coverage 99.0% of lines and 97.2% of branches, and 96.7% of all mutants
+and 90.0% of control mutants caught. The own checks read 54.1% of the L,
+8.8% SLVT, +106.1 ps on the accumulator loop, and port registers 13.3 ps
+(SS) and 12.3 ps (FF) from their mean.
