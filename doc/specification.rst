@@ -562,7 +562,8 @@ Run               Checks
 ``saturate``      every covariance entry of one group at its rail, over several
                   symbols
 ``reset_core``    core reset in mid-traffic and between symbols, access in the
-                  first cycle after the sweep, one-edge reset in a burst
+                  first cycle after the sweep, one-edge reset in a burst, one
+                  group sent last before a reset and first after it
 ``reset_apb``     APB reset in mid-transfer, access right after it, a channel
                   write abandoned while it waits for its bank, with staging
                   reads and a staging write behind it
@@ -573,9 +574,10 @@ Run               Checks
                   8, 20 and 112 decisions, reset with decisions owed
 ``solver``        zero, small, singular and extreme covariances, quiet port, seed
                   table ends, pivots whose Newton product lies on a rounding half,
-                  complex channel against the transmitted decision
+                  complex channel against the transmitted decision, solves whose
+                  weight writes wait behind the weight unit's reads
 ``counters``      stale count with adaptation paused, CTRL written inside a
-                  symbol, overruns, counter reads
+                  symbol of each count, overruns, counter reads
 ``random`` (2)    random gaps, data, forgetting shift and decision latency
 ================  ================================================================
 
@@ -600,10 +602,35 @@ flag of channel bank 1 set during reset only loads the residual's held
 channel vector, which the first channel read after the sweep replaces before
 any entry uses it.
 
+A third draw of mutants (seed 2) left four survivors. A fifth, caught until
+then by a random run alone, survived once the slicer model had a generator
+of its own (see below). Three were
+caught by the tests added for them: a group sent last before a core reset
+and first after it, solves whose weight writes wait behind the weight
+unit's reads, and CTRL written inside a symbol of each count. Two change
+nothing at the ports. An APB request address register that loads at
+every ``pclk`` edge, not only at a request, follows the address pins, which
+the master holds from the setup phase to the end of the transfer. The core
+captures a request within three ``clk`` edges of its toggle (2.7 ns), before
+the next ``pclk`` edge, so even a transfer that an APB reset abandons is
+captured with its own address. The bridge decodes a channel read-back from
+that register only at the end of a transfer still in progress. A covariance
+read group in the scheduler that loads in every cycle, not only when a read
+starts, matters only with two or more lanes, like the write-group hold of the
+first run. With one lane its only source is that lane's group, which is set
+when the lane starts and stays fixed until the solve has ended.
+
 Every random value is drawn into a variable of its own, in a fixed order, so
 the simulator of the project's bench target and the one that sign-off uses
-give the same stimulus for a seed: the ten runs print the same edge counts
-and counters in both. One order is still left to the scheduler. The slicer
-model draws each decision latency from the same generator as the run's own
-draws, and in the workload run both can fall on one clock edge. Both
-simulators order them alike today, which the language does not guarantee.
+give the same stimulus for a seed. The slicer model, which runs in the
+monitor process, draws its decision latencies from a generator of its own,
+so no draw depends on the order in which the simulator runs processes at
+one clock edge.
+
+Two limits of these tests are known. The test of solves behind the weight
+reads holds exactly one lane write, for about 39 cycles before the reads
+end, so a slower lane or merge would stop exercising the hold without
+failing the run. A mutant of a register that has no reset can be caught in
+a four-state simulator, through unknown start values, and survive in the
+two-state one that sign-off uses, so the two can give different verdicts
+for such a mutant.

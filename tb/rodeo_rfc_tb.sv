@@ -172,6 +172,10 @@ module rodeo_rfc_tb;
     // into a local before the call
     bench_random rng;
 
+    // The slicer model runs in the monitor process, so it draws from a
+    // generator of its own to avoid depending on the order of processes
+    bench_random slicer_rng;
+
     // ========================================================================
     // Shared state of the clk domain
     // ========================================================================
@@ -365,7 +369,7 @@ module rodeo_rfc_tb;
         if (kind == FAULT_LOSE) begin
             return;
         end
-        latency = (kind == FAULT_LATE) ? fault_arg[number] : rng.range(lat_min, lat_max);
+        latency = (kind == FAULT_LATE) ? fault_arg[number] : slicer_rng.range(lat_min, lat_max);
         item.due = c + latency;
         if (item.due <= last_due) begin
             item.due = last_due + 1;
@@ -1187,6 +1191,22 @@ module rodeo_rfc_tb;
         check_after_reset();
         settle();
         check_registers();
+
+        // The accumulator starts empty after a reset. Group 6 closes in the
+        // first symbol after one reset and is the first group after the
+        // next, so sums kept over the reset would change its weights.
+        for (int k = 0; k < 2; k++) begin
+            assert_core_reset();
+            wait_cycles(6);
+            release_core_reset();
+            wait_live();
+            program_channels(6, 6, value);
+            set_ctrl(1, 1, 30);
+            push_group(6);
+            settle();
+            check_weights(6);
+        end
+        check_registers();
     endtask
 
     // ========================================================================
@@ -1759,6 +1779,8 @@ module rodeo_rfc_tb;
             check_weights(g);
         end
 
+        solves_behind_weight_reads();
+
         // The run must reach the cases it names
         for (int k = 0; k < 4; k++) begin
             if (rfc_solver_stats::skips[k] == 0) begin
@@ -1774,6 +1796,71 @@ module rodeo_rfc_tb;
         $display("skips %0d %0d %0d %0d, exponent clamps low %0d high %0d", rfc_solver_stats::skips[0],
                  rfc_solver_stats::skips[1], rfc_solver_stats::skips[2], rfc_solver_stats::skips[3],
                  rfc_solver_stats::exponent_low, rfc_solver_stats::exponent_high);
+    endtask
+
+    // Single-tone runs of one group parity, a new group every cycle, keep
+    // that bank of the weight memory busy with the weight unit's reads for
+    // 256 cycles. Each run closes at its only tone, and the merge takes a sum
+    // at most every 8 cycles, so the lane's weight write waits for the bank
+    // while the next solve runs on to its own write. A decision comes late
+    // every 20 tones, and the gap this leaves in the retired entries frees
+    // the channel bank for the lane's reads. Every group solved must end
+    // with its own weights.
+    task automatic solves_behind_weight_reads();
+        localparam int LATENCY = 20;
+        localparam int GAP_EVERY = 20;
+        localparam int GAP = 4;
+        chan_t  value;
+        int     parity;
+        int     late;
+        int     solved;
+        longint base;
+        longint start_edge;
+        value = random_chan(3000, 900, 150);
+
+        // The runs start a symbol, and with one lane only the groups of its
+        // parity are solved
+        parity = (model.sym + 1) & 1;
+        stage_channel(value);
+        for (int g = parity; g < 512; g += 2) begin
+            group_mode[g] = MODE_NORMAL;
+            group_chan[g] = value;
+            commit_channel(g);
+        end
+        set_ctrl(1, 0, 100);
+
+        // Decision gaps of 4 cycles
+        lat_min = LATENCY;
+        lat_max = LATENCY;
+        base = out_count;
+        late = LATENCY;
+        for (int k = GAP_EVERY; k < 256; k += GAP_EVERY) begin
+            late += GAP;
+            fault_kind[base + k] = FAULT_LATE;
+            fault_arg[base + k] = late;
+        end
+
+        start_edge = edge_count;
+        for (int g = parity; g < 512; g += 2) begin
+            stim_q.push_back(make_tone(g, 31));
+        end
+        settle();
+        if ((model.sym & 1) != parity) begin
+            fail("the single-tone runs did not start a symbol of their own parity");
+        end
+
+        solved = 0;
+        for (int g = parity; g < 512; g += 2) begin
+            if (model.solve_edge[g] > start_edge) begin
+                check_weights(g);
+                solved++;
+            end
+        end
+        $display("%0d groups solved behind the weight reads", solved);
+        if (solved < 8) begin
+            fail($sformatf("only %0d groups were solved behind the weight reads", solved));
+        end
+        check_registers();
     endtask
 
     // ========================================================================
@@ -1828,6 +1915,39 @@ module rodeo_rfc_tb;
     // meet a full queue in one cycle. The lanes' speed sets how many merges
     // find the queue full, so the count is held between the late sums alone
     // and the late sums plus every queued merge.
+    // CTRL written inside a symbol of each count. The symbol keeps the
+    // adaptation setting of its first tone, so the second group of the
+    // symbol must still be solved.
+    task automatic ctrl_inside_every_symbol();
+        chan_t  value;
+        int     next_sym;
+        int     first;
+        longint base;
+        clear_counters();
+        value = random_chan(3000, 900, 150);
+        program_channels(0, 3, value);
+
+        for (int k = 0; k < 4; k++) begin
+            set_ctrl(1, 1, 100);
+            next_sym = (model.sym + 1) & 3;
+            first = next_sym & 1;
+            base = out_count;
+            push_group(first);
+            push_idle(300);
+            push_group(first + 2);
+            wait_outputs(base + 32);
+            set_ctrl(0, 1, 100);
+            if (stim_q.size() < 32) begin
+                fail($sformatf("the CTRL write inside symbol %0d ended after its second group had started", next_sym));
+            end
+            settle();
+            expect_equal("symbol count after the CTRL write", model.sym, next_sym);
+            expect_equal("tag of the second group", model.wt[first + 2][102:101], next_sym);
+            check_weights(first + 2);
+        end
+        check_registers();
+    endtask
+
     task automatic overrun_burst();
         logic [31:0] first;
         logic [31:0] again;
@@ -1875,6 +1995,7 @@ module rodeo_rfc_tb;
         lat_max = 40;
         stale_after_pause();
         overrun_burst();
+        ctrl_inside_every_symbol();
     endtask
 
     // ========================================================================
@@ -1952,6 +2073,7 @@ module rodeo_rfc_tb;
             test_name = "workload";
         end
         rng = new(u64_t'(seed));
+        slicer_rng = new(u64_t'(seed) + 64'd1000);
         model = new();
         edge_count = 0;
         first_accept_edge = -1;
