@@ -132,9 +132,11 @@ resource is given in the following table.
 =================================================  ================================================================
 Requests                                           Outcome
 =================================================  ================================================================
-Weight unit read and lane write, same bank         The read is served. The write waits one cycle in the holding
-                                                   register beside the macro. The tones of the group use the set
-                                                   read.
+Weight unit read and lane write, same bank         The read is served. The write waits in the holding register
+                                                   beside the macro for the first cycle in which the weight
+                                                   unit does not read the bank, which is the next cycle in
+                                                   traffic that keeps to section 3 of the specification. The
+                                                   tones of the group use the set read.
 Firmware weight read and lane write, same group    Order is free: ``WT_DATA`` holds the old or the new word,
                                                    never a mix.
 Firmware weight read during traffic                The tone path's weight register is not touched.

@@ -309,7 +309,10 @@ The stored weights then equal ``2**-4 * A**-1 * h`` in the units of ``R``
 and ``h``, up to rounding. The fixed gain of ``2**-4`` keeps typical noise
 levels inside the range of ``E``.
 
-A lane takes at most 80 cycles from its read of ``R`` to its weight write.
+In traffic that keeps to section 3, a lane takes at most 80 cycles from its
+read of ``R`` to its weight write. Other traffic, such as runs of one tone
+per group, can keep the weight bank busy for longer, and the write then
+waits for a free cycle (rodeo-rfc interface, section 4).
 
 5.7 Seed table
 --------------
