@@ -79,13 +79,15 @@ What sign-off passes with notes, and what stays open:
   Four other draws (seeds 1 to 4) on R08's layout passed too; the windows
   they covered together were not counted.
 - Three mutants of sign-off's draw survive, each changing nothing at the
-  ports (specification, section 13). A second draw (seed 1) left seven:
-  four are now caught by tests added for them, and three change nothing at
-  the ports.
-- The testbench's slicer model draws decision latencies from the same
-  generator as the run's own draws, and both can fall on one clock edge.
-  The two simulators order them alike today, which the language does not
-  guarantee (specification, section 13).
+  ports (specification, section 13). Two other draws (seeds 1 and 2) left
+  twelve: seven are now caught by tests added for them, and five change
+  nothing at the ports, one of them only because the block has one solver
+  lane.
+- Two limits of the testbench are known (specification, section 13). The
+  test of a lane write held behind the weight unit's reads holds one write
+  for about 39 cycles, so a slower lane would stop exercising the hold
+  without failing. A mutant of a register without reset can get different
+  verdicts from a four-state and a two-state simulator.
 - The router reports 200 markers between the FFT pins and the area outside
   the polygon die (100 shorts and 100 end-of-line spacings, one of each per
   pin on the notch edge); sign-off's routing and DRC checks count none. Each
