@@ -154,3 +154,38 @@ coverage 99.0% of lines and 97.2% of branches, and 96.7% of all mutants
 and 90.0% of control mutants caught. The own checks read 54.1% of the L,
 8.8% SLVT, +106.1 ps on the accumulator loop, and port registers 13.3 ps
 (SS) and 12.3 ps (FF) from their mean.
+
+Run R12 after the testbench changes
+===================================
+
+A third mutant draw (``--only mutants --seed 2``) on R11's design left four
+survivors. Tests were added for two of them, the slicer model got a
+random generator of its own, and a fifth survivor that this uncovered got
+a test too (specification, section 13). With the testbench of commit
+d6b213f, the three draws leave only the survivors that section 13 explains:
+
+.. code-block:: text
+
+   default  PASS  mutants  96.7% all, 90.0% control   survivors 23, 96, 100
+   seed 1   PASS  mutants  90.0% all, 100% control    survivors 5, 18, 25
+   seed 2   PASS  mutants  100% all, 90.0% control    survivors 90, 102
+
+R12 is ``make signoff`` at commit e776bee in the development checkout. The
+RTL and the flow did not change, so synthesis, the layout, the ECO and the
+views were not redone, and the whole run took 45 minutes, 41 of them in
+sign-off.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 1697 s
+   PASS  coverage     3 of 3 items passed, 1824 s
+   PASS  mutants      2 of 2 items passed, 2266 s
+   SIGNOFF PASS rodeo_rfc: 28 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+   9 passed, 0 failed
+
+Every layout figure equals R11's. Of the recorded figures only
+``bench_cycles`` moved, from 93,983 to 93,980, because the slicer's
+decision latencies now come from another generator. Coverage reads 99.0%
+of lines and 97.4% of branches. The ten testbench runs print the same edge
+counts and counters in both simulators.

@@ -31,6 +31,7 @@ R08    0b75272   1       ECO          62,132      +32.0      0          +8.7    
 R09    674baca   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
 R10    899eef6   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
 R11    819f4c3   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
+R12    e776bee   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
 =====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -44,7 +45,8 @@ committed as 7bb0a64 after a change that renamed ten clock nets only.
 R08 rebuilt the design from an empty build folder on a new machine with
 the refactored flow scripts of 3c26d37; every figure equals R07's. R09 and
 R10 ran on the same layout after testbench and check changes. R11 rebuilt
-every result from an empty build folder on another new machine.
+every result from an empty build folder on another new machine, and R12
+followed testbench changes on R11's layout.
 
 2 Accumulator loop
 ==================
@@ -78,6 +80,8 @@ R10    SS      273.0 ps            13.3 ps
 R10    FF      169.8 ps            12.3 ps
 R11    SS      273.0 ps            13.3 ps
 R11    FF      169.8 ps            12.3 ps
+R12    SS      273.0 ps            13.3 ps
+R12    FF      169.8 ps            12.3 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
@@ -100,5 +104,6 @@ R08    ECO          +106.1 (extracted)
 R09    ECO          +106.1 (extracted)
 R10    ECO          +106.1 (extracted)
 R11    ECO          +106.1 (extracted)
+R12    ECO          +106.1 (extracted)
 =====  ===========  ===============
 

@@ -1,5 +1,5 @@
 name,figure,value
-rodeo_rfc,bench_cycles,93983
+rodeo_rfc,bench_cycles,93980
 rodeo_rfc,bench_tone_rate_pct,100
 rodeo_rfc,cell_area_um2,9550.82
 rodeo_rfc,core_area_um2,50066.6

@@ -22,24 +22,24 @@ notch at the upper right (black).
 
 ## Status
 
-The design is **signed off**. The latest run, R11, made by `make signoff`
-at commit 819f4c3 in the development checkout from an empty build folder on
-a new machine, where the locked limits are compared, ended with
-`SIGNOFF PASS rodeo_rfc: 28 passed`, and the project's nine own checks
-passed in the same run ([runs/r08_repeat.rst](runs/r08_repeat.rst)); later
-commits change documents only. The first signed-off run was R07, made by
-`make signoff` in a clean clone of commit 947af6b
-([runs/r07_clock.rst](runs/r07_clock.rst)). R08 and R11 rebuilt every
-result from an empty build folder on new machines, and R09 and R10
-followed testbench and check changes on the same layout. The last column's
-figures were read in R07 and again, unchanged, in R08 to R11, except the
-drop sweep, which ran on R07's layout alone. The RTL is complete
+The design is **signed off**. The latest run, R12, made by `make signoff`
+at commit e776bee in the development checkout, where the locked limits are
+compared, ended with `SIGNOFF PASS rodeo_rfc: 28 passed`, and the project's
+nine own checks passed in the same run
+([runs/r08_repeat.rst](runs/r08_repeat.rst)); later commits change
+documents only. The first signed-off run was R07, made by `make signoff` in
+a clean clone of commit 947af6b ([runs/r07_clock.rst](runs/r07_clock.rst)).
+R08 and R11 rebuilt every result from an empty build folder on new
+machines, and R09, R10 and R12 followed testbench and check changes on the
+same layout. The last column's figures were read in R07 and again,
+unchanged, in R08 to R12, except the drop sweep, which ran on R07's layout
+alone. The RTL is complete
 at full size with one solver lane and frozen at commit ef0f2c9, and the
 outline is frozen at an L of 189.216 by 264.6 um (bounding box;
 die_area_um2 50,067, L 37,550 um2), sized to 54.2% (specification,
 section 12); the floorplan check reads 54.1%.
 
-| Target | Specification | R06 (7d54851) | R07 to R11 (947af6b to 819f4c3) |
+| Target | Specification | R06 (7d54851) | R07 to R12 (947af6b to e776bee) |
 |---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | -13.1 ps on 4 endpoints | +32.0 ps |
 | Hold at FF | 8 ps uncertainty | -24.4 ps on 81 endpoints | +8.7 ps |
@@ -58,6 +58,8 @@ section 12); the floorplan check reads 54.1%.
 | SLVT share (own check) | at most 25% | 3.4% | 8.8% |
 | Routing | M1 to M7, M8 and M9 for power | clean | clean, no overflow |
 | DRC, LVS, gate simulation, equivalence, crossings | clean | pass | pass |
+| RTL coverage, lines and branches | 90% each | not recorded | 99.0% and 97.4% (R12; 97.2% of branches before it) |
+| Mutants caught, all and control (sign-off's draw) | 85% and 70% | not recorded | 96.7% and 90.0% |
 | Scan (own check) | 16 chains | shift passes | 15 of 705 or 706 flops and one of 175, shift passes |
 | Four-state after reset (own check) | no unknown control output | pass | pass |
 | Hand-off abstract inside the L (own check) | notch free | not run | pass |
@@ -73,7 +75,7 @@ What sign-off passes with notes, and what stays open:
 - Sign-off's RTL-to-netlist comparison rests on 20,000 random cycles for
   1,098 of its 33,767 compare points (its note). The project's
   `make equivalence-routed` proves the routed netlist after the ECO equal
-  to the RTL with scan held off, and `make signoff` runs it (R09 to R11);
+  to the RTL with scan held off, and `make signoff` runs it (R09 to R12);
   `make equivalence` proves the placed netlist in CI.
 - Sign-off's DRC deck runs on 103 of the die's 513 windows, drawn by seed.
   Four other draws (seeds 1 to 4) on R08's layout passed too; the windows
