@@ -59,7 +59,7 @@ section 12); the floorplan check reads 54.1%.
 | Routing | M1 to M7, M8 and M9 for power | clean | clean, no overflow |
 | DRC, LVS, gate simulation, equivalence, crossings | clean | pass | pass |
 | RTL coverage, lines and branches | 90% each | not recorded | 99.0% and 97.4% (R12; 97.2% of branches before it) |
-| Mutants caught, all and control (sign-off's draw) | 85% and 70% | not recorded | 96.7% and 90.0% |
+| Mutants caught, all and control (sign-off's draw) | sign-off's floor of 85% and 70% | not recorded | 96.7% and 90.0% |
 | Scan (own check) | 16 chains | shift passes | 15 of 705 or 706 flops and one of 175, shift passes |
 | Four-state after reset (own check) | no unknown control output | pass | pass |
 | Hand-off abstract inside the L (own check) | notch free | not run | pass |
