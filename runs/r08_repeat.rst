@@ -189,3 +189,6 @@ Every layout figure equals R11's. Of the recorded figures only
 decision latencies now come from another generator. Coverage reads 99.0%
 of lines and 97.4% of branches. The ten testbench runs print the same edge
 counts and counters in both simulators.
+
+The landing checks (``.ci/run`` with an empty home folder) passed in a clean
+clone of e776bee, 6 passed and 0 failed, in 20 minutes.
