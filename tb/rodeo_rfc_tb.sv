@@ -1915,39 +1915,6 @@ module rodeo_rfc_tb;
     // meet a full queue in one cycle. The lanes' speed sets how many merges
     // find the queue full, so the count is held between the late sums alone
     // and the late sums plus every queued merge.
-    // CTRL written inside a symbol of each count. The symbol keeps the
-    // adaptation setting of its first tone, so the second group of the
-    // symbol must still be solved.
-    task automatic ctrl_inside_every_symbol();
-        chan_t  value;
-        int     next_sym;
-        int     first;
-        longint base;
-        clear_counters();
-        value = random_chan(3000, 900, 150);
-        program_channels(0, 3, value);
-
-        for (int k = 0; k < 4; k++) begin
-            set_ctrl(1, 1, 100);
-            next_sym = (model.sym + 1) & 3;
-            first = next_sym & 1;
-            base = out_count;
-            push_group(first);
-            push_idle(300);
-            push_group(first + 2);
-            wait_outputs(base + 32);
-            set_ctrl(0, 1, 100);
-            if (stim_q.size() < 32) begin
-                fail($sformatf("the CTRL write inside symbol %0d ended after its second group had started", next_sym));
-            end
-            settle();
-            expect_equal("symbol count after the CTRL write", model.sym, next_sym);
-            expect_equal("tag of the second group", model.wt[first + 2][102:101], next_sym);
-            check_weights(first + 2);
-        end
-        check_registers();
-    endtask
-
     task automatic overrun_burst();
         logic [31:0] first;
         logic [31:0] again;
@@ -1987,6 +1954,41 @@ module rodeo_rfc_tb;
         reg_check(DROPPED_CNT, "DROPPED_CNT");
         reg_check(PIVOT_CNT, "PIVOT_CNT");
         reg_check(STALE_CNT, "STALE_CNT");
+    endtask
+
+    // CTRL written inside a symbol of each count. The symbol keeps the
+    // adaptation setting of its first tone, so the second group of the
+    // symbol must still be solved.
+    task automatic ctrl_inside_every_symbol();
+        chan_t  value;
+        int     next_sym;
+        int     first;
+        longint base;
+
+        // The overrun count of the burst before is not exact in the model
+        clear_counters();
+        value = random_chan(3000, 900, 150);
+        program_channels(0, 3, value);
+
+        for (int k = 0; k < 4; k++) begin
+            set_ctrl(1, 1, 100);
+            next_sym = (model.sym + 1) & 3;
+            first = next_sym & 1;
+            base = out_count;
+            push_group(first);
+            push_idle(300);
+            push_group(first + 2);
+            wait_outputs(base + 32);
+            set_ctrl(0, 1, 100);
+            if (stim_q.size() < 32) begin
+                fail($sformatf("the CTRL write inside symbol %0d ended after its second group had started", next_sym));
+            end
+            settle();
+            expect_equal("symbol count after the CTRL write", model.sym, next_sym);
+            expect_equal("tag of the second group", model.wt[first + 2][102:101], next_sym);
+            check_weights(first + 2);
+        end
+        check_registers();
     endtask
 
     task automatic run_counters();
