@@ -102,9 +102,10 @@ What sign-off passes with notes, and what stays open:
   12.5 um and every 6.25 um in x where the drop peaks, which covers mirrored
   instances: all under 2.5%, worst 2.26% of VDD (integration notes,
   section 2). The drop between those samples was not computed.
-- Open in [signoff/pending](signoff/pending): more than seven consecutive
-  lost decisions in an unbroken run of tones also drop later decisions
-  until idle cycles come (specification, section 5.1).
+- Open as a limit of the design, which no check fails on, so the pending
+  list [signoff/pending](signoff/pending) is empty: more than seven
+  consecutive lost decisions in an unbroken run of tones also drop later
+  decisions until idle cycles come (specification, section 5.1).
 
 ## Building and testing
 
