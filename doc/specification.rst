@@ -606,17 +606,16 @@ channel vector, which the first channel read after the sweep replaces before
 any entry uses it.
 
 A third draw of mutants (seed 2) left four survivors. A fifth, caught until
-then by a random run alone, survived once the slicer model had a generator
-of its own (see below). Three were
-caught by the tests added for them: a group sent last before a core reset
-and first after it, solves whose weight writes wait behind the weight
-unit's reads, and CTRL written inside a symbol of each count. Two change
-nothing at the ports. An APB request address register that loads at
-every ``pclk`` edge, not only at a request, follows the address pins, which
-the master holds from the setup phase to the end of the transfer. The core
-captures a request within three ``clk`` edges of its toggle (2.7 ns), before
-the next ``pclk`` edge, so even a transfer that an APB reset abandons is
-captured with its own address. The bridge decodes a channel read-back from
+then by a random run alone, survived once the slicer model had a generator of
+its own (see below). Three were caught by the tests added for them: a group
+sent last before a core reset and first after it, solves whose weight writes
+wait behind the weight unit's reads, and CTRL written inside a symbol of each
+count. Two change nothing at the ports. An APB request address register that
+loads at every ``pclk`` edge, not only at a request, follows the address pins,
+which the master holds from the setup phase to the end of the transfer. The
+core captures a request within three ``clk`` edges of its toggle (2.7 ns),
+before the next ``pclk`` edge, so even a transfer that an APB reset abandons
+is captured with its own address. The bridge decodes a channel read-back from
 that register only at the end of a transfer still in progress. A covariance
 read group in the scheduler that loads in every cycle, not only when a read
 starts, matters only with two or more lanes, like the write-group hold of the
