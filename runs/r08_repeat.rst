@@ -192,3 +192,10 @@ counts and counters in both simulators.
 
 The landing checks (``.ci/run`` with an empty home folder) passed in a clean
 clone of e776bee, 6 passed and 0 failed, in 20 minutes.
+
+Commit 19c4a36 then moved one testbench task to its place beside the
+overrun test, with no change to what it does. Sign-off's bench and
+coverage checks (``--only bench,coverage``) passed on it with the same
+``bench_cycles`` (93,980) and coverage, and both simulators printed the
+same edge counts as in R12. The decision-loss row left the pending list,
+since no check fails on it; the README keeps it as an open limit.

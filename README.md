@@ -26,8 +26,10 @@ The design is **signed off**. The latest run, R12, made by `make signoff`
 at commit e776bee in the development checkout, where the locked limits are
 compared, ended with `SIGNOFF PASS rodeo_rfc: 28 passed`, and the project's
 nine own checks passed in the same run
-([runs/r08_repeat.rst](runs/r08_repeat.rst)); later commits change
-documents only. The first signed-off run was R07, made by `make signoff` in
+([runs/r08_repeat.rst](runs/r08_repeat.rst)). Later commits change
+documents and the pending list, and commit 19c4a36 moves one testbench task,
+after which sign-off's bench and coverage checks passed again with the same
+cycle counts and coverage. The first signed-off run was R07, made by `make signoff` in
 a clean clone of commit 947af6b ([runs/r07_clock.rst](runs/r07_clock.rst)).
 R08 and R11 rebuilt every result from an empty build folder on new
 machines, and R09, R10 and R12 followed testbench and check changes on the
