@@ -199,3 +199,5 @@ coverage checks (``--only bench,coverage``) passed on it with the same
 ``bench_cycles`` (93,980) and coverage, and both simulators printed the
 same edge counts as in R12. The decision-loss row left the pending list,
 since no check fails on it; the README keeps it as an open limit.
+The landing checks passed again in a clean clone of 1542417, 6 passed and
+0 failed.
