@@ -69,3 +69,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tone_rate_pct"
 min = 100
+
+# outline frozen with the RTL: an L of 54% utilization, bounding box
+# 189.216 x 264.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 50067
