@@ -2,7 +2,8 @@
 # ============================================================================
 # eqcheck.sh : a layout's netlist against the RTL
 # ============================================================================
-# tools/eqcheck.sh LAYOUT_ODB SYNTH_DIR WORK_DIR SOURCES..
+# tools/eqcheck.sh LAYOUT SYNTH_DIR WORK_DIR SOURCES..
+# LAYOUT is a routed database (.odb) or a netlist written from one (.v).
 set -euo pipefail
 
 layout=$(realpath "$1")
@@ -37,8 +38,19 @@ gatesyn ref --top rodeo_rfc \
     -o "$work/in/reference.v" "${sources[@]}"
 
 # Layout's netlist, without the scan outputs
-EQ_ODB=$layout EQ_NETLIST=$work/in/netlist.v \
-    laypnr -threads 4 -exit "$tools/eqcheck_netlist.tcl" > "$work/netlist.log" 2>&1
+case $layout in
+*.odb)
+    EQ_ODB=$layout EQ_NETLIST=$work/in/netlist.v \
+        laypnr -threads 4 -exit "$tools/eqcheck_netlist.tcl" > "$work/netlist.log" 2>&1
+    ;;
+*.v)
+    python3 "$tools/eqcheck_netlist.py" "$layout" "$work/in/netlist.v"
+    ;;
+*)
+    echo "eqcheck.sh: $layout is neither a database nor a netlist" >&2
+    exit 1
+    ;;
+esac
 
 cp -r "$synth/stages" "$work/in/stages"
 
