@@ -131,20 +131,25 @@ $(RESULTS)/7_eco.gds: $(STAMPS)/eco
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Timing views come from the functional constraints without their driving
-# cells, which the timing model would count into every arc. The abstract's
-# obstructions cover the bounding box, and are cut to the L.
+# Sign-off reads the DEF and GDS of this folder, so the views handed over
+# are those of the checked layout. Timing views come from the functional
+# constraints without their driving cells, which the timing model would
+# count into every arc. The abstract's obstructions cover the bounding box,
+# and are cut to the L. SHA256SUMS lists every view.
 VIEW_FILES := flow/views.tcl scripts/lef_outline.py scripts/def_outline.py $(FUNC_SDC) $(SHIFT_SDC)
+VIEWS      := $(DESIGN).gds $(DESIGN).def $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+              $(DESIGN).v $(DESIGN).spef func.sdc shift.sdc
 
-views: $(HANDOFF)/$(DESIGN).lef
+views: $(HANDOFF)/SHA256SUMS
 
 $(STAMPS)/views: $(RESULTS)/7_eco.gds FORCE
-	$(call content_stamp,$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.gds $(VIEW_FILES),$(OPENROAD_EXE))
+	$(call content_stamp,$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.gds $(RESULTS)/7_eco.def $(VIEW_FILES),$(OPENROAD_EXE) $(VIEWS))
 
-$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/views
+$(HANDOFF)/SHA256SUMS: $(STAMPS)/views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/7_eco.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(RESULTS)/7_eco.def $(HANDOFF)/$(DESIGN).def
 	cp $(RESULTS)/7_eco.v $(HANDOFF)/$(DESIGN).v
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(BUILD)/views.sdc
@@ -154,6 +159,7 @@ $(HANDOFF)/$(DESIGN).lef: $(STAMPS)/views
 	done
 	mv $(HANDOFF)/$(DESIGN).lef $(BUILD)/abstract_box.lef
 	python3 scripts/lef_outline.py clip $(BUILD)/abstract_box.lef $(RESULTS)/7_eco.def $(HANDOFF)/$(DESIGN).lef
+	cd $(HANDOFF) && sha256sum $(VIEWS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -161,10 +167,11 @@ $(HANDOFF)/$(DESIGN).lef: $(STAMPS)/views
 equivalence: place
 	$(EQUIVALENCE) $(PLACED) $(SYNTH) $(BUILD)/equivalence $(RTL)
 
-# The routed netlist after the ECO, clock tree and hold buffers included.
+# The hand-off netlist: the routed one after the ECO, clock tree and hold
+# buffers included.
 equivalence-routed:
-	test -f $(RESULTS)/7_eco.odb
-	$(EQUIVALENCE) $(RESULTS)/7_eco.odb $(SYNTH) $(BUILD)/equivalence_routed $(RTL)
+	test -f $(HANDOFF)/$(DESIGN).v
+	$(EQUIVALENCE) $(HANDOFF)/$(DESIGN).v $(SYNTH) $(BUILD)/equivalence_routed $(RTL)
 
 early: place
 	test -f $(PLACED_DEF)
@@ -219,7 +226,11 @@ SCAN_NETLIST ?= $(RESULTS)/7_eco.v
 SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
 SCAN_WORK    ?= $(BUILD)/scan_shift
 
-.PHONY: scan-shift four-state
+# Placed cells by origin, for the specification's sizing table.
+.PHONY: scan-shift four-state cell-breakdown
+cell-breakdown:
+	test -f $(RESULTS)/7_eco.odb
+	ROUTED_DB=$(RESULTS)/7_eco.odb SYNTH_DB=$(RESULTS)/1_synth.odb $(LAYOUT) scripts/cell_breakdown.tcl
 scan-shift:
 	SIMULATE="$(SIMULATE)" scripts/scan_shift.sh $(SCAN_WORK) $(SCAN_NETLIST) $(SCAN_CHAINS)
 
@@ -232,10 +243,15 @@ four-state:
 	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(FOUR_STATE_WORK) $(FOUR_STATE_RTL) $(FOUR_STATE_NETLIST)
 
 # Every result from the sources to the hand-off views, the whole sign-off
-# run, and the project's own checks of what sign-off does not measure.
+# run, and the project's own checks of what sign-off does not measure. A
+# release run compares its figures with runs/signoff.csv and allows no
+# pending item (SIGNOFF_FLAGS=--release).
+SIGNOFF_FLAGS ?= --record
+
 signoff: views
 	scripts/run_checks.sh \
-	    "signoff:rm -rf $(BUILD)/signoff && $(SIGNOFF) run signoff/$(DESIGN).toml --record --out $(BUILD)/signoff" \
+	    "signoff:rm -rf $(BUILD)/signoff && $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff" \
+	    "handoff:python3 scripts/handoff_check.py $(HANDOFF) $(BUILD)/signoff/report.json" \
 	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/7_eco.def $(LAYOUT) scripts/check_floorplan.tcl" \
 	    "slvt:python3 scripts/check_slvt.py $(RESULTS)/7_eco.def" \
 	    "accum-slack:$(MAKE) --no-print-directory accum-slack ACCUM_STAGE=7_eco" \

@@ -9,8 +9,8 @@ design = "design.json"
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/rodeo_rfc/synth/rodeo_rfc.v"
-def   = "build/rodeo_rfc/flow/results/7_eco.def"
-gds   = "build/rodeo_rfc/flow/results/7_eco.gds"
+def   = "build/rodeo_rfc/handoff/rodeo_rfc.def"
+gds   = "build/rodeo_rfc/handoff/rodeo_rfc.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
