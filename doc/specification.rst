@@ -514,9 +514,9 @@ of static drop against the 2.5% limit.
 =========
 
 The trial synthesis counted the cells of each unit, with two lanes and every
-register kept. The counts below come from the first full synthesis, before
-the RTL changes that followed it (the lane rework and the trimming of
-registers that served no function).
+register kept. The counts below come from the first full synthesis (the
+netlist of run R01), before the lane rework and the trimming of registers
+that served no function.
 
 ===============  ======  =====  ===============
 Instance         Cells   Flops  Area (um2)
@@ -534,13 +534,12 @@ u_apb            1,256   439    209
 memory wrappers  3,724   1,952  arbiters only
 ===============  ======  =====  ===============
 
-With two lanes the design came to about 67,000 synthesized cells and 72,700
-placed, against the planned 50,000. One lane removes about 13,000, so
-``LANES`` is set to 1, which comes nearest the plan. The lane was then
-reworked to 11,300 cells. At ``LANES = 1`` the synthesized netlist has
-50,487 cells and 10,760 flops, and the legal placement 53,191 cells (run
-R03 of the runs table). The refresh rule of section 8 for one lane then
-applies, and the solver queue holds at most 52 groups.
+With two lanes the netlist had 66,996 cells (run R01), against the planned
+50,000. One lane removes about 13,000, so ``LANES`` is set to 1, which comes
+nearest the plan. The refresh rule of section 8 for one lane then applies,
+and the solver queue holds at most 52 groups. After the lane rework and the
+RTL freeze the synthesized netlist has 50,768 cells, 10,760 of them flops
+(run R12).
 
 The RTL is frozen at commit ef0f2c9. A later change of the RTL needs a
 reason from a report, a review or a failing test. With the frozen netlist
@@ -548,6 +547,74 @@ after scan insertion, standard cells take 8,536 um2 and macros 11,798 um2,
 so the outline is frozen at a bounding box of 189.216 by 264.6 um
 (50,067 um2) with a notch of 94.608 by 132.3 um, an L of 37,550 um2 filled
 to 54.2%.
+
+The planned 50,000 is a count of logic cells, and the netlist keeps to it.
+Sign-off's size check counts 50,060 cells once the netlist's buffers and
+ties are set aside (run R12). The placed design holds more, because the
+flow adds hold buffers, the clock tree and repair cells, and removes a few
+cells of the netlist. The design is not changed to lower the count, so the
+planned size is corrected to about 50,000 logic cells and about 62,000
+placed cells. The placed cells of R12's routed database after the ECO (the
+layout of runs R07 to R12) are broken down by origin in the following
+table, which ``scripts/cell_breakdown.tcl`` prints from that database and
+the synthesized netlist.
+
+==================================  ======
+Class                                Cells
+==================================  ======
+Synthesized logic                   38,639
+Synthesized flops                   10,760
+Synthesized clock gates                154
+Hold buffers, macro inputs           3,852
+Hold buffers, scan shift paths       2,926
+Hold buffers, functional paths       1,123
+Clock tree buffers                     588
+Repair buffers and inverters         3,201
+Logic rebuilt by timing repair         240
+Port buffers                           298
+Tie cells                              351
+Placed cells                        62,132
+==================================  ======
+
+The total is the placed-cell count of sign-off's placement check in run
+R12, which takes every standard cell, ties included, and leaves out the
+5,973 tap and end cap cells, the 97,610 fill and decap cells and the ten
+macros. Of the 50,768 cells of the netlist 49,553 remain, since the flow
+removes the netlist's buffers and ties and its repair steps replace some
+inverters and logic. The flow inserts 12,579 cells, so the placed count
+exceeds the netlist by 11,364.
+
+Hold buffers make up most of the excess. R12's flow logs count 6,194 added
+at the clock tree stage, 1,634 at global route and 73 in the ECO, which
+gives the 7,901 found in the database. Each buffer is classed by the
+endpoints that its output reaches through further buffers and logic. A
+buffer that reaches more than one kind is counted once, as a macro buffer
+if it reaches a macro input and otherwise as a scan buffer if it reaches a
+scan input. Of the hold buffers, 249 reach more than one kind, 231 of them
+a macro input.
+
+The macros account for 3,852 hold buffers. Their model requires 50 ps of
+hold at every input, at both corners, since the one typical model is read
+at both, while a scan flop's own hold at FF is at most 6 ps and negative at
+its D and SI pins (the kit's FF Liberty). Most paths
+into the macros are faster than that at FF, so the difference, with the
+hold uncertainty and the flow's hold margin, is built from buffers. Before
+the repair at the clock tree stage the worst of them, into a weight macro's
+write data, was 63 ps short of the repair's target (R12's flow log).
+
+Scan shift accounts for 2,926 hold buffers. A shift path runs from one
+flop's output straight to the next flop's scan input without logic, so the
+hold uncertainty, the flow's hold margin and any clock skew between
+neighbours in a chain are all covered by buffers. These paths are used only
+with ``scan_en`` at 1, but the hold check at a scan input stands whatever
+``scan_en`` is, so the flow's hold repair covers them in the functional
+constraints too. Functional paths take the remaining 1,123.
+
+The clock tree adds 588 buffers, 578 from the tree builder and one for each
+macro from the clock tree script, and no inverters. The flow's repair steps
+add 3,201 buffers and inverters and 240 cells of rebuilt logic, and port
+buffering adds 298 buffers. The 351 tie cells hold constant inputs, most of
+them on the macros.
 
 13 Verification
 ===============
