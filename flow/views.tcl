@@ -1,10 +1,10 @@
 # ============================================================================
 # views.tcl : hand-off timing view of one corner, abstract and parasitics
 # ============================================================================
-# Run once for each corner in a session of its own: with several corners
-# loaded, the fast view takes the slow clock-to-output and hides hold at the
-# top. VIEW_CORNER is slow or fast, VIEW_SDC the functional constraints
-# without their driving cells, VIEW_DIR the hand-off folder.
+# Run once for each corner in a session of its own, slow first: with several
+# corners loaded, the fast view takes the slow clock-to-output and hides hold
+# at the top. VIEW_CORNER is slow or fast, VIEW_SDC the functional
+# constraints without their driving cells, VIEW_DIR the hand-off folder.
 
 set corner $::env(VIEW_CORNER)
 set out    $::env(VIEW_DIR)
@@ -14,11 +14,14 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The kit has one set of extraction rules, so the slow session's SPEF
+# serves both corners. Extraction alone leaves the timer without wires, so
+# the arcs are timed on the SPEF read back.
 if {$corner eq "slow"} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/rodeo_rfc.spef
 }
+read_spef $out/rodeo_rfc.spef
 
 # The port delays count from the mean arrival of the built tree.
 set ::clock_tree_built 1
