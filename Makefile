@@ -226,11 +226,7 @@ SCAN_NETLIST ?= $(RESULTS)/7_eco.v
 SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
 SCAN_WORK    ?= $(BUILD)/scan_shift
 
-# Placed cells by origin, for the specification's sizing table.
-.PHONY: scan-shift four-state cell-breakdown
-cell-breakdown:
-	test -f $(RESULTS)/7_eco.odb
-	ROUTED_DB=$(RESULTS)/7_eco.odb SYNTH_DB=$(RESULTS)/1_synth.odb $(LAYOUT) scripts/cell_breakdown.tcl
+.PHONY: scan-shift four-state
 scan-shift:
 	SIMULATE="$(SIMULATE)" scripts/scan_shift.sh $(SCAN_WORK) $(SCAN_NETLIST) $(SCAN_CHAINS)
 
@@ -242,6 +238,28 @@ FOUR_STATE_WORK    ?= $(BUILD)/four_state
 four-state:
 	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(FOUR_STATE_WORK) $(FOUR_STATE_RTL) $(FOUR_STATE_NETLIST)
 
+# ----------------------------------------------------------------------------
+# Tables of the specification
+# ----------------------------------------------------------------------------
+.PHONY: floorplan-tables cell-breakdown
+
+# Floorplan, grid and clock tables (section 10), from the ECO result
+floorplan-tables:
+	test -f $(RESULTS)/7_eco.odb
+	FLOORPLAN_ODB=$(RESULTS)/7_eco.odb FLOORPLAN_SDC=$(RESULTS)/6_1_fill.sdc \
+	    FLOORPLAN_SPEF=$(RESULTS)/7_eco.spef FLOORPLAN_RST=$(abspath $(BUILD))/floorplan_tables.rst \
+	    $(LAYOUT) scripts/floorplan_tables.tcl > $(BUILD)/floorplan_tables.log
+	grep -q '^PASS floorplan_tables' $(BUILD)/floorplan_tables.log
+	cat $(BUILD)/floorplan_tables.rst
+
+# Placed cells by origin (section 12)
+cell-breakdown:
+	test -f $(RESULTS)/7_eco.odb
+	ROUTED_DB=$(RESULTS)/7_eco.odb SYNTH_DB=$(RESULTS)/1_synth.odb $(LAYOUT) scripts/cell_breakdown.tcl
+
+# ----------------------------------------------------------------------------
+# Whole run
+# ----------------------------------------------------------------------------
 # Every result from the sources to the hand-off views, the whole sign-off
 # run, and the project's own checks of what sign-off does not measure. A
 # release run compares its figures with runs/signoff.csv and allows no

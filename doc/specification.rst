@@ -435,23 +435,307 @@ Every clock gate's enable includes the synchronized reset of its domain.
 10 Floorplan
 ============
 
-The block is an L: a bounding box of width W and height H (H about 1.4 W)
-with its upper-right quadrant removed for the FFT block. The long leg is the
-left half, the short leg the lower-right quadrant.
+The block is an L: a bounding box of 189.216 by 264.6 um (W by H, H about
+1.4 W) with its upper-right quadrant of 94.608 by 132.3 um removed for the
+FFT block (section 12). The long leg is the left half, the short leg the
+lower-right quadrant, and each of the three regions below is a quadrant of
+12,517 um2. The tone path runs from the FFT pins to the FEQ pins inside
+region A. The adaptation loop leaves the delay line in A, and its
+accumulator and merge sit in the short leg beside covariance bank 1.
 
 ======  ===============================  =======================================================
-Region  Place                            Contents
+Region  Place (x, y in um)               Contents
 ======  ===============================  =======================================================
-A       upper-left, far end of long leg  input, weight unit, weight macros, delay line,
-                                         residual, outer product and accumulator
-B       lower-left, the corner           merge, covariance bank 0, channel macros, scheduler,
-                                         register file, APB bridge
-C       lower-right, the short leg       solver lanes, covariance bank 1
+A       far end of the long leg,         input, weight unit, weight macros, delay line with its
+        0 to 94.6, 132.3 to 264.6        macros, register file, half of the scheduler
+B       the corner,                      channel macros, covariance bank 0, APB bridge, memory
+        0 to 94.6, 0 to 132.3            sweep, most of the residual, half of the solver lane
+C       the short leg,                   covariance unit (outer product and accumulator),
+        94.6 to 189.2, 0 to 132.3        merge, covariance bank 1 and its wrapper, the rest
+                                         of the lane and of the residual
 ======  ===============================  =======================================================
 
-FFT pins stand on the notch's vertical inner edge, FEQ and decision pins on
-the top edge of the long leg, and APB, clocks, resets and scan pins on the
-bottom edge. Signals route on M1 to M7, and M8 and M9 carry power.
+The tables of this section that give run R12 are written by
+``scripts/floorplan_tables.tcl`` from the routed database after the ECO of
+run R12, whose layout is that of runs R07 to R12. In R12 the placed cells
+of each unit lie in the regions as follows (share of the unit's cell area,
+without taps, decaps and fill). The flow's buffers are the clock, hold and
+repair buffers, which belong to no unit.
+
+==============  =====  ========  ====  ====  ====
+Unit            Cells  Area um2  A     B     C
+==============  =====  ========  ====  ====  ====
+flow's buffers  12802  1116      44%   29%   27%
+u_apb           1228   240       7%    93%   0%
+u_apb_reset     3      1         0%    0%    100%
+u_ch_mem        964    200       4%    96%   0%
+u_core_reset    3      1         0%    0%    100%
+u_cov_mem       1012   214       0%    7%    93%
+u_covariance    5681   881       0%    3%    97%
+u_delay         2536   463       70%   12%   18%
+u_input         269    73        100%  0%    0%
+u_lane[0]       11796  1759      0%    52%   47%
+u_merge         3459   629       0%    2%    98%
+u_regs          838    161       70%   30%   0%
+u_residual      7327   1181      3%    59%   38%
+u_sched         3596   933       50%   38%   12%
+u_sweep         43     7         0%    100%  0%
+u_weight        9563   1483      100%  0%    0%
+u_wt_mem        1012   210       100%  0%    0%
+==============  =====  ========  ====  ====  ====
+
+10.1 Macros
+-----------
+
+Every macro stands against an outer edge of the L, turned so that its pins
+face the logic that uses it: MY against the left edge and the bottom of the
+long leg, R0 against a right edge. The delay-line pair stands on the notch
+edge, where its 84-bit write bus arrives from the FFT pins. The positions in
+run R12 are listed below. The last column gives the units that take the read
+data beyond the macro's own wrapper (the scheduler feeds the solver lane).
+
+=================================  ==================  ===============  =======  ========  ======  ==========================
+Instance                           Macro               Origin           Orient.  Pin edge  Region  Read by
+=================================  ==================  ===============  =======  ========  ======  ==========================
+u_ch_mem.bank[0].column[0].u_ram   fakeram_256x128     0.000, 0.000     MY       east      B       u_apb, u_residual, u_sched
+u_ch_mem.bank[1].column[0].u_ram   fakeram_256x128     0.000, 88.560    MY       east      B       u_apb, u_residual, u_sched
+u_cov_mem.bank[0].column[0].u_ram  fakeram_256x128     24.732, 0.000    MY       east      B       u_merge, u_sched
+u_cov_mem.bank[0].column[1].u_ram  fakeram_256x128     49.464, 0.000    MY       east      B       u_merge, u_sched
+u_cov_mem.bank[1].column[0].u_ram  fakeram_256x128     147.744, 0.000   R0       west      C       u_merge, u_sched
+u_cov_mem.bank[1].column[1].u_ram  fakeram_256x128     172.476, 0.000   R0       west      C       u_merge, u_sched
+u_delay.u_line_high.u_macro        fakeregfile_128x64  86.238, 166.320  R0       west      A       u_delay
+u_delay.u_line_low.u_macro         fakeregfile_128x64  86.238, 131.760  R0       west      A       u_delay
+u_wt_mem.bank[0].column[0].u_ram   fakeram_256x128     0.000, 179.280   MY       east      A       u_regs, u_weight
+u_wt_mem.bank[1].column[0].u_ram   fakeram_256x128     24.732, 179.280  MY       east      A       u_regs, u_weight
+=================================  ==================  ===============  =======  ========  ======  ==========================
+
+A 256x128 macro has all 267 signal pins on one 84 um edge, on M4 at a
+pitch of 0.288 um, and the 128x64 register file 210 pins on 33.6 um. The
+kit's macros need 50 ps of hold at every corner, so most inputs take hold
+buffers, and the repair places them beside the pins. The channel on the pin
+edge is sized from three loads:
+
+- Cells. Each output has its read register (SDFHx1, 0.365 um2), and each
+  input its hold buffers (BUFx2, 0.073 um2). The worst case of R12, weight
+  bank 0 with 103 read registers and 300 buffers, needs
+  ``103 x 0.365 + 300 x 0.073 = 59.5`` um2, which at the block's
+  utilization of 54% takes ``59.5 / 0.54 / 84 = 1.3`` um of width.
+- Wires. The macros block M1 to M4, so where the pins face the back of the
+  next macro, in the worst case every wire leaves along the channel. M3, M5
+  and M7 give 64 vertical tracks per um, about 60 besides the supply
+  straps, so the 266 pins of a covariance macro need ``266 / 60 = 4.4`` um.
+- Halo. No cell stands within 1.0 um of a macro.
+
+That sums to about 6.7 um, and the channel is set at 8.0 um (8.012 um on
+the site grid). The channels of run R12 are measured below. Hold buffers
+are those between an input pin and the cell that drives it, the fill is
+the cell area in the 8 um strip beside the pins, and the hold slack is the
+worst at the macro's inputs at FF (ps, flow extraction). A gap wider than
+8 um faces open rows.
+
+=================================  ======  =============  ==============  ============  ==========  =======
+Instance                           Gap um  Pins in / out  Read registers  Hold buffers  Strip fill  Hold FF
+=================================  ======  =============  ==============  ============  ==========  =======
+u_ch_mem.bank[0].column[0].u_ram   8.012   106 / 96       96              62            29%         36.7
+u_ch_mem.bank[1].column[0].u_ram   69.518  106 / 96       96              28            42%         29.4
+u_cov_mem.bank[0].column[0].u_ram  8.012   138 / 128      128             29            8%          21.0
+u_cov_mem.bank[0].column[1].u_ram  81.560  98 / 88        88              35            25%         21.4
+u_cov_mem.bank[1].column[0].u_ram  81.560  138 / 128      128             18            39%         22.6
+u_cov_mem.bank[1].column[1].u_ram  8.012   98 / 88        88              22            3%          26.0
+u_delay.u_line_high.u_macro        44.786  60 / 44        0               41            39%         21.3
+u_delay.u_line_low.u_macro         69.518  80 / 64        0               115           43%         20.0
+u_wt_mem.bank[0].column[0].u_ram   8.012   113 / 103      103             300           23%         23.2
+u_wt_mem.bank[1].column[0].u_ram   44.786  113 / 103      103             9             41%         25.7
+=================================  ======  =============  ==============  ============  ==========  =======
+
+The cells fill at most 43% of any strip, and every macro input meets its
+hold with at least 20.0 ps to spare. Weight bank 0, whose clock arrives
+20.7 ps after the registers' mean (section 10.4), took the most hold
+buffers.
+
+10.2 Pins
+---------
+
+The ports stand on the edges listed below (run R12), in increasing x or y
+in um. The layer runs across its edge: M4 on the vertical notch edge, M5
+on the horizontal ones.
+
+===============  =====  ================  =====  =======  =======
+Edge             Layer  Ports             Count  From     To
+===============  =====  ================  =====  =======  =======
+bottom           M5     apb_paddr[0:11]   12     74.460   80.220
+bottom           M5     apb_psel          1      80.940   80.940
+bottom           M5     apb_penable       1      81.420   81.420
+bottom           M5     apb_pwrite        1      81.900   81.900
+bottom           M5     apb_pwdata[0:31]  32     82.380   101.484
+bottom           M5     apb_prdata[0:31]  32     101.964  118.332
+bottom           M5     apb_pready        1      119.052  119.052
+bottom           M5     apb_pslverr       1      119.532  119.532
+bottom           M5     presetn           1      120.012  120.012
+bottom           M5     pclk              1      120.492  120.492
+bottom           M5     clk               1      120.972  120.972
+bottom           M5     rst_n             1      121.692  121.692
+bottom           M5     scan_en           1      122.172  122.172
+bottom           M5     scan_mode         1      122.652  122.652
+bottom           M5     scan_in[0:15]     16     123.132  131.100
+bottom           M5     scan_out[0:15]    16     131.580  139.500
+notch, vertical  M4     fft_tdata[83:0]   84     208.188  253.596
+notch, vertical  M4     fft_tuser[13:0]   14     254.124  261.228
+notch, vertical  M4     fft_tvalid        1      261.756  261.756
+notch, vertical  M4     fft_tready        1      262.332  262.332
+top of long leg  M5     feq_tvalid        1      49.644   49.644
+top of long leg  M5     feq_tuser[0:13]   14     50.508   58.092
+top of long leg  M5     feq_tdata[0:31]   32     58.860   73.884
+top of long leg  M5     dec_tready        1      74.220   74.220
+top of long leg  M5     dec_tvalid        1      74.604   74.604
+top of long leg  M5     dec_tuser[0:13]   14     75.228   80.220
+top of long leg  M5     dec_tdata[0:23]   24     80.844   92.220
+===============  =====  ================  =====  =======  =======
+
+The reasons are the following:
+
+- The FFT bus (100 pins) stands on the notch's vertical edge, which the
+  FFT block abuts, so that the 320 ps input budget covers a short wire. It
+  fills the upper 54 um of that edge, since the delay-line macros and their
+  channel hold the lower part, and it lies next to the input registers
+  and the delay line that take it.
+- The FEQ outputs and decision inputs (87 pins) stand on the top edge of
+  the long leg, its far end from the corner, beside the weight macros and
+  the weight unit, so the 8-cycle tone path never leaves region A. The
+  decisions enter the delay line's matcher from there.
+- APB, the clocks, the resets and scan (119 pins) stand on the bottom edge
+  between the covariance macros, x = 74.5 to 139.5, near the APB bridge in
+  the corner. Their paths inside the block are short: APB has 1.8 ns of its
+  4 ns, and the core reset and core scan pins have 445 ps to a single
+  register (a synchronizer or the first flop of a chain).
+
+10.3 Power grid
+---------------
+
+Signals route on M2 to M7, M1 holding only the cells' pins and the rails,
+and M8 and M9 carry power. The grid of run R12 is measured below (um). Rails follow every row of
+cells, so their count is the number of row pairs, and the macro straps are
+those over the macros.
+
+=====  =====  ==========  =====  =====  ================
+Layer  Where  Direction   Width  Pitch  Straps VDD / VSS
+=====  =====  ==========  =====  =====  ================
+M1     core   horizontal  0.018  0.54   490 / 491
+M2     core   horizontal  0.018  0.54   490 / 491
+M5     core   vertical    0.120  5.472  34 / 35
+M5     macro  vertical    0.120  1.44   60 / 66
+M6     core   horizontal  0.288  5.504  49 / 50
+M7     core   vertical    0.544  5.504  34 / 34
+M8     core   horizontal  1.600  8.0    33 / 33
+M9     core   vertical    1.600  8.0    23 / 24
+=====  =====  ==========  =====  =====  ================
+
+The sizes follow from the current. Run R12 draws 54.2 mW at SS, 0.63 V
+(sign-off's power check), so each rail carries 86 mA, 37.7 mW of it in the
+macros. The chip's bumps stand on a 50 um grid for each rail, VSS 25 um
+above VDD, with one VDD bump over the centre of the delay-line pair. Over
+the L that gives 13 VDD bumps with 216 feed points and 12 VSS bumps with
+234, as ``scripts/power_sources.py`` writes them into the sign-off
+configuration, so a bump carries about 6.6 mA (VDD) or 7.2 mA (VSS).
+
+- M8 and M9 carry that current from the bumps, so they are wide and close:
+  1.6 um (M8 allows at most 2.0 um), every 8 um for each net, so a 16 um
+  bump pad covers two straps of its net. The largest current in one
+  grid segment of R12 is 2.9 mA (VDD).
+- The delay-line pair is the densest load, 12.4 mW in 562 um2, against
+  16.5 mW for all the logic in about 25,800 um2. M7 therefore runs at the
+  M6 pitch, 5.5 um, less than the 8.36 um width of a register file, so
+  straps of both nets cross each of them (at 10.8 um, run R05 read 3.3%).
+  M5 straps every 1.44 um over each macro pick up its M4 rails.
+- M5 and M6 stay narrow (0.12 and 0.29 um at 5.5 um), since signals route
+  on them.
+
+The static drop of run R12 is 0.99% of VDD (6.21 mV) and 0.75% of VSS
+(4.73 mV), both at the upper delay-line macro, against the specification's
+2.5% per rail.
+
+10.4 Clocks
+-----------
+
+``clk`` is a tree of BUFx12, BUFx8 and BUFx4 rooted at a BUFx12 beside its
+pin on the bottom edge, and ``pclk`` a tree of three levels. The levels of
+run R12 are listed below. A level's sinks are those that it drives, and
+gates are clock gates, which count as a level.
+
+=====  =====  ================================  =====  =============  ==========
+Clock  Level  Buffers                           Gates  Register pins  Macro pins
+=====  =====  ================================  =====  =============  ==========
+clk    1      1 BUFx12                          0      0              0
+clk    2      1 BUFx12                          0      0              0
+clk    3      4 BUFx12                          1      0              0
+clk    4      1 BUFx4, 15 BUFx12, 7 BUFx8       14     0              0
+clk    5      13 BUFx8, 157 BUFx12              138    3866           11
+clk    6      104 BUFx4, 114 BUFx12, 140 BUFx8  1      6415           1
+clk    7      12 BUFx8, 7 BUFx12                0      304            0
+pclk   1      1 BUFx12                          0      0              0
+pclk   2      1 BUFx12                          0      0              0
+pclk   3      1 BUFx8, 2 BUFx4, 7 BUFx12        0      175            0
+=====  =====  ================================  =====  =============  ==========
+
+Registers on ``clk`` thus sit 5 to 7 cells from the pin. The SRAM clock
+pins are held off the tree while it is built and are then hung on the
+register tree: each macro gets a BUFx12 of its own beside the leaf buffer
+nearest its clock pins, fed from the net that feeds that leaf. A macro is
+then clocked through as many buffers as the registers around it, never
+through a clock gate, and its 25 fF pins no longer load a level of the
+tree. The macro buffers of run R12 are listed below, with the arrival at
+the macro pin less the mean arrival at the registers (ps, flow extraction).
+
+=====================================  ==============  ======  =====  ===========  =====  =====
+Clock pin                              Buffer          Cell    Level  Distance um  SS     FF
+=====================================  ==============  ======  =====  ===========  =====  =====
+u_ch_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_0  BUFx12  5      47.645       +10.3  +7.2
+u_ch_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_1  BUFx12  5      34.391       +5.5   +3.7
+u_cov_mem.bank[0].column[0].u_ram/clk  clkbuf_macro_2  BUFx12  5      23.129       +4.6   +0.9
+u_cov_mem.bank[0].column[1].u_ram/clk  clkbuf_macro_3  BUFx12  6      16.217       +9.6   +2.3
+u_cov_mem.bank[1].column[0].u_ram/clk  clkbuf_macro_4  BUFx12  5      11.283       +5.4   +4.6
+u_cov_mem.bank[1].column[1].u_ram/clk  clkbuf_macro_5  BUFx12  5      23.865       +11.9  +11.2
+u_delay.u_line_high.u_macro/wclk       clkbuf_macro_6  BUFx12  5      7.173        +27.8  +19.6
+u_delay.u_line_high.u_macro/rclk       clkbuf_macro_6  BUFx12  5      7.029        +27.8  +19.6
+u_delay.u_line_low.u_macro/wclk        clkbuf_macro_7  BUFx12  5      6.309        +18.4  +11.0
+u_delay.u_line_low.u_macro/rclk        clkbuf_macro_7  BUFx12  5      6.387        +19.0  +11.5
+u_wt_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_8  BUFx12  5      48.917       +20.7  +21.2
+u_wt_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_9  BUFx12  5      23.375       +14.8  +14.7
+=====================================  ==============  ======  =====  ===========  =====  =====
+
+The macro clocks arrive 0.9 to 27.8 ps after the registers' mean, which
+adds to the 50 ps of hold at the macro inputs (section 10.1).
+
+The port registers must lie within 30 ps of their mean arrival. The tree
+step gives a buffer of its own to every port register more than 20 ps after
+the mean at SS, and the ECO to every one still more than 30 ps after it. In
+run R12 neither found one (the tree step read a mean of 280.5 ps by
+placement estimates, the ECO 268.4 ps), so no clock driver serves port
+registers alone on ``clk``. The arrivals of run R12 are measured below (ps,
+flow extraction, macros left out).
+
+=====  ======  =========  ========  =====  ======  ==============  ==========  ================
+Clock  Corner  Registers  Earliest  Mean   Latest  Port registers  Their mean  Farthest from it
+=====  ======  =========  ========  =====  ======  ==============  ==========  ================
+clk    SS      10585      258.5     268.4  282.4   238             273.0       13.3
+clk    FF      10585      152.9     163.4  174.8   238             169.8       12.3
+pclk   SS      175        145.3     150.8  153.2   171             150.8       5.5
+pclk   FF      175        91.5      95.8   98.2    171             95.8        4.3
+=====  ======  =========  ========  =====  ======  ==============  ==========  ================
+
+Sign-off's clocks check of run R12, on its own extraction, gives the
+figures below. The port skew is measured from the mean arrival at all of
+the clock's registers, against 5% of the period.
+
+======================================  ==================  ==================
+Item                                    ``clk``             ``pclk``
+======================================  ==================  ==================
+Mean arrival at the registers, SS       271.9 ps            152.0 ps
+Mean arrival at the registers, FF       166.4 ps            97.0 ps
+Port skew, SS                           10.5 ps of 44.45    3.4 ps of 200
+Port skew, FF                           11.5 ps of 44.45    2.7 ps of 200
+Clock slew at the registers, TT         25.1 ps of 60       under 25.1 ps
+======================================  ==================  ==================
 
 11 Budgets
 ==========
