@@ -241,7 +241,7 @@ four-state:
 # ----------------------------------------------------------------------------
 # Tables of the specification
 # ----------------------------------------------------------------------------
-.PHONY: floorplan-tables cell-breakdown
+.PHONY: floorplan-tables cell-breakdown integration-tables
 
 # Floorplan, grid and clock tables (section 10), from the ECO result
 floorplan-tables:
@@ -256,6 +256,13 @@ floorplan-tables:
 cell-breakdown:
 	test -f $(RESULTS)/7_eco.odb
 	ROUTED_DB=$(RESULTS)/7_eco.odb SYNTH_DB=$(RESULTS)/1_synth.odb $(LAYOUT) scripts/cell_breakdown.tcl
+
+# Port timing of the views and ports by edge (integration notes), from the
+# hand-off folder and the last sign-off report
+integration-tables:
+	python3 scripts/liberty_table.py $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib \
+	    --report $(BUILD)/signoff/report.json
+	python3 scripts/port_edges.py $(HANDOFF)/$(DESIGN).def
 
 # ----------------------------------------------------------------------------
 # Whole run

@@ -9,23 +9,32 @@ rodeo-rfc integration notes
 1 Hand-off
 ==========
 
-The block is delivered as one hardened level, ``rodeo_rfc``, with the views
+The block is delivered as one hardened level, ``rodeo_rfc``, with the files
 listed below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
-from the routed database. The layout they are written from was signed off
-in run R07 (see the README and the run's record).
+from the routed database after the ECO. The layout they are written from is
+that of runs R07 to R12, each of which signed it off (see the README and the
+runs table).
 
 ======================  =======================================================
-View                    Content
+File                    Content
 ======================  =======================================================
 ``rodeo_rfc.gds``       layout, macros as the kit's abstracts
+``rodeo_rfc.def``       routed layout, the DEF that sign-off reads
 ``rodeo_rfc.lef``       abstract with pins and obstructions (see below)
 ``rodeo_rfc_slow.lib``  timing model at SS, 0.63 V, 100 C
 ``rodeo_rfc_fast.lib``  timing model at FF
-``rodeo_rfc.v``         routed netlist
+``rodeo_rfc.v``         routed netlist, clock tree and hold buffers included
 ``rodeo_rfc.spef``      parasitics of the routed layout
 ``func.sdc``            functional constraints
 ``shift.sdc``           scan shift constraints
+``SHA256SUMS``          SHA-256 of every file above
 ======================  =======================================================
+
+Sign-off reads the DEF and GDS of this folder, so the layout handed over is
+the layout that was checked. The netlist is the routed netlist that the ECO
+stage writes from the same database as the DEF, and
+``make equivalence-routed`` proves that very file equal to the RTL, with
+scan held off.
 
 The router's tool writes the abstract with the bounding box as its size and
 obstructions over the whole box. ``make views`` then cuts every obstruction
@@ -39,24 +48,287 @@ abut.
 
 The timing models are written one corner to a session, from the functional
 constraints without their driving cells, because the model would otherwise
-count the driver into every arc.
+count the driver into every arc. They are timed on the extracted wires of
+the SPEF that is handed over. Section 4 gives their figures.
 
-2 Placement on the chip
+2 Placement and ports
+=====================
+
+The block is an L: a bounding box of 189.216 by 264.6 um whose upper-right
+quadrant, 94.608 by 132.3 um, is left out (specification, section 12). The
+FFT block fills that notch and abuts its vertical edge at x = 94.608 um,
+where the FFT pins stand. Nothing of the block lies inside the notch, and
+the abstract's obstructions are cut to the L (section 1). All 1,160 shapes
+of the R12 abstract lie inside the L. Each FFT pin and its wire end exactly
+on the notch edge, so the FFT block's M4 pins must meet them there at the
+same heights. The notch's horizontal edge carries no pins.
+The FEQ and decision pins stand on the top edge of the long leg, and APB,
+clocks, resets and scan on the bottom edge.
+
+The signal pins are listed in the following table, by edge, from the routed
+DEF of R12 (``scripts/port_edges.py``). Positions are pin centres along the
+edge, in um from the lower-left corner of the bounding box. Every pin is
+0.024 um wide and reaches 0.084 um into the block.
+
+====================  ====  ===============  =====  ====================  ==============================
+Port                  Pins  Edge             Layer  Position (um)         Order
+====================  ====  ===============  =====  ====================  ==============================
+``apb_paddr[11:0]``   12    bottom           M5     x 74.460 to 80.220    bit 0 at left, bit 11 at right
+``apb_psel``          1     bottom           M5     x 80.940
+``apb_penable``       1     bottom           M5     x 81.420
+``apb_pwrite``        1     bottom           M5     x 81.900
+``apb_pwdata[31:0]``  32    bottom           M5     x 82.380 to 101.484   bit 0 at left, bit 31 at right
+``apb_prdata[31:0]``  32    bottom           M5     x 101.964 to 118.332  bit 0 at left, bit 31 at right
+``apb_pready``        1     bottom           M5     x 119.052
+``apb_pslverr``       1     bottom           M5     x 119.532
+``presetn``           1     bottom           M5     x 120.012
+``pclk``              1     bottom           M5     x 120.492
+``clk``               1     bottom           M5     x 120.972
+``rst_n``             1     bottom           M5     x 121.692
+``scan_en``           1     bottom           M5     x 122.172
+``scan_mode``         1     bottom           M5     x 122.652
+``scan_in[15:0]``     16    bottom           M5     x 123.132 to 131.100  bit 0 at left, bit 15 at right
+``scan_out[15:0]``    16    bottom           M5     x 131.580 to 139.500  bit 0 at left, bit 15 at right
+``fft_tdata[83:0]``   84    notch, vertical  M4     y 208.188 to 253.596  bit 83 at bottom, bit 0 at top
+``fft_tuser[13:0]``   14    notch, vertical  M4     y 254.124 to 261.228  bit 13 at bottom, bit 0 at top
+``fft_tvalid``        1     notch, vertical  M4     y 261.756
+``fft_tready``        1     notch, vertical  M4     y 262.332
+``feq_tvalid``        1     top              M5     x 49.644
+``feq_tuser[13:0]``   14    top              M5     x 50.508 to 58.092    bit 0 at left, bit 13 at right
+``feq_tdata[31:0]``   32    top              M5     x 58.860 to 73.884    bit 0 at left, bit 31 at right
+``dec_tready``        1     top              M5     x 74.220
+``dec_tvalid``        1     top              M5     x 74.604
+``dec_tuser[13:0]``   14    top              M5     x 75.228 to 80.220    bit 0 at left, bit 13 at right
+``dec_tdata[23:0]``   24    top              M5     x 80.844 to 92.220    bit 0 at left, bit 23 at right
+====================  ====  ===============  =====  ====================  ==============================
+
+The supply pins are the M9 straps: 1.6 um wide, VDD and VSS alternating
+every 4 um, each running up its leg. The chip's bumps land on them
+(section 6). The abstract also carries, as pins of the same nets, the ends
+of the M1 and M2 rails and of the M5, M6 and M8 straps where they meet the
+edges of the L. The pin shapes of each layer in the routed DEF of R12 are
+counted below (``scripts/port_edges.py``).
+
+=======  ===  ===  ==  ==  ==  ==
+Net      M1   M2   M5  M6  M8  M9
+=======  ===  ===  ==  ==  ==  ==
+``VDD``  102  102  55  73  49  23
+``VSS``  101  101  60  74  50  24
+=======  ===  ===  ==  ==  ==  ==
+
+3 Clocks, resets and modes
+==========================
+
+``clk`` (1.125 GHz) and ``pclk`` (250 MHz) are asynchronous. Each reset
+passes a two-stage synchronizer in its own domain, so each clock must run
+while its reset is low, and a reset takes effect two edges after the pin
+changes (specification, section 9). What each pin must do is given in the
+following table.
+
+==================  ===========================  ===========================  ===========================
+Pin                 Power-up                     Functional use               Scan shift
+==================  ===========================  ===========================  ===========================
+``clk``             running before ``rst_n``     889 ps period                10 ns period
+                    rises
+``pclk``            running before ``presetn``   4 ns period, asynchronous    10 ns period, shifts
+                    rises                        to ``clk``                   chain 15
+``rst_n``           low for two ``clk`` edges    high; low resets the core    high (see below)
+                    or more, then high           domain alone
+``presetn``         low for two ``pclk`` edges   high; low resets the APB     high (see below)
+                    or more, then high           bridge alone
+``scan_en``         0                            0                            1, and 0 in capture cycles
+``scan_mode``       0                            0                            1, also in capture cycles
+``scan_in[15:0]``   any constant                 any constant                 chain data
+``scan_out[15:0]``  not used                     not used; toggles with its   chain data
+                                                 chain's last flop
+==================  ===========================  ===========================  ===========================
+
+After ``rst_n`` rises, the memory sweep writes every address of the
+single-port macros in 256 cycles, and ``fft_tready`` stays low until it
+ends. ``dec_tready`` is low only while the core is in reset. While the core
+is in reset or sweeping, every APB transfer ends with ``apb_pslverr = 1``
+and changes nothing. The end of the sweep sets ``STATUS.CORE_RESET``, and
+firmware must then write the channel vector of every group (rodeo-rfc
+interface, section 3). The project's check of the outputs after reset
+holds both resets low for 12 ``clk`` cycles.
+
+In scan shift every scan flop takes its scan input and every clock gate is
+open. With ``scan_mode = 1`` each reset pin drives the reset of its domain
+directly, without the synchronizer, so the tester controls the resets in
+capture cycles. The tester drives every input and strobes every output at
+3 ns in the 10 ns cycle (``shift.sdc``). No chain mixes the clocks. Each
+scan flop passes its scan input to an inverted output, so a chain of odd
+length inverts. The chains of the R12 layout are listed below, from the
+flow's chain listing, with the polarity traced through the routed netlist
+by ``scripts/scan_trace.py``.
+
+=================================  ========  =====  ==================
+Chains                             Clock     Flops  ``scan_out``
+=================================  ========  =====  ==================
+0, 3, 6, 9, 12                     ``clk``   705    inverted
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14   ``clk``   706    not inverted
+15                                 ``pclk``  175    inverted
+=================================  ========  =====  ==================
+
+The 16 chains hold all 10,760 flops. A full load takes 706 shift cycles,
+7.06 us at 100 MHz. Chains 0 to 14 split the ``clk`` flops into strips
+across the die, in the order of their ``scan_in`` pins along the bottom
+edge.
+
+4 Timing
+========
+
+The block's port budgets count from the mean clock arrival at its
+registers, not from the clock pin. The mean arrival of each clock that
+sign-off measured in R12 (``clock_arrival_clk_func_SS_ns`` and the like,
+over every register of the clock) is given below, beside the clock tree
+paths (least to greatest) of the timing models.
+
+========  ===========  ==========================  ==============================================
+Clock     Period (ps)  Mean arrival, SS / FF (ps)  Clock tree path of the views, slow / fast (ps)
+========  ===========  ==========================  ==============================================
+``clk``   889          271.9 / 166.4               263 to 311 / 159 to 200
+``pclk``  4000         152.0 / 97.0                153 to 165 / 98 to 108
+========  ===========  ==========================  ==============================================
+
+The timing models' figures for each interface are listed in the next two
+tables, slow view first, read at 20 ps of transition on the clock and data
+pins and 5 fF of load beyond the pin's own (``scripts/liberty_table.py``
+on the views of run R14 and R12's report). Setup and hold are the greatest
+over the interface's pins, rise and fall, and clock to output the latest of
+the late arcs and the earliest of the early ones. The budgets are the
+specification's (FFT 320 ps, FEQ and decisions 445 ps, APB 1.8 ns). The
+resets and scan pins have none there, and take from the functional
+constraints the budget of the slowest interface of their clock.
+``apb_paddr[1:0]``, which the block does not read, have no arcs.
+
+A budget ``B`` of clock period ``P`` and mean arrival ``M`` leaves a setup
+time at the pin of at most ``P - 27 - B - M`` and a hold time of at most
+``M - 8``, since the outside path starts at the mean arrival and the
+uncertainties are 27 ps for setup and 8 ps for hold. For an output it
+allows a clock to output of at most ``P - 27 - B + M``, and asks for at
+least ``M + 8``, since the minimum output delay is 0. The last two columns
+give these bounds at SS and FF from R12's mean arrivals.
+
+===================  ====  ========  ===========  ==================  =================  ======================  =====================
+Interface            Pins  Clock     Budget (ps)  Setup, slow / fast  Hold, slow / fast  Setup at most, SS / FF  Hold at most, SS / FF
+===================  ====  ========  ===========  ==================  =================  ======================  =====================
+FFT inputs           99    ``clk``   320          227 / 126           169 / 116          270 / 376               264 / 158
+Decision inputs      39    ``clk``   445          -28 / -35           206 / 132          145 / 251               264 / 158
+APB inputs           47    ``pclk``  1800         481 / 240           93 / 64            2021 / 2076             144 / 89
+Core reset           1     ``clk``   445          -109 / -77          182 / 121          145 / 251               264 / 158
+APB reset            1     ``pclk``  1800         -7 / -18            60 / 50            2021 / 2076             144 / 89
+Scan inputs 0 to 14  15    ``clk``   445          -51 / -50           236 / 142          145 / 251               264 / 158
+Scan input 15        1     ``pclk``  1800         -39 / -26           102 / 62           2021 / 2076             144 / 89
+===================  ====  ========  ===========  ==================  =================  ======================  =====================
+
+====================  ====  ========  ===========  ===================  =====================  =======================  ==========================
+Interface             Pins  Clock     Budget (ps)  Latest, slow / fast  Earliest, slow / fast  Latest at most, SS / FF  Earliest at least, SS / FF
+====================  ====  ========  ===========  ===================  =====================  =======================  ==========================
+FFT output            1     ``clk``   320          428 / 251            401 / 239              814 / 708                280 / 174
+FEQ outputs           47    ``clk``   445          437 / 248            369 / 223              689 / 583                280 / 174
+Decision output       1     ``clk``   445          397 / 236            374 / 226              689 / 583                280 / 174
+APB outputs           34    ``pclk``  1800         452 / 244            312 / 189              2325 / 2270              160 / 105
+Scan outputs 0 to 14  15    ``clk``   445          534 / 303            384 / 225              689 / 583                280 / 174
+Scan output 15        1     ``pclk``  1800         256 / 151            248 / 146              2325 / 2270              160 / 105
+====================  ====  ========  ===========  ===================  =====================  =======================  ==========================
+
+Every figure lies within its bound, as sign-off found for every port path
+of the same layout on its own extraction (R12: worst setup slack +32.0 ps
+at SS, worst output hold slack +41.3 ps at FF). The models leave out path
+exceptions given with ``-through`` or ``-to``, and the functional
+constraints have none at the ports.
+
+The views of R12 and earlier were timed on cells alone, because the views
+stage extracted the parasitics without reading them back. Their clock tree
+paths of ``clk`` read 158 to 205 ps in the slow view, and their FFT input
+setup (280 ps) lay 10 ps over its bound. The views of R14 are timed on the
+extracted wires, as in the tables above.
+
+The models are of the functional mode. In scan shift every port has a
+budget of 3 ns of the 10 ns cycle (``shift.sdc``), against the same mean
+arrivals.
+
+5 Constraints
+=============
+
+``func.sdc`` and ``shift.sdc`` constrain the block alone at its own ports.
+Both source a Tcl file of the sign-off command
+(``source /opt/signoff/sdc.tcl``) and set every port budget on
+``[at_mean_arrival clk]`` or ``[at_mean_arrival pclk]``. Once the clock
+tree is built, that procedure returns ``-clock CLOCK -reference_pin PIN``,
+where ``PIN`` is the clock pin of the register nearest the clock's mean
+arrival at every corner, so the budget counts from the mean arrival. Before
+the tree it returns ``-clock CLOCK`` alone.
+
+The Tcl variable ``::clock_tree_built`` switches between the two. Set to 1
+before the SDC is read, it makes the SDC propagate both clocks and
+``at_mean_arrival`` measure the mean. Unset or 0, the clocks stay ideal and
+the budgets count from the ideal edge. A flow that reads these files must
+do the following:
+
+- Provide that file at that path, which works in OpenROAD and OpenSTA, or
+  replace the ``source`` line and the two ``at_mean_arrival`` calls with
+  ``-clock clk`` and ``-clock pclk``. Those count the budgets from the clock
+  pin, so the mean arrival of section 4 must then be added to every input
+  delay and taken from every output delay, or a register at the mean must
+  be named with ``-reference_pin``.
+- Load the netlist, the kit's Liberty, the macros' Liberty and the SPEF
+  before it reads the SDC, because ``at_mean_arrival`` times the design to
+  find the mean. The macro derates name ``*/fakeram_256x128`` and
+  ``*/fakeregfile_128x64``, and match nothing without those libraries.
+- Set no input delay again, later, on a port that already has one with a
+  reference pin. The file stops with an error there, because the timer
+  fails later when such a delay is replaced.
+
+At the chip, where the block is a cell of its Liberty views, these files
+are not read, and the bounds of section 4 take their place.
+
+6 Power and static drop
 =======================
 
-The block is an L. The FFT block fills the notch at the upper right of the
-bounding box and abuts the notch's vertical edge, where the FFT pins stand.
-The FEQ and slicer pins are on the top edge of the long leg, and APB, clocks,
-resets and scan on the bottom edge.
+The power of the block at SS is listed below, from sign-off's power check
+of R12 on the activity of the testbench's ``workload`` run (four symbols at
+70% of cycles, adaptation on) in the functional mode. The activity comes
+from a simulation without cell delays, so glitch power is left out.
 
-Static drop was signed off with one VDD and one VSS bump every 50 um in
-each direction, VSS 25 um above VDD in the same columns, with one VDD bump
-over the centre of the delay-line macros, and the supply pins on M9. The
-bump grid was then moved by the offsets below (x across, y up, in um from
-that alignment), with sign-off's IR check alone (``make ir-offset``). A
-mirrored instance sees another offset, since the grid is regular, so the
-sweep covers both orientations. Each cell gives the drop of VDD, then VSS,
-in percent of the supply at SS.
+=============================  ==========
+Part                           Power (mW)
+=============================  ==========
+Total                          54.2
+Macros (ten SRAMs)             37.7
+Standard cells                 16.5
+of which the clock network     3.4
+of which registers             7.7
+of which other logic           5.5
+Leakage, included above        2.4
+=============================  ==========
+
+The supply pins are the M9 straps of section 2. Static drop was signed off
+with the bump pattern below (``signoff/power_sources.toml``, written by
+``scripts/power_sources.py`` from the routed DEF): one VDD and one VSS bump
+every 50 um in each direction, VSS 25 um above VDD in the same columns,
+aligned so that a VDD bump stands over the centre of the delay-line macros
+at (90.418, 165.84) um. Each bump is a 16 um pad that feeds every M9 strap
+of its rail under it at a point every 2 um. Bumps over the notch feed
+nothing.
+
+======  ===========================  ==============================  =====  ===========
+Rail    Bump columns, x (um)         Bump rows, y (um)               Bumps  Feed points
+======  ===========================  ==============================  =====  ===========
+VDD     40.418, 90.418, 140.418      15.84 to 215.84, every 50       13     216
+VSS     40.418, 90.418, 140.418      40.84 to 240.84, every 50       12     234
+======  ===========================  ==============================  =====  ===========
+
+With that pattern the block's own drop is 0.99% of VDD (6.21 mV) and 0.75%
+of VSS (4.73 mV), both at the upper delay-line macro (R12).
+
+On the chip, an instance sees the bump grid at another offset, and a
+mirrored instance at yet another, since the grid is regular. The bump grid
+was therefore moved by the offsets below (x across, y up, in um from the
+signed-off alignment), with sign-off's IR check alone
+(``make ir-offset``). Each cell gives the drop of VDD, then VSS, in percent
+of the supply at SS.
 
 =========  ============  ============  ============  ============
 x / y      0             12.5          25            37.5
@@ -69,30 +341,48 @@ x / y      0             12.5          25            37.5
 37.5       0.94, 1.10    0.96, 1.12    0.80, 1.21    0.96, 1.13
 =========  ============  ============  ============  ============
 
-All runs were made on the layout of run R07. Every offset stays under
-2.5%. The drop depends on x almost alone: it is worst,
-at the delay-line macros, where the VDD column nearest to them falls over
-the notch, which the FFT block owns, and it varies by less than 0.1% with y.
+All these runs were made on the layout of run R07, which is the layout of
+R12. Every offset stays under 2.5%. The drop depends mainly on x and is
+worst at the delay-line macros, where the VDD column nearest to them falls
+over the notch, which the FFT block owns. It varies by up to 0.2% with y.
 The grid was sampled every 12.5 um, and every 6.25 um in x where the drop
-peaks; the drop between samples was not computed.
+peaks. The drop between samples was not computed.
 
 Any offset and either orientation on the 50 um bump grid may therefore be
-used with this bump pattern. The chip's budget of 2.5% per rail must allow
-for up to 2.26% of the block's own drop at the worst offset, or 0.99% at
-the signed-off one.
+used with this bump pattern. The block's drop adds to that of the chip's
+grid, so each instance takes its own drop out of the chip's 2.5% per rail,
+and leaves the rest to the chip's grid, as listed below.
 
-3 Clocks and resets
-===================
+==================================  ====================  ====================
+Bump alignment                      Block, VDD / VSS (%)  Chip, VDD / VSS (%)
+==================================  ====================  ====================
+signed off (R12)                    0.99 / 0.75           1.51 / 1.75
+worst of the sweep (R07's layout)   2.26 / 2.10           0.24 / 0.40
+==================================  ====================  ====================
 
-``clk`` and ``pclk`` are asynchronous. Each reset is synchronized inside the
-block in its own domain, so each clock must run while its reset is asserted,
-and a reset takes effect two edges after the pin changes. ``scan_mode`` must
-be 0 in functional use, and ``scan_en`` 0 outside scan shift.
+7 Estimates and known limits
+============================
 
-4 Supplies and drop
-===================
+The figures that rest on estimates, and the known limits of the design, are
+listed below with the section of the specification that says more.
 
-The block's supply pins are on M9. Its own static drop adds to that of the
-chip's grid, so the chip's budget of 2.5% per rail is shared between the
-levels, and the block's figure from its sign-off run must be subtracted
-from what remains for the chip.
+=====================  ==========================================================  ===============
+Item                   Estimate or limit                                           Specification
+=====================  ==========================================================  ===============
+SRAM timing            The macros have typical views only. The constraints         11.1
+                       derate them by 10% early and late in place of 5%, and
+                       every path through a macro is an estimate.
+SRAM power and drop    Macro power (37.7 mW in R12) is Liberty's clock-pin         11.5
+                       energy of the typical view, so the power and the static
+                       drop of section 6 are estimates.
+Lost decisions         More than seven consecutive lost decisions during an        5.1
+                       unbroken run of tones can also drop later decisions,
+                       until idle cycles let the queue drain.
+Decision latency       The slicer must return each decision within 112 cycles of   3.2, 5.1
+                       the edge at which the FEQ samples the tone. An entry that
+                       waits 126 cycles retires as missing.
+Weight refresh         With one solver lane a group's weights are refreshed every  8
+                       second symbol. The rule holds when a group's next tone
+                       comes no sooner than 4,608 cycles after the last decision
+                       of its previous run.
+=====================  ==========================================================  ===============
