@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bench.sh : every run of the testbench on the RTL in the simulator
+# bench.sh : every testbench run on the RTL
 # ============================================================================
 # tools/bench.sh WORK_DIR, from the project's root; the runs are those of
 # design.json.

@@ -8,6 +8,9 @@ THREADS := 4
 # ----------------------------------------------------------------------------
 SYNTHESIS := gatesyn tools/synth.tcl
 
+# The log's lines that give the clock it reached and the proof of its netlist
+SYNTHESIS_SUMMARY := grep -E 'FLOW-040|PROOF-001'
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
@@ -29,10 +32,16 @@ SIMULATE := tools/simulate.sh
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# tools/eqcheck.sh PLACED_ODB SYNTH_DIR WORK_DIR SOURCES..
+# tools/eqcheck.sh LAYOUT SYNTH_DIR WORK_DIR SOURCES.., where LAYOUT is a
+# routed database or a netlist written from one
 EQUIVALENCE := tools/eqcheck.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF := signoff
+
+# ----------------------------------------------------------------------------
+# Commands that the build needs on the path
+# ----------------------------------------------------------------------------
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
