@@ -1,7 +1,7 @@
 # ============================================================================
 # check_floorplan.tcl : placed design held to the floorplan and scan targets
 # ============================================================================
-# FLOORPLAN_DEF=... PLACED_DEF=... openroad -no_init -exit scripts/check_floorplan.tcl
+# Run by the Makefile's layout tool with FLOORPLAN_DEF and PLACED_DEF set.
 # Exits 1 on any miss, and on a missing input.
 
 source [file join [file dirname [info script]] .. flow outline.tcl]
@@ -233,9 +233,8 @@ if {$pin_misses > 10} {
 }
 
 # Scan chains: each scan_out traced back through buffers, inverters and
-# scan flops to its own scan_in
-# The port behind a net, through buffers and inverters, with a trailing
-# "!" where the inverters are odd in number
+# scan flops to its own scan_in. source_port gives the port behind a net,
+# with a trailing "!" where the inverters are odd in number.
 proc source_port {net} {
     set inverted 0
     for {set step 0} {$step < 100} {incr step} {

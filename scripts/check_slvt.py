@@ -7,7 +7,7 @@ import re
 import sys
 
 FLAVOURS = {"_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_L": "LVT", "_ASAP7_75t_R": "RVT"}
-PHYSICAL = ("TAPCELL", "FILLER", "DECAP", "FILLERxp5")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
 def flavour(master):

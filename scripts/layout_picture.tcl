@@ -1,8 +1,8 @@
 # ============================================================================
 # layout_picture.tcl : small PNG of a placed or routed DEF
 # ============================================================================
-# openroad -gui -exit scripts/layout_picture.tcl with QT_QPA_PLATFORM=offscreen,
-# LAYOUT_DEF and LAYOUT_PNG set.
+# Run by make picture in OpenROAD's GUI, drawn offscreen, with LAYOUT_DEF and
+# LAYOUT_PNG set.
 set kit $::env(FLOW_HOME)/platforms/asap7/lef
 
 read_lef $kit/asap7_tech_1x_201209.lef

@@ -2,8 +2,8 @@
 # port_clock.tcl : insertion delay and skew at the port registers
 # ============================================================================
 # Run in the flow's environment with PORT_STAGE set to a routed result stem
-# such as 7_eco. The plan holds every port register of clk within 30 ps of
-# the mean arrival of the port registers, at every corner.
+# such as 7_eco. The specification holds every port register of clk within
+# 30 ps of the mean arrival of the port registers, at every corner.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. flow port_registers.tcl]
 

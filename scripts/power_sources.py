@@ -8,8 +8,9 @@ The chip's bumps stand on a 50 um grid for each rail, VSS 25 um above VDD in
 the same columns, and a VDD bump sits over the centre of the delay-line
 pair. --offset DX DY moves the bump grid by DX and DY um from there, for
 the analysis of other placements on the chip's grid (a mirrored instance
-is another offset, as the grid is regular). Each bump feeds the block over its 16 um pad: every M9 strap of its
-net under the pad gets a feed point every 2 um along the pad.
+is another offset, as the grid is regular). Each bump feeds the block over
+its 16 um pad: every M9 strap of its net under the pad gets a feed point
+every 2 um along the pad.
 """
 
 import math
@@ -24,7 +25,9 @@ RAIL_OFFSET = 25.0
 PAD_SIZE = 16.0
 POINT_STEP = 2.0
 LAYER = "M9"
-KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+if "FLOW_HOME" not in os.environ:
+    sys.exit("power_sources.py: FLOW_HOME is not set")
+KIT_LEF = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 
 
 def macro_size(master):

@@ -21,11 +21,11 @@ def main():
     out.write("The seed values, eight to a row, are given below.\n\n")
     rule = "=====  " + "  ".join(["======"] * 8)
     out.write(rule + "\n")
-    out.write("Index  " + "  ".join(f"+{k:<5d}" for k in range(8)) + "\n")
+    out.write(("Index  " + "  ".join(f"+{k:<5d}" for k in range(8))).rstrip() + "\n")
     out.write(rule + "\n")
     for row in range(8):
         cells = "  ".join(f"{v:<6d}" for v in values[row * 8:row * 8 + 8])
-        out.write(f"{row * 8:<5d}  {cells}\n")
+        out.write(f"{row * 8:<5d}  {cells}".rstrip() + "\n")
     out.write(rule + "\n")
 
 
