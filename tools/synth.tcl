@@ -15,8 +15,8 @@ set_thread_count 4
 # Libraries
 # ----------------------------------------------------------------------------
 # LVT is read first, so it sets the units and is the main flavour. SLVT
-# serves the late paths. Its leakage price below holds it near a fifth of
-# the cells, under the specification's 25%.
+# serves the late paths. Its leakage price below holds it under the
+# specification's 25% of the cells (8.8% in the routed block, run R12).
 foreach flavour {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
@@ -58,7 +58,7 @@ set_port_buffer BUFx2_ASAP7_75t_L
 # The layout runs the stock flow's scripts, which build longer wires and
 # deeper clock trees than the default estimate assumes. With the default, the
 # netlist met the clock by the estimate and missed it by 140 ps at global
-# placement. These figures are those fitted to that flow.
+# placement in the trial before run R01. These figures are fitted to that flow.
 set_layout_estimate -figures {
     leak_price      0.1
     wires           1.5
