@@ -26,7 +26,6 @@ export RFC_SDC_FILE        := $(SDC_FILE)
 export WORK_HOME           ?= $(PROJECT_DIR)/build/rodeo_rfc/flow
 
 export NUM_CORES           = 4
-export SKIP_REPORT_METRICS ?= 0
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
@@ -67,12 +66,8 @@ export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/post_pdn.tcl
 
-# Scan flops are swapped in once the outline is set. RFC_SCAN = 0 leaves
-# scan out for floorplan trials only.
-export RFC_SCAN            ?= 1
-ifeq ($(RFC_SCAN),1)
+# Scan flops are swapped in once the outline is set.
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
-endif
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : macro clock pins on the register tree, then timing repair
+# cts.tcl : macro clocks on the register tree, timing repair
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -103,10 +103,10 @@ dict for {macro pins} $macro_pins {
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-# The plan holds each port register within 30 ps of the mean arrival. Those
-# that the tree clocks more than 20 ps late at SS, by placement estimates,
-# get a buffer from their leaf's feed; the ECO on the routed block repeats
-# this for any that extraction still finds late.
+# The specification holds each port register within 30 ps of the mean
+# arrival. Those that the tree clocks more than 20 ps late at SS, by
+# placement estimates, get a buffer from their leaf's feed; the ECO on the
+# routed block repeats this for any that extraction still finds late.
 set ::clock_tree_built 1
 read_sdc $::env(RFC_SDC_FILE)
 estimate_parasitics -placement

@@ -149,9 +149,9 @@ remove_fillers
 # ----------------------------------------------------------------------------
 # Round 1: late port registers and hold
 # ----------------------------------------------------------------------------
-# Port registers more than 30 ps (the plan's figure) after the mean arrival
-# at SS get a buffer from their leaf's feed, in clusters that each hold the
-# clock slew limit. Hold is then repaired on the extracted wires; the margin
+# Port registers more than 30 ps (the specification's figure) after the mean
+# arrival at SS get a buffer from their leaf's feed, in clusters that each
+# hold the clock slew limit. Hold is then repaired on the extracted wires; the margin
 # covers the gap between this extraction and sign-off's, which was about
 # 1 ps on the worst hold path.
 set late [late_port_registers $port_clock_pins 30.0]

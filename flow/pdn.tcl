@@ -42,7 +42,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 # ----------------------------------------------------------------------------
 # The memories have their supply rails on M4. M5 straps over each macro pick
-# them up and meet the core grid's M6. They stand twice as close as the
+# them up and meet the core grid's M6. They stand four times as close as the
 # core's, since the delay-line pair draws about 12 mW in 562 um2.
 define_pdn_grid -macro -name memories -cells {fakeram_256x128 fakeregfile_128x64} \
     -voltage_domains CORE

@@ -15,6 +15,4 @@ if {$unplaced > 0} {
         -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
-if {$::env(RFC_SCAN)} {
-    source [file join [file dirname [info script]] scan_stitch.tcl]
-}
+source [file join [file dirname [info script]] scan_stitch.tcl]
