@@ -72,7 +72,7 @@ R2-2   Coherent interference saturates one diagonal sum    high      The residua
        negative and the weights freeze                               (specification 5.2)
 R2-3   Static drop is signed off for one bump alignment,   medium    The bump grid was swept over offsets every 12.5 um  sign-off's IR check on R07's layout
        while eight instances see different ones                      (6.25 um in x where the drop peaks), which covers   with shifted feed points, 19 offsets
-                                                                     mirrored instances too: all under 2.5%, worst       (integration notes, section 2)
+                                                                     mirrored instances too: all under 2.5%, worst       (integration notes, section 6)
                                                                      2.26% of VDD
 R2-4   Two adjacent lost decisions discard every later     high      Ordered matching with an 8-entry decision queue     ``errors`` (losses of 2 to 112)
        decision of the symbol                                        (specification 5.1); a group with no matched

@@ -141,7 +141,7 @@ Firmware weight read and lane write, same group    Order is free: ``WT_DATA`` ho
                                                    never a mix.
 Firmware weight read during traffic                The tone path's weight register is not touched.
 Channel write and residual read, same group        Defined when the write ends in the group's idle window, from
-                                                   its solve (at most 4,500 cycles after its last decision) to its
+                                                   its solve (at most 4,608 cycles after its last decision) to its
                                                    next tone: the next run uses the new vector. Free within the
                                                    busy window, old or new vector, never a mix.
 Channel write and lane read, same group            As above.

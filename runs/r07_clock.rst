@@ -142,4 +142,4 @@ from the signed-off alignment and runs sign-off's IR check alone. It was run
 for 19 offsets: every 12.5 um in both directions, and every 6.25 um in x
 where the drop peaks. All stayed under 2.5%; the worst was 2.26% of VDD at
 (12.5, 0), where the VDD column nearest to the delay-line macros falls over
-the notch. The table is in the integration notes, section 2.
+the notch. The table is in the integration notes, section 6.

@@ -1,10 +1,14 @@
 .. ============================================================================
-.. r08_repeat.rst : run R08, the signed-off layout rebuilt on a new machine
+.. r08_repeat.rst : runs R08 to R12, the signed-off layout repeated
 .. ============================================================================
 
-======================================================
-R08: the signed-off design rebuilt from an empty build
-======================================================
+=======================================
+R08 to R12: the signed-off design again
+=======================================
+
+R08 and R11 rebuilt the signed-off design from an empty build folder, and
+R09, R10 and R12 repeated sign-off on its layout after changes of the
+testbench and the checks.
 
 R08 repeats R07 with the flow scripts of commit 3c26d37, which changed how
 they are written and nothing they do: one procedure now picks the late port
@@ -52,8 +56,8 @@ report equal R07's as well: setup +32.0 ps at SS, hold +8.7 ps at FF and
 11.5 ps at FF (limit 44.45), static drop 0.99% of VDD and 0.75% of VSS, and
 54.2 mW at SS with 37.7 mW in the macros.
 
-The project's own checks in the same run ended with 8 passed and 0 failed:
-floorplan (54.1% of the L, 16 chains), SLVT share 8.8%, accumulator loop
+The run's checks ended with 8 passed and 0 failed, sign-off and seven own
+checks: floorplan (54.1% of the L, 16 chains), SLVT share 8.8%, accumulator loop
 +106.1 ps over 216 registers, port registers 13.3 ps (SS) and 12.3 ps (FF)
 from their mean, scan shift through all 16 chains, four-state after reset,
 and the hand-off abstract inside the L (1,160 shapes).
@@ -87,8 +91,8 @@ Runs R09 and R10
 
 Two more whole runs of ``make signoff`` followed on the same layout, in the
 development checkout with the lock compared. Neither changed the RTL or the
-flow scripts. The ECO stage was redone in each, as ``make signoff`` always
-does, and gave the same database.
+flow scripts. The ECO stage was redone in each, as ``make signoff`` then did
+on every call, and gave the same database.
 
 - R09, commit 674baca: ``make equivalence-routed`` joined the own checks.
   It proves the netlist of the ECO's database, clock trees and hold buffers
@@ -135,7 +139,7 @@ Run R11 on another new machine
 R11 is ``make signoff`` at commit 819f4c3 in the development checkout, with
 an empty build folder on another newly installed machine. It rebuilt every
 result from the sources, ran the whole sign-off run with the lock compared
-and the project's nine own checks, in 49 minutes (40 of them in sign-off).
+and the project's eight own checks, in 49 minutes (40 of them in sign-off).
 
 .. code-block:: text
 

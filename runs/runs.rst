@@ -10,35 +10,35 @@ rodeo-rfc runs
 =======
 
 Each run of the layout that decided something is listed in the following
-table. Slacks are at SS with 27 ps setup uncertainty and 5% OCV, from the
-flow's own timing after the stage reached (placement estimates, no
-extraction). Area is the standard-cell area without fill, taps and macros.
-Hold, overflow and DRC count are given only for runs that reached the stage
-that measures them.
+table. Slacks are at SS with 27 ps setup uncertainty and 5% OCV. Up to R03
+they are the flow's own timing after the stage reached (placement
+estimates, no extraction), and from R04 on those of sign-off's timing check
+on its own extraction (setup at SS, hold at FF). Area is the standard-cell
+area without fill, taps and macros. Hold, overflow and DRC count are given
+only for runs that reached the stage that measures them.
 
-=====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
-Run    Commit    LANES   Stage        Cells       WNS (ps)   TNS (ps)   Hold (ps)  Overfl.  DRC       Area um2  Record
-=====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
-R01    a94d70b   2       global pl.   72,717      -28.0      -757       n/a        n/a      n/a       n/r       r01_rvt
-R02    3dc215b   2       global pl.   71,284      +10.1      0          n/a        n/a      n/a       n/r       r01_rvt
-R03    fde05dd   1       legal pl.    53,191      +40.2      0          n/a        n/a      n/a       8,929     r03_lanes
-R04    b9949b9   1       routed       62,646      +21.1      0          -1.3       0        200 / 0   9,645     r04_route
-R05    478a996   1       ECO          62,709      +21.3      0          +8.3       0        200 / 0   9,647     r05_eco
-R06    7d54851   1       ECO          64,365      -13.1      -23.8      -24.4      0        n/r / 0   9,836     r06_grid
-R07t   7bb0a64   1       ECO          n/r         +32.0      0          +8.7       0        200 / 0   n/r       r07_clock
-R07    947af6b   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r07_clock
-R08    0b75272   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
-R09    674baca   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
-R10    899eef6   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
-R11    819f4c3   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
-R12    e776bee   1       ECO          62,132      +32.0      0          +8.7       0        200 / 0   9,551     r08_repeat
-=====  ========  ======  ===========  ==========  =========  =========  =========  =======  ========  ========  ==============
+=====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
+Run    Commit    LANES   Stage         Cells       WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC       Area um2  Record
+=====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
+R01    a94d70b   2       global place  72,717      -28.0      -757       n/a        n/a       n/a       n/r       r01_rvt
+R02    3dc215b   2       global place  71,284      +10.1      0          n/a        n/a       n/a       n/r       r01_rvt
+R03    fde05dd   1       legal place   53,191      +40.2      0          n/a        n/a       n/a       8,929     r03_lanes
+R04    b9949b9   1       routed        62,646      +21.1      0          -1.3       0         200 / 0   9,645     r04_route
+R05    478a996   1       ECO           62,709      +21.3      0          +8.3       0         200 / 0   9,647     r05_eco
+R06    7d54851   1       ECO           64,365      -13.1      -23.8      -24.4      0         n/r / 0   9,836     r06_grid
+R07t   7bb0a64   1       ECO           n/r         +32.0      0          +8.7       0         200 / 0   n/r       r07_clock
+R07    947af6b   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r07_clock
+R08    0b75272   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
+R09    674baca   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
+R10    899eef6   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
+R11    819f4c3   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
+R12    e776bee   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
+=====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
-not recorded for that run. R04's slacks are those of the sign-off timing
-check (extracted, setup at SS and hold at FF), and its DRC count is the
-router's own count, then the sign-off routing check's. R06's and R07's slacks
-and areas are those of their whole sign-off runs (setup at SS, hold at FF).
+not recorded for that run. The DRC count is the router's own count, then
+the sign-off routing check's. From R06 on, slacks and areas are those of
+whole sign-off runs.
 R07t is the trial of R07's clock-tree and ECO scripts on R06's placement,
 judged by sign-off's slack and clocks checks alone; its scripts were
 committed as 7bb0a64 after a change that renamed ten clock nets only.
@@ -48,14 +48,8 @@ R10 ran on the same layout after testbench and check changes. R11 rebuilt
 every result from an empty build folder on another new machine, and R12
 followed testbench changes on R11's layout.
 
-2 Accumulator loop
-==================
-
-The setup slack of the accumulator loop at SS, from ``make accum-slack``, is
-recorded for every run in the following table. A first reading of R04 gave
-+172.5 ps because the extracted parasitics had not reached the timer and the
-clocks were ideal. The check now passes the extraction through a SPEF and
-reads the filled layout's constraints, with propagated clocks.
+2 Clock at the port registers
+=============================
 
 The insertion delay and skew at the port registers, from ``make port-clock``
 (the plan's target is 30 ps from the mean of the port registers), are listed
@@ -85,25 +79,33 @@ R12    FF      169.8 ps            12.3 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
-clock's registers, so it reads larger figures (46.5 ps in R04, 39.5 ps in
-R05, against its 44.45 ps).
+clock's registers, so its figures differ: 46.5 ps in R04 and 39.5 ps in
+R05, and 10.5 ps at SS from R07 on, against its 44.45 ps.
 
-The accumulator loop slacks are listed below.
+3 Accumulator loop
+==================
 
-=====  ===========  ===============
-Run    Stage        Loop slack (ps)
-=====  ===========  ===============
-R02    legal pl.    +89.2 (LANES 2)
-R03    legal pl.    +111.3
-R04    routed       +117.4 (extracted)
-R05    ECO          +117.5 (extracted)
-R06    ECO          +60.2 (extracted)
-R07t   ECO          not run (the trial's database was not kept)
-R07    ECO          +106.1 (extracted)
-R08    ECO          +106.1 (extracted)
-R09    ECO          +106.1 (extracted)
-R10    ECO          +106.1 (extracted)
-R11    ECO          +106.1 (extracted)
-R12    ECO          +106.1 (extracted)
-=====  ===========  ===============
+The setup slack of the accumulator loop at SS, from ``make accum-slack``, is
+recorded for every run in the following table. A first reading of R04 gave
++172.5 ps because the extracted parasitics had not reached the timer and the
+clocks were ideal. The check now passes the extraction through a SPEF and
+reads the filled layout's constraints, with propagated clocks.
+
+=====  ============  ===============
+Run    Stage         Loop slack (ps)
+=====  ============  ===============
+R01    global place  +31.4 (LANES 2)
+R02    legal place   +89.2 (LANES 2)
+R03    legal place   +111.3
+R04    routed        +117.4 (extracted)
+R05    ECO           +117.5 (extracted)
+R06    ECO           +60.2 (extracted)
+R07t   ECO           not run (the trial's database was not kept)
+R07    ECO           +106.1 (extracted)
+R08    ECO           +106.1 (extracted)
+R09    ECO           +106.1 (extracted)
+R10    ECO           +106.1 (extracted)
+R11    ECO           +106.1 (extracted)
+R12    ECO           +106.1 (extracted)
+=====  ============  ===============
 
