@@ -138,6 +138,9 @@ it runs.
 3 Wrappers
 ==========
 
+The memories, clock gates and synchronizers stand behind the wrappers
+listed below.
+
 ======================  ======================================================
 Wrapper                 Content
 ======================  ======================================================
