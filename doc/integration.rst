@@ -31,10 +31,16 @@ File                    Content
 ======================  =======================================================
 
 Sign-off reads the DEF and GDS of this folder, so the layout handed over is
-the layout that was checked. The netlist is the routed netlist that the ECO
-stage writes from the same database as the DEF, and
-``make equivalence-routed`` proves that very file equal to the RTL, with
-scan held off.
+the layout that was checked, and the project's hand-off check fails unless
+the checksums that the run read equal those of the folder. The SDCs it
+reads are those of ``constraints/``, of which the folder holds copies with
+the same checksums. Sign-off has no input for the abstract, the timing
+models, the netlist or the SPEF: it writes its own netlist from the DEF and
+extracts its own parasitics. The abstract is held to the L by the project's
+own check (below). The netlist is the routed netlist that the ECO stage
+writes from the same database as the DEF, and ``make equivalence-routed``
+proves that very file equal to the RTL, with scan held off. The SPEF is the
+extraction that the timing models are written from.
 
 The router's tool writes the abstract with the bounding box as its size and
 obstructions over the whole box. ``make views`` then cuts every obstruction
