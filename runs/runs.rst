@@ -33,6 +33,7 @@ R09    674baca   1       ECO           62,132      +32.0      0          +8.7   
 R10    899eef6   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
 R11    819f4c3   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
 R12    e776bee   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
+R13    7f33adc   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r13_handoff
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -46,7 +47,12 @@ R08 rebuilt the design from an empty build folder on a new machine with
 the refactored flow scripts of 3c26d37; every figure equals R07's. R09 and
 R10 ran on the same layout after testbench and check changes. R11 rebuilt
 every result from an empty build folder on another new machine, and R12
-followed testbench changes on R11's layout.
+followed testbench changes on R11's layout. R13 read the same layout from
+the hand-off folder, with the outline as a goal.
+
+``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
+wrote, last in R13. Every later run compares its figures with it, within
+2%.
 
 2 Clock at the port registers
 =============================
@@ -76,6 +82,8 @@ R11    SS      273.0 ps            13.3 ps
 R11    FF      169.8 ps            12.3 ps
 R12    SS      273.0 ps            13.3 ps
 R12    FF      169.8 ps            12.3 ps
+R13    SS      273.0 ps            13.3 ps
+R13    FF      169.8 ps            12.3 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
@@ -107,5 +115,6 @@ R09    ECO           +106.1 (extracted)
 R10    ECO           +106.1 (extracted)
 R11    ECO           +106.1 (extracted)
 R12    ECO           +106.1 (extracted)
+R13    ECO           +106.1 (extracted)
 =====  ============  ===============
 
