@@ -27,6 +27,8 @@ import json
 import re
 import sys
 
+from rst_table import table
+
 # ----------------------------------------------------------------------------
 # Interfaces
 # ----------------------------------------------------------------------------
@@ -391,16 +393,6 @@ def mean_arrivals(path):
 # ----------------------------------------------------------------------------
 # reStructuredText
 # ----------------------------------------------------------------------------
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
-
-
 def ps(value):
     return "" if value is None else f"{value:.0f}"
 

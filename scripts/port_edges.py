@@ -18,6 +18,7 @@ import sys
 from collections import defaultdict
 
 from def_outline import die_outline
+from rst_table import table
 
 EDGE_REACH = 0.1
 LAYER = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -96,16 +97,6 @@ def edge_of(x, y, edges):
 def bus_of(name):
     match = re.match(r"^(.*)\[(\d+)\]$", name)
     return (match.group(1), int(match.group(2))) if match else (name, None)
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def main():
