@@ -186,7 +186,7 @@ edge.
 
 The block's port budgets count from the mean clock arrival at its
 registers, not from the clock pin. The mean arrival of each clock that
-sign-off measured in R12 (``clock_arrival_clk_func_SS_ns`` and the like,
+sign-off measured in R13 (``clock_arrival_clk_func_SS_ns`` and the like,
 over every register of the clock) is given below, beside the clock tree
 paths (least to greatest) of the timing models.
 
@@ -197,55 +197,70 @@ Clock     Period (ps)  Mean arrival, SS / FF (ps)  Clock tree path of the views,
 ``pclk``  4000         152.0 / 97.0                153 to 165 / 98 to 108
 ========  ===========  ==========================  ==============================================
 
-The timing models' figures for each interface are listed in the next two
-tables, slow view first, read at 20 ps of transition on the clock and data
-pins and 5 fF of load beyond the pin's own (``scripts/liberty_table.py``
-on the views of run R14 and R12's report). Setup and hold are the greatest
-over the interface's pins, rise and fall, and clock to output the latest of
-the late arcs and the earliest of the early ones. The budgets are the
-specification's (FFT 320 ps, FEQ and decisions 445 ps, APB 1.8 ns). The
-resets and scan pins have none there, and take from the functional
-constraints the budget of the slowest interface of their clock.
-``apb_paddr[1:0]``, which the block does not read, have no arcs.
+The figures that a chip-level constraint needs are listed for each
+interface in the next table, in ps: its clock's mean arrival, the
+specification's budget, and the slow and fast models' setup, hold and
+clock to output. They are read at 20 ps of transition on the clock and
+data pins and 5 fF of load beyond the pin's own
+(``scripts/liberty_table.py`` on the views of run R14 and R13's report).
+Setup and hold are the greatest over the interface's pins, rise and fall,
+and clock to output the latest of the late arcs and the earliest of the
+early ones. The resets and scan pins have no budget in the specification,
+and take from the functional constraints that of the slowest interface of
+their clock. ``apb_paddr[1:0]``, which the block does not read, have no
+arcs.
+
+====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
+Interface             Pins  Clock     Mean arrival, SS / FF  Budget  Setup, slow / fast  Hold, slow / fast  Clock to output, latest  Clock to output, earliest
+====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
+FFT inputs            99    ``clk``   271.9 / 166.4          320     227 / 126           169 / 116
+FFT output            1     ``clk``   271.9 / 166.4          320                                            428 / 251                401 / 239
+FEQ outputs           47    ``clk``   271.9 / 166.4          445                                            437 / 248                369 / 223
+Decision inputs       39    ``clk``   271.9 / 166.4          445     -28 / -35           206 / 132
+Decision output       1     ``clk``   271.9 / 166.4          445                                            397 / 236                374 / 226
+APB inputs            47    ``pclk``  152.0 / 97.0           1800    481 / 240           93 / 64
+APB outputs           34    ``pclk``  152.0 / 97.0           1800                                           452 / 244                312 / 189
+Core reset            1     ``clk``   271.9 / 166.4          445     -109 / -77          182 / 121
+APB reset             1     ``pclk``  152.0 / 97.0           1800    -7 / -18            60 / 50
+Scan inputs 0 to 14   15    ``clk``   271.9 / 166.4          445     -51 / -50           236 / 142
+Scan input 15         1     ``pclk``  152.0 / 97.0           1800    -39 / -26           102 / 62
+Scan outputs 0 to 14  15    ``clk``   271.9 / 166.4          445                                            534 / 303                384 / 225
+Scan output 15        1     ``pclk``  152.0 / 97.0           1800                                           256 / 151                248 / 146
+====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
 
 A budget ``B`` of clock period ``P`` and mean arrival ``M`` leaves a setup
 time at the pin of at most ``P - 27 - B - M`` and a hold time of at most
 ``M - 8``, since the outside path starts at the mean arrival and the
 uncertainties are 27 ps for setup and 8 ps for hold. For an output it
 allows a clock to output of at most ``P - 27 - B + M``, and asks for at
-least ``M + 8``, since the minimum output delay is 0. The last two columns
-give these bounds at SS and FF from R12's mean arrivals.
+least ``M + 8``, since the minimum output delay is 0. These bounds are
+listed below for SS and FF, in ps.
 
-===================  ====  ========  ===========  ==================  =================  ======================  =====================
-Interface            Pins  Clock     Budget (ps)  Setup, slow / fast  Hold, slow / fast  Setup at most, SS / FF  Hold at most, SS / FF
-===================  ====  ========  ===========  ==================  =================  ======================  =====================
-FFT inputs           99    ``clk``   320          227 / 126           169 / 116          270 / 376               264 / 158
-Decision inputs      39    ``clk``   445          -28 / -35           206 / 132          145 / 251               264 / 158
-APB inputs           47    ``pclk``  1800         481 / 240           93 / 64            2021 / 2076             144 / 89
-Core reset           1     ``clk``   445          -109 / -77          182 / 121          145 / 251               264 / 158
-APB reset            1     ``pclk``  1800         -7 / -18            60 / 50            2021 / 2076             144 / 89
-Scan inputs 0 to 14  15    ``clk``   445          -51 / -50           236 / 142          145 / 251               264 / 158
-Scan input 15        1     ``pclk``  1800         -39 / -26           102 / 62           2021 / 2076             144 / 89
-===================  ====  ========  ===========  ==================  =================  ======================  =====================
-
-====================  ====  ========  ===========  ===================  =====================  =======================  ==========================
-Interface             Pins  Clock     Budget (ps)  Latest, slow / fast  Earliest, slow / fast  Latest at most, SS / FF  Earliest at least, SS / FF
-====================  ====  ========  ===========  ===================  =====================  =======================  ==========================
-FFT output            1     ``clk``   320          428 / 251            401 / 239              814 / 708                280 / 174
-FEQ outputs           47    ``clk``   445          437 / 248            369 / 223              689 / 583                280 / 174
-Decision output       1     ``clk``   445          397 / 236            374 / 226              689 / 583                280 / 174
-APB outputs           34    ``pclk``  1800         452 / 244            312 / 189              2325 / 2270              160 / 105
-Scan outputs 0 to 14  15    ``clk``   445          534 / 303            384 / 225              689 / 583                280 / 174
-Scan output 15        1     ``pclk``  1800         256 / 151            248 / 146              2325 / 2270              160 / 105
-====================  ====  ========  ===========  ===================  =====================  =======================  ==========================
+====================  ===============================  ================================
+Interface             Setup or latest output, SS / FF  Hold or earliest output, SS / FF
+====================  ===============================  ================================
+FFT inputs            setup at most 270 / 376          hold at most 264 / 158
+FFT output            latest at most 814 / 708         earliest at least 280 / 174
+FEQ outputs           latest at most 689 / 583         earliest at least 280 / 174
+Decision inputs       setup at most 145 / 251          hold at most 264 / 158
+Decision output       latest at most 689 / 583         earliest at least 280 / 174
+APB inputs            setup at most 2021 / 2076        hold at most 144 / 89
+APB outputs           latest at most 2325 / 2270       earliest at least 160 / 105
+Core reset            setup at most 145 / 251          hold at most 264 / 158
+APB reset             setup at most 2021 / 2076        hold at most 144 / 89
+Scan inputs 0 to 14   setup at most 145 / 251          hold at most 264 / 158
+Scan input 15         setup at most 2021 / 2076        hold at most 144 / 89
+Scan outputs 0 to 14  latest at most 689 / 583         earliest at least 280 / 174
+Scan output 15        latest at most 2325 / 2270       earliest at least 160 / 105
+====================  ===============================  ================================
 
 Every figure lies within its bound, as sign-off found for every port path
-of the same layout on its own extraction (R12: worst setup slack +32.0 ps
-at SS, worst output hold slack +41.3 ps at FF). The models leave out path
+of the same layout on its own extraction (R13: worst setup slack +32.0 ps
+at SS, worst hold slack +8.7 ps at FF). The models leave out path
 exceptions given with ``-through`` or ``-to``, and the functional
 constraints have none at the ports.
 
-The views of R12 and earlier were timed on cells alone, because the views
+The views of R13 and earlier were timed on cells alone, because the views
 stage extracted the parasitics without reading them back. Their clock tree
 paths of ``clk`` read 158 to 205 ps in the slow view, and their FFT input
 setup (280 ps) lay 10 ps over its bound. The views of R14 are timed on the

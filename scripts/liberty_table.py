@@ -429,39 +429,41 @@ def main():
                      "Clock tree path of the views, slow / fast (ps)"], rows))
         print()
 
-    for direction in ("in", "out"):
-        rows = []
-        for slow, fast in zip(figures["slow"], figures["fast"]):
-            if slow["direction"] != direction:
-                continue
-            row = [slow["name"], str(slow["pins"]), f"``{slow['clock']}``", str(slow["budget"])]
-            keys = ("setup", "hold") if direction == "in" else ("late", "early")
-            row += [f"{ps(slow[key])} / {ps(fast[key])}" for key in keys]
-            if arrivals:
-                period = CLOCKS[slow["clock"]]
-                limits = {key: [] for key in keys}
-                for corner in ("SS", "FF"):
-                    mean = arrivals[slow["clock"], corner]
-                    if direction == "in":
-                        limits["setup"].append(period - SETUP_UNCERTAINTY - slow["budget"] - mean)
-                        limits["hold"].append(mean - HOLD_UNCERTAINTY)
-                    else:
-                        limits["late"].append(period - SETUP_UNCERTAINTY - slow["budget"] + mean)
-                        limits["early"].append(mean + HOLD_UNCERTAINTY)
-                row += [" / ".join(ps(value) for value in limits[key]) for key in keys]
-            rows.append(row)
-        header = ["Interface", "Pins", "Clock", "Budget (ps)"]
-        if direction == "in":
-            header += ["Setup, slow / fast", "Hold, slow / fast"]
-            if arrivals:
-                header += ["Setup at most, SS / FF", "Hold at most, SS / FF"]
-        else:
-            header += ["Latest, slow / fast", "Earliest, slow / fast"]
-            if arrivals:
-                header += ["Latest at most, SS / FF", "Earliest at least, SS / FF"]
-        print(table(header, rows))
+    # Every interface in one table, with its clock's mean arrival and its budget
+    rows = []
+    bounds = []
+    for slow, fast in zip(figures["slow"], figures["fast"]):
+        clock = slow["clock"]
+        row = [slow["name"], str(slow["pins"]), f"``{clock}``"]
+        if arrivals:
+            row.append(f"{arrivals[clock, 'SS']:.1f} / {arrivals[clock, 'FF']:.1f}")
+        row.append(str(slow["budget"]))
+        for key in ("setup", "hold", "late", "early"):
+            row.append(f"{ps(slow[key])} / {ps(fast[key])}" if slow[key] is not None else "")
+        rows.append(row)
+        if arrivals:
+            period = CLOCKS[clock]
+            means = [arrivals[clock, corner] for corner in ("SS", "FF")]
+            if slow["direction"] == "in":
+                first = [period - SETUP_UNCERTAINTY - slow["budget"] - mean for mean in means]
+                second = [mean - HOLD_UNCERTAINTY for mean in means]
+                text = ["setup at most", "hold at most"]
+            else:
+                first = [period - SETUP_UNCERTAINTY - slow["budget"] + mean for mean in means]
+                second = [mean + HOLD_UNCERTAINTY for mean in means]
+                text = ["latest at most", "earliest at least"]
+            bounds.append([slow["name"], f"{text[0]} {ps(first[0])} / {ps(first[1])}",
+                           f"{text[1]} {ps(second[0])} / {ps(second[1])}"])
+    header = ["Interface", "Pins", "Clock"]
+    if arrivals:
+        header.append("Mean arrival, SS / FF")
+    header += ["Budget", "Setup, slow / fast", "Hold, slow / fast",
+               "Clock to output, latest", "Clock to output, earliest"]
+    print(table(header, rows))
+    if bounds:
         print()
-
+        print(table(["Interface", "Setup or latest output, SS / FF", "Hold or earliest output, SS / FF"],
+                    bounds))
 
 if __name__ == "__main__":
     main()
