@@ -144,11 +144,13 @@ $(RESULTS)/7_eco.gds: $(STAMPS)/eco
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Sign-off reads the DEF and GDS of this folder, so the views handed over
-# are those of the checked layout. Timing views come from the functional
+# are those of the checked layout. The GDS's dates are cleared, so that a
+# rebuild gives the same checksum. Timing views come from the functional
 # constraints without their driving cells, which the timing model would
 # count into every arc. The abstract's obstructions cover the bounding box,
 # and are cut to the L. SHA256SUMS lists every view.
-VIEW_FILES := flow/views.tcl scripts/lef_outline.py scripts/def_outline.py $(FUNC_SDC) $(SHIFT_SDC)
+VIEW_FILES := flow/views.tcl scripts/lef_outline.py scripts/def_outline.py scripts/gds_dates.py \
+              $(FUNC_SDC) $(SHIFT_SDC)
 VIEWS      := $(DESIGN).gds $(DESIGN).def $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
               $(DESIGN).v $(DESIGN).spef func.sdc shift.sdc
 
@@ -161,6 +163,7 @@ $(HANDOFF)/SHA256SUMS: $(STAMPS)/views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/7_eco.gds $(HANDOFF)/$(DESIGN).gds
+	python3 scripts/gds_dates.py $(HANDOFF)/$(DESIGN).gds
 	cp $(RESULTS)/7_eco.def $(HANDOFF)/$(DESIGN).def
 	cp $(RESULTS)/7_eco.v $(HANDOFF)/$(DESIGN).v
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/

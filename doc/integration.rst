@@ -11,9 +11,10 @@ rodeo-rfc integration notes
 
 The block is delivered as one hardened level, ``rodeo_rfc``, with the files
 listed below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
-from the routed database after the ECO. The layout they are written from is
-that of runs R07 to R12, each of which signed it off (see the README and the
-runs table).
+from the routed database after the ECO. The dates in the GDS are cleared, so
+every file is the same, byte for byte, when the layout is rebuilt from the
+same commit. The layout is that of runs R07 to R13, each of which signed it
+off (see the README and the runs table).
 
 ======================  =======================================================
 File                    Content
