@@ -32,9 +32,8 @@ all: views
 # ----------------------------------------------------------------------------
 # Tools on this machine
 # ----------------------------------------------------------------------------
-# The tools are installed with the machine, not by the build: each must be
-# on the path, with the flow in FLOW_HOME and the sign-off command's SDC
-# procedures, which the constraints source.
+# The machine provides the tools, not the build. The constraints source the
+# sign-off command's SDC procedures.
 tools:
 	for command in $(TOOL_COMMANDS) signoff openroad yosys verilator klayout python3; do \
 	    command -v $$command > /dev/null || { echo "$$command is not on the path"; exit 1; }; \
@@ -122,7 +121,6 @@ gds: final
 # so 7_eco.gds is streamed here by the same script, cells and technology file.
 orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-# Both stages below are redone only when their inputs' content changes.
 ECO_FILES := flow/eco.tcl flow/port_registers.tcl scripts/extracted.tcl tools/tools.mk
 
 eco: $(RESULTS)/7_eco.gds
@@ -182,8 +180,7 @@ $(HANDOFF)/SHA256SUMS: $(STAMPS)/views
 equivalence: place
 	$(EQUIVALENCE) $(PLACED) $(SYNTH) $(BUILD)/equivalence $(RTL)
 
-# The hand-off netlist: the routed one after the ECO, clock tree and hold
-# buffers included.
+# The hand-off netlist, clock tree and hold buffers included
 equivalence-routed:
 	test -f $(HANDOFF)/$(DESIGN).v
 	$(EQUIVALENCE) $(HANDOFF)/$(DESIGN).v $(SYNTH) $(BUILD)/equivalence_routed $(RTL)
@@ -204,12 +201,12 @@ define stage_check
 	grep -q '^PASS $(1)' $(FLOW)/logs/$(1)_$(3).log
 endef
 
-# Insertion delay and skew at the port registers, on a routed stage.
+# Insertion delay and skew at the port registers, on a routed stage
 PORT_STAGE ?= 7_eco
 port-clock:
 	$(call stage_check,port_clock,PORT_STAGE,$(PORT_STAGE))
 
-# Bump feed points of the static drop analysis, from the routed DEF.
+# Bump feed points of the static drop analysis, from the routed DEF
 power-sources:
 	{ printf '%s\n' '# ============================================================================' \
 	    '# power_sources.toml : bump feed points for the static drop analysis' \
@@ -233,12 +230,12 @@ ir-offset:
 	grep -q 'sources_$(IR_NAME).toml' $(BUILD)/ir/offset_$(IR_NAME).toml
 	$(SIGNOFF) run $(BUILD)/ir/offset_$(IR_NAME).toml --only ir --out $(BUILD)/ir/out_$(IR_NAME)
 
-# Setup slack of the accumulator loop at SS, on a placed or routed stage.
+# Setup slack of the accumulator loop at SS, on a placed or routed stage
 ACCUM_STAGE ?= 7_eco
 accum-slack:
 	$(call stage_check,accum_slack,ACCUM_STAGE,$(ACCUM_STAGE))
 
-# Shift through every scan chain of the routed netlist.
+# Shift through every scan chain of the hand-off netlist
 SCAN_NETLIST ?= $(HANDOFF)/$(DESIGN).v
 SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
 SCAN_WORK    ?= $(BUILD)/scan_shift
@@ -247,7 +244,7 @@ SCAN_WORK    ?= $(BUILD)/scan_shift
 scan-shift:
 	SIMULATE="$(SIMULATE)" scripts/scan_shift.sh $(SCAN_WORK) $(SCAN_NETLIST) $(SCAN_CHAINS)
 
-# No unknown control output after reset, on the RTL and the routed netlist.
+# No unknown control output after reset, on the RTL and the hand-off netlist
 FOUR_STATE_RTL     ?= rtl
 FOUR_STATE_NETLIST ?= $(HANDOFF)/$(DESIGN).v
 FOUR_STATE_WORK    ?= $(BUILD)/four_state
@@ -256,11 +253,11 @@ four-state:
 	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(FOUR_STATE_WORK) $(FOUR_STATE_RTL) $(FOUR_STATE_NETLIST)
 
 # ----------------------------------------------------------------------------
-# Tables of the specification
+# Tables and picture of the documents
 # ----------------------------------------------------------------------------
 .PHONY: floorplan-tables cell-breakdown integration-tables picture
 
-# Floorplan, grid and clock tables (section 10), from the ECO result
+# Floorplan, grid and clock tables of the specification, section 10
 floorplan-tables:
 	test -f $(RESULTS)/7_eco.odb
 	FLOORPLAN_ODB=$(RESULTS)/7_eco.odb FLOORPLAN_SDC=$(RESULTS)/6_1_fill.sdc \
@@ -269,13 +266,12 @@ floorplan-tables:
 	grep -q '^PASS floorplan_tables' $(BUILD)/floorplan_tables.log
 	cat $(BUILD)/floorplan_tables.rst
 
-# Placed cells by origin (section 12)
+# Placed cells by origin, the specification's section 12
 cell-breakdown:
 	test -f $(RESULTS)/7_eco.odb
 	ROUTED_DB=$(RESULTS)/7_eco.odb SYNTH_DB=$(RESULTS)/1_synth.odb $(LAYOUT) scripts/cell_breakdown.tcl
 
-# Port timing of the views and ports by edge (integration notes), from the
-# hand-off folder and the last sign-off report
+# Port timing of the views and ports by edge, for the integration notes
 integration-tables:
 	python3 scripts/liberty_table.py $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib \
 	    --report $(BUILD)/signoff/report.json

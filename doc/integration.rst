@@ -9,8 +9,10 @@ rodeo-rfc integration notes
 1 Hand-off
 ==========
 
-The block is delivered as one hardened level, ``rodeo_rfc``, with the files
-listed below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
+``rodeo_rfc`` is the joint RFI and crosstalk canceller of one MGfast line
+port, an L-shaped hardened block at 1.125 GHz whose notch holds the port's
+FFT block. It is delivered as one hardened level with the files listed
+below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
 from the routed database after the ECO. The dates in the GDS are cleared, so
 every file is the same, byte for byte, when the layout is rebuilt from the
 same commit. The layout is that of runs R07 to R13, each of which signed it
@@ -19,7 +21,9 @@ off (see the README and the runs table).
 ======================  =======================================================
 File                    Content
 ======================  =======================================================
-``rodeo_rfc.gds``       layout, macros as the kit's abstracts
+``rodeo_rfc.gds``       layout, with the ten macros as references to
+                        ``fakeram_256x128`` and ``fakeregfile_128x64``, which
+                        the chip's merge must supply
 ``rodeo_rfc.def``       routed layout, the DEF that sign-off reads
 ``rodeo_rfc.lef``       abstract with pins and obstructions (see below)
 ``rodeo_rfc_slow.lib``  timing model at SS, 0.63 V, 100 C
@@ -36,22 +40,24 @@ the layout that was checked, and the project's hand-off check fails unless
 the checksums that the run read equal those of the folder. The SDCs it
 reads are those of ``constraints/``, of which the folder holds copies with
 the same checksums. Sign-off has no input for the abstract, the timing
-models, the netlist or the SPEF: it writes its own netlist from the DEF and
+models, the netlist or the SPEF. It writes its own netlist from the DEF and
 extracts its own parasitics. The abstract is held to the L by the project's
 own check (below). The netlist is the routed netlist that the ECO stage
 writes from the same database as the DEF, and ``make equivalence-routed``
 proves that very file equal to the RTL, with scan held off. The SPEF is the
 extraction that the timing models are written from.
 
-The router's tool writes the abstract with the bounding box as its size and
+The router writes the abstract with the bounding box as its size and
 obstructions over the whole box. ``make views`` then cuts every obstruction
 to the L (``scripts/lef_outline.py``), so the notch is free for the FFT
-block; the abstract's ``SIZE`` stays the bounding box, as LEF requires. The
-same script's check, run by ``make signoff``, fails when any obstruction or
-pin shape of the hand-off abstract reaches outside the L. It allows 10 nm,
-since the rows start on the die edge and the rails and M9 supply straps that
-end on them stand 9 nm past it, as the kit's cells share rails where blocks
-abut.
+block. The abstract's ``SIZE`` stays the bounding box, as LEF requires, and
+it has no overlap layer, since the kit defines none. A chip floorplan must
+therefore let the FFT block overlap the bounding box of ``rodeo_rfc`` in the
+notch, which the cut obstructions leave free. The same script's check, run
+by ``make signoff``, fails when any obstruction or pin shape of the hand-off
+abstract reaches outside the L. It allows 10 nm, because the M9 supply pins
+run 9 nm past the top and bottom edges of the bounding box (y = -0.009 and
+264.609 um). No other shape reaches outside the L.
 
 The timing models are written one corner to a session, from the functional
 constraints without their driving cells, because the model would otherwise
@@ -66,7 +72,7 @@ quadrant, 94.608 by 132.3 um, is left out (specification, section 12). The
 FFT block fills that notch and abuts its vertical edge at x = 94.608 um,
 where the FFT pins stand. Nothing of the block lies inside the notch, and
 the abstract's obstructions are cut to the L (section 1). All 1,160 shapes
-of the R12 abstract lie inside the L. Each FFT pin and its wire end exactly
+of the abstract lie within 10 nm of the L. Each FFT pin and its wire end exactly
 on the notch edge, so the FFT block's M4 pins must meet them there at the
 same heights. The notch's horizontal edge carries no pins.
 The FEQ and decision pins stand on the top edge of the long leg, and APB,
@@ -109,8 +115,8 @@ Port                  Pins  Edge             Layer  Position (um)         Order
 ``dec_tdata[23:0]``   24    top              M5     x 80.844 to 92.220    bit 0 at left, bit 23 at right
 ====================  ====  ===============  =====  ====================  ==============================
 
-The supply pins are the M9 straps: 1.6 um wide, VDD and VSS alternating
-every 4 um, each running up its leg. The chip's bumps land on them
+The supply pins are the M9 straps, 1.6 um wide, which alternate between VDD
+and VSS every 4 um and run the length of each leg. The chip's bumps land on them
 (section 6). The abstract also carries, as pins of the same nets, the ends
 of the M1 and M2 rails and of the M5, M6 and M8 straps where they meet the
 edges of the L. The pin shapes of each layer in the routed DEF of R12 are
@@ -156,14 +162,17 @@ ends. ``dec_tready`` is low only while the core is in reset. While the core
 is in reset or sweeping, every APB transfer ends with ``apb_pslverr = 1``
 and changes nothing. The end of the sweep sets ``STATUS.CORE_RESET``, and
 firmware must then write the channel vector of every group (rodeo-rfc
-interface, section 3). The project's check of the outputs after reset
-holds both resets low for 12 ``clk`` cycles.
+interface, section 3). While a domain is in reset, its inputs may take any
+value and no port of it accepts a transfer (specification, section 9).
 
 In scan shift every scan flop takes its scan input and every clock gate is
 open. With ``scan_mode = 1`` each reset pin drives the reset of its domain
 directly, without the synchronizer, so the tester controls the resets in
-capture cycles. The tester drives every input and strobes every output at
-3 ns in the 10 ns cycle (``shift.sdc``). No chain mixes the clocks. Each
+capture cycles. The tester drives every input 3 ns after the clock edge and
+needs every output valid 3 ns before the next edge (``shift.sdc``).
+``scan_en`` and ``scan_mode`` have no timing arcs, since both constraint
+files hold them constant, so the tester must let a change of ``scan_en``
+settle for a whole shift cycle before the next edge. No chain mixes the clocks. Each
 scan flop passes its scan input to an inverted output, so a chain of odd
 length inverts. The chains of the R12 layout are listed below, from the
 flow's chain listing, with the polarity traced through the routed netlist
@@ -255,9 +264,14 @@ Scan outputs 0 to 14  latest at most 689 / 583         earliest at least 280 / 1
 Scan output 15        latest at most 2325 / 2270       earliest at least 160 / 105
 ====================  ===============================  ================================
 
-Every figure lies within its bound, as sign-off found for every port path
-of the same layout on its own extraction (R13: worst setup slack +32.0 ps
-at SS, worst hold slack +8.7 ps at FF). The models leave out path
+Every figure lies within its bound, as sign-off found on its own extraction
+of the same layout (R13: output setup slack +147.8 ps at SS, output hold
+slack +41.3 ps at FF, and every input path within the block's +32.0 ps of
+setup and +8.7 ps of hold). The bounds assume that the chip clocks the
+registers on the far side of each interface at the block's mean arrival,
+taking the models' clock tree path as the insertion delay behind the
+block's clock pin. The reset arcs bound only the wire into the
+synchronizers. The models leave out path
 exceptions given with ``-through`` or ``-to``, and the functional
 constraints have none at the ports.
 
@@ -312,13 +326,14 @@ are not read, and the bounds of section 4 take their place.
 The power of the block at SS is listed below, from sign-off's power check
 of R12 on the activity of the testbench's ``workload`` run (four symbols at
 70% of cycles, adaptation on) in the functional mode. The activity comes
-from a simulation without cell delays, so glitch power is left out.
+from a simulation without cell delays, so glitch power is left out. At
+0.63 V the total is 86 mA per rail. Power was analysed at SS only.
 
 =============================  ==========
 Part                           Power (mW)
 =============================  ==========
-Total                          54.2
-Macros (ten SRAMs)             37.7
+Total (estimate)               54.2
+Macros (ten SRAMs, estimate)   37.7
 Standard cells                 16.5
 of which the clock network     3.4
 of which registers             7.7
@@ -328,10 +343,11 @@ Leakage, included above        2.4
 
 The supply pins are the M9 straps of section 2. Static drop was signed off
 with the bump pattern below (``signoff/power_sources.toml``, written by
-``scripts/power_sources.py`` from the routed DEF): one VDD and one VSS bump
-every 50 um in each direction, VSS 25 um above VDD in the same columns,
-aligned so that a VDD bump stands over the centre of the delay-line macros
-at (90.418, 165.84) um. Each bump is a 16 um pad that feeds every M9 strap
+``scripts/power_sources.py`` from the routed DEF). It places one VDD and one
+VSS bump every 50 um in each direction, VSS 25 um above VDD in the same
+columns, with a VDD bump over the centre of the delay-line macros at
+(90.418, 165.84) um. A VDD bump then carries about 6.6 mA and a VSS bump
+7.2 mA. Each bump is a 16 um pad that feeds every M9 strap
 of its rail under it at a point every 2 um. Bumps over the notch feed
 nothing.
 
@@ -364,14 +380,16 @@ x / y      0             12.5          25            37.5
 =========  ============  ============  ============  ============
 
 All these runs were made on the layout of run R07, which is the layout of
-R12. Every offset stays under 2.5%. The drop depends mainly on x and is
-worst at the delay-line macros, where the VDD column nearest to them falls
-over the notch, which the FFT block owns. It varies by up to 0.2% with y.
+R12. Every sampled offset stays under 2.5%. The drop depends mainly on x
+and is worst at the delay-line macros, where the VDD column nearest to them
+falls over the notch, which the FFT block owns. It varies by up to 0.25%
+with y.
 The grid was sampled every 12.5 um, and every 6.25 um in x where the drop
 peaks. The drop between samples was not computed.
 
 Any offset and either orientation on the 50 um bump grid may therefore be
-used with this bump pattern. The block's drop adds to that of the chip's
+used with this bump pattern, with the chip's share taken from the worst
+row of the table below. The block's drop adds to that of the chip's
 grid, so each instance takes its own drop out of the chip's 2.5% per rail,
 and leaves the rest to the chip's grid, as listed below.
 

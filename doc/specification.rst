@@ -523,7 +523,8 @@ edge is sized from three loads:
 - Wires. The macros block M1 to M4, so where the pins face the back of the
   next macro, in the worst case every wire leaves along the channel. M3, M5
   and M7 give 64 vertical tracks per um, about 60 besides the supply
-  straps, so the 266 pins of a covariance macro need ``266 / 60 = 4.4`` um.
+  straps, so the 266 signal pins of a covariance macro other than its clock
+  need ``266 / 60 = 4.4`` um.
 - Halo. No cell stands within 1.0 um of a macro.
 
 That sums to about 6.7 um, and the channel is set at 8.0 um (8.012 um on
@@ -551,7 +552,9 @@ u_wt_mem.bank[1].column[0].u_ram   44.786  113 / 103      103             9     
 The cells fill at most 43% of any strip, and every macro input meets its
 hold with at least 20.0 ps to spare. Weight bank 0, whose clock arrives
 20.7 ps after the registers' mean (section 10.4), took the most hold
-buffers.
+buffers. This table counts only the buffers between each input pin and the
+cell that drives it. Section 12 also counts those ahead of that cell's
+logic, which gives 3,852 for the macros.
 
 10.2 Pins
 ---------
@@ -830,7 +833,7 @@ reason from a report, a review or a failing test. With the frozen netlist
 after scan insertion, standard cells take 8,536 um2 and macros 11,798 um2,
 so the outline is frozen at a bounding box of 189.216 by 264.6 um
 (50,067 um2) with a notch of 94.608 by 132.3 um, an L of 37,550 um2 filled
-to 54.2%.
+to 54.2% by that estimate. The floorplan check of run R13 reads 54.1%.
 
 The planned 50,000 is a count of logic cells, and the netlist keeps to it.
 Sign-off's size check counts 50,060 cells once the netlist's buffers and

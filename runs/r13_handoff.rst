@@ -15,14 +15,14 @@ flow's ``7_eco.def`` and ``7_eco.gds``, and ``make views`` copied them into
 the hand-off folder afterwards, so nothing tied the files handed over to
 the passing run. From commit 7f33adc on:
 
-- sign-off reads ``rodeo_rfc.def`` and ``rodeo_rfc.gds`` of the hand-off
-  folder, which now also holds the DEF and a ``SHA256SUMS`` of every view;
-- the own check ``handoff`` (``scripts/handoff_check.py``) fails unless
+- Sign-off reads ``rodeo_rfc.def`` and ``rodeo_rfc.gds`` of the hand-off
+  folder, which now also holds the DEF and a ``SHA256SUMS`` of every view.
+- The own check ``handoff`` (``scripts/handoff_check.py``) fails unless
   every view equals its listed checksum, the DEF and GDS that the run read
   are the folder's, the SDC copies equal those the run read, and the
   verdict is PASS. Fed R12's report, which read the flow's files, it
-  failed on both, and it failed on a copy of the folder with one SDC
-  changed;
+  failed on the DEF and the GDS, and it failed on a copy of the folder with
+  one SDC changed.
 - ``make equivalence-routed`` proves the hand-off netlist file itself.
 
 The views rebuilt at 7f33adc from the unchanged layout equal those of R12
@@ -109,7 +109,17 @@ under theirs. Sign-off reads neither model, so its verdict is unchanged.
 
 Commit 28fcd27 reads the SPEF back before the models are written, the
 fast session from the slow session's SPEF. Written again from R13's layout,
-the slow model's ``clk`` paths read 263 to 311 ps and every interface lies
-within its bounds (integration notes, section 4). Two rebuilds gave the
-same views byte for byte. The models of R13 listed above are the faulty
-ones, and the release run carries the corrected ones.
+every interface lies within its bounds (integration notes, section 4), and
+two rebuilds gave the same views byte for byte. The models before and after
+the fix are compared below.
+
+===================================  =============  =============  =====
+Figure of the slow model (ps)        R13            After 28fcd27  Bound
+===================================  =============  =============  =====
+``clk`` clock tree path              158 to 205     263 to 311
+FFT input setup                      280            227            270
+FEQ output, latest clock to output   262            437            689
+===================================  =============  =============  =====
+
+The models of R13 listed above are the faulty ones, and run R14 carries the
+corrected ones.

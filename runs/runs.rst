@@ -40,26 +40,27 @@ R13    7f33adc   1       ECO           62,132      +32.0      0          +8.7   
 not recorded for that run. The DRC count is the router's own count, then
 the sign-off routing check's. From R06 on, slacks and areas are those of
 whole sign-off runs.
+
 R07t is the trial of R07's clock-tree and ECO scripts on R06's placement,
-judged by sign-off's slack and clocks checks alone; its scripts were
+judged by sign-off's slack and clocks checks alone. Its scripts were
 committed as 7bb0a64 after a change that renamed ten clock nets only.
 R08 rebuilt the design from an empty build folder on a new machine with
-the refactored flow scripts of 3c26d37; every figure equals R07's. R09 and
+the refactored flow scripts of 3c26d37, and every figure equals R07's. R09 and
 R10 ran on the same layout after testbench and check changes. R11 rebuilt
 every result from an empty build folder on another new machine, and R12
 followed testbench changes on R11's layout. R13 read the same layout from
 the hand-off folder, with the outline as a goal.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
-wrote, last in R13. Every later run compares its figures with it, within
-2%.
+wrote, last in R13. A release run (``SIGNOFF_FLAGS=--release``) compares
+its figures with it, within 2% (2% of the period for a slack).
 
 2 Clock at the port registers
 =============================
 
 The insertion delay and skew at the port registers, from ``make port-clock``
-(the plan's target is 30 ps from the mean of the port registers), are listed
-below for the routed runs.
+(the specification's limit is 30 ps from the mean of the port registers,
+section 10.4), are listed below for the routed runs.
 
 =====  ======  ==================  ==================
 Run    Corner  Insertion, mean     Farthest from mean
@@ -103,7 +104,7 @@ reads the filled layout's constraints, with propagated clocks.
 Run    Stage         Loop slack (ps)
 =====  ============  ===============
 R01    global place  +31.4 (LANES 2)
-R02    legal place   +89.2 (LANES 2)
+R02    global place  +89.2 (LANES 2)
 R03    legal place   +111.3
 R04    routed        +117.4 (extracted)
 R05    ECO           +117.5 (extracted)

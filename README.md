@@ -76,10 +76,11 @@ What passes with notes, and what stays open:
 - Three mutants of sign-off's draw survive, each changing nothing at the
   ports, and two testbench limits are known (specification, section 13).
 - Static drop was signed off for one bump alignment. Nineteen other
-  offsets stay under 2.5%, worst 2.26% of VDD (integration notes,
-  section 6).
+  offsets, run on the layout of run R07, stay under 2.5%, worst 2.26% of
+  VDD (integration notes, section 6).
 - The router reports 200 markers of 2 nm where the FFT pins end on the
-  notch edge, which sign-off's routing and DRC checks do not count.
+  notch edge (runs R04 to R13), which sign-off's routing and DRC checks do
+  not count.
 - A limit of the design, which no check fails on: more than seven
   consecutive lost decisions in an unbroken run of tones also drop later
   decisions until idle cycles come (specification, section 5.1). The
@@ -97,10 +98,8 @@ It checks that the tools are on the path, runs sign-off's lock, design,
 bench, coverage and mutant checks, the flow through legal placement, the
 proof of the placed netlist against the RTL, the early sign-off checks on
 the placed design, and the project's own floorplan and SLVT checks. It ends
-with a count of passed and failed checks and takes about 20 minutes. The
-lock check compares the project's copy of the specification's limits with
-the locked originals where they stand beside the checkout, and is not
-applicable elsewhere.
+with a count of passed and failed checks and takes about 20 minutes. Where
+the locked limits are absent, the lock check is not applicable.
 
     make signoff
 
@@ -108,8 +107,9 @@ rebuilds every result from the sources to the hand-off views, runs the
 whole sign-off with `--record`, and then the project's own checks. A
 release run sets `SIGNOFF_FLAGS=--release`, which compares the figures with
 `runs/signoff.csv` and allows no pending item. From an empty build folder
-it takes about 50 minutes. Stages are redone only when their inputs'
-content changes.
+it takes about an hour (R11 took 49 minutes, and R13's sign-off alone 53).
+Stages are redone only when their inputs' content changes. The other make
+targets are listed below.
 
 | Target | Result |
 |---|---|
@@ -138,6 +138,8 @@ The project needs:
   Python 3.
 
 ## Layout of the repository
+
+The folders of the repository are listed below.
 
 | Folder | Contents |
 |---|---|
