@@ -15,8 +15,10 @@ FFT block. It is delivered as one hardened level with the files listed
 below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
 from the routed database after the ECO. The dates in the GDS are cleared, so
 every file is the same, byte for byte, when the layout is rebuilt from the
-same commit. The layout is that of runs R07 to R13, each of which signed it
-off (see the README and the runs table).
+same commit. The layout is that of runs R07 to R14, each of which signed it
+off. The files of release 1.0 were built and signed off by run R14, the
+release run at commit 57006fd (see the README and the runs table), and
+have the checksums below.
 
 ======================  =======================================================
 File                    Content
@@ -34,6 +36,20 @@ File                    Content
 ``shift.sdc``           scan shift constraints
 ``SHA256SUMS``          SHA-256 of every file above
 ======================  =======================================================
+
+======================  ================================================================
+File                    SHA-256 (release 1.0, run R14)
+======================  ================================================================
+``rodeo_rfc.gds``       3a1929acc012a072dfacad5f5767add94dd6f5b506c28751ea329271925ba8c7
+``rodeo_rfc.def``       ee68ba7346d1e2a431fad0e850529d876eba90faebfaf0c5ce91dc105ad837b6
+``rodeo_rfc.lef``       cc84bdfc6d7f194a6311854e3a3d0059065258604473277a59e9b222340cfd77
+``rodeo_rfc_slow.lib``  d1ee270e0d9348f0631556981868851b439472a306907692c9d4eb344576dd52
+``rodeo_rfc_fast.lib``  3200de8fcdcc0f98817fab6ae05cfc6be640737241483b3be52ea1c7d7531128
+``rodeo_rfc.v``         feb1576d59fdddc0ede1190c0a9776402694f0c326c983baa9b322e0efe4bef1
+``rodeo_rfc.spef``      83a84d08c6989bade6f6487433d2b6227ccb303b8e5ba4d7a205849ff5a8a6ad
+``func.sdc``            f5289aa245cd8e743d0a49e61fcd753ca61ce680347e0f7e8e59b9d69a2572d0
+``shift.sdc``           ee16fbfbf9e84f269bd7d185007d7b2e9bf8d8487060e5a91619ae6c05c0fb05
+======================  ================================================================
 
 Sign-off reads the DEF and GDS of this folder, so the layout handed over is
 the layout that was checked, and the project's hand-off check fails unless
@@ -79,7 +95,7 @@ The FEQ and decision pins stand on the top edge of the long leg, and APB,
 clocks, resets and scan on the bottom edge.
 
 The signal pins are listed in the following table, by edge, from the routed
-DEF of R12 (``scripts/port_edges.py``). Positions are pin centres along the
+DEF of R14 (``scripts/port_edges.py``). Positions are pin centres along the
 edge, in um from the lower-left corner of the bounding box. Every pin is
 0.024 um wide and reaches 0.084 um into the block.
 
@@ -119,7 +135,7 @@ The supply pins are the M9 straps, 1.6 um wide, which alternate between VDD
 and VSS every 4 um and run the length of each leg. The chip's bumps land on them
 (section 6). The abstract also carries, as pins of the same nets, the ends
 of the M1 and M2 rails and of the M5, M6 and M8 straps where they meet the
-edges of the L. The pin shapes of each layer in the routed DEF of R12 are
+edges of the L. The pin shapes of each layer in the routed DEF of R14 are
 counted below (``scripts/port_edges.py``).
 
 =======  ===  ===  ==  ==  ==  ==
@@ -174,7 +190,7 @@ needs every output valid 3 ns before the next edge (``shift.sdc``).
 files hold them constant, so the tester must let a change of ``scan_en``
 settle for a whole shift cycle before the next edge. No chain mixes the clocks. Each
 scan flop passes its scan input to an inverted output, so a chain of odd
-length inverts. The chains of the R12 layout are listed below, from the
+length inverts. The chains of the R14 layout are listed below, from the
 flow's chain listing, with the polarity traced through the routed netlist
 by ``scripts/scan_trace.py``.
 
@@ -196,7 +212,7 @@ edge.
 
 The block's port budgets count from the mean clock arrival at its
 registers, not from the clock pin. The mean arrival of each clock that
-sign-off measured in R13 (``clock_arrival_clk_func_SS_ns`` and the like,
+sign-off measured in R14 (``clock_arrival_clk_func_SS_ns`` and the like,
 over every register of the clock) is given below, beside the clock tree
 paths (least to greatest) of the timing models.
 
@@ -212,7 +228,7 @@ interface in the next table, in ps: its clock's mean arrival, the
 specification's budget, and the slow and fast models' setup, hold and
 clock to output. They are read at 20 ps of transition on the clock and
 data pins and 5 fF of load beyond the pin's own
-(``scripts/liberty_table.py`` on the views of run R14 and R13's report).
+(``scripts/liberty_table.py`` on the views and report of run R14).
 Setup and hold are the greatest over the interface's pins, rise and fall,
 and clock to output the latest of the late arcs and the earliest of the
 early ones. The resets and scan pins have no budget in the specification,
@@ -265,7 +281,7 @@ Scan output 15        latest at most 2325 / 2270       earliest at least 160 / 1
 ====================  ===============================  ================================
 
 Every figure lies within its bound, as sign-off found on its own extraction
-of the same layout (R13: output setup slack +147.8 ps at SS, output hold
+of the same layout (R14: output setup slack +147.8 ps at SS, output hold
 slack +41.3 ps at FF, and every input path within the block's +32.0 ps of
 setup and +8.7 ps of hold). The bounds assume that the chip clocks the
 registers on the far side of each interface at the block's mean arrival,
@@ -324,7 +340,7 @@ are not read, and the bounds of section 4 take their place.
 =======================
 
 The power of the block at SS is listed below, from sign-off's power check
-of R12 on the activity of the testbench's ``workload`` run (four symbols at
+of R14 on the activity of the testbench's ``workload`` run (four symbols at
 70% of cycles, adaptation on) in the functional mode. The activity comes
 from a simulation without cell delays, so glitch power is left out. At
 0.63 V the total is 86 mA per rail. Power was analysed at SS only.
@@ -359,7 +375,7 @@ VSS     40.418, 90.418, 140.418      40.84 to 240.84, every 50       12     234
 ======  ===========================  ==============================  =====  ===========
 
 With that pattern the block's own drop is 0.99% of VDD (6.21 mV) and 0.75%
-of VSS (4.73 mV), both at the upper delay-line macro (R12).
+of VSS (4.73 mV), both at the upper delay-line macro (R14).
 
 On the chip, an instance sees the bump grid at another offset, and a
 mirrored instance at yet another, since the grid is regular. The bump grid
@@ -380,7 +396,7 @@ x / y      0             12.5          25            37.5
 =========  ============  ============  ============  ============
 
 All these runs were made on the layout of run R07, which is the layout of
-R12. Every sampled offset stays under 2.5%. The drop depends mainly on x
+R14. Every sampled offset stays under 2.5%. The drop depends mainly on x
 and is worst at the delay-line macros, where the VDD column nearest to them
 falls over the notch, which the FFT block owns. It varies by up to 0.25%
 with y.
@@ -396,7 +412,7 @@ and leaves the rest to the chip's grid, as listed below.
 ==================================  ====================  ====================
 Bump alignment                      Block, VDD / VSS (%)  Chip, VDD / VSS (%)
 ==================================  ====================  ====================
-signed off (R12)                    0.99 / 0.75           1.51 / 1.75
+signed off (R14)                    0.99 / 0.75           1.51 / 1.75
 worst of the sweep (R07's layout)   2.26 / 2.10           0.24 / 0.40
 ==================================  ====================  ====================
 
@@ -412,7 +428,7 @@ Item                   Estimate or limit                                        
 SRAM timing            The macros have typical views only. The constraints         11.1
                        derate them by 10% early and late in place of 5%, and
                        every path through a macro is an estimate.
-SRAM power and drop    Macro power (37.7 mW in R12) is Liberty's clock-pin         11.5
+SRAM power and drop    Macro power (37.7 mW in R14) is Liberty's clock-pin         11.5
                        energy of the typical view, so the power and the static
                        drop of section 6 are estimates.
 Lost decisions         More than seven consecutive lost decisions during an        5.1

@@ -34,6 +34,7 @@ R10    899eef6   1       ECO           62,132      +32.0      0          +8.7   
 R11    819f4c3   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
 R12    e776bee   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
 R13    7f33adc   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r13_handoff
+R14    57006fd   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     release_1_0
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -49,7 +50,9 @@ the refactored flow scripts of 3c26d37, and every figure equals R07's. R09 and
 R10 ran on the same layout after testbench and check changes. R11 rebuilt
 every result from an empty build folder on another new machine, and R12
 followed testbench changes on R11's layout. R13 read the same layout from
-the hand-off folder, with the outline as a goal.
+the hand-off folder, with the outline as a goal. R14, the release run of
+version 1.0, rebuilt every result in a clean clone with the release bars,
+and gave the same layout.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
 wrote, last in R13. A release run (``SIGNOFF_FLAGS=--release``) compares
@@ -85,6 +88,8 @@ R12    SS      273.0 ps            13.3 ps
 R12    FF      169.8 ps            12.3 ps
 R13    SS      273.0 ps            13.3 ps
 R13    FF      169.8 ps            12.3 ps
+R14    SS      273.0 ps            13.3 ps
+R14    FF      169.8 ps            12.3 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
@@ -117,5 +122,6 @@ R10    ECO           +106.1 (extracted)
 R11    ECO           +106.1 (extracted)
 R12    ECO           +106.1 (extracted)
 R13    ECO           +106.1 (extracted)
+R14    ECO           +106.1 (extracted)
 =====  ============  ===============
 

@@ -10,9 +10,9 @@ refreshes the group's weights by Cholesky factorization. The block is
 hardened flat in ASAP7 as an L-shaped level, `rodeo_rfc`, at 1.125 GHz,
 with ten SRAM macros.
 
-![Routed layout of run R13, cells coloured by unit](doc/images/layout.png)
+![Routed layout of run R14, cells coloured by unit](doc/images/layout.png)
 
-The picture is the routed layout of run R13 (commit 7f33adc), drawn by
+The picture is the routed layout of run R14 (commit 57006fd), drawn by
 `make picture` with the supply straps above M4 hidden. Macros are pale
 green. The weight unit (green) sits at the weight macros in the far end of
 the long leg, the delay line's logic (yellow) beside its register files on
@@ -23,20 +23,24 @@ fills the notch at the upper right (black).
 
 ## Status
 
-The design is **signed off**. Run R13, `make signoff` at commit 7f33adc
-in the development checkout with the locked limits compared, ended with
-`SIGNOFF PASS rodeo_rfc: 28 passed`, and the project's nine own checks
-passed in the same run ([runs/r13_handoff.rst](runs/r13_handoff.rst)). It
-read the layout from the hand-off folder and met the frozen outline as a
-goal. Its timing models were written without the extracted wires, which
-later commits correct, so the views of R13 are not for release. The RTL is
-frozen at commit ef0f2c9, and the layout is that of runs R07 to R13.
+This is **release 1.0**, made at commit 57006fd (tag `v1.0`), and the block
+is **signed off**. The release run R14, `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of 57006fd with an empty build folder and the locked limits
+compared, rebuilt every result from the sources and ended with
+`SIGNOFF PASS rodeo_rfc: 29 passed`, its figures within the record of run
+R13, and the project's nine own checks passed in the same run
+([runs/release_1_0.rst](runs/release_1_0.rst)). Sign-off read the layout
+from the hand-off folder, whose views and checksums are listed in the
+integration notes ([doc/integration.rst](doc/integration.rst)). Later
+commits change documents and comments only. The RTL is frozen at commit
+ef0f2c9. Nothing fails, and the items below stay open as notes of what was
+checked and as limits of the design.
 
-The targets of the specification and the results of run R13 are listed
+The targets of the specification and the results of run R14 are listed
 below. Figures are from sign-off's own extraction unless marked as an own
 check.
 
-| Target | Specification | R13 (7f33adc) |
+| Target | Specification | R14 (57006fd) |
 |---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +32.0 ps |
 | Hold at FF | 8 ps uncertainty | +8.7 ps |
@@ -46,7 +50,7 @@ check.
 | Clock slew at registers, TT | 60 ps | 25.1 ps |
 | Accumulator loop, SS (own check) | no exception | +106.1 ps |
 | Static drop per rail | 2.5% | 0.99% VDD, 0.75% VSS |
-| Power at SS | | 54.2 mW, 37.7 mW of it in macros |
+| Power at SS | no limit | 54.2 mW, 37.7 mW of it in macros (estimates) |
 | Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone |
 | Throughput | 100 tones per 100 offered | 100 |
 | Size | about 50,000 logic cells | 50,768 synthesized, 62,132 placed |
@@ -79,7 +83,7 @@ What passes with notes, and what stays open:
   offsets, run on the layout of run R07, stay under 2.5%, worst 2.26% of
   VDD (integration notes, section 6).
 - The router reports 200 markers of 2 nm where the FFT pins end on the
-  notch edge (runs R04 to R13), which sign-off's routing and DRC checks do
+  notch edge (runs R04 to R14), which sign-off's routing and DRC checks do
   not count.
 - A limit of the design, which no check fails on: more than seven
   consecutive lost decisions in an unbroken run of tones also drop later
@@ -107,7 +111,8 @@ rebuilds every result from the sources to the hand-off views, runs the
 whole sign-off with `--record`, and then the project's own checks. A
 release run sets `SIGNOFF_FLAGS=--release`, which compares the figures with
 `runs/signoff.csv` and allows no pending item. From an empty build folder
-it takes about an hour (R11 took 49 minutes, and R13's sign-off alone 53).
+it takes 50 minutes to an hour (R14 took 50 minutes, R13's sign-off alone
+53).
 Stages are redone only when their inputs' content changes. The other make
 targets are listed below.
 
