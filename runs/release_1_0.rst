@@ -135,3 +135,10 @@ Not run for the release: the bump-offset sweep of static drop (run on
 R07's layout, integration notes, section 6), the DRC windows of seeds 1 to
 4 (run on R08's layout) and the mutant draws of seeds 1 and 2 (run on
 R11's design). The layout and the testbench have not changed since.
+
+One fault of a handed-over file was found after the run. The comment above
+the core interfaces in ``shift.sdc`` says that the tester drives and samples
+every port at 30% of the shift period, but the output delays ask for every
+output to be valid 3 ns before the next edge, as the integration notes
+state. The file is handed over as signed off, so the comment stays until
+the next release.
