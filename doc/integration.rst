@@ -161,14 +161,14 @@ Pin                 Power-up                     Functional use               Sc
                     rises
 ``pclk``            running before ``presetn``   4 ns period, asynchronous    10 ns period, shifts
                     rises                        to ``clk``                   chain 15
-``rst_n``           low for two ``clk`` edges    high; low resets the core    high (see below)
-                    or more, then high           domain alone
-``presetn``         low for two ``pclk`` edges   high; low resets the APB     high (see below)
-                    or more, then high           bridge alone
+``rst_n``           low for two ``clk`` edges    high, and low resets the     high (see below)
+                    or more, then high           core domain alone
+``presetn``         low for two ``pclk`` edges   high, and low resets the     high (see below)
+                    or more, then high           APB bridge alone
 ``scan_en``         0                            0                            1, and 0 in capture cycles
 ``scan_mode``       0                            0                            1, also in capture cycles
 ``scan_in[15:0]``   any constant                 any constant                 chain data
-``scan_out[15:0]``  not used                     not used; toggles with its   chain data
+``scan_out[15:0]``  not used                     not used, toggles with its   chain data
                                                  chain's last flop
 ==================  ===========================  ===========================  ===========================
 
@@ -188,9 +188,9 @@ capture cycles. The tester drives every input 3 ns after the clock edge and
 needs every output valid 3 ns before the next edge (``shift.sdc``).
 ``scan_en`` and ``scan_mode`` have no timing arcs, since both constraint
 files hold them constant, so the tester must let a change of ``scan_en``
-settle for a whole shift cycle before the next edge. No chain mixes the clocks. Each
-scan flop passes its scan input to an inverted output, so a chain of odd
-length inverts. The chains of the R14 layout are listed below, from the
+settle for a whole shift cycle before the next edge. No chain mixes the
+clocks. Each scan flop passes its scan input to an inverted output, so a
+chain of odd length inverts. The chains of the R14 layout are listed below, from the
 flow's chain listing, with the polarity traced through the routed netlist
 by ``scripts/scan_trace.py``.
 
