@@ -142,3 +142,7 @@ every port at 30% of the shift period, but the output delays ask for every
 output to be valid 3 ns before the next edge, as the integration notes
 state. The file is handed over as signed off, so the comment stays until
 the next release.
+
+The landing checks (``.ci/run`` with an empty home folder) then passed in a
+clean clone of commit 97af5f5 beside the locked limits, with the lock
+compared: 7 passed and 0 failed, in 19 minutes.
