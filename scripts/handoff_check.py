@@ -18,6 +18,8 @@ import json
 import os
 import sys
 
+from rst_table import table
+
 READ_FROM_HANDOFF = ("rodeo_rfc.def", "rodeo_rfc.gds")
 COPIED_CONSTRAINTS = {"func.sdc": "constraints/func.sdc", "shift.sdc": "constraints/shift.sdc"}
 
@@ -75,15 +77,8 @@ def main(handoff, report_path):
         print("FAIL handoff")
         return 1
 
-    width = max(len(name) for name in views) + 4
-    rule = "=" * width + "  " + "=" * 64
     print(f"SIGNOFF {report['verdict']} {report['name']}")
-    print(rule)
-    print(f"{'View':<{width}}  SHA-256")
-    print(rule)
-    for name, digest in views.items():
-        print(f"{'``' + name + '``':<{width}}  {digest}")
-    print(rule)
+    print(table(["View", "SHA-256"], [[f"``{name}``", digest] for name, digest in views.items()]))
     print("PASS handoff")
     return 0
 

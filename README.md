@@ -32,7 +32,8 @@ R13, and the project's nine own checks passed in the same run
 ([runs/release_1_0.rst](runs/release_1_0.rst)). Sign-off read the layout
 from the hand-off folder, whose views and checksums are listed in the
 integration notes ([doc/integration.rst](doc/integration.rst)). Later
-commits change documents and comments only. The RTL is frozen at commit
+commits change documents and comments, and let the hand-off check print
+its table through the shared table writer, with the same output. The RTL is frozen at commit
 ef0f2c9. Nothing fails, and the items below stay open as notes of what was
 checked and as limits of the design.
 
