@@ -97,8 +97,31 @@ dict for {macro pins} $macro_pins {
     }
     utl::info FLW 963 [format "%s takes %s from %s, %.1f um from its leaf buffer." \
         $macro [$buffer getName] [$feed getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    dict set macro_buffers $macro $buffer
     incr index
 }
+
+# ----------------------------------------------------------------------------
+# Macro clock plan
+# ----------------------------------------------------------------------------
+# A macro input holds for 50 ps after the macro's clock, and the registers
+# that drive it change about 28 ps after theirs, so each macro is clocked
+# ahead of them, from a higher level of the tree, by what its inputs need.
+source [file join [file dirname [info script]] macro_clocks.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(RFC_SDC_FILE)
+estimate_parasitics -placement
+dict for {macro buffer} $macro_buffers {
+    plan_macro_clock $macro $buffer \
+        [expr {$::env(HOLD_SLACK_MARGIN) + $::env(RFC_MACRO_HOLD_GUARD)}] $::env(RFC_MACRO_SETUP_FLOOR)
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains in clock-tree order
+# ----------------------------------------------------------------------------
+# The chains were stitched by location before the tree existed.
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order::restitch $::env(RESULTS_DIR)/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Port registers

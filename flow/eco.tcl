@@ -157,7 +157,7 @@ remove_fillers
 set late [late_port_registers $port_clock_pins 30.0]
 eco_round 1 {
     clock_registers_earlier $late clkbuf_port
-    repair_timing -hold -hold_margin 3
+    repair_timing -hold -hold_margin 4
 }
 report_port_skew "round 1"
 
@@ -168,7 +168,7 @@ report_port_skew "round 1"
 # wires can leave a few endpoints short, which the next round repairs.
 for {set round 2} {$round <= 3 && [worst_slack -min] < 0.0} {incr round} {
     eco_round $round {
-        repair_timing -hold -hold_margin 3
+        repair_timing -hold -hold_margin 4
     }
     report_port_skew "round $round"
 }

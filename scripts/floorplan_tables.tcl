@@ -702,10 +702,18 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [[$a getIns
     foreach corner {slow fast} {
         lappend row [format %+.1f [expr {[edge_arrival $pin $corner clk] - [dict get $mean_arrival clk $corner]}]]
     }
+    set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && !is_clock"]
+    foreach {path_delay corner} {min fast max slow} {
+        set ends [find_timing_paths -to $inputs -path_delay $path_delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            fail "no timed input of [get_full_name $pin]"
+        }
+        lappend row [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]]
+    }
     lappend rows $row
 }
-rst_table "Each macro clock pin hangs on the register tree through a buffer of its own, as listed in the following table. The last two columns give its arrival less the mean arrival at the registers (ps)." \
-    {{Clock pin} Buffer Cell Level {Distance um} SS FF} $rows
+rst_table "Each macro clock pin hangs on the register tree through a buffer of its own, as listed in the following table, with its arrival less the mean arrival at the registers and the worst slack at the macro's inputs (ps)." \
+    {{Clock pin} Buffer Cell Level {Distance um} SS FF {Input hold FF} {Input setup SS}} $rows
 
 # ----------------------------------------------------------------------------
 # Port-register clock buffers

@@ -1,0 +1,128 @@
+# ============================================================================
+# macro_clocks.tcl : each macro's clock arrival, planned by query
+# ============================================================================
+# Sourced by cts.tcl once every macro has a clock buffer of its own, with
+# the constraints read and the parasitics estimated.
+
+# Worst slack (ps) of the paths to PINS, max or min, at CORNER; a large
+# figure when no path is constrained
+proc worst_slack_to {pins path_delay corner} {
+    set ends [find_timing_paths -to $pins -path_delay $path_delay -corner $corner \
+                  -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return 1e6
+    }
+    expr {[[lindex $ends 0] slack] * 1e12}
+}
+
+# Clock arrival (ps) at a macro's clock pins at FF, midway between early and
+# late, with the clock's name in the report
+proc macro_clock_arrival {pins} {
+    set worst ""
+    foreach pin $pins {
+        with_output_to_variable report [list report_arrival -scene fast -digits 3 $pin]
+        if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+            set arrival [expr {($early + $late) / 2.0}]
+            if {$worst eq "" || $arrival > $worst} {
+                set worst $arrival
+            }
+        }
+    }
+    return $worst
+}
+
+# The net that feeds the buffer or inverter driving NET, or NULL at the
+# clock port or behind any other cell
+proc feed_of {net} {
+    if {[llength [$net getBTerms]]} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Feed BUFFER from the tree net NET through a tap buffer TAP beside the
+# cell that drives NET, so that NET takes one short stub and the long wire
+# towards the macro hangs on the tap
+proc tap_tree_net {buffer tap net} {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+    $tap setLocation {*}[center [[[$net getFirstOutput] getInst] getBBox]]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne [[$tap findITerm Y] getNet]} {
+        $input disconnect
+        $input connect [[$tap findITerm Y] getNet]
+    }
+}
+
+# Clock MACRO, through BUFFER beside it, from a level of the tree above its
+# leaf's feed: one level at a time, each through a tap buffer beside that
+# level's driver, until the worst hold slack at the macro's
+# inputs at FF reaches HOLD_TARGET (ps), or until a level would leave less
+# than SETUP_FLOOR (ps) of setup slack at those inputs at SS, or would clock
+# the macro no earlier, as a far level can through its long wire. The
+# tree's top is the net of its root buffer; the clock port's net is never
+# tapped.
+proc plan_macro_clock {macro buffer hold_target setup_floor} {
+    set cell   [get_cells $macro]
+    set clocks [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+    set inputs [get_pins -of_objects $cell -filter "direction == input && !is_clock"]
+    set feed   [[$buffer findITerm A] getNet]
+    set hold   [worst_slack_to $inputs min fast]
+    set first  $hold
+    set setup  [worst_slack_to $inputs max slow]
+    set start  [macro_clock_arrival $clocks]
+    set tap    ""
+    set net    $feed
+    set levels 0
+    while {$hold < $hold_target} {
+        set next [feed_of $net]
+        if {$next eq "NULL" || [llength [$next getBTerms]]} {
+            break
+        }
+        if {$tap eq ""} {
+            set tap [clock_buffer "[$buffer getName]_tap" BUFx12_ASAP7_75t_L $next {*}[$buffer getLocation]]
+        }
+        tap_tree_net $buffer $tap $next
+        estimate_parasitics -placement
+        set next_setup [worst_slack_to $inputs max slow]
+        set next_hold  [worst_slack_to $inputs min fast]
+        if {$next_setup < $setup_floor || $next_hold <= $hold} {
+            if {$levels == 0} {
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm A] connect $feed
+                set output [[$tap findITerm Y] getNet]
+                odb::dbInst_destroy $tap
+                odb::dbNet_destroy $output
+                set tap ""
+            } else {
+                tap_tree_net $buffer $tap $net
+            }
+            estimate_parasitics -placement
+            break
+        }
+        set net   $next
+        set setup $next_setup
+        set hold  $next_hold
+        incr levels
+    }
+    set arrival [macro_clock_arrival $clocks]
+    utl::report [format "macro clock %s: %d levels above its leaf's feed, on %s, FF arrival %.1f ps (%+.1f), worst input hold at FF %.1f ps (%.1f before), setup at SS %.1f ps" \
+                     $macro $levels [$net getName] $arrival [expr {$arrival - $start}] $hold $first $setup]
+}
