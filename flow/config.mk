@@ -88,11 +88,13 @@ export MIN_ROUTING_LAYER       = M2
 export MIN_CLK_ROUTING_LAYER   = M4
 export MAX_ROUTING_LAYER       = M7
 
-# The hold margin of the flow's repair, and the macro clock plan's guard and
-# setup floor (ps); the specification, section 10.4, derives them.
+# The hold margin of the flow's repair, and the macro clock plan's guard,
+# setup floor and read-hold floor (ps); the specification, section 10.4,
+# derives them.
 export HOLD_SLACK_MARGIN       = 7
 export RFC_MACRO_HOLD_GUARD    = 10
 export RFC_MACRO_SETUP_FLOOR   = 50
+export RFC_MACRO_READ_FLOOR    = 60
 export SETUP_SLACK_MARGIN      = 0
 
 export PRE_CTS_TCL             = $(FLOW_DIR)/pre_cts.tcl

@@ -113,7 +113,8 @@ read_sdc $::env(RFC_SDC_FILE)
 estimate_parasitics -placement
 dict for {macro buffer} $macro_buffers {
     plan_macro_clock $macro $buffer \
-        [expr {$::env(HOLD_SLACK_MARGIN) + $::env(RFC_MACRO_HOLD_GUARD)}] $::env(RFC_MACRO_SETUP_FLOOR)
+        [expr {$::env(HOLD_SLACK_MARGIN) + $::env(RFC_MACRO_HOLD_GUARD)}] $::env(RFC_MACRO_SETUP_FLOOR) \
+        $::env(RFC_MACRO_READ_FLOOR)
 }
 
 # ----------------------------------------------------------------------------

@@ -151,13 +151,14 @@ remove_fillers
 # ----------------------------------------------------------------------------
 # Port registers more than 30 ps (the specification's figure) after the mean
 # arrival at SS get a buffer from their leaf's feed, in clusters that each
-# hold the clock slew limit. Hold is then repaired on the extracted wires; the margin
-# covers the gap between this extraction and sign-off's, which was about
-# 1 ps on the worst hold path.
+# hold the clock slew limit. Hold is then repaired on the extracted wires,
+# with a margin for the gap between this extraction and sign-off's
+# (specification, section 11.6).
+set hold_margin 4.0
 set late [late_port_registers $port_clock_pins 30.0]
 eco_round 1 {
     clock_registers_earlier $late clkbuf_port
-    repair_timing -hold -hold_margin 4
+    repair_timing -hold -hold_margin $hold_margin
 }
 report_port_skew "round 1"
 
@@ -165,10 +166,11 @@ report_port_skew "round 1"
 # Further rounds: hold on the rerouted wires
 # ----------------------------------------------------------------------------
 # Repair in a round sees estimates on the nets it touches; their detailed
-# wires can leave a few endpoints short, which the next round repairs.
-for {set round 2} {$round <= 3 && [worst_slack -min] < 0.0} {incr round} {
+# wires can leave a few endpoints below the margin, which the next round
+# repairs.
+for {set round 2} {$round <= 3 && [worst_slack -min] < $hold_margin} {incr round} {
     eco_round $round {
-        repair_timing -hold -hold_margin 4
+        repair_timing -hold -hold_margin $hold_margin
     }
     report_port_skew "round $round"
 }

@@ -15,6 +15,19 @@ proc worst_slack_to {pins path_delay corner} {
     expr {[[lindex $ends 0] slack] * 1e12}
 }
 
+# Worst hold slack (ps) of the paths from PINS at either corner
+proc worst_hold_from {pins} {
+    set worst 1e6
+    foreach corner {slow fast} {
+        set ends [find_timing_paths -from $pins -path_delay min -corner $corner \
+                      -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} {
+            set worst [expr {min($worst, [[lindex $ends 0] slack] * 1e12)}]
+        }
+    }
+    return $worst
+}
+
 # Clock arrival (ps) at a macro's clock pins at FF, midway between early and
 # late, with the clock's name in the report
 proc macro_clock_arrival {pins} {
@@ -71,18 +84,18 @@ proc tap_tree_net {buffer tap net} {
     }
 }
 
-# Clock MACRO, through BUFFER beside it, from a level of the tree above its
-# leaf's feed: one level at a time, each through a tap buffer beside that
-# level's driver, until the worst hold slack at the macro's
-# inputs at FF reaches HOLD_TARGET (ps), or until a level would leave less
-# than SETUP_FLOOR (ps) of setup slack at those inputs at SS, or would clock
-# the macro no earlier, as a far level can through its long wire. The
-# tree's top is the net of its root buffer; the clock port's net is never
-# tapped.
-proc plan_macro_clock {macro buffer hold_target setup_floor} {
+# Clock MACRO, through BUFFER beside it, from one tree level higher at a
+# time, each through a tap buffer beside that level's driver, until the
+# worst hold slack at its inputs at FF reaches HOLD_TARGET (ps). A level is
+# not taken if it would leave less than SETUP_FLOOR of setup slack at the
+# inputs at SS or less than READ_FLOOR of hold slack at the read registers,
+# or if it would clock the macro no earlier, as a far level can through its
+# long wire. The clock port's net is never tapped.
+proc plan_macro_clock {macro buffer hold_target setup_floor read_floor} {
     set cell   [get_cells $macro]
     set clocks [get_pins -of_objects $cell -filter "direction == input && is_clock"]
     set inputs [get_pins -of_objects $cell -filter "direction == input && !is_clock"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
     set feed   [[$buffer findITerm A] getNet]
     set hold   [worst_slack_to $inputs min fast]
     set first  $hold
@@ -103,7 +116,8 @@ proc plan_macro_clock {macro buffer hold_target setup_floor} {
         estimate_parasitics -placement
         set next_setup [worst_slack_to $inputs max slow]
         set next_hold  [worst_slack_to $inputs min fast]
-        if {$next_setup < $setup_floor || $next_hold <= $hold} {
+        set next_read  [worst_hold_from $outputs]
+        if {$next_setup < $setup_floor || $next_read < $read_floor || $next_hold <= $hold} {
             if {$levels == 0} {
                 [$buffer findITerm A] disconnect
                 [$buffer findITerm A] connect $feed
@@ -123,6 +137,6 @@ proc plan_macro_clock {macro buffer hold_target setup_floor} {
         incr levels
     }
     set arrival [macro_clock_arrival $clocks]
-    utl::report [format "macro clock %s: %d levels above its leaf's feed, on %s, FF arrival %.1f ps (%+.1f), worst input hold at FF %.1f ps (%.1f before), setup at SS %.1f ps" \
-                     $macro $levels [$net getName] $arrival [expr {$arrival - $start}] $hold $first $setup]
+    utl::report [format "macro clock %s: %d levels above its leaf's feed, on %s, FF arrival %.1f ps (%+.1f), worst input hold at FF %.1f ps (%.1f before), setup at SS %.1f ps, read hold %.1f ps" \
+                     $macro $levels [$net getName] $arrival [expr {$arrival - $start}] $hold $first $setup [worst_hold_from $outputs]]
 }

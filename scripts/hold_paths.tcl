@@ -1,9 +1,10 @@
 # ============================================================================
-# hold_paths.tcl : hold paths at FF of a routed stage, one line an endpoint
+# hold_paths.tcl : hold paths of a routed stage, one line an endpoint
 # ============================================================================
 # Run in the flow's environment with HOLD_STAGE set to a result stem such
-# as 7_eco and HOLD_TSV to the output file; HOLD_SPEF is described below.
-# For every endpoint, the worst hold path at FF is broken into the terms of its
+# as 7_eco and HOLD_TSV to the output file; HOLD_SPEF is described below,
+# and HOLD_CORNER is fast (the default) or slow. For every endpoint, the
+# worst hold path at that corner is broken into the terms of its
 # slack:
 #
 #   slack = launch + own + buffers - capture - crpr - uncertainty - hold
@@ -25,6 +26,10 @@ foreach name {HOLD_STAGE HOLD_TSV} {
 }
 
 set stage $::env(HOLD_STAGE)
+set hold_corner fast
+if {[info exists ::env(HOLD_CORNER)] && $::env(HOLD_CORNER) ne ""} {
+    set hold_corner $::env(HOLD_CORNER)
+}
 source [file join [file dirname [info script]] stage_sdc.tcl]
 load_design $stage.odb [stage_sdc $stage]
 # HOLD_SPEF is a SPEF file, "global_route" or "placement" for the flow's
@@ -71,12 +76,12 @@ proc ps {seconds} {
     format %.2f [expr {$seconds * 1e12}]
 }
 
-# Early clock arrival at FF at a register's clock pin (ps), cached
+# Early clock arrival at a register's clock pin (ps), cached
 proc early_arrival {pin} {
     global early_arrivals
     set name [get_full_name $pin]
     if {![info exists early_arrivals($name)]} {
-        with_output_to_variable report [list report_arrival -scene fast -digits 3 $pin]
+        with_output_to_variable report [list report_arrival -scene $::hold_corner -digits 3 $pin]
         if {![regexp {\(\S+ \^\) r ([-0-9.]+):} $report -> early]} {
             fail "no clock arrival at $name"
         }
@@ -87,7 +92,7 @@ proc early_arrival {pin} {
 
 set out [open $::env(HOLD_TSV) w]
 puts $out [join {kind endpoint startpoint slack hold uncertainty crpr launch capture own buffers buffer_delay} \t]
-set ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1]
+set ends [find_timing_paths -path_delay min -corner $hold_corner -group_path_count 1000000 -endpoint_path_count 1]
 if {[llength $ends] < 1000} {
     fail "only [llength $ends] hold endpoints found"
 }

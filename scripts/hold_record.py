@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # hold_record.py : hold need by class, and the flow's hold slack against
-#                  sign-off's, at FF
+#                  sign-off's at a corner
 # ============================================================================
 """Tables of the hold record from the endpoint files of hold_paths.tcl.
 
@@ -9,7 +9,7 @@
                    [--stage LABEL=TSV ...]
 
 FLOW_TSV is written by scripts/hold_paths.tcl on the flow's extraction.
-SIGNOFF_STA_TSV is the endpoint file of sign-off's timing run at FF in the
+SIGNOFF_STA_TSV is the endpoint file of sign-off's timing run at the corner in the
 functional mode (timing/func/FF/sta.tsv in its output folder), whose
 "slack min hold" lines give sign-off's slack at every endpoint. The
 optional --spef-tsv is hold_paths.tcl's file on sign-off's parasitics.
@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--margin", type=float, default=10.0)
     parser.add_argument("--worst", type=int, default=12)
     parser.add_argument("--stage", action="append", default=[])
+    parser.add_argument("--corner", default="FF")
     args = parser.parse_args()
 
     flow = read_paths(args.flow)
@@ -161,7 +162,7 @@ def main():
         if spef:
             header.append("Flow, sign-off SPEF")
         header.append("Sign-off")
-        print(f"\nThe {len(rows)} buffered {LABELS[kind]} endpoints of largest need, ps:\n")
+        print(f"\nBuffered endpoints of the class {LABELS[kind]}, the {len(rows)} of largest need, ps:\n")
         print(table(header, rows))
 
     # ------------------------------------------------------------------
@@ -180,7 +181,7 @@ def main():
                          f"{statistics.pstdev(differences):.2f}", f"{min(differences):+.2f}",
                          f"{max(differences):+.2f}",
                          f"{min(signoff[r['endpoint']] for r in chosen):.2f}"])
-    print("\nSign-off's hold slack less the flow's at FF, ps:\n")
+    print(f"\nSign-off's hold slack less the flow's at {args.corner}, ps:\n")
     print(table(["Endpoints", "Class", "Count", "Mean", "Std. dev.", "Least", "Most",
                  "Worst sign-off"], rows))
     # ------------------------------------------------------------------
@@ -197,14 +198,17 @@ def main():
                 chosen = [(stage[name], flow[name]) for name in stage
                           if name in flow and stage[name]["buffers"] == flow[name]["buffers"]
                           and (near is None or stage[name]["slack"] < near)]
+                where = "every endpoint" if near is None else f"under {near:.0f} ps there"
                 if not chosen:
-                    fail(f"no endpoint of {path} compares with {args.flow}")
+                    if near is None:
+                        fail(f"no endpoint of {path} compares with {args.flow}")
+                    rows.append([label, where, 0, "-", "-", "-", "-", "-"])
+                    continue
                 drift = sorted(routed["slack"] - early["slack"] for early, routed in chosen)
-                rows.append([label, "every endpoint" if near is None else f"under {near:.0f} ps there",
-                             len(drift), f"{statistics.fmean(drift):+.2f}",
+                rows.append([label, where, len(drift), f"{statistics.fmean(drift):+.2f}",
                              f"{statistics.pstdev(drift):.2f}", f"{drift[len(drift) // 1000]:+.2f}",
                              f"{drift[len(drift) // 100]:+.2f}", f"{drift[0]:+.2f}"])
-        print("\nRouted hold slack less that of an earlier stage at FF, ps:\n")
+        print(f"\nRouted hold slack less that of an earlier stage at {args.corner}, ps:\n")
         print(table(["Stage", "Endpoints", "Count", "Mean", "Std. dev.", "0.1%", "1%", "Least"], rows))
     print("\nPASS hold_record")
 
