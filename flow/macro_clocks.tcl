@@ -44,28 +44,6 @@ proc macro_clock_arrival {pins} {
     return $worst
 }
 
-# The net that feeds the buffer or inverter driving NET, or NULL at the
-# clock port or behind any other cell
-proc feed_of {net} {
-    if {[llength [$net getBTerms]]} {
-        return NULL
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-        return NULL
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-        return NULL
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
 proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -105,7 +83,7 @@ proc plan_macro_clock {macro buffer hold_target setup_floor read_floor} {
     set net    $feed
     set levels 0
     while {$hold < $hold_target} {
-        set next [feed_of $net]
+        set next [clock_feed $net 0]
         if {$next eq "NULL" || [llength [$next getBTerms]]} {
             break
         }

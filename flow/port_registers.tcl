@@ -48,6 +48,33 @@ proc late_port_registers {pins limit} {
     return $late
 }
 
+# The clock net one level up from NET: the input of the buffer or inverter
+# that drives it, or with GATES the clock input of a clock gate too; NULL at
+# the clock port or behind any other cell
+proc clock_feed {net gates} {
+    if {[llength [$net getBTerms]]} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        return NULL
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$gates && [string match ICG* $master]} {
+        return [[$inst findITerm CLK] getNet]
+    }
+    if {![regexp {^(BUF|CKBUF|INV|CKINV|HB)} $master]} {
+        return NULL
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
 # ----------------------------------------------------------------------------
 # Earlier clock for chosen registers
 # ----------------------------------------------------------------------------

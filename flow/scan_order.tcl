@@ -13,37 +13,11 @@
 
 namespace eval scan_order {}
 
-# The clock net one level up: the input of the buffer, inverter or clock
-# gate that drives NET, or NULL at the clock port
-proc scan_order::parent {net} {
-    if {[llength [$net getBTerms]]} {
-        return NULL
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-        return NULL
-    }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-        return [[$inst findITerm CLK] getNet]
-    }
-    if {![regexp {^(BUF|CKBUF|INV|CKINV|HB)} $master]} {
-        return NULL
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
 # Clock nets from the root down to the flop's own
 proc scan_order::clock_path {inst} {
     set net  [[$inst findITerm CLK] getNet]
     set path [list $net]
-    while {[set net [scan_order::parent $net]] ne "NULL"} {
+    while {[set net [clock_feed $net 1]] ne "NULL"} {
         set path [linsert $path 0 $net]
     }
     return $path
