@@ -262,14 +262,14 @@ hold-record:
 	test -f $(BUILD)/signoff/timing/func/FF/sta.tsv
 	test -f $(BUILD)/signoff/parasitics/FF.spef
 	mkdir -p $(HOLD_WORK)
-	for run in "7_eco flow $(RESULTS)/7_eco.spef" "7_eco signoff_spef $(abspath $(BUILD))/signoff/parasitics/FF.spef" \
+	@for run in "7_eco flow $(RESULTS)/7_eco.spef" "7_eco signoff_spef $(abspath $(BUILD))/signoff/parasitics/FF.spef" \
 	           "4_cts tree placement" "5_1_grt global_route global_route"; do \
 	    set -- $$run; \
 	    $(ORFS) run RUN_SCRIPT=$(abspath scripts/hold_paths.tcl) RUN_LOG_NAME_STEM=hold_paths_$$2 \
 	        HOLD_STAGE=$$1 HOLD_SPEF=$$3 HOLD_TSV=$(abspath $(HOLD_WORK))/$$2.tsv > /dev/null; \
 	    grep -q '^PASS hold_paths' $(FLOW)/logs/hold_paths_$$2.log; \
 	done
-	python3 scripts/hold_record.py $(HOLD_WORK)/flow.tsv $(BUILD)/signoff/timing/func/FF/sta.tsv \
+	@python3 scripts/hold_record.py $(HOLD_WORK)/flow.tsv $(BUILD)/signoff/timing/func/FF/sta.tsv \
 	    --spef-tsv $(HOLD_WORK)/signoff_spef.tsv --margin $(call orfs_value,HOLD_SLACK_MARGIN) \
 	    --stage "tree stage=$(HOLD_WORK)/tree.tsv" --stage "global route=$(HOLD_WORK)/global_route.tsv"
 

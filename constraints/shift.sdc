@@ -47,7 +47,8 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Core clock interfaces
 # ----------------------------------------------------------------------------
-# The tester drives and samples every port at 30% of the shift period.
+# The tester drives every input 3 ns after the clock edge and needs every
+# output valid 3 ns before the next edge.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 

@@ -80,3 +80,55 @@ R2-4   Two adjacent lost decisions discard every later     high      Ordered mat
                                                                      in an unbroken run still drops later decisions
                                                                      until idle cycles come
 =====  ==================================================  ========  ==================================================  ===================================
+
+3 Review of the clock plan of release 1.1
+=========================================
+
+Release 1.1 clocks each macro ahead of its registers, stitches the scan
+chains again in clock-tree order and sets the hold margins from measured
+correlation (specification, sections 10.4 and 11.6). That plan was reviewed
+against the requirements alone, with the kit's Liberty views, by working
+through a macro write and read at SS and FF, scan links within and between
+leaves, the hold of the port registers and the derivation of the margins.
+The review reported the faults below, each with its failing case; the cases
+that did not fail are listed after the table.
+
+=====  ==================================================  ========  ==================================================  ===================================
+Item   Failing case                                        Severity  Fix                                                 Covered by
+=====  ==================================================  ========  ==================================================  ===================================
+R3-1   The plan did not say how the chains split the two   high      None in the design: chain 15 holds every ``pclk``   own floorplan check (16 chains, one
+       clocks. A shift link from a ``pclk`` flop to a                flop and no chain mixes the clocks, the new         clock each) and scan-shift check of
+       ``clk`` flop fails hold by 72 ps at FF if the                 stitching keeps each chain's flops, and the shift   R16 and R17; sign-off's slack and
+       shift constraints relate the clocks                           constraints bound the paths between the clocks      crossings checks
+                                                                     without a hold check. Section 10.4 now says so
+R3-2   The margins were derived at FF alone, while hold    medium    The correlation was measured at SS too, on R15:     section 11.6; sign-off's slack
+       is signed off at SS as well, where the tree moves             no endpoint comes within 21 ps of zero at SS, so    check of R16 and R17 at SS and FF
+       further. Besides, the ECO's own new buffers can               FF sets the margins. ECO rounds now repeat until
+       end between zero and the ECO's 4 ps margin on                 every endpoint is back at the ECO's margin on the
+       their routed wires                                            routed wires, not only above zero
+R3-3   The plan bounds a macro's move by input setup       low       The plan also keeps 60 ps of hold at the read       R16: channel bank 0 stays two levels
+       only. Channel bank 0, 116 ps ahead of the mean at             registers at SS and FF. R15, built before this      up, its 96 read registers take no
+       SS, keeps 26 ps of hold at its read registers, and            fix, put three hold buffers on each of channel      buffer; sign-off's slack check
+       one more level leaves -25 ps on its 96 read bits              bank 0's 96 read paths
+R3-4   The setup floor is read without the hold buffers    low       Not changed. The floor is read before setup         sign-off's slack check of R16: the
+       that still follow; a weight macro with 29 ps of               repair, which gains about 120 ps on these paths;    weight macros keep at least 162 ps
+       need left would take 59 ps of buffers at SS                   the weight macros stop on the rule that a level     of setup at SS with their buffers
+                                                                     must clock them earlier, not on the floor. The
+                                                                     layout's input setup is listed in section 10.4
+R3-5   Sections 10.1 and 10.4 gave figures of different    low       Every table of section 10 is written again from     ``make floorplan-tables`` on R16
+       layouts (R12's macro channels, the new macro                  the same run by ``make floorplan-tables``
+       clocks)
+R3-6   Macro figures rest on one typical view and were     low       The macro figures of sections 10.1, 10.4 and 11.1   section 10.4 text
+       not marked as estimates                                       are marked as estimates
+R3-7   The plan did not say which mean arrival the port    low       Each tool takes the reference register from its     section 10.4 text
+       budgets count from                                            own propagated arrivals (the sign-off command's
+                                                                     SDC procedure), so the flow's ECO and sign-off
+                                                                     each time the ports against their own extraction
+=====  ==================================================  ========  ==================================================  ===================================
+
+The cases that did not fail are the write to channel bank 0 and to weight
+bank 0 at FF, the macro inputs at SS, the read from channel bank 0 at FF
+(+93 ps) and its setup at SS, a shift link within one leaf at FF and SS, a
+shift link between leaves on ``clk`` in both modes, the hold of the input
+and output port registers at FF, and the arithmetic of the margins at FF.
+

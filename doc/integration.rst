@@ -95,7 +95,7 @@ The FEQ and decision pins stand on the top edge of the long leg, and APB,
 clocks, resets and scan on the bottom edge.
 
 The signal pins are listed in the following table, by edge, from the routed
-DEF of R14 (``scripts/port_edges.py``). Positions are pin centres along the
+DEF of R16 (``scripts/port_edges.py``). Positions are pin centres along the
 edge, in um from the lower-left corner of the bounding box. Every pin is
 0.024 um wide and reaches 0.084 um into the block.
 
@@ -135,7 +135,7 @@ The supply pins are the M9 straps, 1.6 um wide, which alternate between VDD
 and VSS every 4 um and run the length of each leg. The chip's bumps land on them
 (section 6). The abstract also carries, as pins of the same nets, the ends
 of the M1 and M2 rails and of the M5, M6 and M8 straps where they meet the
-edges of the L. The pin shapes of each layer in the routed DEF of R14 are
+edges of the L. The pin shapes of each layer in the routed DEF of R16 are
 counted below (``scripts/port_edges.py``).
 
 =======  ===  ===  ==  ==  ==  ==
@@ -190,7 +190,7 @@ needs every output valid 3 ns before the next edge (``shift.sdc``).
 files hold them constant, so the tester must let a change of ``scan_en``
 settle for a whole shift cycle before the next edge. No chain mixes the
 clocks. Each scan flop passes its scan input to an inverted output, so a
-chain of odd length inverts. The chains of the R14 layout are listed below, from the
+chain of odd length inverts. The chains of the R16 layout are listed below, from the
 flow's chain listing, with the polarity traced through the routed netlist
 by ``scripts/scan_trace.py``.
 
@@ -212,15 +212,15 @@ edge.
 
 The block's port budgets count from the mean clock arrival at its
 registers, not from the clock pin. The mean arrival of each clock that
-sign-off measured in R14 (``clock_arrival_clk_func_SS_ns`` and the like,
+sign-off measured in R16 (``clock_arrival_clk_func_SS_ns`` and the like,
 over every register of the clock) is given below, beside the clock tree
 paths (least to greatest) of the timing models.
 
 ========  ===========  ==========================  ==============================================
 Clock     Period (ps)  Mean arrival, SS / FF (ps)  Clock tree path of the views, slow / fast (ps)
 ========  ===========  ==========================  ==============================================
-``clk``   889          271.9 / 166.4               263 to 311 / 159 to 200
-``pclk``  4000         152.0 / 97.0                153 to 165 / 98 to 108
+``clk``   889          279.9 / 171.4               195 to 313 / 119 to 194
+``pclk``  4000         147.6 / 94.2                151 to 161 / 96 to 105
 ========  ===========  ==========================  ==============================================
 
 The figures that a chip-level constraint needs are listed for each
@@ -228,7 +228,7 @@ interface in the next table, in ps: its clock's mean arrival, the
 specification's budget, and the slow and fast models' setup, hold and
 clock to output. They are read at 20 ps of transition on the clock and
 data pins and 5 fF of load beyond the pin's own
-(``scripts/liberty_table.py`` on the views and report of run R14).
+(``scripts/liberty_table.py`` on the views and report of run R16).
 Setup and hold are the greatest over the interface's pins, rise and fall,
 and clock to output the latest of the late arcs and the earliest of the
 early ones. The resets and scan pins have no budget in the specification,
@@ -239,19 +239,19 @@ arcs.
 ====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
 Interface             Pins  Clock     Mean arrival, SS / FF  Budget  Setup, slow / fast  Hold, slow / fast  Clock to output, latest  Clock to output, earliest
 ====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
-FFT inputs            99    ``clk``   271.9 / 166.4          320     227 / 126           169 / 116
-FFT output            1     ``clk``   271.9 / 166.4          320                                            428 / 251                401 / 239
-FEQ outputs           47    ``clk``   271.9 / 166.4          445                                            437 / 248                369 / 223
-Decision inputs       39    ``clk``   271.9 / 166.4          445     -28 / -35           206 / 132
-Decision output       1     ``clk``   271.9 / 166.4          445                                            397 / 236                374 / 226
-APB inputs            47    ``pclk``  152.0 / 97.0           1800    481 / 240           93 / 64
-APB outputs           34    ``pclk``  152.0 / 97.0           1800                                           452 / 244                312 / 189
-Core reset            1     ``clk``   271.9 / 166.4          445     -109 / -77          182 / 121
-APB reset             1     ``pclk``  152.0 / 97.0           1800    -7 / -18            60 / 50
-Scan inputs 0 to 14   15    ``clk``   271.9 / 166.4          445     -51 / -50           236 / 142
-Scan input 15         1     ``pclk``  152.0 / 97.0           1800    -39 / -26           102 / 62
-Scan outputs 0 to 14  15    ``clk``   271.9 / 166.4          445                                            534 / 303                384 / 225
-Scan output 15        1     ``pclk``  152.0 / 97.0           1800                                           256 / 151                248 / 146
+FFT inputs            99    ``clk``   279.9 / 171.4          320     214 / 118           181 / 123
+FFT output            1     ``clk``   279.9 / 171.4          320                                            441 / 257                412 / 245
+FEQ outputs           47    ``clk``   279.9 / 171.4          445                                            440 / 248                373 / 225
+Decision inputs       39    ``clk``   279.9 / 171.4          445     -42 / -42           231 / 140
+Decision output       1     ``clk``   279.9 / 171.4          445                                            407 / 241                383 / 230
+APB inputs            47    ``pclk``  147.6 / 94.2           1800    489 / 242           97 / 65
+APB outputs           34    ``pclk``  147.6 / 94.2           1800                                           431 / 238                309 / 185
+Core reset            1     ``clk``   279.9 / 171.4          445     -113 / -77          190 / 123
+APB reset             1     ``pclk``  147.6 / 94.2           1800    -26 / -25           76 / 59
+Scan inputs 0 to 14   15    ``clk``   279.9 / 171.4          445     12 / -20            203 / 126
+Scan input 15         1     ``pclk``  147.6 / 94.2           1800    -43 / -29           104 / 65
+Scan outputs 0 to 14  15    ``clk``   279.9 / 171.4          445                                            558 / 315                397 / 232
+Scan output 15        1     ``pclk``  147.6 / 94.2           1800                                           256 / 150                248 / 146
 ====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
 
 A budget ``B`` of clock period ``P`` and mean arrival ``M`` leaves a setup
@@ -265,25 +265,25 @@ listed below for SS and FF, in ps.
 ====================  ===============================  ================================
 Interface             Setup or latest output, SS / FF  Hold or earliest output, SS / FF
 ====================  ===============================  ================================
-FFT inputs            setup at most 270 / 376          hold at most 264 / 158
-FFT output            latest at most 814 / 708         earliest at least 280 / 174
-FEQ outputs           latest at most 689 / 583         earliest at least 280 / 174
-Decision inputs       setup at most 145 / 251          hold at most 264 / 158
-Decision output       latest at most 689 / 583         earliest at least 280 / 174
-APB inputs            setup at most 2021 / 2076        hold at most 144 / 89
-APB outputs           latest at most 2325 / 2270       earliest at least 160 / 105
-Core reset            setup at most 145 / 251          hold at most 264 / 158
-APB reset             setup at most 2021 / 2076        hold at most 144 / 89
-Scan inputs 0 to 14   setup at most 145 / 251          hold at most 264 / 158
-Scan input 15         setup at most 2021 / 2076        hold at most 144 / 89
-Scan outputs 0 to 14  latest at most 689 / 583         earliest at least 280 / 174
-Scan output 15        latest at most 2325 / 2270       earliest at least 160 / 105
+FFT inputs            setup at most 262 / 371          hold at most 272 / 163
+FFT output            latest at most 822 / 713         earliest at least 288 / 179
+FEQ outputs           latest at most 697 / 588         earliest at least 288 / 179
+Decision inputs       setup at most 137 / 246          hold at most 272 / 163
+Decision output       latest at most 697 / 588         earliest at least 288 / 179
+APB inputs            setup at most 2025 / 2079        hold at most 140 / 86
+APB outputs           latest at most 2321 / 2267       earliest at least 156 / 102
+Core reset            setup at most 137 / 246          hold at most 272 / 163
+APB reset             setup at most 2025 / 2079        hold at most 140 / 86
+Scan inputs 0 to 14   setup at most 137 / 246          hold at most 272 / 163
+Scan input 15         setup at most 2025 / 2079        hold at most 140 / 86
+Scan outputs 0 to 14  latest at most 697 / 588         earliest at least 288 / 179
+Scan output 15        latest at most 2321 / 2267       earliest at least 156 / 102
 ====================  ===============================  ================================
 
 Every figure lies within its bound, as sign-off found on its own extraction
-of the same layout (R14: output setup slack +147.8 ps at SS, output hold
-slack +41.3 ps at FF, and every input path within the block's +32.0 ps of
-setup and +8.7 ps of hold). The bounds assume that the chip clocks the
+of the same layout (R16: output setup slack +138.4 ps at SS, output hold
+slack +43.1 ps at FF, and every input path within the block's +38.8 ps of
+setup and +7.9 ps of hold). The bounds assume that the chip clocks the
 registers on the far side of each interface at the block's mean arrival,
 taking the models' clock tree path as the insertion delay behind the
 block's clock pin. The reset arcs bound only the wire into the
@@ -294,8 +294,11 @@ constraints have none at the ports.
 The views of R13 and earlier were timed on cells alone, because the views
 stage extracted the parasitics without reading them back. Their clock tree
 paths of ``clk`` read 158 to 205 ps in the slow view, and their FFT input
-setup (280 ps) lay 10 ps over its bound. The views of R14 are timed on the
-extracted wires, as in the tables above.
+setup (280 ps) lay 10 ps over its bound. The views from R14 on are timed
+on the extracted wires, as in the tables above. The least clock tree path
+of ``clk`` in the views of release 1.1 (195 ps slow, 119 ps fast) is that
+of the macros, which are clocked ahead of the registers (specification,
+section 10.4).
 
 The models are of the functional mode. In scan shift every port has a
 budget of 3 ns of the 10 ns cycle (``shift.sdc``), against the same mean
@@ -340,7 +343,7 @@ are not read, and the bounds of section 4 take their place.
 =======================
 
 The power of the block at SS is listed below, from sign-off's power check
-of R14 on the activity of the testbench's ``workload`` run (four symbols at
+of R16 on the activity of the testbench's ``workload`` run (four symbols at
 70% of cycles, adaptation on) in the functional mode. The activity comes
 from a simulation without cell delays, so glitch power is left out. At
 0.63 V the total is 86 mA per rail. Power was analysed at SS only.
@@ -348,13 +351,13 @@ from a simulation without cell delays, so glitch power is left out. At
 =============================  ==========
 Part                           Power (mW)
 =============================  ==========
-Total (estimate)               54.2
+Total (estimate)               54.0
 Macros (ten SRAMs, estimate)   37.7
-Standard cells                 16.5
-of which the clock network     3.4
-of which registers             7.7
-of which other logic           5.5
-Leakage, included above        2.4
+Standard cells                 16.3
+of which the clock network     3.5
+of which registers             7.6
+of which other logic           5.2
+Leakage, included above        2.3
 =============================  ==========
 
 The supply pins are the M9 straps of section 2. Static drop was signed off
@@ -374,8 +377,8 @@ VDD     40.418, 90.418, 140.418      15.84 to 215.84, every 50       13     216
 VSS     40.418, 90.418, 140.418      40.84 to 240.84, every 50       12     234
 ======  ===========================  ==============================  =====  ===========
 
-With that pattern the block's own drop is 0.99% of VDD (6.21 mV) and 0.75%
-of VSS (4.73 mV), both at the upper delay-line macro (R14).
+With that pattern the block's own drop is 0.98% of VDD (6.20 mV) and 0.75%
+of VSS (4.73 mV), both at the upper delay-line macro (R16).
 
 On the chip, an instance sees the bump grid at another offset, and a
 mirrored instance at yet another, since the grid is regular. The bump grid
@@ -396,7 +399,9 @@ x / y      0             12.5          25            37.5
 =========  ============  ============  ============  ============
 
 All these runs were made on the layout of run R07, which is the layout of
-R14. Every sampled offset stays under 2.5%. The drop depends mainly on x
+R14 (release 1.0). On the layout of release 1.1 the two worst offsets were
+run again: (12.5, 0) gives 2.25% and 2.09%, and (6.25, 0) 2.23% and
+0.81%. Every sampled offset stays under 2.5%. The drop depends mainly on x
 and is worst at the delay-line macros, where the VDD column nearest to them
 falls over the notch, which the FFT block owns. It varies by up to 0.25%
 with y.
@@ -412,8 +417,9 @@ and leaves the rest to the chip's grid, as listed below.
 ==================================  ====================  ====================
 Bump alignment                      Block, VDD / VSS (%)  Chip, VDD / VSS (%)
 ==================================  ====================  ====================
-signed off (R14)                    0.99 / 0.75           1.51 / 1.75
+signed off (R16)                    0.98 / 0.75           1.52 / 1.75
 worst of the sweep (R07's layout)   2.26 / 2.10           0.24 / 0.40
+worst offset again (R16's layout)   2.25 / 2.09           0.25 / 0.41
 ==================================  ====================  ====================
 
 7 Estimates and known limits
@@ -428,7 +434,7 @@ Item                   Estimate or limit                                        
 SRAM timing            The macros have typical views only. The constraints         11.1
                        derate them by 10% early and late in place of 5%, and
                        every path through a macro is an estimate.
-SRAM power and drop    Macro power (37.7 mW in R14) is Liberty's clock-pin         11.5
+SRAM power and drop    Macro power (37.7 mW in R16) is Liberty's clock-pin         11.5
                        energy of the typical view, so the power and the static
                        drop of section 6 are estimates.
 Lost decisions         More than seven consecutive lost decisions during an        5.1

@@ -455,9 +455,10 @@ C       the short leg,                   covariance unit (outer product and accu
                                          of the lane and of the residual
 ======  ===============================  =======================================================
 
-The tables of this section that give run R12 are written by
-``scripts/floorplan_tables.tcl`` from the routed database after the ECO of
-run R12, whose layout is that of runs R07 to R12. In R12 the placed cells
+The tables of this section that give run R16 are written by
+``scripts/floorplan_tables.tcl`` (``make floorplan-tables``) from the routed
+database after the ECO of run R16, the layout of release 1.1. In R16 the
+placed cells
 of each unit lie in the regions as follows (share of the unit's cell area,
 without taps, decaps and fill). The flow's buffers are the clock, hold and
 repair buffers, which belong to no unit.
@@ -465,23 +466,23 @@ repair buffers, which belong to no unit.
 ==============  =====  ========  ====  ====  ====
 Unit            Cells  Area um2  A     B     C
 ==============  =====  ========  ====  ====  ====
-flow's buffers  12802  1116      44%   29%   27%
+flow's buffers  6437   619       45%   31%   24%
 u_apb           1228   240       7%    93%   0%
 u_apb_reset     3      1         0%    0%    100%
-u_ch_mem        964    200       4%    96%   0%
+u_ch_mem        962    200       4%    96%   0%
 u_core_reset    3      1         0%    0%    100%
-u_cov_mem       1012   214       0%    7%    93%
-u_covariance    5681   881       0%    3%    97%
-u_delay         2536   463       70%   12%   18%
+u_cov_mem       1049   217       0%    7%    93%
+u_covariance    5635   876       0%    3%    97%
+u_delay         2550   465       70%   12%   18%
 u_input         269    73        100%  0%    0%
-u_lane[0]       11796  1759      0%    52%   47%
-u_merge         3459   629       0%    2%    98%
+u_lane[0]       11751  1758      0%    52%   47%
+u_merge         3456   629       0%    2%    98%
 u_regs          838    161       70%   30%   0%
-u_residual      7327   1181      3%    59%   38%
-u_sched         3596   933       50%   38%   12%
+u_residual      7284   1178      3%    59%   38%
+u_sched         3595   934       50%   38%   12%
 u_sweep         43     7         0%    100%  0%
-u_weight        9563   1483      100%  0%    0%
-u_wt_mem        1012   210       100%  0%    0%
+u_weight        9547   1483      100%  0%    0%
+u_wt_mem        1010   211       100%  0%    0%
 ==============  =====  ========  ====  ====  ====
 
 10.1 Macros
@@ -491,7 +492,7 @@ Every macro stands against an outer edge of the L, turned so that its pins
 face the logic that uses it: MY against the left edge and the bottom of the
 long leg, R0 against a right edge. The delay-line pair stands on the notch
 edge, where its 84-bit write bus arrives from the FFT pins. The positions in
-run R12 are listed below. The last column gives the units that take the read
+run R16 are listed below. The last column gives the units that take the read
 data beyond the macro's own wrapper (the scheduler feeds the solver lane).
 
 =================================  ==================  ===============  =======  ========  ======  ==========================
@@ -516,8 +517,9 @@ buffers, and the repair places them beside the pins. The channel on the pin
 edge is sized from three loads:
 
 - Cells. Each output has its read register (SDFHx1, 0.365 um2), and each
-  input its hold buffers (BUFx2, 0.073 um2). The worst case of R12, weight
-  bank 0 with 103 read registers and 300 buffers, needs
+  input its hold buffers (BUFx2, 0.073 um2). The worst case was weight
+  bank 0 of release 1.0 (R14), whose clock followed its registers, with
+  103 read registers and 300 buffers. It needs
   ``103 x 0.365 + 300 x 0.073 = 59.5`` um2, which at the block's
   utilization of 54% takes ``59.5 / 0.54 / 84 = 1.3`` um of width.
 - Wires. The macros block M1 to M4, so where the pins face the back of the
@@ -528,7 +530,7 @@ edge is sized from three loads:
 - Halo. No cell stands within 1.0 um of a macro.
 
 That sums to about 6.7 um, and the channel is set at 8.0 um (8.012 um on
-the site grid). The channels of run R12 are measured below. Hold buffers
+the site grid). The channels of run R16 are measured below. Hold buffers
 are those between an input pin and the cell that drives it, the fill is
 the cell area in the 8 um strip beside the pins, and the hold slack is the
 worst at the macro's inputs at FF (ps, flow extraction). A gap wider than
@@ -537,29 +539,30 @@ worst at the macro's inputs at FF (ps, flow extraction). A gap wider than
 =================================  ======  =============  ==============  ============  ==========  =======
 Instance                           Gap um  Pins in / out  Read registers  Hold buffers  Strip fill  Hold FF
 =================================  ======  =============  ==============  ============  ==========  =======
-u_ch_mem.bank[0].column[0].u_ram   8.012   106 / 96       96              62            29%         36.7
-u_ch_mem.bank[1].column[0].u_ram   69.518  106 / 96       96              28            42%         29.4
-u_cov_mem.bank[0].column[0].u_ram  8.012   138 / 128      128             29            8%          21.0
-u_cov_mem.bank[0].column[1].u_ram  81.560  98 / 88        88              35            25%         21.4
-u_cov_mem.bank[1].column[0].u_ram  81.560  138 / 128      128             18            39%         22.6
-u_cov_mem.bank[1].column[1].u_ram  8.012   98 / 88        88              22            3%          26.0
-u_delay.u_line_high.u_macro        44.786  60 / 44        0               41            39%         21.3
-u_delay.u_line_low.u_macro         69.518  80 / 64        0               115           43%         20.0
-u_wt_mem.bank[0].column[0].u_ram   8.012   113 / 103      103             300           23%         23.2
-u_wt_mem.bank[1].column[0].u_ram   44.786  113 / 103      103             9             41%         25.7
+u_ch_mem.bank[0].column[0].u_ram   8.012   106 / 96       96              0             21%         33.6
+u_ch_mem.bank[1].column[0].u_ram   69.518  106 / 96       96              0             35%         35.6
+u_cov_mem.bank[0].column[0].u_ram  8.012   138 / 128      128             0             8%          48.0
+u_cov_mem.bank[0].column[1].u_ram  81.560  98 / 88        88              4             25%         23.9
+u_cov_mem.bank[1].column[0].u_ram  81.560  138 / 128      128             1             34%         36.4
+u_cov_mem.bank[1].column[1].u_ram  8.012   98 / 88        88              1             3%          34.1
+u_delay.u_line_high.u_macro        44.786  60 / 44        0               0             34%         25.1
+u_delay.u_line_low.u_macro         69.518  80 / 64        0               0             39%         35.8
+u_wt_mem.bank[0].column[0].u_ram   8.012   113 / 103      103             6             19%         21.3
+u_wt_mem.bank[1].column[0].u_ram   44.786  113 / 103      103             0             36%         31.8
 =================================  ======  =============  ==============  ============  ==========  =======
 
-The cells fill at most 43% of any strip, and every macro input meets its
-hold with at least 20.0 ps to spare. Weight bank 0, whose clock arrives
-20.7 ps after the registers' mean (section 10.4), took the most hold
-buffers. This table counts only the buffers between each input pin and the
-cell that drives it. Section 12 also counts those ahead of that cell's
-logic, which gives 3,852 for the macros.
+The cells fill at most 36% of any strip, and every macro input meets its
+hold with at least 21.3 ps to spare (estimates, from the macros' typical
+view). Since the macros are clocked ahead of their registers (section
+10.4), hardly any input takes a buffer at its pin. This table counts only
+the buffers between each input pin and the cell that drives it. Section 12
+also counts those ahead of that cell's logic, which gives 782 for the
+macros, most of them on the write data of the two weight macros.
 
 10.2 Pins
 ---------
 
-The ports stand on the edges listed below (run R12), in increasing x or y
+The ports stand on the edges listed below (run R16), in increasing x or y
 in um. The layer runs across its edge: M4 on the vertical notch edge, M5
 on the horizontal ones.
 
@@ -616,7 +619,7 @@ The reasons are the following:
 ---------------
 
 Signals route on M2 to M7, M1 holding only the cells' pins and the rails,
-and M8 and M9 carry power. The grid of run R12 is measured below (um). Rails follow every row of
+and M8 and M9 carry power. The grid of run R16 is measured below (um). Rails follow every row of
 cells, so their count is the number of row pairs, and the macro straps are
 those over the macros.
 
@@ -633,7 +636,7 @@ M8     core   horizontal  1.600  8.0    33 / 33
 M9     core   vertical    1.600  8.0    23 / 24
 =====  =====  ==========  =====  =====  ================
 
-The sizes follow from the current. Run R12 draws 54.2 mW at SS, 0.63 V
+The sizes follow from the current. Run R16 draws 54.0 mW at SS, 0.63 V
 (sign-off's power check), so each rail carries 86 mA, 37.7 mW of it in the
 macros. The chip's bumps stand on a 50 um grid for each rail, VSS 25 um
 above VDD, with one VDD bump over the centre of the delay-line pair. Over
@@ -644,16 +647,16 @@ configuration, so a bump carries about 6.6 mA (VDD) or 7.2 mA (VSS).
 - M8 and M9 carry that current from the bumps, so they are wide and close:
   1.6 um (M8 allows at most 2.0 um), every 8 um for each net, so a 16 um
   bump pad covers two straps of its net. The largest current in one
-  grid segment of R12 is 2.9 mA (VDD).
+  grid segment of R16 is 2.9 mA (VDD).
 - The delay-line pair is the densest load, 12.4 mW in 562 um2, against
-  16.5 mW for all the logic in about 25,800 um2. M7 therefore runs at the
+  16.3 mW for all the logic in about 25,800 um2. M7 therefore runs at the
   M6 pitch, 5.5 um, less than the 8.36 um width of a register file, so
   straps of both nets cross each of them (at 10.8 um, run R05 read 3.3%).
   M5 straps every 1.44 um over each macro pick up its M4 rails.
 - M5 and M6 stay narrow (0.12 and 0.29 um at 5.5 um), since signals route
   on them.
 
-The static drop of run R12 is 0.99% of VDD (6.21 mV) and 0.75% of VSS
+The static drop of run R16 is 0.98% of VDD (6.20 mV) and 0.75% of VSS
 (4.73 mV), both at the upper delay-line macro, against the specification's
 2.5% per rail.
 
@@ -662,18 +665,18 @@ The static drop of run R12 is 0.99% of VDD (6.21 mV) and 0.75% of VSS
 
 ``clk`` is a tree of BUFx12, BUFx8 and BUFx4 rooted at a BUFx12 beside its
 pin on the bottom edge, and ``pclk`` a tree of three levels. The levels of
-run R12 are listed below. A level's sinks are those that it drives, and
+run R16 are listed below. A level's sinks are those that it drives, and
 gates are clock gates, which count as a level.
 
 =====  =====  ================================  =====  =============  ==========
 Clock  Level  Buffers                           Gates  Register pins  Macro pins
 =====  =====  ================================  =====  =============  ==========
 clk    1      1 BUFx12                          0      0              0
-clk    2      1 BUFx12                          0      0              0
-clk    3      4 BUFx12                          1      0              0
-clk    4      1 BUFx4, 15 BUFx12, 7 BUFx8       14     0              0
-clk    5      13 BUFx8, 157 BUFx12              138    3866           11
-clk    6      104 BUFx4, 114 BUFx12, 140 BUFx8  1      6415           1
+clk    2      2 BUFx12                          0      0              0
+clk    3      13 BUFx12                         1      0              2
+clk    4      1 BUFx4, 24 BUFx12, 7 BUFx8       14     0              9
+clk    5      13 BUFx8, 149 BUFx12              138    3866           1
+clk    6      104 BUFx4, 113 BUFx12, 140 BUFx8  1      6415           0
 clk    7      12 BUFx8, 7 BUFx12                0      304            0
 pclk   1      1 BUFx12                          0      0              0
 pclk   2      1 BUFx12                          0      0              0
@@ -681,63 +684,140 @@ pclk   3      1 BUFx8, 2 BUFx4, 7 BUFx12        0      175            0
 =====  =====  ================================  =====  =============  ==========
 
 Registers on ``clk`` thus sit 5 to 7 cells from the pin. The SRAM clock
-pins are held off the tree while it is built and are then hung on the
-register tree: each macro gets a BUFx12 of its own beside the leaf buffer
-nearest its clock pins, fed from the net that feeds that leaf. A macro is
-then clocked through as many buffers as the registers around it, never
-through a clock gate, and its 25 fF pins no longer load a level of the
-tree. The macro buffers of run R12 are listed below, with the arrival at
-the macro pin less the mean arrival at the registers (ps, flow extraction).
+pins are held off the tree while it is built, so that the tree builder
+does not give them a tree of their own, and are then clocked as planned
+below.
 
-=====================================  ==============  ======  =====  ===========  =====  =====
-Clock pin                              Buffer          Cell    Level  Distance um  SS     FF
-=====================================  ==============  ======  =====  ===========  =====  =====
-u_ch_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_0  BUFx12  5      47.645       +10.3  +7.2
-u_ch_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_1  BUFx12  5      34.391       +5.5   +3.7
-u_cov_mem.bank[0].column[0].u_ram/clk  clkbuf_macro_2  BUFx12  5      23.129       +4.6   +0.9
-u_cov_mem.bank[0].column[1].u_ram/clk  clkbuf_macro_3  BUFx12  6      16.217       +9.6   +2.3
-u_cov_mem.bank[1].column[0].u_ram/clk  clkbuf_macro_4  BUFx12  5      11.283       +5.4   +4.6
-u_cov_mem.bank[1].column[1].u_ram/clk  clkbuf_macro_5  BUFx12  5      23.865       +11.9  +11.2
-u_delay.u_line_high.u_macro/wclk       clkbuf_macro_6  BUFx12  5      7.173        +27.8  +19.6
-u_delay.u_line_high.u_macro/rclk       clkbuf_macro_6  BUFx12  5      7.029        +27.8  +19.6
-u_delay.u_line_low.u_macro/wclk        clkbuf_macro_7  BUFx12  5      6.309        +18.4  +11.0
-u_delay.u_line_low.u_macro/rclk        clkbuf_macro_7  BUFx12  5      6.387        +19.0  +11.5
-u_wt_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_8  BUFx12  5      48.917       +20.7  +21.2
-u_wt_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_9  BUFx12  5      23.375       +14.8  +14.7
-=====================================  ==============  ======  =====  ===========  =====  =====
+**Macro clock plan.** A macro input must hold its value for 50 ps after
+the macro's clock edge, at both corners, since the macro's one typical
+model is read at both. The register that drives it changes one
+clock-to-output after its own clock, about 28 ps for a SDFHx1 at FF. A
+macro clocked with its registers therefore leaves each input about
+``50 + 8 - 28 = 30`` ps short at FF before on-chip variation and the repair
+margin, and hold buffers must make that up. In R14, whose macros were
+clocked 1 to 28 ps after the registers' mean, the repair put 3,852 buffers
+on the macro inputs, and the worst input (the write data of weight bank 0)
+needed 64 ps (runs, record R15).
 
-The macro clocks arrive 0.9 to 27.8 ps after the registers' mean, which
-adds to the 50 ps of hold at the macro inputs (section 10.1).
+Clocking a macro earlier by ``d`` at FF removes ``d`` from every input's
+need. The paths into the macro pay for it with setup at SS, where the same
+move is about 1.6 times as large (the ratio of the tree's insertion delay
+at SS and FF, 272 against 166 ps). Those paths had at least 218 ps of setup
+slack at SS in R14 without their hold buffers, and the read paths gain what
+the inputs lose, from a read that takes 240 ps (218 ps with the 10% derate)
+against at least 439 ps of slack. The registers that take the read data
+bound the move from the other side. The read data change no sooner than
+196 ps (218 ps less 10%) after the macro's clock at every corner, since the
+model is typical only, while the tree is 1.6 times slower at SS. In run
+R15 channel bank 0 was clocked 116 ps ahead of the registers' mean at SS,
+and its read registers, behind a clock gate, about 60 ps after it, which
+left them ``196 - 176 - 8 - 8 = 4`` ps of hold before OCV. Each macro's arrival is
+therefore set by the hold at its inputs, and bounded by the setup at its
+inputs and by the hold at its read registers.
+
+The clock tree script plans each macro by query, with the tree's timing by
+placement estimates. It first hangs the macro on a BUFx12 of its own beside
+the leaf buffer nearest the macro's clock pins, fed from the net that feeds
+that leaf, and reads the worst hold slack at the macro's inputs at FF. While
+that slack is below the repair margin plus a guard (``7 + 10 = 17`` ps), it
+feeds the macro's buffer from one level higher in the tree, through a tap
+buffer placed beside that level's driver, so that the tree net takes a
+short stub and the long wire to the macro hangs on the tap. A level moves
+the macro about 30 ps earlier at FF. It is not taken if it would leave less
+than 50 ps of setup slack at the macro's inputs at SS, or less than 60 ps of
+hold slack at the registers that take the read data (at SS or FF), or if it
+would clock the macro no earlier, as the top of the tree can do through its
+long wire to a far macro. The tap may stand on the net of the tree's root buffer, but
+not on the clock port's net. The guard covers the change of the macro's
+arrival from placement estimates to the routed layout. The setup floor is
+read before setup repair, which gained about 120 ps on the paths into the
+weight macros in R14, so the repair keeps room to work. The read floor
+covers how far the estimates of the long clock paths that a macro and its
+read registers do not share move before routing. In run R15, built before
+the read floor, the plan's estimate of 54 ps at channel bank 0's read
+registers at SS fell to 7 ps at global route, so the repair there put three
+buffers on each of its 96 read paths. Those 47 ps and the 7 ps margin give
+the floor of 60 ps.
+
+Moving a macro up the tree also lengthens its clock path that the
+registers do not share, so on-chip variation takes back part of the gain.
+That loss is in the queried slack, and it is why a macro on a far branch
+gains less than its insertion delay suggests. The weight macros at the far
+end of the long leg show it: through their long wire they gain about 35 ps
+at two levels up, and the top of the tree would clock them later again. At
+the tree stage their worst inputs stay 29 and 11 ps short of zero hold
+slack, which hold buffers still cover.
+
+The macro buffers of run R16 are listed below, with their depth from the
+clock pin (the tap included) and their distance to the macro's clock pin,
+the arrival at the macro pin less the mean arrival at the registers, and
+the worst hold and setup slack at the macro's inputs after repair (ps, flow
+extraction). The
+slacks rest on the macros' typical view and are estimates, as are the
+macro figures above.
+
+=====================================  ==============  ======  =====  ===========  =====  =====  =============  ==============
+Clock pin                              Buffer          Cell    Level  Distance um  SS     FF     Input hold FF  Input setup SS
+=====================================  ==============  ======  =====  ===========  =====  =====  =============  ==============
+u_ch_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_0  BUFx12  4      47.645       -83.8  -48.1  33.6           290.3
+u_ch_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_1  BUFx12  4      34.391       -74.3  -42.4  35.6           305.1
+u_cov_mem.bank[0].column[0].u_ram/clk  clkbuf_macro_2  BUFx12  4      23.129       -89.5  -54.2  48.0           166.1
+u_cov_mem.bank[0].column[1].u_ram/clk  clkbuf_macro_3  BUFx12  5      16.217       -35.3  -24.2  23.9           191.1
+u_cov_mem.bank[1].column[0].u_ram/clk  clkbuf_macro_4  BUFx12  4      11.283       -81.9  -50.0  36.4           220.8
+u_cov_mem.bank[1].column[1].u_ram/clk  clkbuf_macro_5  BUFx12  4      23.865       -75.3  -44.3  34.1           203.2
+u_delay.u_line_high.u_macro/wclk       clkbuf_macro_6  BUFx12  3      7.173        -86.0  -44.9  25.1           279.0
+u_delay.u_line_high.u_macro/rclk       clkbuf_macro_6  BUFx12  3      7.029        -86.1  -44.9  25.1           279.0
+u_delay.u_line_low.u_macro/wclk        clkbuf_macro_7  BUFx12  4      6.309        -75.3  -47.5  35.8           302.2
+u_delay.u_line_low.u_macro/rclk        clkbuf_macro_7  BUFx12  4      6.387        -74.7  -47.0  35.8           302.2
+u_wt_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_8  BUFx12  4      48.917       -43.9  -17.5  21.3           162.8
+u_wt_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_9  BUFx12  4      23.375       -49.8  -23.5  31.8           175.7
+=====================================  ==============  ======  =====  ===========  =====  =====  =============  ==============
+
+**Scan chain order.** Chain 15 holds every ``pclk`` flop and chains 0 to 14
+the ``clk`` flops, so no chain mixes the clocks, and the shift constraints
+bound the paths between the clocks without a hold check (section 9). The
+chains are stitched by location after the first placement, before the tree
+exists. After the tree is built, the clock tree
+script stitches each chain again in the order of the tree. A chain keeps
+its flops, its clock, its length and its last flop. The tree is walked from its root,
+the branches of each node are taken latest first (by the mean arrival at FF
+of the chain's flops below them), and the flops of one leaf net follow a
+nearest-neighbour path. A shift link then joins two flops of one leaf,
+which meets hold at FF by its own clock-to-output (about 28 ps, against
+6.2 ps of scan-input hold, 8 ps of uncertainty and the 7 ps margin), or
+runs from a later branch to an earlier one wherever the tree allows. At the
+tree stage, the links whose capturing flop is clocked more than 1 ps after
+the launching one fall from 1,252 to 150 (run R16).
 
 The port registers must lie within 30 ps of their mean arrival. The tree
 step gives a buffer of its own to every port register more than 20 ps after
 the mean at SS, and the ECO to every one still more than 30 ps after it. In
-run R12 neither found one (the tree step read a mean of 280.5 ps by
-placement estimates, the ECO 268.4 ps), so no clock driver serves port
-registers alone on ``clk``. The arrivals of run R12 are measured below (ps,
+run R16 neither found one (the tree step read a mean of 287.0 ps by
+placement estimates, the ECO 275.5 ps), so no clock driver serves port
+registers alone on ``clk``. The arrivals of run R16 are measured below (ps,
 flow extraction, macros left out).
 
 =====  ======  =========  ========  =====  ======  ==============  ==========  ================
 Clock  Corner  Registers  Earliest  Mean   Latest  Port registers  Their mean  Farthest from it
 =====  ======  =========  ========  =====  ======  ==============  ==========  ================
-clk    SS      10585      258.5     268.4  282.4   238             273.0       13.3
-clk    FF      10585      152.9     163.4  174.8   238             169.8       12.3
-pclk   SS      175        145.3     150.8  153.2   171             150.8       5.5
-pclk   FF      175        91.5      95.8   98.2    171             95.8        4.3
+clk    SS      10585      264.6     275.6  290.1   238             279.2       14.5
+clk    FF      10585      156.7     167.6  178.9   238             173.4       13.1
+pclk   SS      175        142.5     147.2  148.9   171             147.2       4.7
+pclk   FF      175        89.9      93.5   95.5    171             93.5        3.6
 =====  ======  =========  ========  =====  ======  ==============  ==========  ================
 
-Sign-off's clocks check of run R12, on its own extraction, gives the
+Sign-off's clocks check of run R16, on its own extraction, gives the
 figures below. The port skew is measured from the mean arrival at all of
 the clock's registers, against 5% of the period.
 
 ======================================  ==================  ==================
 Item                                    ``clk``             ``pclk``
 ======================================  ==================  ==================
-Mean arrival at the registers, SS       271.9 ps            152.0 ps
-Mean arrival at the registers, FF       166.4 ps            97.0 ps
-Port skew, SS                           10.5 ps of 44.45    3.4 ps of 200
-Port skew, FF                           11.5 ps of 44.45    2.7 ps of 200
-Clock slew at the registers, TT         25.1 ps of 60       under 25.1 ps
+Mean arrival at the registers, SS       279.9 ps            147.6 ps
+Mean arrival at the registers, FF       171.4 ps            94.2 ps
+Port skew, SS                           14.5 ps of 44.45    2.4 ps of 200
+Port skew, FF                           12.0 ps of 44.45    2.2 ps of 200
+Clock slew at the registers, TT         24.0 ps of 60       under 24.0 ps
 ======================================  ==================  ==================
 
 11 Budgets
@@ -758,8 +838,14 @@ Decision input to register                  889 - 445 - 27 = 417 ps
 Register to FEQ output                      889 - 445 - 27 = 417 ps
 APB input to register, register to output   4,000 - 1,800 - 27 = 2,173 ps
 SRAM read to the register beside the macro  218 ps x 1.10 + wire + setup,
-                                            about 300 ps
+                                            about 300 ps (estimate)
 ==========================================  ===================================
+
+The port budgets count from the mean clock arrival at the registers. The
+constraints take as reference the register nearest that mean, found from
+the propagated arrivals of the tool that reads them (the sign-off command's
+SDC procedure), so the flow and sign-off each time the ports against their
+own extraction.
 
 The accumulator loop (register, 24-bit saturating add, load multiplexer,
 register) and the tone path carry no timing exception.
@@ -796,6 +882,43 @@ no macro power is added on top, and the macros draw at least
 ``8 x 3 + 2 x 2 = 28`` mW. The logic is estimated at about 20 mW. The grid
 feeds every bump over its 16 um pad on wide M8 and M9 straps, aiming at 2%
 of static drop against the 2.5% limit.
+
+11.6 Hold margins
+-----------------
+
+Hold is repaired at FF and SS with the constraints' 8 ps hold uncertainty
+and 5% OCV, to a margin above zero. The flow's repair at the tree stage and
+at global route aims at 7 ps (``HOLD_SLACK_MARGIN``), and the ECO on the
+routed block at 4 ps. The margins come from R14's correlation of the flow's
+hold slack with sign-off's at FF, endpoint by endpoint (runs, record R15):
+
+=============================================  =========  =====  ======
+Change of an endpoint's hold slack at FF       Endpoints  Mean   Least
+=============================================  =========  =====  ======
+Tree stage to routed layout, flow extraction   1,936      +0.29  -3.36
+Global route to routed layout                  1,920      +0.15  -2.89
+Flow extraction to sign-off, under 20 ps       5,738      -0.32  -3.40
+=============================================  =========  =====  ======
+
+The first two rows take the endpoints within 15 ps of the margin at the
+stage that repaired them, which are those that the margin protects. An
+endpoint repaired to the margin at the tree stage can lose 3.4 ps by the
+routed layout and another 3.4 ps to sign-off's extraction, 6.8 ps in all, so
+a margin of 7 ps keeps it at zero or above in sign-off without an ECO. The
+ECO sees the routed wires, so its margin only covers the last row, and
+4 ps does. The ECO's new buffers are routed after its repair, so its rounds
+repeat until every endpoint is back at 4 ps on the routed wires. R14's
+margins of 10 and 3 ps were set before this correlation was measured.
+
+The same readings at SS (run R15, the first layout with these margins) find
+no endpoint within 15 ps of the margin at any stage, and sign-off's worst
+hold slack at SS is 21.9 ps, so FF sets the margins. At FF, run R16, the
+layout of release 1.1, confirms them: endpoints near the margin moved by at
+most -2.7 ps from the tree stage and -2.6 ps from global route, sign-off
+read at most 2.5 ps less than the flow's extraction, and sign-off's worst
+hold slack is +7.9 ps. The lower repair margin takes 3 ps off every path's need, which
+matters for the scan links and the functional paths, whose mean need was 3
+and 5 ps in R14.
 
 12 Sizing
 =========
@@ -840,68 +963,61 @@ Sign-off's size check counts 50,060 cells once the netlist's buffers and
 ties are set aside (run R12). The placed design holds more, because the
 flow adds hold buffers, the clock tree and repair cells, and removes a few
 cells of the netlist. The design is not changed to lower the count, so the
-planned size is corrected to about 50,000 logic cells and about 62,000
-placed cells. The placed cells of R12's routed database after the ECO (the
-layout of runs R07 to R12) are broken down by origin in the following
-table, which ``scripts/cell_breakdown.tcl`` prints from that database and
-the synthesized netlist.
+planned size is corrected to about 50,000 logic cells and about 56,000
+placed cells. The placed cells of R16's routed database after the ECO are
+broken down by origin in the following table, which
+``scripts/cell_breakdown.tcl`` prints from that database and the
+synthesized netlist (``make cell-breakdown``), beside those of R14, the
+layout of release 1.0.
 
-==================================  ======
-Class                                Cells
-==================================  ======
-Synthesized logic                   38,639
-Synthesized flops                   10,760
-Synthesized clock gates                154
-Hold buffers, macro inputs           3,852
-Hold buffers, scan shift paths       2,926
-Hold buffers, functional paths       1,123
-Clock tree buffers                     588
-Repair buffers and inverters         3,201
-Logic rebuilt by timing repair         240
-Port buffers                           298
-Tie cells                              351
-Placed cells                        62,132
-==================================  ======
+==================================  ======  ======
+Class                                R14     R16
+==================================  ======  ======
+Synthesized logic                   38,639  38,533
+Synthesized flops                   10,760  10,760
+Synthesized clock gates                154     154
+Hold buffers, macro inputs           3,852     782
+Hold buffers, scan shift paths       2,926     164
+Hold buffers, functional paths       1,123   1,113
+Clock tree buffers                     588     598
+Repair buffers and inverters         3,201   2,623
+Logic rebuilt by timing repair         240     284
+Port buffers                           298     298
+Tie cells                              351     351
+Placed cells                        62,132  55,660
+==================================  ======  ======
 
-The total is the placed-cell count of sign-off's placement check in run
-R12, which takes every standard cell, ties included, and leaves out the
-5,973 tap and end cap cells, the 97,610 fill and decap cells and the ten
-macros. Of the 50,768 cells of the netlist 49,553 remain, since the flow
-removes the netlist's buffers and ties and its repair steps replace some
-inverters and logic. The flow inserts 12,579 cells, so the placed count
-exceeds the netlist by 11,364.
+The total is the placed-cell count of sign-off's placement check, which
+takes every standard cell, ties included, and leaves out the 5,973 tap and
+end cap cells, the fill and decap cells and the ten macros. Of the 50,768
+cells of the netlist 49,447 remain in R16, since the flow removes the
+netlist's buffers and ties and its repair steps replace some inverters and
+logic.
 
-Hold buffers make up most of the excess. R12's flow logs count 6,194 added
-at the clock tree stage, 1,634 at global route and 73 in the ECO, which
-gives the 7,901 found in the database. Each buffer is classed by the
-endpoints that its output reaches through further buffers and logic. A
-buffer that reaches more than one kind is counted once, as a macro buffer
-if it reaches a macro input and otherwise as a scan buffer if it reaches a
-scan input. Of the hold buffers, 249 reach more than one kind, 231 of them
-a macro input.
+Each hold buffer is classed by the endpoints that its output reaches
+through further buffers and logic. A buffer that reaches more than one kind
+is counted once, as a macro buffer if it reaches a macro input and otherwise
+as a scan buffer if it reaches a scan input. R16's flow logs count 1,305
+hold buffers added at the clock tree stage, 707 at global route and 47 in
+the ECO, 2,059 in all, against R14's 7,901.
 
-The macros account for 3,852 hold buffers. Their model requires 50 ps of
-hold at every input, at both corners, since the one typical model is read
-at both, while a scan flop's own hold at FF is at most 6 ps and negative at
-its D and SI pins (the kit's FF Liberty). Most paths
-into the macros are faster than that at FF, so the difference, with the
-hold uncertainty and the flow's hold margin, is built from buffers. Before
-the repair at the clock tree stage the worst of them, into a weight macro's
-write data, was 63 ps short of the repair's target (R12's flow log).
-
-Scan shift accounts for 2,926 hold buffers. A shift path runs from one
-flop's output straight to the next flop's scan input without logic, so the
-hold uncertainty, the flow's hold margin and any clock skew between
-neighbours in a chain are all covered by buffers. These paths are used only
-with ``scan_en`` at 1, but the hold check at a scan input stands whatever
-``scan_en`` is, so the flow's hold repair covers them in the functional
-constraints too. Functional paths take the remaining 1,123.
-
-The clock tree adds 588 buffers, 578 from the tree builder and one for each
-macro from the clock tree script, and no inverters. The flow's repair steps
-add 3,201 buffers and inverters and 240 cells of rebuilt logic, and port
-buffering adds 298 buffers. The 351 tie cells hold constant inputs, most of
-them on the macros.
+Release 1.0 clocked each macro with the registers around it, stitched the
+scan chains by location alone and repaired hold to margins of 10 and 3 ps.
+The macros' 50 ps of hold then took 3,852 buffers and the skew between
+neighbours in a chain 2,926 (runs, record R15). Release 1.1 clocks the
+macros ahead of their registers and stitches the chains in the order of
+the tree (section 10.4), and takes its margins from the measured
+correlation with sign-off (section 11.6). The macro buffers that remain sit
+mostly at the two weight macros, whose long clock wire from the top of the
+tree gains them only 35 ps (section 10.4). The functional buffers are
+mostly at the FFT and decision inputs, whose hold budget is an external
+delay of 0 ps against the mean clock arrival. With the reference's full OCV
+and no common clock path, those inputs need about 40 ps of delay at FF,
+which the budget sets and the layout cannot remove. Of the 164 scan buffers, 24 sit on
+the paths from the ``scan_in`` pins, whose budget is the same, and the rest
+on 130 links where a chain passes from the earliest leaf of one branch of
+the tree to the latest leaf of the next. Fewer hold buffers also let timing repair add fewer buffers and
+inverters (2,623 against 3,201).
 
 13 Verification
 ===============

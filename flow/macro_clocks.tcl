@@ -1,9 +1,6 @@
 # ============================================================================
 # macro_clocks.tcl : each macro's clock arrival, planned by query
 # ============================================================================
-# Sourced by cts.tcl once every macro has a clock buffer of its own, with
-# the constraints read and the parasitics estimated.
-
 # Worst slack (ps) of the paths to PINS, max or min, at CORNER; a large
 # figure when no path is constrained
 proc worst_slack_to {pins path_delay corner} {

@@ -1,15 +1,8 @@
 # ============================================================================
 # scan_order.tcl : scan chains stitched again in clock-tree order
 # ============================================================================
-# Sourced by cts.tcl once the tree is built, with the constraints read and
-# the parasitics estimated. Each chain keeps its flops, its length and its
-# last flop (chosen at stitching, see scan_stitch.tcl); the others are put
-# in the order of the clock tree: the tree is walked from the root, the
-# branches of each node taken latest first (by the mean arrival at FF of
-# the chain's flops below them), and the flops of one leaf net in a
-# nearest-neighbour path. A shift link then joins two flops of one leaf, or
-# runs from a later branch to an earlier one wherever the tree allows, so
-# that it meets hold by its own clock-to-output.
+# Each chain keeps its flops, its length and its last flop, which the
+# stitching chose so that no chain ends on a synchronizer's first stage.
 
 namespace eval scan_order {}
 
@@ -67,7 +60,10 @@ proc scan_order::nearest_path {flops at} {
     return $order
 }
 
-# FLOPS in clock-tree order, with ARRIVALS by instance name
+# FLOPS in clock-tree order, with ARRIVALS by instance name: the tree is
+# walked from its root, the branches of each node latest first by the mean
+# arrival of the flops below them, so that a link between leaves runs from
+# a later one to an earlier one wherever the tree allows
 proc scan_order::order {flops arrivals} {
     # The tree above the flops: children of every net, flops of every leaf,
     # and the sum and count of arrivals below every net

@@ -35,6 +35,8 @@ R11    819f4c3   1       ECO           62,132      +32.0      0          +8.7   
 R12    e776bee   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
 R13    7f33adc   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r13_handoff
 R14    57006fd   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     release_1_0
+R15    23d156c   1       ECO           56,036      +26.9      0          +7.4       0         n/r       n/r       r15_hold
+R16    c7e6844   1       ECO           55,660      +38.8      0          +7.9       0         200 / 0   9,052     r15_hold
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -54,8 +56,16 @@ the hand-off folder, with the outline as a goal. R14, the release run of
 version 1.0, rebuilt every result in a clean clone with the release bars,
 and gave the same layout.
 
+R15 and R16 repair hold at its causes: the macros are clocked ahead of
+their registers, the scan chains follow the clock tree and the hold margins
+come from measured correlation with sign-off. R15 was stopped after its
+slack check, to add a bound at the macros' read registers, and its DRC
+count was not read. R16 signed off the layout of release 1.1 with
+``--record``. Nine trial layouts before them (T1 to T9, flow figures) are
+listed in their record.
+
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
-wrote, last in R13. A release run (``SIGNOFF_FLAGS=--release``) compares
+wrote, last in R16. A release run (``SIGNOFF_FLAGS=--release``) compares
 its figures with it, within 2% (2% of the period for a slack).
 
 2 Clock at the port registers
@@ -90,11 +100,16 @@ R13    SS      273.0 ps            13.3 ps
 R13    FF      169.8 ps            12.3 ps
 R14    SS      273.0 ps            13.3 ps
 R14    FF      169.8 ps            12.3 ps
+R15    SS      278.4 ps            12.8 ps
+R15    FF      172.5 ps            13.0 ps
+R16    SS      279.2 ps            14.5 ps
+R16    FF      173.4 ps            13.1 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
 clock's registers, so its figures differ: 46.5 ps in R04 and 39.5 ps in
-R05, and 10.5 ps at SS from R07 on, against its 44.45 ps.
+R05, 10.5 ps at SS from R07 to R14, and 14.5 ps in R16, against its
+44.45 ps.
 
 3 Accumulator loop
 ==================
@@ -123,5 +138,7 @@ R11    ECO           +106.1 (extracted)
 R12    ECO           +106.1 (extracted)
 R13    ECO           +106.1 (extracted)
 R14    ECO           +106.1 (extracted)
+R15    ECO           +85.6 (extracted, on trial T8's identical layout)
+R16    ECO           +103.2 (extracted)
 =====  ============  ===============
 
