@@ -15,10 +15,12 @@ FFT block. It is delivered as one hardened level with the files listed
 below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
 from the routed database after the ECO. The dates in the GDS are cleared, so
 every file is the same, byte for byte, when the layout is rebuilt from the
-same commit. The layout is that of runs R07 to R14, each of which signed it
-off. The files of release 1.0 were built and signed off by run R14, the
-release run at commit 57006fd (see the README and the runs table), and
-have the checksums below.
+same commit. The layout is that of runs R16 and R17, each of which signed
+it off. The files of release 1.1 were built and signed off by run R17, the
+release run at commit 33be55b (see the README and the runs table), and
+have the checksums below. Against release 1.0 (run R14, commit 57006fd),
+the layout, timing models, netlist and parasitics are new, the abstract
+and ``func.sdc`` are unchanged, and ``shift.sdc`` differs in one comment.
 
 ======================  =======================================================
 File                    Content
@@ -38,17 +40,17 @@ File                    Content
 ======================  =======================================================
 
 ======================  ================================================================
-File                    SHA-256 (release 1.0, run R14)
+File                    SHA-256 (release 1.1, run R17)
 ======================  ================================================================
-``rodeo_rfc.gds``       3a1929acc012a072dfacad5f5767add94dd6f5b506c28751ea329271925ba8c7
-``rodeo_rfc.def``       ee68ba7346d1e2a431fad0e850529d876eba90faebfaf0c5ce91dc105ad837b6
+``rodeo_rfc.gds``       c9ef85685a440d414099d1e57451a7d65582aa62386423b89f3fc5039bb29229
+``rodeo_rfc.def``       689aef83d55afe6bd65a1bce6027dfd0c7e6737616c7da77dc23af25ae98a1a8
 ``rodeo_rfc.lef``       cc84bdfc6d7f194a6311854e3a3d0059065258604473277a59e9b222340cfd77
-``rodeo_rfc_slow.lib``  d1ee270e0d9348f0631556981868851b439472a306907692c9d4eb344576dd52
-``rodeo_rfc_fast.lib``  3200de8fcdcc0f98817fab6ae05cfc6be640737241483b3be52ea1c7d7531128
-``rodeo_rfc.v``         feb1576d59fdddc0ede1190c0a9776402694f0c326c983baa9b322e0efe4bef1
-``rodeo_rfc.spef``      83a84d08c6989bade6f6487433d2b6227ccb303b8e5ba4d7a205849ff5a8a6ad
+``rodeo_rfc_slow.lib``  910922f39e1190e659effb6bb909f09c314689de6c4125fbe72a56279a6581b8
+``rodeo_rfc_fast.lib``  2112fe3aa9a5a19311485c48b1c94647cab26ef940f3c1aa032c21526e43d96e
+``rodeo_rfc.v``         765e3809f3a7229bafc34f9120204e95bb7e4b65912e9b7561882ce42985f597
+``rodeo_rfc.spef``      c57eb6d9ad232f5cef3a9de9924092efc629645fa3856889bc7632051e0f0233
 ``func.sdc``            f5289aa245cd8e743d0a49e61fcd753ca61ce680347e0f7e8e59b9d69a2572d0
-``shift.sdc``           ee16fbfbf9e84f269bd7d185007d7b2e9bf8d8487060e5a91619ae6c05c0fb05
+``shift.sdc``           dc890f02f22fcf8a91d17eae89e191ba8339099d9298b50d3de49b099a1456d4
 ======================  ================================================================
 
 Sign-off reads the DEF and GDS of this folder, so the layout handed over is
@@ -205,7 +207,11 @@ Chains                             Clock     Flops  ``scan_out``
 The 16 chains hold all 10,760 flops. A full load takes 706 shift cycles,
 7.06 us at 100 MHz. Chains 0 to 14 split the ``clk`` flops into strips
 across the die, in the order of their ``scan_in`` pins along the bottom
-edge.
+edge. Within a chain the flops follow the clock tree (specification,
+section 10.4), so the order of the flops differs from release 1.0, while
+every chain keeps its length, clock and polarity. A test program must take
+the order from the chain listing of the release's build
+(``build/rodeo_rfc/flow/results/scan_chains.txt``) or from the netlist.
 
 4 Timing
 ========
@@ -399,9 +405,9 @@ x / y      0             12.5          25            37.5
 =========  ============  ============  ============  ============
 
 All these runs were made on the layout of run R07, which is the layout of
-R14 (release 1.0). On the layout of release 1.1 the two worst offsets were
-run again: (12.5, 0) gives 2.25% and 2.09%, and (6.25, 0) 2.23% and
-0.81%. Every sampled offset stays under 2.5%. The drop depends mainly on x
+R14 (release 1.0). On the layout of release 1.1 three of the worst offsets
+were run again: (12.5, 0) gives 2.25% and 2.09%, (6.25, 0) 2.23% and
+0.81%, and (12.5, 25) 2.21% and 2.09%. Every sampled offset stays under 2.5%. The drop depends mainly on x
 and is worst at the delay-line macros, where the VDD column nearest to them
 falls over the notch, which the FFT block owns. It varies by up to 0.25%
 with y.

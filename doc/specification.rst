@@ -457,8 +457,8 @@ C       the short leg,                   covariance unit (outer product and accu
 
 The tables of this section that give run R16 are written by
 ``scripts/floorplan_tables.tcl`` (``make floorplan-tables``) from the routed
-database after the ECO of run R16, the layout of release 1.1. In R16 the
-placed cells
+database after the ECO of run R16, the layout of release 1.1, which the
+release run R17 rebuilt byte for byte. In R16 the placed cells
 of each unit lie in the regions as follows (share of the unit's cell area,
 without taps, decaps and fill). The flow's buffers are the clock, hold and
 repair buffers, which belong to no unit.

@@ -356,5 +356,6 @@ Not rerun on this layout: the 19-offset sweep of the bump grid. Three of
 its offsets were run on T9's layout, which R16 rebuilt byte for byte
 (``make ir-offset``). At (12.5, 0) um, the worst offset of the sweep on
 R07's layout (2.26% and 2.10%), the drop is 2.25% of VDD and 2.09% of VSS,
-and at (6.25, 0) um 2.23% and 0.81% (2.24% and 0.81% on R07's layout).
+at (6.25, 0) um 2.23% and 0.81% (2.24% and 0.81% before), and at
+(12.5, 25) um 2.21% and 2.09% (2.22% and 2.10% before).
 

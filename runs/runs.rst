@@ -37,6 +37,7 @@ R13    7f33adc   1       ECO           62,132      +32.0      0          +8.7   
 R14    57006fd   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     release_1_0
 R15    23d156c   1       ECO           56,036      +26.9      0          +7.4       0         n/r       n/r       r15_hold
 R16    c7e6844   1       ECO           55,660      +38.8      0          +7.9       0         200 / 0   9,052     r15_hold
+R17    33be55b   1       ECO           55,660      +38.8      0          +7.9       0         200 / 0   9,052     release_1_1
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -62,7 +63,8 @@ come from measured correlation with sign-off. R15 was stopped after its
 slack check, to add a bound at the macros' read registers, and its DRC
 count was not read. R16 signed off the layout of release 1.1 with
 ``--record``. Nine trial layouts before them (T1 to T9, flow figures) are
-listed in their record.
+listed in their record. R17, the release run of version 1.1, rebuilt every
+result in a clean clone with the release bars, and gave R16's layout.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
 wrote, last in R16. A release run (``SIGNOFF_FLAGS=--release``) compares
@@ -104,12 +106,14 @@ R15    SS      278.4 ps            12.8 ps
 R15    FF      172.5 ps            13.0 ps
 R16    SS      279.2 ps            14.5 ps
 R16    FF      173.4 ps            13.1 ps
+R17    SS      279.2 ps            14.5 ps
+R17    FF      173.4 ps            13.1 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
 clock's registers, so its figures differ: 46.5 ps in R04 and 39.5 ps in
 R05, 10.5 ps at SS from R07 to R14, and 14.5 ps in R16, against its
-44.45 ps.
+44.45 ps (R17 the same).
 
 3 Accumulator loop
 ==================
@@ -140,5 +144,6 @@ R13    ECO           +106.1 (extracted)
 R14    ECO           +106.1 (extracted)
 R15    ECO           +85.6 (extracted, on trial T8's identical layout)
 R16    ECO           +103.2 (extracted)
+R17    ECO           +103.2 (extracted)
 =====  ============  ===============
 

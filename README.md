@@ -10,9 +10,9 @@ refreshes the group's weights by Cholesky factorization. The block is
 hardened flat in ASAP7 as an L-shaped level, `rodeo_rfc`, at 1.125 GHz,
 with ten SRAM macros.
 
-![Routed layout of run R16, cells coloured by unit](doc/images/layout.png)
+![Routed layout of run R17, cells coloured by unit](doc/images/layout.png)
 
-The picture is the routed layout of run R16 (commit c7e6844), drawn by
+The picture is the routed layout of run R17 (commit 33be55b), drawn by
 `make picture` with the supply straps above M4 hidden. Macros are pale
 green. The weight unit (green) sits at the weight macros in the far end of
 the long leg, the delay line's logic (yellow) beside its register files on
@@ -23,21 +23,24 @@ fills the notch at the upper right (black).
 
 ## Status
 
-This is **release 1.1**, and the block is **signed off**. Run R16,
-`make signoff` at commit c7e6844 with the locked limits compared, rebuilt
-every result from the sources and ended with `SIGNOFF PASS rodeo_rfc: 28
-passed`, and the project's nine own checks passed in the same run
-([runs/r15_hold.rst](runs/r15_hold.rst)). Its figures are recorded in
-`runs/signoff.csv` for the release run. Sign-off read the layout from the
-hand-off folder, whose views are listed in the integration notes
-([doc/integration.rst](doc/integration.rst)). The RTL is frozen at commit
+This is **release 1.1**, made at commit 33be55b (tag `v1.1`), and the
+block is **signed off**. The release run R17, `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of 33be55b with an empty build
+folder and the locked limits compared, rebuilt every result from the
+sources and ended with `SIGNOFF PASS rodeo_rfc: 29 passed`, its figures
+within the record of run R16, and the project's nine own checks passed in
+the same run ([runs/release_1_1.rst](runs/release_1_1.rst)). Sign-off read
+the layout from the hand-off folder, whose views and checksums are listed
+in the integration notes ([doc/integration.rst](doc/integration.rst)).
+Later commits change documents only. The RTL is frozen at commit
 ef0f2c9. Nothing fails, and the items below stay open as notes of what was
 checked and as limits of the design.
 
 Release 1.0 (commit 57006fd, tag `v1.0`, run R14) placed 7,901 hold
 buffers, 12.7% of its cells. Release 1.1 changes the layout only, at the
 same RTL, outline, limits and constraints, and removes most of them at
-their causes (specification, sections 10.4, 11.6 and 12):
+their causes (specification, sections 10.4, 11.6 and 12; the diagnosis,
+trials and runs in [runs/r15_hold.rst](runs/r15_hold.rst)):
 
 - Each macro is clocked ahead of its registers, from a higher level of the
   clock tree through a tap buffer, by what its inputs' 50 ps of hold needs,
@@ -51,7 +54,7 @@ their causes (specification, sections 10.4, 11.6 and 12):
 - The shift constraints' comment on the tester's strobe now states it
   exactly.
 
-| Figure | R14, release 1.0 | R16, release 1.1 |
+| Figure | R14, release 1.0 | R17, release 1.1 |
 |---|---|---|
 | Hold buffers | 7,901 | 2,059 |
 | at macro inputs, scan paths, functional paths | 3,852, 2,926, 1,123 | 782, 164, 1,113 |
@@ -60,11 +63,11 @@ their causes (specification, sections 10.4, 11.6 and 12):
 | of which standard cells | 16.5 mW | 16.3 mW |
 | Setup at SS, hold at FF | +32.0 ps, +8.7 ps | +38.8 ps, +7.9 ps |
 
-The targets of the specification and the results of run R16 are listed
+The targets of the specification and the results of run R17 are listed
 below. Figures are from sign-off's own extraction unless marked as an own
 check.
 
-| Target | Specification | R16 (c7e6844) |
+| Target | Specification | R17 (33be55b) |
 |---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +38.8 ps |
 | Hold at FF | 8 ps uncertainty | +7.9 ps |
@@ -106,12 +109,15 @@ What passes with notes, and what stays open:
 - Static drop was signed off for one bump alignment. Nineteen other
   offsets, run on the layout of release 1.0, stayed under 2.5%, worst
   2.26% of VDD (integration notes, section 6). On the layout of release
-  1.1 only the two worst of them were run again, 2.25% and 2.23% of VDD.
+  1.1 only three of the worst were run again, at most 2.25% of VDD.
 - The two weight macros, far from the top of the clock tree, keep hold
   buffers at their write data (specification, section 10.4), and the FFT
   and decision inputs keep theirs, which their hold budget sets.
+- The order of the flops within each scan chain differs from release 1.0.
+  The hand-off folder holds no chain listing; the order is in the routed
+  netlist and in the build's listing (integration notes, section 3).
 - The router reports 200 markers of 2 nm where the FFT pins end on the
-  notch edge (runs R04 to R16), which sign-off's routing and DRC checks do
+  notch edge (runs R04 to R17), which sign-off's routing and DRC checks do
   not count.
 - A limit of the design, which no check fails on: more than seven
   consecutive lost decisions in an unbroken run of tones also drop later
@@ -139,7 +145,7 @@ rebuilds every result from the sources to the hand-off views, runs the
 whole sign-off with `--record`, and then the project's own checks. A
 release run sets `SIGNOFF_FLAGS=--release`, which compares the figures with
 `runs/signoff.csv` and allows no pending item. From an empty build folder
-it takes 50 minutes to an hour (R16 took 52 minutes).
+it takes 45 minutes to an hour (R16 took 52 minutes, R17 44).
 Stages are redone only when their inputs' content changes. The other make
 targets are listed below.
 
