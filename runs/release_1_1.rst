@@ -140,3 +140,7 @@ offsets on R07's layout; three of the worst were run again on this layout,
 record R15 and R16), the DRC windows of seeds 1 to 4 (run on R08's layout)
 and the mutant draws of seeds 1 and 2 (run on R11's design, whose RTL and
 testbench have not changed since).
+
+The landing checks (``.ci/run`` with an empty home folder) then passed in a
+clean clone of commit c474d1e beside the locked limits, with the lock
+compared: 7 passed and 0 failed, in 20 minutes.

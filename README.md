@@ -63,6 +63,11 @@ trials and runs in [runs/r15_hold.rst](runs/r15_hold.rst)):
 | of which standard cells | 16.5 mW | 16.3 mW |
 | Setup at SS, hold at FF | +32.0 ps, +8.7 ps | +38.8 ps, +7.9 ps |
 
+The hold buffers are counted by `make cell-breakdown` on R16's routed
+database, whose DEF and netlist R17 rebuilt byte for byte. Power falls by
+less than the buffers' share of the area suggests, since a hold buffer
+toggles only with its data.
+
 The targets of the specification and the results of run R17 are listed
 below. Figures are from sign-off's own extraction unless marked as an own
 check.
