@@ -90,11 +90,11 @@ quadrant, 94.608 by 132.3 um, is left out (specification, section 12). The
 FFT block fills that notch and abuts its vertical edge at x = 94.608 um,
 where the FFT pins stand. Nothing of the block lies inside the notch, and
 the abstract's obstructions are cut to the L (section 1). All 1,160 shapes
-of the abstract lie within 10 nm of the L. Each FFT pin and its wire end exactly
-on the notch edge, so the FFT block's M4 pins must meet them there at the
-same heights. The notch's horizontal edge carries no pins.
-The FEQ and decision pins stand on the top edge of the long leg, and APB,
-clocks, resets and scan on the bottom edge.
+of the abstract lie within 10 nm of the L. Each FFT pin and its wire end
+exactly on the notch edge, so the FFT block's M4 pins must meet them there
+at the same heights. The notch's horizontal edge carries no pins. The FEQ
+and decision pins stand on the top edge of the long leg, and APB, clocks,
+resets and scan on the bottom edge.
 
 The signal pins are listed in the following table, by edge, from the routed
 DEF of R16 (``scripts/port_edges.py``). Positions are pin centres along the
@@ -134,11 +134,11 @@ Port                  Pins  Edge             Layer  Position (um)         Order
 ====================  ====  ===============  =====  ====================  ==============================
 
 The supply pins are the M9 straps, 1.6 um wide, which alternate between VDD
-and VSS every 4 um and run the length of each leg. The chip's bumps land on them
-(section 6). The abstract also carries, as pins of the same nets, the ends
-of the M1 and M2 rails and of the M5, M6 and M8 straps where they meet the
-edges of the L. The pin shapes of each layer in the routed DEF of R16 are
-counted below (``scripts/port_edges.py``).
+and VSS every 4 um and run the length of each leg. The chip's bumps land on
+them (section 6). The abstract also carries, as pins of the same nets, the
+ends of the M1 and M2 rails and of the M5, M6 and M8 straps where they meet
+the edges of the L. The pin shapes of each layer in the routed DEF of R16
+are counted below (``scripts/port_edges.py``).
 
 =======  ===  ===  ==  ==  ==  ==
 Net      M1   M2   M5  M6  M8  M9
@@ -192,9 +192,9 @@ needs every output valid 3 ns before the next edge (``shift.sdc``).
 files hold them constant, so the tester must let a change of ``scan_en``
 settle for a whole shift cycle before the next edge. No chain mixes the
 clocks. Each scan flop passes its scan input to an inverted output, so a
-chain of odd length inverts. The chains of the R16 layout are listed below, from the
-flow's chain listing, with the polarity traced through the routed netlist
-by ``scripts/scan_trace.py``.
+chain of odd length inverts. The chains of the R16 layout are listed below,
+from the flow's chain listing, with the polarity traced through the routed
+netlist by ``scripts/scan_trace.py``.
 
 =================================  ========  =====  ==================
 Chains                             Clock     Flops  ``scan_out``
@@ -406,13 +406,13 @@ x / y      0             12.5          25            37.5
 
 All these runs were made on the layout of run R07, which is the layout of
 R14 (release 1.0). On the layout of release 1.1 three of the worst offsets
-were run again: (12.5, 0) gives 2.25% and 2.09%, (6.25, 0) 2.23% and
-0.81%, and (12.5, 25) 2.21% and 2.09%. Every sampled offset stays under 2.5%. The drop depends mainly on x
-and is worst at the delay-line macros, where the VDD column nearest to them
-falls over the notch, which the FFT block owns. It varies by up to 0.25%
-with y.
-The grid was sampled every 12.5 um, and every 6.25 um in x where the drop
-peaks. The drop between samples was not computed.
+were run again: (12.5, 0) gives 2.25% and 2.09%, (6.25, 0) 2.23% and 0.81%,
+and (12.5, 25) 2.21% and 2.09%. Every sampled offset stays under 2.5%. The
+drop depends mainly on x and is worst at the delay-line macros, where the
+VDD column nearest to them falls over the notch, which the FFT block owns.
+It varies by up to 0.25% with y. The grid was sampled every 12.5 um, and
+every 6.25 um in x where the drop peaks. The drop between samples was not
+computed.
 
 Any offset and either orientation on the 50 um bump grid may therefore be
 used with this bump pattern, with the chip's share taken from the worst

@@ -619,9 +619,9 @@ The reasons are the following:
 ---------------
 
 Signals route on M2 to M7, M1 holding only the cells' pins and the rails,
-and M8 and M9 carry power. The grid of run R16 is measured below (um). Rails follow every row of
-cells, so their count is the number of row pairs, and the macro straps are
-those over the macros.
+and M8 and M9 carry power. The grid of run R16 is measured below (um). Rails
+follow every row of cells, so their count is the number of row pairs, and
+the macro straps are those over the macros.
 
 =====  =====  ==========  =====  =====  ================
 Layer  Where  Direction   Width  Pitch  Straps VDD / VSS
@@ -688,31 +688,31 @@ pins are held off the tree while it is built, so that the tree builder
 does not give them a tree of their own, and are then clocked as planned
 below.
 
-**Macro clock plan.** A macro input must hold its value for 50 ps after
-the macro's clock edge, at both corners, since the macro's one typical
-model is read at both. The register that drives it changes one
-clock-to-output after its own clock, about 28 ps for a SDFHx1 at FF. A
-macro clocked with its registers therefore leaves each input about
-``50 + 8 - 28 = 30`` ps short at FF before on-chip variation and the repair
-margin, and hold buffers must make that up. In R14, whose macros were
-clocked 1 to 28 ps after the registers' mean, the repair put 3,852 buffers
-on the macro inputs, and the worst input (the write data of weight bank 0)
-needed 64 ps (runs, record R15).
+**Macro clock plan.** A macro input must hold its value for 50 ps after the
+macro's clock edge, at both corners, since the macro's one typical model is
+read at both. The register that drives it changes one clock-to-output after
+its own clock, about 28 ps for a SDFHx1 at FF. A macro clocked with its
+registers therefore leaves each input about ``50 + 8 - 28 = 30`` ps short at
+FF before on-chip variation and the repair margin, and hold buffers must
+make that up. In R14, whose macros were clocked 1 to 28 ps after the
+registers' mean, the repair put 3,852 buffers on the macro inputs, and the
+worst input (the write data of weight bank 0) needed 64 ps (runs, record of
+R15 and R16).
 
 Clocking a macro earlier by ``d`` at FF removes ``d`` from every input's
 need. The paths into the macro pay for it with setup at SS, where the same
-move is about 1.6 times as large (the ratio of the tree's insertion delay
-at SS and FF, 272 against 166 ps). Those paths had at least 218 ps of setup
+move is about 1.6 times as large (the ratio of the tree's insertion delay at
+SS and FF, 272 against 166 ps). Those paths had at least 218 ps of setup
 slack at SS in R14 without their hold buffers, and the read paths gain what
 the inputs lose, from a read that takes 240 ps (218 ps with the 10% derate)
 against at least 439 ps of slack. The registers that take the read data
-bound the move from the other side. The read data change no sooner than
-196 ps (218 ps less 10%) after the macro's clock at every corner, since the
-model is typical only, while the tree is 1.6 times slower at SS. In run
-R15 channel bank 0 was clocked 116 ps ahead of the registers' mean at SS,
-and its read registers, behind a clock gate, about 60 ps after it, which
-left them ``196 - 176 - 8 - 8 = 4`` ps of hold before OCV. Each macro's arrival is
-therefore set by the hold at its inputs, and bounded by the setup at its
+bound the move from the other side. The read data change no sooner than 196
+ps (218 ps less 10%) after the macro's clock at every corner, since the
+model is typical only, while the tree is 1.6 times slower at SS. In run R15
+channel bank 0 was clocked 116 ps ahead of the registers' mean at SS, and
+its read registers, behind a clock gate, about 60 ps after it, which left
+them ``196 - 176 - 8 - 8 = 4`` ps of hold before OCV. Each macro's arrival
+is therefore set by the hold at its inputs, and bounded by the setup at its
 inputs and by the hold at its read registers.
 
 The clock tree script plans each macro by query, with the tree's timing by
@@ -721,14 +721,14 @@ the leaf buffer nearest the macro's clock pins, fed from the net that feeds
 that leaf, and reads the worst hold slack at the macro's inputs at FF. While
 that slack is below the repair margin plus a guard (``7 + 10 = 17`` ps), it
 feeds the macro's buffer from one level higher in the tree, through a tap
-buffer placed beside that level's driver, so that the tree net takes a
-short stub and the long wire to the macro hangs on the tap. A level moves
-the macro about 30 ps earlier at FF. It is not taken if it would leave less
-than 50 ps of setup slack at the macro's inputs at SS, or less than 60 ps of
-hold slack at the registers that take the read data (at SS or FF), or if it
-would clock the macro no earlier, as the top of the tree can do through its
-long wire to a far macro. The tap may stand on the net of the tree's root buffer, but
-not on the clock port's net. The guard covers the change of the macro's
+buffer placed beside that level's driver, so that the tree net takes a short
+stub and the long wire to the macro hangs on the tap. A level moves the
+macro about 30 ps earlier at FF. It is not taken if it would leave less than
+50 ps of setup slack at the macro's inputs at SS, or less than 60 ps of hold
+slack at the registers that take the read data (at SS or FF), or if it would
+clock the macro no earlier, as the top of the tree can do through its long
+wire to a far macro. The tap may stand on the net of the tree's root buffer,
+but not on the clock port's net. The guard covers the change of the macro's
 arrival from placement estimates to the routed layout. The setup floor is
 read before setup repair, which gained about 120 ps on the paths into the
 weight macros in R14, so the repair keeps room to work. The read floor
@@ -777,17 +777,17 @@ u_wt_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_9  BUFx12  4      23.375    
 the ``clk`` flops, so no chain mixes the clocks, and the shift constraints
 bound the paths between the clocks without a hold check (section 9). The
 chains are stitched by location after the first placement, before the tree
-exists. After the tree is built, the clock tree
-script stitches each chain again in the order of the tree. A chain keeps
-its flops, its clock, its length and its last flop. The tree is walked from its root,
-the branches of each node are taken latest first (by the mean arrival at FF
-of the chain's flops below them), and the flops of one leaf net follow a
-nearest-neighbour path. A shift link then joins two flops of one leaf,
-which meets hold at FF by its own clock-to-output (about 28 ps, against
-6.2 ps of scan-input hold, 8 ps of uncertainty and the 7 ps margin), or
-runs from a later branch to an earlier one wherever the tree allows. At the
-tree stage, the links whose capturing flop is clocked more than 1 ps after
-the launching one fall from 1,252 to 150 (run R16).
+exists. After the tree is built, the clock tree script stitches each chain
+again in the order of the tree. A chain keeps its flops, its clock, its
+length and its last flop. The tree is walked from its root, the branches of
+each node are taken latest first (by the mean arrival at FF of the chain's
+flops below them), and the flops of one leaf net follow a nearest-neighbour
+path. A shift link then joins two flops of one leaf, which meets hold at FF
+by its own clock-to-output (about 28 ps, against 6.2 ps of scan-input hold,
+8 ps of uncertainty and the 7 ps margin), or runs from a later branch to an
+earlier one wherever the tree allows. At the tree stage, the links whose
+capturing flop is clocked more than 1 ps after the launching one fall from
+1,252 to 150 (run R16).
 
 The port registers must lie within 30 ps of their mean arrival. The tree
 step gives a buffer of its own to every port register more than 20 ps after
@@ -890,7 +890,8 @@ Hold is repaired at FF and SS with the constraints' 8 ps hold uncertainty
 and 5% OCV, to a margin above zero. The flow's repair at the tree stage and
 at global route aims at 7 ps (``HOLD_SLACK_MARGIN``), and the ECO on the
 routed block at 4 ps. The margins come from R14's correlation of the flow's
-hold slack with sign-off's at FF, endpoint by endpoint (runs, record R15):
+hold slack with sign-off's at FF, endpoint by endpoint (runs, record of R15
+and R16):
 
 =============================================  =========  =====  ======
 Change of an endpoint's hold slack at FF       Endpoints  Mean   Least
@@ -908,7 +909,10 @@ a margin of 7 ps keeps it at zero or above in sign-off without an ECO. The
 ECO sees the routed wires, so its margin only covers the last row, and
 4 ps does. The ECO's new buffers are routed after its repair, so its rounds
 repeat until every endpoint is back at 4 ps on the routed wires. R14's
-margins of 10 and 3 ps were set before this correlation was measured.
+margins of 10 and 3 ps were set before this correlation was measured. The
+lower repair margin takes 3 ps off every path's need, which matters for the
+scan links and the functional paths, whose mean need was 3 and 5 ps in
+R14.
 
 The same readings at SS (run R15, the first layout with these margins) find
 no endpoint within 15 ps of the margin at any stage, and sign-off's worst
@@ -916,9 +920,7 @@ hold slack at SS is 21.9 ps, so FF sets the margins. At FF, run R16, the
 layout of release 1.1, confirms them: endpoints near the margin moved by at
 most -2.7 ps from the tree stage and -2.6 ps from global route, sign-off
 read at most 2.5 ps less than the flow's extraction, and sign-off's worst
-hold slack is +7.9 ps. The lower repair margin takes 3 ps off every path's need, which
-matters for the scan links and the functional paths, whose mean need was 3
-and 5 ps in R14.
+hold slack is +7.9 ps.
 
 12 Sizing
 =========
@@ -1004,20 +1006,20 @@ the ECO, 2,059 in all, against R14's 7,901.
 Release 1.0 clocked each macro with the registers around it, stitched the
 scan chains by location alone and repaired hold to margins of 10 and 3 ps.
 The macros' 50 ps of hold then took 3,852 buffers and the skew between
-neighbours in a chain 2,926 (runs, record R15). Release 1.1 clocks the
-macros ahead of their registers and stitches the chains in the order of
-the tree (section 10.4), and takes its margins from the measured
+neighbours in a chain 2,926 (runs, record of R15 and R16). Release 1.1
+clocks the macros ahead of their registers and stitches the chains in the
+order of the tree (section 10.4), and takes its margins from the measured
 correlation with sign-off (section 11.6). The macro buffers that remain sit
 mostly at the two weight macros, whose long clock wire from the top of the
-tree gains them only 35 ps (section 10.4). The functional buffers are
-mostly at the FFT and decision inputs, whose hold budget is an external
-delay of 0 ps against the mean clock arrival. With the reference's full OCV
-and no common clock path, those inputs need about 40 ps of delay at FF,
-which the budget sets and the layout cannot remove. Of the 164 scan buffers, 24 sit on
+tree gains them only 35 ps (section 10.4). The functional buffers are mostly
+at the FFT and decision inputs, whose hold budget is an external delay of 0
+ps against the mean clock arrival. With the reference's full OCV and no
+common clock path, those inputs need about 40 ps of delay at FF, which the
+budget sets and the layout cannot remove. Of the 164 scan buffers, 24 sit on
 the paths from the ``scan_in`` pins, whose budget is the same, and the rest
 on 130 links where a chain passes from the earliest leaf of one branch of
-the tree to the latest leaf of the next. Fewer hold buffers also let timing repair add fewer buffers and
-inverters (2,623 against 3,201).
+the tree to the latest leaf of the next. Fewer hold buffers also let timing
+repair add fewer buffers and inverters (2,623 against 3,201).
 
 13 Verification
 ===============

@@ -235,18 +235,19 @@ net takes a short stub and the long wire hangs on the tap, and kept the
 macro's buffer beside the macro: the tree's insertion came back to within
 6 ps of R14's and the buffers fell to 2,110.
 
-The weight macros stand at the far end of the long leg, 200 um and more
-from the top of the tree, and their worst inputs stayed 11 and 29 ps
-short of zero hold slack at the tree stage. T6 put repeaters along the tap's wire, and T7 let the tap stand on
-the root buffer's net. Both clocked the weight macros later than T5 (23 ps
-earlier than at their leaf, against 35), since each stage or the longer wire
-costs more than the level gains. T8 therefore takes a level only if it
-clocks the macro earlier: two macros near the root (channel bank 0 and the
-upper delay-line macro) then move one level more, and the weight macros stay
-at two levels up. T8's functional class took 260 buffers more than T5's and
-its flow setup slack is 8 ps lower, on paths away from the two macros that
-moved. That difference was not traced further. Both layouts lie far below
-the target of 3,950, and sign-off's slack check passed on T8.
+The weight macros stand at the far end of the long leg, 200 um and more from
+the top of the tree, and their worst inputs stayed 11 and 29 ps short of
+zero hold slack at the tree stage. T6 put repeaters along the tap's wire,
+and T7 let the tap stand on the root buffer's net. Both clocked the weight
+macros later than T5 (23 ps earlier than at their leaf, against 35), since
+each stage or the longer wire costs more than the level gains. T8 therefore
+takes a level only if it clocks the macro earlier: two macros near the root
+(channel bank 0 and the upper delay-line macro) then move one level more,
+and the weight macros stay at two levels up. T8's functional class took 260
+buffers more than T5's and its flow setup slack is 8 ps lower, on paths away
+from the two macros that moved. That difference was not traced further. Both
+layouts lie far below the target of 3,950, and sign-off's slack check passed
+on T8.
 
 T3 to T8 ran one after another in one build folder, and each was started
 once the previous trial's tree stage had been read, so a trial's later
