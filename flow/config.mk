@@ -88,10 +88,11 @@ export MIN_ROUTING_LAYER       = M2
 export MIN_CLK_ROUTING_LAYER   = M4
 export MAX_ROUTING_LAYER       = M7
 
-# The hold margin of the flow's repair, and the macro clock plan's guard,
-# setup floor and read-hold floor (ps); the specification, section 10.4,
-# derives them.
+# The hold margins of the flow's repair and of the ECO, and the macro clock
+# plan's guard, setup floor and read-hold floor (ps); the specification,
+# sections 10.4 and 11.6, derives them.
 export HOLD_SLACK_MARGIN       = 7
+export RFC_ECO_HOLD_MARGIN     = 4
 export RFC_MACRO_HOLD_GUARD    = 10
 export RFC_MACRO_SETUP_FLOOR   = 50
 export RFC_MACRO_READ_FLOOR    = 60

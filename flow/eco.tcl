@@ -154,7 +154,7 @@ remove_fillers
 # hold the clock slew limit. Hold is then repaired on the extracted wires,
 # with a margin for the gap between this extraction and sign-off's
 # (specification, section 11.6).
-set hold_margin 4.0
+set hold_margin $::env(RFC_ECO_HOLD_MARGIN)
 set late [late_port_registers $port_clock_pins 30.0]
 eco_round 1 {
     clock_registers_earlier $late clkbuf_port

@@ -25,24 +25,16 @@ proc worst_hold_from {pins} {
     return $worst
 }
 
-# Clock arrival (ps) at a macro's clock pins at FF, midway between early and
-# late, with the clock's name in the report
+# Latest clock arrival (ps) at a macro's clock pins at FF
 proc macro_clock_arrival {pins} {
     set worst ""
     foreach pin $pins {
-        with_output_to_variable report [list report_arrival -scene fast -digits 3 $pin]
-        if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-            set arrival [expr {($early + $late) / 2.0}]
-            if {$worst eq "" || $arrival > $worst} {
-                set worst $arrival
-            }
+        set arrival [clock_arrival $pin fast {\S+}]
+        if {$arrival ne "" && ($worst eq "" || $arrival > $worst)} {
+            set worst $arrival
         }
     }
     return $worst
-}
-
-proc center {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Feed BUFFER from the tree net NET through a tap buffer TAP beside the
@@ -51,7 +43,7 @@ proc center {box} {
 proc tap_tree_net {buffer tap net} {
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect $net
-    $tap setLocation {*}[center [[[$net getFirstOutput] getInst] getBBox]]
+    $tap setLocation {*}[box_center [[[$net getFirstOutput] getInst] getBBox]]
     set input [$buffer findITerm A]
     if {[$input getNet] ne [[$tap findITerm Y] getNet]} {
         $input disconnect

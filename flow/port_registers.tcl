@@ -3,13 +3,18 @@
 # ============================================================================
 
 # Clock arrival at a register pin, midway between early and late, as
-# sign-off takes it
-proc clock_arrival {pin corner} {
+# sign-off takes it; CLOCK is a clock name or a pattern such as \S+
+proc clock_arrival {pin corner {clock clk}} {
     with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
         return ""
     }
     expr {($early + $late) / 2.0}
+}
+
+# Centre of a box in database units
+proc box_center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Clock pins of the registers that take an input or drive an output

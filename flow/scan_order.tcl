@@ -21,17 +21,16 @@ proc scan_order::clock_path {inst} {
 proc scan_order::arrivals {} {
     set arrivals [dict create]
     foreach pin [all_registers -clock_pins] {
-        with_output_to_variable report [list report_arrival -scene fast -digits 3 $pin]
-        if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-            dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr {($early + $late) / 2.0}]
+        set arrival [clock_arrival $pin fast {\S+}]
+        if {$arrival ne ""} {
+            dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $arrival
         }
     }
     return $arrivals
 }
 
 proc scan_order::location {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    box_center [$inst getBBox]
 }
 
 # FLOPS in a nearest-neighbour path, starting nearest to AT (x y)

@@ -29,6 +29,7 @@ if {[info exists ::env(FLOORPLAN_RST)] && $::env(FLOORPLAN_RST) ne ""} {
 set project [file normalize [file join [file dirname [info script]] ..]]
 source [file join $project flow outline.tcl]
 source [file join $project flow port_registers.tcl]
+source [file join $project flow macro_clocks.tcl]
 
 # ----------------------------------------------------------------------------
 # Flow settings
@@ -618,17 +619,10 @@ rst_table "The clock trees have the levels listed in the following table. A leve
 # ----------------------------------------------------------------------------
 # Arrivals of the rising clock edge are midway between early and late, in
 # ps, as sign-off takes them.
-proc edge_arrival {pin corner clock_name} {
-    with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
-        return ""
-    }
-    expr {($early + $late) / 2.0}
-}
 proc arrivals {pins corner clock_name} {
     set values {}
     foreach pin $pins {
-        set arrival [edge_arrival $pin $corner $clock_name]
+        set arrival [clock_arrival $pin $corner $clock_name]
         if {$arrival ne ""} {
             lappend values $arrival
         }
@@ -700,15 +694,15 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [[$a getIns
     set row [list "[string map {\\ ""} [$macro getName]]/[[$iterm getMTerm] getName]" [$driver getName] \
         [regsub {_ASAP7_75t_\w+$} [[$driver getMaster] getName] {}] $level [um $distance]]
     foreach corner {slow fast} {
-        lappend row [format %+.1f [expr {[edge_arrival $pin $corner clk] - [dict get $mean_arrival clk $corner]}]]
+        lappend row [format %+.1f [expr {[clock_arrival $pin $corner clk] - [dict get $mean_arrival clk $corner]}]]
     }
     set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && !is_clock"]
     foreach {path_delay corner} {min fast max slow} {
-        set ends [find_timing_paths -to $inputs -path_delay $path_delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} {
+        set slack [worst_slack_to $inputs $path_delay $corner]
+        if {$slack >= 1e6} {
             fail "no timed input of [get_full_name $pin]"
         }
-        lappend row [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]]
+        lappend row [format %.1f $slack]
     }
     lappend rows $row
 }
