@@ -35,7 +35,16 @@ R11    819f4c3   1       ECO           62,132      +32.0      0          +8.7   
 R12    e776bee   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r08_repeat
 R13    7f33adc   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     r13_handoff
 R14    57006fd   1       ECO           62,132      +32.0      0          +8.7       0         200 / 0   9,551     release_1_0
-R15    23d156c   1       ECO           56,036      +26.9      0          +7.4       0         n/r       n/r       r15_hold
+T1     n/c       1       ECO           56,124      +27.5      0          +7.9       n/r       n/r       n/r       r15_hold
+T2     n/c       1       ECO           56,121      +33.0      0          +9.7       n/r       n/r       n/r       r15_hold
+T3     n/c       1       tree          n/r         n/r        n/r        n/r        n/a       n/a       n/r       r15_hold
+T4     n/c       1       tree          n/r         n/r        n/r        n/r        n/a       n/a       n/r       r15_hold
+T5     n/c       1       ECO           55,837      +27.2      0          +7.3       n/r       n/r       n/r       r15_hold
+T6     n/c       1       tree          n/r         n/r        n/r        n/r        n/a       n/a       n/r       r15_hold
+T7     n/c       1       tree          n/r         n/r        n/r        n/r        n/a       n/a       n/r       r15_hold
+T8     n/c       1       ECO           56,036      +26.9      0          +7.4       n/r       n/r       n/r       r15_hold
+T9     n/c       1       ECO           55,660      +29.3      0          +8.0       n/r       n/r       n/r       r15_hold
+R15    23d156c   1       ECO           56,036      +26.9      0          +7.4       n/r       n/r       n/r       r15_hold
 R16    c7e6844   1       ECO           55,660      +38.8      0          +7.9       0         200 / 0   9,052     r15_hold
 R17    33be55b   1       ECO           55,660      +38.8      0          +7.9       0         200 / 0   9,052     release_1_1
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
@@ -62,8 +71,12 @@ their registers, the scan chains follow the clock tree and the hold margins
 come from measured correlation with sign-off. R15 was stopped after its
 slack check, to add a bound at the macros' read registers, and its DRC
 count was not read. R16 signed off the layout of release 1.1 with
-``--record``. Nine trial layouts before them (T1 to T9, flow figures) are
-listed in their record. R17, the release run of version 1.1, rebuilt every
+``--record``. The trial layouts T1 to T9 ran in a scratch copy of the
+repository with scripts not yet committed (``n/c``). Their slacks are the
+flow's own after the ECO, except T2's and T8's, which sign-off's slack
+check alone timed. T3, T4, T6 and T7 were judged at the tree stage. The
+same record lists the three runs of sign-off's drop check alone with the
+bump grid moved, on T9's layout. R17, the release run of version 1.1, rebuilt every
 result in a clean clone with the release bars, and gave R16's layout.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
