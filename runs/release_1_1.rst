@@ -143,4 +143,7 @@ testbench have not changed since).
 
 The landing checks (``.ci/run`` with an empty home folder) then passed in a
 clean clone of commit c474d1e beside the locked limits, with the lock
-compared: 7 passed and 0 failed, in 20 minutes.
+compared: 7 passed and 0 failed, in 20 minutes. Commit 7e2811a later
+merged repeated procedures of the layout scripts, and a rebuild in a
+scratch copy gave the nine views of this release and the floorplan tables
+byte for byte.

@@ -32,7 +32,9 @@ within the record of run R16, and the project's nine own checks passed in
 the same run ([runs/release_1_1.rst](runs/release_1_1.rst)). Sign-off read
 the layout from the hand-off folder, whose views and checksums are listed
 in the integration notes ([doc/integration.rst](doc/integration.rst)).
-Later commits change documents only. The RTL is frozen at commit
+Later commits change documents, and merge repeated procedures of the
+layout scripts (7e2811a), after which a rebuild gives all nine views byte
+for byte. The RTL is frozen at commit
 ef0f2c9. Nothing fails, and the items below stay open as notes of what was
 checked and as limits of the design.
 
