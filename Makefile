@@ -146,16 +146,18 @@ $(RESULTS)/7_eco.gds: $(STAMPS)/eco
 # rebuild gives the same checksum. Timing views come from the functional
 # constraints without their driving cells, which the timing model would
 # count into every arc. The abstract's obstructions cover the bounding box,
-# and are cut to the L. SHA256SUMS lists every view.
+# and are cut to the L. The scan DEF is written from the flow's chain listing
+# once every link is traced through the hand-off netlist. SHA256SUMS lists
+# every view.
 VIEW_FILES := flow/views.tcl scripts/lef_outline.py scripts/def_outline.py scripts/gds_dates.py \
-              $(FUNC_SDC) $(SHIFT_SDC)
+              scripts/scan_def.py $(FUNC_SDC) $(SHIFT_SDC)
 VIEWS      := $(DESIGN).gds $(DESIGN).def $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
-              $(DESIGN).v $(DESIGN).spef func.sdc shift.sdc
+              $(DESIGN).v $(DESIGN).spef func.sdc shift.sdc $(DESIGN)_scan.def
 
 views: $(HANDOFF)/SHA256SUMS
 
 $(STAMPS)/views: $(RESULTS)/7_eco.gds FORCE
-	$(call content_stamp,$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.gds $(RESULTS)/7_eco.def $(VIEW_FILES),$(OPENROAD_EXE) $(VIEWS))
+	$(call content_stamp,$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.gds $(RESULTS)/7_eco.def $(RESULTS)/scan_chains.txt $(VIEW_FILES),$(OPENROAD_EXE) $(VIEWS))
 
 $(HANDOFF)/SHA256SUMS: $(STAMPS)/views
 	rm -rf $(HANDOFF)
@@ -165,6 +167,8 @@ $(HANDOFF)/SHA256SUMS: $(STAMPS)/views
 	cp $(RESULTS)/7_eco.def $(HANDOFF)/$(DESIGN).def
 	cp $(RESULTS)/7_eco.v $(HANDOFF)/$(DESIGN).v
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
+	python3 scripts/scan_def.py $(RESULTS)/scan_chains.txt $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).def \
+	    $(HANDOFF)/shift.sdc $(HANDOFF)/$(DESIGN)_scan.def
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(BUILD)/views.sdc
 	for corner in slow fast; do \
 	    $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \

@@ -209,8 +209,53 @@ The 16 chains hold all 10,760 flops. A full load takes 706 shift cycles,
 across the die, in the order of their ``scan_in`` pins along the bottom
 edge. Within a chain the flops follow the clock tree (specification,
 section 10.4), so the order of the flops differs from release 1.0, while
-every chain keeps its length, clock and polarity. A test program must take
-the order from the chain listing of the release's build
+every chain keeps its length, clock and polarity. A test program takes the
+order of every chain from the scan chain view (section 3.1).
+
+3.1 Scan chain view
+-------------------
+
+``make views`` writes the chains into the hand-off folder as
+``rodeo_rfc_scan.def``, which is listed in ``SHA256SUMS`` with the other
+views. It is a DEF 5.8 file that holds a ``SCANCHAINS`` section alone, with
+the units, separators and instance names of ``rodeo_rfc.def``, so a test
+tool can read it beside the layout. ``scripts/scan_def.py`` writes it from
+the flow's chain listing after it has traced every link through the
+hand-off netlist, and fails without writing the file if a link does not
+join the flops in the listed order, if a chain does not start at its
+``scan_in`` pin or end at its ``scan_out`` pin, if a flop is listed twice
+or left out, or if the flops of a chain do not share one clock port. The
+hand-off check of ``make signoff`` traces the view again through the
+netlist of the folder and fails if any byte differs.
+
+Each chain is one entry of the section, with the statements below.
+
+==========================  ==================================================
+Statement                   Content
+==========================  ==================================================
+``- chain_N``               chain N, which shifts from ``scan_in[N]`` to
+                            ``scan_out[N]``
+``+ PARTITION``             the chain's shift clock, ``clk`` or ``pclk``
+``+ START PIN scan_in[N]``  the chain's input pin
+``+ ORDERED``               every flop of the chain from ``scan_in`` to
+                            ``scan_out``, one to a line as
+                            ``instance ( IN SI ) ( OUT QN )``
+``+ STOP PIN scan_out[N]``  the chain's output pin
+==========================  ==================================================
+
+The comments at the head of the file name the shift constraints
+(``shift.sdc``, with ``scan_en = 1`` and ``scan_mode = 1``) and give, for
+every chain, its clock and shift period, its length, the inverters on its
+links and whether ``scan_out`` is inverted. A chain inverts when its flops
+and its link inverters add up to an odd number, because every flop passes
+``SI`` to ``QN`` inverted. The layout may place inverters on a link, and
+the view counts them. In the view written from the hand-off files of
+release 1.1 (run R17), 116 inverters stand on the links, an even number on
+each, so no link inverts on its own and the polarities of the table above
+hold.
+
+The files of release 1.1 were built before this view existed. For them the
+order comes from the chain listing of that build
 (``build/rodeo_rfc/flow/results/scan_chains.txt``) or from the netlist.
 
 4 Timing

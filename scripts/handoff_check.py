@@ -6,9 +6,10 @@
 
 Every view listed in SHA256SUMS must be present with that checksum. The DEF
 and GDS that sign-off read must be the folder's own, and the constraints it
-read must equal the folder's copies. The run's verdict must be PASS. On
-success the views and their checksums are printed as a table for the run
-record.
+read must equal the folder's copies. The scan DEF must be listed, and its
+chains are traced again through the folder's netlist. The run's verdict
+must be PASS. On success the views and their checksums are printed as a
+table for the run record.
 
     handoff_check.py HANDOFF_DIR REPORT_JSON
 """
@@ -18,10 +19,12 @@ import json
 import os
 import sys
 
+import scan_def
 from rst_table import table
 
 READ_FROM_HANDOFF = ("rodeo_rfc.def", "rodeo_rfc.gds")
 COPIED_CONSTRAINTS = {"func.sdc": "constraints/func.sdc", "shift.sdc": "constraints/shift.sdc"}
+SCAN_VIEW = "rodeo_rfc_scan.def"
 
 
 def sha256(path):
@@ -45,6 +48,26 @@ def listed_views(handoff):
     return views
 
 
+# The scan DEF is read back and written again from the netlist, layout DEF
+# and shift constraints of the folder. Any fault of a link, or any byte that
+# differs, fails the check.
+def scan_view_faults(handoff):
+    path = os.path.join(handoff, SCAN_VIEW)
+    try:
+        traced = scan_def.scan_def(scan_def.read_scan_def(path), os.path.join(handoff, "rodeo_rfc.v"),
+                                   os.path.join(handoff, "rodeo_rfc.def"), os.path.join(handoff, "shift.sdc"))
+    except scan_def.ScanError as error:
+        return error.messages
+    with open(path) as handle:
+        written = handle.read().splitlines()
+    for number, (line, wanted) in enumerate(zip(written, traced.splitlines()), 1):
+        if line != wanted:
+            return [f"line {number} differs from the chains traced in the netlist"]
+    if len(written) != len(traced.splitlines()):
+        return ["length differs from the chains traced in the netlist"]
+    return []
+
+
 def main(handoff, report_path):
     errors = []
     views = listed_views(handoff)
@@ -54,6 +77,10 @@ def main(handoff, report_path):
             errors.append(f"{name}: missing")
         elif sha256(path) != listed:
             errors.append(f"{name}: changed since SHA256SUMS was written")
+    if SCAN_VIEW not in views:
+        errors.append(f"{SCAN_VIEW}: not listed in SHA256SUMS")
+    elif os.path.isfile(os.path.join(handoff, SCAN_VIEW)):
+        errors.extend(f"{SCAN_VIEW}: {fault}" for fault in scan_view_faults(handoff))
 
     with open(report_path) as handle:
         report = json.load(handle)
