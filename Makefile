@@ -239,6 +239,14 @@ ACCUM_STAGE ?= 7_eco
 accum-slack:
 	$(call stage_check,accum_slack,ACCUM_STAGE,$(ACCUM_STAGE))
 
+# Spare groups whole, tied and within 30 um of every register, spare flops
+# on the chains, on a placed or routed DEF
+SPARE_DEF ?= $(RESULTS)/7_eco.def
+
+.PHONY: spares
+spares:
+	SPARE_DEF=$(SPARE_DEF) SPARE_CHAINS=$(RESULTS)/scan_chains.txt $(LAYOUT) scripts/check_spares.tcl
+
 # Shift through every scan chain of the hand-off netlist
 SCAN_NETLIST ?= $(HANDOFF)/$(DESIGN).v
 SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
@@ -323,6 +331,7 @@ signoff: views
 	    "handoff:python3 scripts/handoff_check.py $(HANDOFF) $(BUILD)/signoff/report.json" \
 	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/7_eco.def $(LAYOUT) scripts/check_floorplan.tcl" \
 	    "slvt:python3 scripts/check_slvt.py $(RESULTS)/7_eco.def" \
+	    "spares:$(MAKE) --no-print-directory spares" \
 	    "accum-slack:$(MAKE) --no-print-directory accum-slack ACCUM_STAGE=7_eco" \
 	    "port-clock:$(MAKE) --no-print-directory port-clock PORT_STAGE=7_eco" \
 	    "scan-shift:$(MAKE) --no-print-directory scan-shift" \
@@ -341,7 +350,8 @@ ci:
 	    "equivalence:$(MAKE) --no-print-directory equivalence" \
 	    "early:$(MAKE) --no-print-directory early" \
 	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(PLACED_DEF) $(LAYOUT) scripts/check_floorplan.tcl" \
-	    "slvt:python3 scripts/check_slvt.py $(PLACED_DEF)"
+	    "slvt:python3 scripts/check_slvt.py $(PLACED_DEF)" \
+	    "spares:$(MAKE) --no-print-directory spares SPARE_DEF=$(PLACED_DEF)"
 
 clean:
 	rm -rf $(BUILD)

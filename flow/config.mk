@@ -79,6 +79,10 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/detail_place.tcl
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export PLACE_DENSITY_LB_ADDON  = 0.20
+
+# Every register keeps a whole spare group within 30 um; the groups are
+# planned at 18 um from the global placement (specification, section 10.5).
+export RFC_SPARE_RADIUS        = 18
 export TNS_END_PERCENT         = 100
 
 # ----------------------------------------------------------------------------

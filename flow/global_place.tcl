@@ -1,6 +1,14 @@
 # ============================================================================
-# global_place.tcl : checks and DEF after timing-driven placement
+# global_place.tcl : spares, chains, checks and DEF after placement
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Spare groups and chains
+# ----------------------------------------------------------------------------
+# The groups follow the registers of the timing-driven placement, and the
+# chains are stitched again by location with the spare flops among them.
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -88,6 +88,7 @@ proc endpoint_kinds {net} {
 #   rebuffer<n>     rebuffering by timing repair and timing-driven placement
 #   load_slew<n>    slew repair (repair_design)
 #   remap<n>        logic rebuilt by timing repair
+#   spare_<n>_*     spare groups (flow/spares.tcl), their tie cells included
 # A hold buffer that reaches more than one kind of endpoint is counted once,
 # in the first of macro, scan and data that it reaches.
 set rows {
@@ -103,6 +104,7 @@ set rows {
     rebuilt    "Logic rebuilt by timing repair"
     ports      "Port buffers"
     ties       "Tie cells"
+    spares     "Spare cells, ties included"
     other      "Other inserted cells"
 }
 set count [dict create]
@@ -126,7 +128,9 @@ foreach inst [$block getInsts] {
         incr unplaced
     }
 
-    if {[string match CORE_TIE* $type]} {
+    if {[regexp {^spare_[0-9]+_} $name]} {
+        set class spares
+    } elseif {[string match CORE_TIE* $type]} {
         set class ties
     } elseif {[dict exists $synthesized $name]} {
         switch -regexp [$master getName] {
