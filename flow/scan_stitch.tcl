@@ -206,6 +206,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < 16} {incr chain} {
     set previous [scan::port_net $block "scan_in\[$chain\]"]
+    foreach iterm [$previous getITerms] {
+        if {[regexp {^input[0-9]+$} [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+            set previous [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
     foreach inst $chains($chain) {
         [$inst findITerm SI] connect $previous
         set qn [$inst findITerm QN]
@@ -217,10 +222,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
 
     # The RTL ties the scan output low until now: the tie goes, and the
-    # port joins the last QN.
-    set bterm [$block findBTerm "scan_out\[$chain\]"]
-    set tied  [$bterm getNet]
-    $bterm connect $previous
+    # port joins the last QN. When the chains are stitched again after
+    # placement has buffered the ports, the port buffer takes the last QN.
+    set bterm  [$block findBTerm "scan_out\[$chain\]"]
+    set tied   [$bterm getNet]
+    set driver [expr {$tied eq "NULL" ? "NULL" : [$tied getFirstOutput]}]
+    if {$driver ne "NULL" && $driver ne "" && [regexp {^output[0-9]+$} [[$driver getInst] getName]]} {
+        [[$driver getInst] findITerm A] connect $previous
+        set tied NULL
+    } else {
+        $bterm connect $previous
+    }
     if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
         foreach iterm [$tied getITerms] {
             set inst [$iterm getInst]
