@@ -108,5 +108,6 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/pre_route.tcl
 export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/detail_route.tcl
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/final_report.tcl
