@@ -11,8 +11,10 @@ set ::spare_cells {
     nor1   NOR2x1_ASAP7_75t_L
     inv0   INVx1_ASAP7_75t_L
     inv1   INVx1_ASAP7_75t_L
-    aoi22  AOI22x1_ASAP7_75t_L
-    oai22  OAI22x1_ASAP7_75t_L
+    aoi0   AOI22x1_ASAP7_75t_L
+    aoi1   AOI22x1_ASAP7_75t_L
+    oai0   OAI22x1_ASAP7_75t_L
+    oai1   OAI22x1_ASAP7_75t_L
     xor    XOR2x1_ASAP7_75t_L
     buf    BUFx4_ASAP7_75t_L
 }

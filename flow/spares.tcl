@@ -59,11 +59,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Candidate centres
 # ----------------------------------------------------------------------------
-# A group needs about 2.6 by 0.8 um. Its box keeps 2 um from every macro,
+# A group needs about 2.6 by 1.1 um. Its box keeps 2 um from every macro,
 # which leaves the macro halo and pin edge to the router, and 1 um inside
 # the core and the notch.
 set half_x 1.3
-set half_y 0.4
+set half_y 0.55
 set core   [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu + 1.0 + $half_x}]
 set core_y0 [expr {double([$core yMin]) / $dbu + 1.0 + $half_y}]
@@ -177,13 +177,18 @@ set centres [lsort -real -index 1 [lsort -real -index 0 $centres]]
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-# Cells stand in three rows of about 2.6 um from the centre; the legaliser
+# Cells stand in four rows of about 2.6 um from the centre; the legaliser
 # moves them onto free sites nearby. The second flop takes pclk where a pclk
 # register lies within the radius, so an APB-side change has a flop too.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tie_master [$db findMaster $::spare_tie_cell]
 set scan_enable [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_enable getITerms] {
+    if {[regexp {^input[0-9]+$} [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+        set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
 set listing [open $::env(RESULTS_DIR)/spare_groups.txt w]
 set index 0
 foreach centre $centres {

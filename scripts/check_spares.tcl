@@ -71,6 +71,16 @@ if {![dict size $groups]} {
     miss "no spare group in $def_file"
 }
 
+# The plan keeps a group's box 2 um from every macro; legalization may move
+# a cell by a few sites, so 1.5 um is held here.
+set macro_gap 1.5
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+
 set complete {}
 dict for {group members} $groups {
     set faults {}
@@ -109,6 +119,16 @@ dict for {group members} $groups {
                 }
             } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
                 lappend faults "$kind/$pin drives logic"
+            }
+        }
+    }
+    foreach macro $macros {
+        dict for {kind inst} $members {
+            set box  [$inst getBBox]
+            set gap_x [expr {max([$macro xMin] - [$box xMax], [$box xMin] - [$macro xMax], 0)}]
+            set gap_y [expr {max([$macro yMin] - [$box yMax], [$box yMin] - [$macro yMax], 0)}]
+            if {hypot($gap_x, $gap_y) < $macro_gap * $dbu} {
+                lappend faults "$kind within $macro_gap um of a macro"
             }
         }
     }
