@@ -80,6 +80,18 @@ proc clock_feed {net gates} {
     return NULL
 }
 
+# The port behind NET through buffers, inverters and clock gates; empty
+# behind any other cell
+proc root_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set net [clock_feed $net 1]
+    }
+    return ""
+}
+
 # ----------------------------------------------------------------------------
 # Earlier clock for chosen registers
 # ----------------------------------------------------------------------------

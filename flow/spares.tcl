@@ -13,18 +13,6 @@ source [file join [file dirname [info script]] port_registers.tcl]
 namespace eval spares {}
 source [file join [file dirname [info script]] spare_cells.tcl]
 
-# Clock port behind a register's clock pin, through buffers and clock gates
-proc spares::clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set net [clock_feed $net 1]
-    }
-    return ""
-}
-
 proc spares::unit {name} {
     string map {\\ {}} [lindex [split $name .] 0]
 }
@@ -53,7 +41,7 @@ foreach inst [$block getInsts] {
         set uncovered($i,$j) 1
     }
     lappend registers [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-                           [spares::unit [$inst getName]] [spares::clock_port $inst]]
+                           [spares::unit [$inst getName]] [root_port [[$inst findITerm CLK] getNet]]]
 }
 
 # ----------------------------------------------------------------------------

@@ -37,17 +37,6 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Net's root port through buffers, inverters and clock gates
-proc root_port {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set net [clock_feed $net 1]
-    }
-    return ""
-}
-
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
