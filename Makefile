@@ -2,6 +2,7 @@
 # Makefile : rodeo_rfc from RTL to the hand-off views
 # ============================================================================
 include tools/tools.mk
+include tools/eco.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -17,7 +18,7 @@ HANDOFF := $(BUILD)/handoff
 RTL        := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
-FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl flow/eco.tcl,$(wildcard flow/*.tcl)))
+FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl flow/eco.tcl flow/eco_metal.tcl,$(wildcard flow/*.tcl)))
 
 NETLIST    := $(SYNTH)/$(DESIGN).v
 PLACED     := $(RESULTS)/3_place.odb
@@ -128,15 +129,78 @@ eco: $(RESULTS)/7_eco.gds
 $(STAMPS)/eco: final FORCE
 	$(call content_stamp,$(RESULTS)/6_final.odb $(ECO_FILES),$(OPENROAD_EXE) $(THREADS))
 
-$(RESULTS)/7_eco.gds: $(STAMPS)/eco
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
+# $(call stream_gds,DEF,GDS,LOG) streams a DEF of the flow's cells
+define stream_gds
 	$(ORFS) do-klayout_tech do-klayout
 	KLAYOUT_CMD="$(call orfs_value,KLAYOUT_CMD)" GDS_ALLOW_EMPTY="$(call orfs_value,GDS_ALLOW_EMPTY)" \
 	    $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$(DESIGN) \
-	        -rd in_def=$(RESULTS)/7_eco.def -rd in_files="$(call orfs_value,GDS_FILES)" \
-	        -rd seal_file= -rd layer_map= -rd out_file=$(RESULTS)/7_eco.gds \
+	        -rd in_def=$(1) -rd in_files="$(call orfs_value,GDS_FILES)" \
+	        -rd seal_file= -rd layer_map= -rd out_file=$(2) \
 	        -rd tech_file=$(FLOW)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
-	        > $(FLOW)/logs/7_eco_gds.log 2>&1
+	        > $(3) 2>&1
+endef
+
+$(RESULTS)/7_eco.gds: $(STAMPS)/eco
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
+	$(call stream_gds,$(RESULTS)/7_eco.def,$(RESULTS)/7_eco.gds,$(FLOW)/logs/7_eco_gds.log)
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO on the spares
+# ----------------------------------------------------------------------------
+# A functional fix is a patch of the RTL in eco/, applied to a copy. The copy
+# is synthesized again, its changed and new registers' cones are found
+# against the routed netlist and mapped onto the spare gates alone, and
+# flow/eco_metal.tcl puts them on the nearest free spares of the routed
+# database and routes the touched nets. The result has views of its own,
+# which signoff/rodeo_rfc_eco.toml judges with its frozen check against the
+# hand-off DEF of the base.
+ECO_PATCH ?= eco/stale_status.patch
+METAL     := $(BUILD)/metal
+METAL_DIR := $(abspath $(METAL))
+
+.PHONY: eco-metal eco-signoff
+eco-metal: $(METAL)/handoff/$(DESIGN).gds
+
+$(STAMPS)/metal_rtl: FORCE
+	$(call content_stamp,$(RTL) $(ECO_PATCH),patch -p1)
+
+$(METAL)/synth/$(DESIGN).v: $(STAMPS)/metal_rtl $(STAMPS)/synth
+	rm -rf $(METAL)
+	mkdir -p $(METAL)
+	cp -r rtl $(METAL)/rtl
+	patch -d $(METAL) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	sed 's|"rtl/|"$(METAL)/rtl/|' design.json > $(METAL)/design.json
+	$(SYNTHESIS) $(METAL)/synth $(FUNC_SDC) $(METAL)/rtl/*.sv > $(METAL)/synth.log 2>&1 || \
+	    { tail -20 $(METAL)/synth.log; exit 1; }
+	$(SYNTHESIS_SUMMARY) $(METAL)/synth.log
+
+$(METAL)/patch/plan.tcl: $(METAL)/synth/$(DESIGN).v $(HANDOFF)/SHA256SUMS scripts/eco_patch.py scripts/eco_plan.py \
+                         scripts/spare_liberty.py flow/spare_cells.tcl
+	rm -rf $(METAL)/patch
+	python3 scripts/eco_patch.py $(RESULTS)/7_eco.v $(METAL)/synth/$(DESIGN).v $(METAL)/patch
+	python3 scripts/eco_plan.py generic $(METAL)/patch
+	python3 scripts/spare_liberty.py flow/spare_cells.tcl $(METAL)/patch/spares.lib \
+	    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)
+	$(PATCH_MAPPING) --lib $(METAL)/patch/spares.lib -o $(METAL)/patch/mapped.v $(METAL)/patch/generic.v \
+	    > $(METAL)/patch/mapping.log 2>&1 || { tail -20 $(METAL)/patch/mapping.log; exit 1; }
+	python3 scripts/eco_plan.py plan $(METAL)/patch $(METAL)/patch/mapped.v $@
+
+$(METAL)/8_metal.gds: $(METAL)/patch/plan.tcl flow/eco_metal.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=8_metal \
+	    METAL_PLAN=$(METAL_DIR)/patch/plan.tcl METAL_DIR=$(METAL_DIR)
+	$(call stream_gds,$(METAL_DIR)/8_metal.def,$(METAL_DIR)/8_metal.gds,$(FLOW)/logs/8_metal_gds.log)
+
+$(METAL)/handoff/$(DESIGN).gds: $(METAL)/8_metal.gds
+	rm -rf $(METAL)/handoff
+	mkdir -p $(METAL)/handoff
+	cp $(METAL)/8_metal.gds $@
+	python3 scripts/gds_dates.py $@
+	cp $(METAL)/8_metal.def $(METAL)/handoff/$(DESIGN).def
+	cp $(METAL)/8_metal.v $(METAL)/handoff/$(DESIGN).v
+
+eco-signoff: eco-metal
+	rm -rf $(METAL)/signoff
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out $(METAL)/signoff
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -234,6 +298,17 @@ ir-offset:
 	grep -q 'sources_$(IR_NAME).toml' $(BUILD)/ir/offset_$(IR_NAME).toml
 	$(SIGNOFF) run $(BUILD)/ir/offset_$(IR_NAME).toml --only ir --out $(BUILD)/ir/out_$(IR_NAME)
 
+# The offsets of the integration notes' table: every 12.5 um in both
+# directions, and every 6.25 um in x where the drop peaks; four at a time
+IR_OFFSETS := 0,0 0,12.5 0,25 0,37.5 6.25,0 6.25,12.5 6.25,25 12.5,0 12.5,12.5 12.5,25 12.5,37.5 \
+              18.75,0 25,0 25,12.5 25,25 25,37.5 37.5,0 37.5,12.5 37.5,25 37.5,37.5
+
+.PHONY: ir-sweep
+ir-sweep:
+	printf '%s\n' $(IR_OFFSETS) | tr , ' ' | \
+	    xargs -P 4 -I OFFSET sh -c '$(MAKE) --no-print-directory ir-offset IR_OFFSET="OFFSET" > /dev/null 2>&1 || true'
+	python3 scripts/ir_table.py $(BUILD)/ir $(IR_OFFSETS)
+
 # Setup slack of the accumulator loop at SS, on a placed or routed stage
 ACCUM_STAGE ?= 7_eco
 accum-slack:
@@ -246,6 +321,17 @@ SPARE_DEF ?= $(RESULTS)/7_eco.def
 .PHONY: spares
 spares:
 	SPARE_DEF=$(SPARE_DEF) SPARE_CHAINS=$(RESULTS)/scan_chains.txt $(LAYOUT) scripts/check_spares.tcl
+
+# Worst setup and hold slack at the registers within 10 um of each spare
+# group, on a routed stage
+SPARE_STAGE ?= 7_eco
+
+.PHONY: spare-slack
+spare-slack:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/spare_slack.tcl) RUN_LOG_NAME_STEM=spare_slack \
+	    SPARE_STAGE=$(SPARE_STAGE) SPARE_GROUPS=$(RESULTS)/spare_groups.txt > /dev/null || true
+	grep -E '^(spare_|near the groups|PASS|FAIL)' $(FLOW)/logs/spare_slack.log
+	grep -q '^PASS spare_slack' $(FLOW)/logs/spare_slack.log
 
 # Shift through every scan chain of the hand-off netlist
 SCAN_NETLIST ?= $(HANDOFF)/$(DESIGN).v
@@ -309,6 +395,7 @@ integration-tables:
 	python3 scripts/liberty_table.py $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib \
 	    --report $(BUILD)/signoff/report.json
 	python3 scripts/port_edges.py $(HANDOFF)/$(DESIGN).def
+	python3 scripts/spare_table.py $(RESULTS)/spare_groups.txt
 
 # The README's picture of the hand-off layout
 picture:
