@@ -306,7 +306,7 @@ IR_OFFSETS := 0,0 0,12.5 0,25 0,37.5 6.25,0 6.25,12.5 6.25,25 12.5,0 12.5,12.5 1
 .PHONY: ir-sweep
 ir-sweep:
 	printf '%s\n' $(IR_OFFSETS) | tr , ' ' | \
-	    xargs -P 4 -I OFFSET sh -c '$(MAKE) --no-print-directory ir-offset IR_OFFSET="OFFSET" > /dev/null 2>&1 || true'
+	    xargs -P 4 -I {} sh -c '$(MAKE) --no-print-directory ir-offset IR_OFFSET="{}" > /dev/null 2>&1 || true'
 	python3 scripts/ir_table.py $(BUILD)/ir $(IR_OFFSETS)
 
 # Setup slack of the accumulator loop at SS, on a placed or routed stage
@@ -330,7 +330,7 @@ SPARE_STAGE ?= 7_eco
 spare-slack:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/spare_slack.tcl) RUN_LOG_NAME_STEM=spare_slack \
 	    SPARE_STAGE=$(SPARE_STAGE) SPARE_GROUPS=$(RESULTS)/spare_groups.txt > /dev/null || true
-	grep -E '^(spare_|near the groups|PASS|FAIL)' $(FLOW)/logs/spare_slack.log
+	grep -E '^(spare_|spare cells|near the groups|PASS|FAIL)' $(FLOW)/logs/spare_slack.log
 	grep -q '^PASS spare_slack' $(FLOW)/logs/spare_slack.log
 
 # Shift through every scan chain of the hand-off netlist

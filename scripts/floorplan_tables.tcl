@@ -130,6 +130,9 @@ proc top_unit {name} {
     if {[regexp {^(u_[A-Za-z_]+(\[\d+\])?)\.} $name -> unit]} {
         return $unit
     }
+    if {[string match spare_* $name]} {
+        return "spare groups"
+    }
     return "flow's buffers"
 }
 proc output_net {inst} {
@@ -193,7 +196,7 @@ foreach unit [lsort [dict keys $unit_area]] {
     }
     lappend rows $row
 }
-rst_table "The placed cells of each unit (without taps, decaps and fill) lie in the regions as follows. The flow's buffers are the clock, hold and repair buffers, which belong to no unit." \
+rst_table "The placed cells of each unit (without taps, decaps and fill) lie in the regions as follows. The flow's buffers are the clock, hold and repair buffers, which belong to no unit, and the spare groups are listed apart." \
     {Unit Cells {Area um2} A B C} $rows
 
 # ----------------------------------------------------------------------------

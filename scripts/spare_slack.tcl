@@ -79,4 +79,29 @@ if {!$counted} {
     exit 1
 }
 puts [format "near the groups: setup %+.1f ps, hold %+.1f ps" $setup_worst $hold_worst]
+
+# ----------------------------------------------------------------------------
+# Power of the spares
+# ----------------------------------------------------------------------------
+# At SS with the timer's default activity; the flops' clock pins toggle
+# every cycle, so they draw internal power while unused.
+set spares [get_cells -quiet spare_*]
+if {[llength $spares]} {
+    with_output_to_variable report {report_power -instances $spares -corner slow}
+    set leakage 0.0
+    set total   0.0
+    set counted 0
+    foreach line [split $report \n] {
+        if {[regexp {^\s*([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+spare_} $line -> internal switching leak sum]} {
+            set leakage [expr {$leakage + $leak}]
+            set total   [expr {$total + $sum}]
+            incr counted
+        }
+    }
+    if {$counted != [llength $spares]} {
+        puts "FAIL spare_slack: power read for $counted of [llength $spares] spare cells"
+        exit 1
+    }
+    puts [format "spare cells at SS: %d, leakage %.1f uW, total %.1f uW" $counted [expr {$leakage * 1e6}] [expr {$total * 1e6}]]
+}
 puts "PASS spare_slack"
