@@ -20,6 +20,11 @@ FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
 FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl flow/eco.tcl flow/eco_metal.tcl,$(wildcard flow/*.tcl)))
 
+VIEW_FILES := flow/views.tcl scripts/lef_outline.py scripts/def_outline.py scripts/gds_dates.py \
+              scripts/scan_def.py $(FUNC_SDC) $(SHIFT_SDC)
+VIEWS      := $(DESIGN).gds $(DESIGN).def $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+              $(DESIGN).v $(DESIGN).spef func.sdc shift.sdc $(DESIGN)_scan.def
+
 NETLIST    := $(SYNTH)/$(DESIGN).v
 PLACED     := $(RESULTS)/3_place.odb
 PLACED_DEF := $(RESULTS)/3_place.def
@@ -129,15 +134,22 @@ eco: $(RESULTS)/7_eco.gds
 $(STAMPS)/eco: final FORCE
 	$(call content_stamp,$(RESULTS)/6_final.odb $(ECO_FILES),$(OPENROAD_EXE) $(THREADS))
 
-# $(call stream_gds,DEF,GDS,LOG) streams a DEF of the flow's cells
+# $(call stream_gds,DEF,GDS,LOG) streams a DEF of the flow's cells. The
+# flow's technology file names its LEFs relative to the results folder, and
+# they are read relative to the DEF's folder, so a copy with absolute paths
+# serves a DEF from any folder; a via or layer that the reader cannot place
+# stops the stream, since the GDS would then lack it.
 define stream_gds
 	$(ORFS) do-klayout_tech do-klayout
+	python3 scripts/lyt_paths.py $(FLOW)/objects/klayout.lyt $(RESULTS) $(2).lyt
 	KLAYOUT_CMD="$(call orfs_value,KLAYOUT_CMD)" GDS_ALLOW_EMPTY="$(call orfs_value,GDS_ALLOW_EMPTY)" \
 	    $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$(DESIGN) \
 	        -rd in_def=$(1) -rd in_files="$(call orfs_value,GDS_FILES)" \
 	        -rd seal_file= -rd layer_map= -rd out_file=$(2) \
-	        -rd tech_file=$(FLOW)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	        -rd tech_file=$(2).lyt -r $(FLOW_HOME)/util/def2stream.py \
 	        > $(3) 2>&1
+	! grep -m 5 -E 'Cannot determine routing layers|Invalid via name|[Cc]annot find' $(3) || \
+	    { rm -f $(2); echo "stream_gds: $(1) streamed with vias or layers missing"; exit 1; }
 endef
 
 $(RESULTS)/7_eco.gds: $(STAMPS)/eco
@@ -190,13 +202,8 @@ $(METAL)/8_metal.gds: $(METAL)/patch/plan.tcl flow/eco_metal.tcl
 	    METAL_PLAN=$(METAL_DIR)/patch/plan.tcl METAL_DIR=$(METAL_DIR)
 	$(call stream_gds,$(METAL_DIR)/8_metal.def,$(METAL_DIR)/8_metal.gds,$(FLOW)/logs/8_metal_gds.log)
 
-$(METAL)/handoff/$(DESIGN).gds: $(METAL)/8_metal.gds
-	rm -rf $(METAL)/handoff
-	mkdir -p $(METAL)/handoff
-	cp $(METAL)/8_metal.gds $@
-	python3 scripts/gds_dates.py $@
-	cp $(METAL)/8_metal.def $(METAL)/handoff/$(DESIGN).def
-	cp $(METAL)/8_metal.v $(METAL)/handoff/$(DESIGN).v
+$(METAL)/handoff/$(DESIGN).gds: $(METAL)/8_metal.gds $(VIEW_FILES)
+	$(call handoff_views,$(METAL)/8_metal.odb,$(METAL)/8_metal.gds,$(METAL)/8_metal.def,$(METAL)/8_metal.v,$(METAL)/handoff,_metal)
 
 eco-signoff: eco-metal
 	rm -rf $(METAL)/signoff
@@ -213,34 +220,35 @@ eco-signoff: eco-metal
 # and are cut to the L. The scan DEF is written from the flow's chain listing
 # once every link is traced through the hand-off netlist. SHA256SUMS lists
 # every view.
-VIEW_FILES := flow/views.tcl scripts/lef_outline.py scripts/def_outline.py scripts/gds_dates.py \
-              scripts/scan_def.py $(FUNC_SDC) $(SHIFT_SDC)
-VIEWS      := $(DESIGN).gds $(DESIGN).def $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
-              $(DESIGN).v $(DESIGN).spef func.sdc shift.sdc $(DESIGN)_scan.def
-
 views: $(HANDOFF)/SHA256SUMS
 
 $(STAMPS)/views: $(RESULTS)/7_eco.gds FORCE
 	$(call content_stamp,$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.gds $(RESULTS)/7_eco.def $(RESULTS)/scan_chains.txt $(VIEW_FILES),$(OPENROAD_EXE) $(VIEWS))
 
-$(HANDOFF)/SHA256SUMS: $(STAMPS)/views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/7_eco.gds $(HANDOFF)/$(DESIGN).gds
-	python3 scripts/gds_dates.py $(HANDOFF)/$(DESIGN).gds
-	cp $(RESULTS)/7_eco.def $(HANDOFF)/$(DESIGN).def
-	cp $(RESULTS)/7_eco.v $(HANDOFF)/$(DESIGN).v
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
-	python3 scripts/scan_def.py $(RESULTS)/scan_chains.txt $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).def \
-	    $(HANDOFF)/shift.sdc $(HANDOFF)/$(DESIGN)_scan.def
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(BUILD)/views.sdc
+# $(call handoff_views,ODB,GDS,DEF,NETLIST,FOLDER) writes every view of a
+# routed database into FOLDER, with its work files beside the folder
+define handoff_views
+	rm -rf $(5)
+	mkdir -p $(5)
+	cp $(2) $(5)/$(DESIGN).gds
+	python3 scripts/gds_dates.py $(5)/$(DESIGN).gds
+	cp $(3) $(5)/$(DESIGN).def
+	cp $(4) $(5)/$(DESIGN).v
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(5)/
+	python3 scripts/scan_def.py $(RESULTS)/scan_chains.txt $(5)/$(DESIGN).v $(5)/$(DESIGN).def \
+	    $(5)/shift.sdc $(5)/$(DESIGN)_scan.def
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(5)_views.sdc
 	for corner in slow fast; do \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	        VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(BUILD)/views.sdc) VIEW_DIR=$(abspath $(HANDOFF)); \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner$(6) \
+	        VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(5)_views.sdc) VIEW_DIR=$(abspath $(5)) VIEW_DB=$(abspath $(1)); \
 	done
-	mv $(HANDOFF)/$(DESIGN).lef $(BUILD)/abstract_box.lef
-	python3 scripts/lef_outline.py clip $(BUILD)/abstract_box.lef $(RESULTS)/7_eco.def $(HANDOFF)/$(DESIGN).lef
-	cd $(HANDOFF) && sha256sum $(VIEWS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	mv $(5)/$(DESIGN).lef $(5)_box.lef
+	python3 scripts/lef_outline.py clip $(5)_box.lef $(3) $(5)/$(DESIGN).lef
+	cd $(5) && sha256sum $(VIEWS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+endef
+
+$(HANDOFF)/SHA256SUMS: $(STAMPS)/views
+	$(call handoff_views,$(RESULTS)/7_eco.odb,$(RESULTS)/7_eco.gds,$(RESULTS)/7_eco.def,$(RESULTS)/7_eco.v,$(HANDOFF))
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -4,12 +4,13 @@
 # Run once for each corner in a session of its own, slow first: with several
 # corners loaded, the fast view takes the slow clock-to-output and hides hold
 # at the top. VIEW_CORNER is slow or fast, VIEW_SDC the functional
-# constraints without their driving cells, VIEW_DIR the hand-off folder.
+# constraints without their driving cells, VIEW_DIR the hand-off folder and
+# VIEW_DB the routed database: the ECO's result, or a metal-only fix's.
 
 set corner $::env(VIEW_CORNER)
 set out    $::env(VIEW_DIR)
 
-read_db $::env(RESULTS_DIR)/7_eco.odb
+read_db $::env(VIEW_DB)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
