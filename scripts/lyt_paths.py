@@ -9,7 +9,8 @@
 The flow writes its technology file with LEF paths relative to its results
 folder, and KLayout reads them relative to the folder of the DEF that it
 streams, so a DEF streamed from another folder loses its vias and wires
-with warnings only. Each relative path is resolved against BASE_DIR. Exits
+with warnings only. Each relative path is resolved against BASE_DIR with
+its links resolved, as the flow wrote it. Exits
 1 if the file holds no LEF path or a path names no file.
 """
 
@@ -35,7 +36,7 @@ def main():
     def absolute(match):
         path = match.group(1).strip()
         if not os.path.isabs(path):
-            path = os.path.normpath(os.path.join(os.path.abspath(base), path))
+            path = os.path.normpath(os.path.join(os.path.realpath(base), path))
         if not os.path.isfile(path):
             missing.append(path)
         return f"<lef-files>{path}</lef-files>"
