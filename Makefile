@@ -205,9 +205,13 @@ $(METAL)/8_metal.gds: $(METAL)/patch/plan.tcl flow/eco_metal.tcl
 $(METAL)/handoff/$(DESIGN).gds: $(METAL)/8_metal.gds $(VIEW_FILES)
 	$(call handoff_views,$(METAL)/8_metal.odb,$(METAL)/8_metal.gds,$(METAL)/8_metal.def,$(METAL)/8_metal.v,$(METAL)/handoff,_metal)
 
+# A fix is a layout of its own: its figures are recorded under the name
+# rodeo_rfc_eco in runs/signoff.csv, and the record is committed with it.
+ECO_SIGNOFF_FLAGS ?= --record
+
 eco-signoff: eco-metal
 	rm -rf $(METAL)/signoff
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out $(METAL)/signoff
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(METAL)/signoff
 
 # ----------------------------------------------------------------------------
 # Hand-off views
