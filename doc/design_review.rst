@@ -132,3 +132,58 @@ bank 0 at FF, the macro inputs at SS, the read from channel bank 0 at FF
 shift link between leaves on ``clk`` in both modes, the hold of the input
 and output port registers at FF, and the arithmetic of the margins at FF.
 
+4 Review of the spare cells of release 1.2
+===========================================
+
+Release 1.2 places spare groups among the registers and adds a metal-only
+ECO stage (specification, section 10.5). That plan was reviewed against the
+requirements alone by working the trial change against the nearest group,
+a spare flop brought into use at SS, FF and in shift, the spares in
+sign-off's logic checks, the coverage of the placement and the base layers
+of the kit, on the placement of run R18 and the clock tree of R17. The
+review reported the faults below, each with its failing case; the cases
+that did not fail are listed after the table.
+
+=====  ==================================================  ========  ==================================================  ===================================
+Item   Failing case                                        Severity  Fix                                                 Covered by
+=====  ==================================================  ========  ==================================================  ===================================
+R4-1   The trial change could not fail: a copy of the      medium    The trial became a pipeline flop: STATUS bit 5 now  run E1: equiv of the fixed layout
+       stale flag with the D cone, reset and clock of                takes the stale flag one cycle later from a new     passes, and equiv of the unfixed
+       stale_inc left STATUS bit 5's next-state function             flop in the weight unit, which changes its next-    base against the same netlist fails
+       as it was, so a fix that used no spare would pass             state function. The locked bench still passes on
+       equiv, rtl, the bench and the frozen check                    the patched RTL
+R4-2   A spare flop sits on an ungated leaf, while most    medium    The stage times the fixed layout at SS and FF and   run E1: the stage's report and
+       clk registers sit behind clock gates, and the ECO             reports the patch's paths. Section 10.5 states the  sign-off's slack check of the fixed
+       stage had no timing step. In R17's tree at FF a               repairs in metal: spare buffers of nearby groups    layout
+       pipeline flop feeding a register behind                       as delay, or the flop's clock pin on the gated
+       u_merge.u_sum_gate misses hold by 18.0 ps with QN             leaf
+       direct
+R4-3   The 2 um rule held for the planned box, not the     low       The check holds every cell of a group 1.5 um or     make spares on R20
+       legal one: spare_14 and spare_15 ended 1.94 and               more from every macro, and section 10.5 gives the
+       1.86 um from covariance bank 0, and make spares               legal spread
+       did not check the rule
+R4-4   The plan left 12 um of the 30 um for later moves,   low       Sentence corrected. The routed layout is measured   make spares on R20
+       while R17 moved two registers 16.2 and 15.6 um                by make spares
+       after placement
+R4-5   A group gave one register bit: a read-write bit     low       Each group holds two AOI22 and two OAI22, 15        R20, 50 groups of 15 cells
+       with read-back takes the one OAI22 and the one                cells, so a group serves two bits
+       AOI22
+R4-6   Section 10.5 named the taps TAPCELL_ASAP7_75t_R,    low       Text corrected                                      section 10.5 text
+       left out the FILLER cells and the threshold,
+       implant and cut layers, and said the xp sizes were
+       not used, while synthesis places 6,153 of them
+R4-7   The spares serve no function until a fix, and the   low       The reason is given in section 10.5 and the README  section 10.5 and README
+       plan gave no reason against the rule that every
+       cell serve the function
+=====  ==================================================  ========  ==================================================  ===================================
+
+The cases that did not fail are the first trial change against the nearest
+group (one flop and one inverter, about 35 um of new wire, hold at FF
++38.8 ps at the new data input), the spare flop's scan links before and
+after a fix and in shift mode, the polarity of a fix (a spare inverter
+leaves the chain as it was), the structure, equiv and rtl checks with tied
+spares, the coverage of the placement (every register within 18.6 um of a
+group, every ``pclk`` register within 17.2 um of a ``pclk`` spare flop), the
+chain lengths and the share of 1.19% (88.9 um2, 0.24 points of utilization
+and 4.2 uW of leakage at SS for the 13-cell groups of R18). The review timed
+at FF only, with ideal new wires, and did not run sign-off.

@@ -15,12 +15,15 @@ FFT block. It is delivered as one hardened level with the files listed
 below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
 from the routed database after the ECO. The dates in the GDS are cleared, so
 every file is the same, byte for byte, when the layout is rebuilt from the
-same commit. The layout is that of runs R16 and R17, each of which signed
-it off. The files of release 1.1 were built and signed off by run R17, the
-release run at commit 33be55b (see the README and the runs table), and
-have the checksums below. Against release 1.0 (run R14, commit 57006fd),
-the layout, timing models, netlist and parasitics are new, the abstract
-and ``func.sdc`` are unchanged, and ``shift.sdc`` differs in one comment.
+same commit. The layout of release 1.2 is that of run R20, which signed it
+off with ``--record`` on the layout inputs of commit d587d11; later commits
+rebuilt the same files byte for byte (see the README and the runs table),
+which have the checksums below. Against release 1.1 (run R17, commit
+33be55b), the layout holds 50 groups of spare cells (section 8) and the
+router's openings at the FFT pins (specification, section 10.2), so the
+layout, timing models, netlist, parasitics and chain order are new. The
+abstract, ``func.sdc`` and ``shift.sdc`` are unchanged, and the scan chain
+view ``rodeo_rfc_scan.def`` is new (section 3.1).
 
 ======================  =======================================================
 File                    Content
@@ -32,25 +35,29 @@ File                    Content
 ``rodeo_rfc.lef``       abstract with pins and obstructions (see below)
 ``rodeo_rfc_slow.lib``  timing model at SS, 0.63 V, 100 C
 ``rodeo_rfc_fast.lib``  timing model at FF
-``rodeo_rfc.v``         routed netlist, clock tree and hold buffers included
+``rodeo_rfc.v``         routed netlist, clock tree, hold buffers and spare
+                        cells included
 ``rodeo_rfc.spef``      parasitics of the routed layout
 ``func.sdc``            functional constraints
 ``shift.sdc``           scan shift constraints
+``rodeo_rfc_scan.def``  scan chain view: the 16 chains in DEF's
+                        ``SCANCHAINS`` section (section 3.1)
 ``SHA256SUMS``          SHA-256 of every file above
 ======================  =======================================================
 
 ======================  ================================================================
-File                    SHA-256 (release 1.1, run R17)
+File                    SHA-256 (release 1.2, run R20)
 ======================  ================================================================
-``rodeo_rfc.gds``       c9ef85685a440d414099d1e57451a7d65582aa62386423b89f3fc5039bb29229
-``rodeo_rfc.def``       689aef83d55afe6bd65a1bce6027dfd0c7e6737616c7da77dc23af25ae98a1a8
+``rodeo_rfc.gds``       4553649891740ba2c811e703310d23b3d6701b2f433d5732379076633266020e
+``rodeo_rfc.def``       385212fdb2f8987373507a154836c3316f3d69503d05ecfffedee9c2a07c78c7
 ``rodeo_rfc.lef``       cc84bdfc6d7f194a6311854e3a3d0059065258604473277a59e9b222340cfd77
-``rodeo_rfc_slow.lib``  910922f39e1190e659effb6bb909f09c314689de6c4125fbe72a56279a6581b8
-``rodeo_rfc_fast.lib``  2112fe3aa9a5a19311485c48b1c94647cab26ef940f3c1aa032c21526e43d96e
-``rodeo_rfc.v``         765e3809f3a7229bafc34f9120204e95bb7e4b65912e9b7561882ce42985f597
-``rodeo_rfc.spef``      c57eb6d9ad232f5cef3a9de9924092efc629645fa3856889bc7632051e0f0233
+``rodeo_rfc_slow.lib``  e98d8b9529640877d601c6e8a1d9098b5fe502cbf1e025670922b4e7bea97edb
+``rodeo_rfc_fast.lib``  e6ada9f62d924e0e086cb3502ed131f80a6702f29a4c6c92bed248178de55cf9
+``rodeo_rfc.v``         8076e04f5f10b067938fc840d571bcfa5b4e305cbb013a55c190be33a1a98f0b
+``rodeo_rfc.spef``      e28d42e179189decb43a71bb17e79c176383f7916497968539e596b76a447df9
 ``func.sdc``            f5289aa245cd8e743d0a49e61fcd753ca61ce680347e0f7e8e59b9d69a2572d0
 ``shift.sdc``           dc890f02f22fcf8a91d17eae89e191ba8339099d9298b50d3de49b099a1456d4
+``rodeo_rfc_scan.def``  5b20a77efcda8ad0b95bf8507830b3e18cae9b292cacb98c5ab9f2bc5874db58
 ======================  ================================================================
 
 Sign-off reads the DEF and GDS of this folder, so the layout handed over is
@@ -97,7 +104,7 @@ and decision pins stand on the top edge of the long leg, and APB, clocks,
 resets and scan on the bottom edge.
 
 The signal pins are listed in the following table, by edge, from the routed
-DEF of R16 (``scripts/port_edges.py``). Positions are pin centres along the
+DEF of R20 (``scripts/port_edges.py``). Positions are pin centres along the
 edge, in um from the lower-left corner of the bounding box. Every pin is
 0.024 um wide and reaches 0.084 um into the block.
 
@@ -137,7 +144,7 @@ The supply pins are the M9 straps, 1.6 um wide, which alternate between VDD
 and VSS every 4 um and run the length of each leg. The chip's bumps land on
 them (section 6). The abstract also carries, as pins of the same nets, the
 ends of the M1 and M2 rails and of the M5, M6 and M8 straps where they meet
-the edges of the L. The pin shapes of each layer in the routed DEF of R16
+the edges of the L. The pin shapes of each layer in the routed DEF of R20
 are counted below (``scripts/port_edges.py``).
 
 =======  ===  ===  ==  ==  ==  ==
@@ -192,25 +199,28 @@ needs every output valid 3 ns before the next edge (``shift.sdc``).
 files hold them constant, so the tester must let a change of ``scan_en``
 settle for a whole shift cycle before the next edge. No chain mixes the
 clocks. Each scan flop passes its scan input to an inverted output, so a
-chain of odd length inverts. The chains of the R16 layout are listed below,
-from the flow's chain listing, with the polarity traced through the routed
-netlist by ``scripts/scan_trace.py``.
+chain of odd length inverts. The chains of the R20 layout are listed below,
+from the header of the scan chain view (section 3.1), which traces every
+link through the routed netlist.
 
 =================================  ========  =====  ==================
 Chains                             Clock     Flops  ``scan_out``
 =================================  ========  =====  ==================
-0, 3, 6, 9, 12                     ``clk``   705    inverted
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14   ``clk``   706    not inverted
-15                                 ``pclk``  175    inverted
+0, 7                               ``clk``   711    inverted
+1 to 6, 8 to 14                    ``clk``   712    not inverted
+15                                 ``pclk``  182    not inverted
 =================================  ========  =====  ==================
 
-The 16 chains hold all 10,760 flops. A full load takes 706 shift cycles,
-7.06 us at 100 MHz. Chains 0 to 14 split the ``clk`` flops into strips
-across the die, in the order of their ``scan_in`` pins along the bottom
-edge. Within a chain the flops follow the clock tree (specification,
-section 10.4), so the order of the flops differs from release 1.0, while
-every chain keeps its length, clock and polarity. A test program takes the
-order of every chain from the scan chain view (section 3.1).
+The 16 chains hold all 10,760 flops of the design and the 100 spare flops
+(section 8). A full load takes 712 shift cycles, 7.12 us at 100 MHz.
+Chains 0 to 14 split the ``clk`` flops into strips across the die, in the
+order of their ``scan_in`` pins along the bottom edge. Within a chain the
+flops follow the clock tree (specification, section 10.4), and the chains
+are stitched again once the spare groups stand, so the order of the flops
+differs from release 1.1, and chain lengths rise by the spare flops.
+Chain 15 holds every ``pclk`` flop and the spare flops clocked by
+``pclk``. A test program takes the order of every chain from the scan
+chain view (section 3.1).
 
 3.1 Scan chain view
 -------------------
@@ -249,29 +259,25 @@ every chain, its clock and shift period, its length, the inverters on its
 links and whether ``scan_out`` is inverted. A chain inverts when its flops
 and its link inverters add up to an odd number, because every flop passes
 ``SI`` to ``QN`` inverted. The layout may place inverters on a link, and
-the view counts them. In the view written from the hand-off files of
-release 1.1 (run R17), 116 inverters stand on the links, an even number on
-each, so no link inverts on its own and the polarities of the table above
-hold.
-
-The files of release 1.1 were built before this view existed. For them the
-order comes from the chain listing of that build
-(``build/rodeo_rfc/flow/results/scan_chains.txt``) or from the netlist.
+the view counts them. In the view of release 1.2, 94 inverters stand on
+the links, an even number on each, so no link inverts on its own and the
+polarities of the table above hold. Release 1.1 had no such view; its
+order is in its routed netlist.
 
 4 Timing
 ========
 
 The block's port budgets count from the mean clock arrival at its
 registers, not from the clock pin. The mean arrival of each clock that
-sign-off measured in R16 (``clock_arrival_clk_func_SS_ns`` and the like,
+sign-off measured in R20 (``clock_arrival_clk_func_SS_ns`` and the like,
 over every register of the clock) is given below, beside the clock tree
 paths (least to greatest) of the timing models.
 
 ========  ===========  ==========================  ==============================================
 Clock     Period (ps)  Mean arrival, SS / FF (ps)  Clock tree path of the views, slow / fast (ps)
 ========  ===========  ==========================  ==============================================
-``clk``   889          279.9 / 171.4               195 to 313 / 119 to 194
-``pclk``  4000         147.6 / 94.2                151 to 161 / 96 to 105
+``clk``   889          270.3 / 163.6               181 to 305 / 111 to 184
+``pclk``  4000         167.6 / 103.4               174 to 181 / 104 to 111
 ========  ===========  ==========================  ==============================================
 
 The figures that a chip-level constraint needs are listed for each
@@ -279,7 +285,7 @@ interface in the next table, in ps: its clock's mean arrival, the
 specification's budget, and the slow and fast models' setup, hold and
 clock to output. They are read at 20 ps of transition on the clock and
 data pins and 5 fF of load beyond the pin's own
-(``scripts/liberty_table.py`` on the views and report of run R16).
+(``scripts/liberty_table.py`` on the views and report of run R20).
 Setup and hold are the greatest over the interface's pins, rise and fall,
 and clock to output the latest of the late arcs and the earliest of the
 early ones. The resets and scan pins have no budget in the specification,
@@ -290,19 +296,19 @@ arcs.
 ====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
 Interface             Pins  Clock     Mean arrival, SS / FF  Budget  Setup, slow / fast  Hold, slow / fast  Clock to output, latest  Clock to output, earliest
 ====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
-FFT inputs            99    ``clk``   279.9 / 171.4          320     214 / 118           181 / 123
-FFT output            1     ``clk``   279.9 / 171.4          320                                            441 / 257                412 / 245
-FEQ outputs           47    ``clk``   279.9 / 171.4          445                                            440 / 248                373 / 225
-Decision inputs       39    ``clk``   279.9 / 171.4          445     -42 / -42           231 / 140
-Decision output       1     ``clk``   279.9 / 171.4          445                                            407 / 241                383 / 230
-APB inputs            47    ``pclk``  147.6 / 94.2           1800    489 / 242           97 / 65
-APB outputs           34    ``pclk``  147.6 / 94.2           1800                                           431 / 238                309 / 185
-Core reset            1     ``clk``   279.9 / 171.4          445     -113 / -77          190 / 123
-APB reset             1     ``pclk``  147.6 / 94.2           1800    -26 / -25           76 / 59
-Scan inputs 0 to 14   15    ``clk``   279.9 / 171.4          445     12 / -20            203 / 126
-Scan input 15         1     ``pclk``  147.6 / 94.2           1800    -43 / -29           104 / 65
-Scan outputs 0 to 14  15    ``clk``   279.9 / 171.4          445                                            558 / 315                397 / 232
-Scan output 15        1     ``pclk``  147.6 / 94.2           1800                                           256 / 150                248 / 146
+FFT inputs            99    ``clk``   270.3 / 163.6          320     227 / 123           205 / 131
+FFT output            1     ``clk``   270.3 / 163.6          320                                            422 / 245                396 / 234
+FEQ outputs           47    ``clk``   270.3 / 163.6          445                                            446 / 252                360 / 215
+Decision inputs       39    ``clk``   270.3 / 163.6          445     -81 / -61           229 / 141
+Decision output       1     ``clk``   270.3 / 163.6          445                                            389 / 229                368 / 220
+APB inputs            47    ``pclk``  167.6 / 103.4          1800    446 / 220           106 / 70
+APB outputs           34    ``pclk``  167.6 / 103.4          1800                                           425 / 238                336 / 200
+Core reset            1     ``clk``   270.3 / 163.6          445     -115 / -78          187 / 121
+APB reset             1     ``pclk``  167.6 / 103.4          1800    -48 / -37           99 / 69
+Scan inputs 0 to 14   15    ``clk``   270.3 / 163.6          445     -37 / -33           197 / 122
+Scan input 15         1     ``pclk``  167.6 / 103.4          1800    -51 / -26           113 / 61
+Scan outputs 0 to 14  15    ``clk``   270.3 / 163.6          445                                            516 / 297                402 / 231
+Scan output 15        1     ``pclk``  167.6 / 103.4          1800                                           274 / 158                266 / 153
 ====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
 
 A budget ``B`` of clock period ``P`` and mean arrival ``M`` leaves a setup
@@ -316,25 +322,24 @@ listed below for SS and FF, in ps.
 ====================  ===============================  ================================
 Interface             Setup or latest output, SS / FF  Hold or earliest output, SS / FF
 ====================  ===============================  ================================
-FFT inputs            setup at most 262 / 371          hold at most 272 / 163
-FFT output            latest at most 822 / 713         earliest at least 288 / 179
-FEQ outputs           latest at most 697 / 588         earliest at least 288 / 179
-Decision inputs       setup at most 137 / 246          hold at most 272 / 163
-Decision output       latest at most 697 / 588         earliest at least 288 / 179
-APB inputs            setup at most 2025 / 2079        hold at most 140 / 86
-APB outputs           latest at most 2321 / 2267       earliest at least 156 / 102
-Core reset            setup at most 137 / 246          hold at most 272 / 163
-APB reset             setup at most 2025 / 2079        hold at most 140 / 86
-Scan inputs 0 to 14   setup at most 137 / 246          hold at most 272 / 163
-Scan input 15         setup at most 2025 / 2079        hold at most 140 / 86
-Scan outputs 0 to 14  latest at most 697 / 588         earliest at least 288 / 179
-Scan output 15        latest at most 2321 / 2267       earliest at least 156 / 102
+FFT inputs            setup at most 272 / 378          hold at most 262 / 156
+FFT output            latest at most 812 / 706         earliest at least 278 / 172
+FEQ outputs           latest at most 687 / 581         earliest at least 278 / 172
+Decision inputs       setup at most 147 / 253          hold at most 262 / 156
+Decision output       latest at most 687 / 581         earliest at least 278 / 172
+APB inputs            setup at most 2005 / 2070        hold at most 160 / 95
+APB outputs           latest at most 2341 / 2276       earliest at least 176 / 111
+Core reset            setup at most 147 / 253          hold at most 262 / 156
+APB reset             setup at most 2005 / 2070        hold at most 160 / 95
+Scan inputs 0 to 14   setup at most 147 / 253          hold at most 262 / 156
+Scan input 15         setup at most 2005 / 2070        hold at most 160 / 95
+Scan outputs 0 to 14  latest at most 687 / 581         earliest at least 278 / 172
+Scan output 15        latest at most 2341 / 2276       earliest at least 176 / 111
 ====================  ===============================  ================================
 
 Every figure lies within its bound, as sign-off found on its own extraction
-of the same layout (R16: output setup slack +138.4 ps at SS, output hold
-slack +43.1 ps at FF, and every input path within the block's +38.8 ps of
-setup and +7.9 ps of hold). The bounds assume that the chip clocks the
+of the same layout (R20: every port path within the block's +32.9 ps of
+setup at SS and +9.2 ps of hold at FF). The bounds assume that the chip clocks the
 registers on the far side of each interface at the block's mean arrival,
 taking the models' clock tree path as the insertion delay behind the
 block's clock pin. The reset arcs bound only the wire into the
@@ -347,7 +352,7 @@ stage extracted the parasitics without reading them back. Their clock tree
 paths of ``clk`` read 158 to 205 ps in the slow view, and their FFT input
 setup (280 ps) lay 10 ps over its bound. The views from R14 on are timed
 on the extracted wires, as in the tables above. The least clock tree path
-of ``clk`` in the views of release 1.1 (195 ps slow, 119 ps fast) is that
+of ``clk`` in the views of release 1.2 (181 ps slow, 111 ps fast) is that
 of the macros, which are clocked ahead of the registers (specification,
 section 10.4).
 
@@ -394,7 +399,7 @@ are not read, and the bounds of section 4 take their place.
 =======================
 
 The power of the block at SS is listed below, from sign-off's power check
-of R16 on the activity of the testbench's ``workload`` run (four symbols at
+of R20 on the activity of the testbench's ``workload`` run (four symbols at
 70% of cycles, adaptation on) in the functional mode. The activity comes
 from a simulation without cell delays, so glitch power is left out. At
 0.63 V the total is 86 mA per rail. Power was analysed at SS only.
@@ -405,11 +410,14 @@ Part                           Power (mW)
 Total (estimate)               54.0
 Macros (ten SRAMs, estimate)   37.7
 Standard cells                 16.3
-of which the clock network     3.5
-of which registers             7.6
-of which other logic           5.2
-Leakage, included above        2.3
+of which the clock network     3.6
+of which registers             7.7
+of which other logic           5.0
+Leakage, included above        2.2
 =============================  ==========
+
+The spare cells draw about 0.16 mW of it, most in the clock pins of the
+100 spare flops, by the flow's timer (specification, section 10.5).
 
 The supply pins are the M9 straps of section 2. Static drop was signed off
 with the bump pattern below (``signoff/power_sources.toml``, written by
@@ -428,8 +436,9 @@ VDD     40.418, 90.418, 140.418      15.84 to 215.84, every 50       13     216
 VSS     40.418, 90.418, 140.418      40.84 to 240.84, every 50       12     234
 ======  ===========================  ==============================  =====  ===========
 
-With that pattern the block's own drop is 0.98% of VDD (6.20 mV) and 0.75%
-of VSS (4.73 mV), both at the upper delay-line macro (R16).
+With that pattern the block's own drop is 1.01% of VDD (6.34 mV), at a
+clock buffer beside the upper delay-line macro, and 0.75% of VSS
+(4.72 mV), at that macro (R20).
 
 On the chip, an instance sees the bump grid at another offset, and a
 mirrored instance at yet another, since the grid is regular. The bump grid
@@ -499,3 +508,150 @@ Weight refresh         With one solver lane a group's weights are refreshed ever
                        comes no sooner than 4,608 cycles after the last decision
                        of its previous run.
 =====================  ==========================================================  ===============
+
+8 Spare cells and metal-only fixes
+==================================
+
+The layout holds 50 groups of spare cells, so that a functional fix found
+after the block has gone to the chip changes metal and vias only. The plan,
+its reasons and its costs are in the specification, section 10.5. Each
+group ``spare_NN`` holds the 15 cells below, named ``spare_NN_KIND``. Every
+input is tied low through the group's tie cell and every gate output is
+open. The gates and tie cells are ``dont_touch`` in the database.
+
+=========  ========================  ===========================================
+Kind       Cell                      Connection in the base
+=========  ========================  ===========================================
+``flop0``  ``SDFHx1_ASAP7_75t_L``    ``CLK`` on a ``clk`` leaf, ``SE`` on
+                                     ``scan_en``, ``SI`` and ``QN`` on a chain,
+                                     ``D`` tied low
+``flop1``  ``SDFHx1_ASAP7_75t_L``    as ``flop0``, on ``pclk`` where the table
+                                     below says so
+``nand0``  ``NAND2x1_ASAP7_75t_L``   inputs tied low, output open
+``nand1``  ``NAND2x1_ASAP7_75t_L``   inputs tied low, output open
+``nor0``   ``NOR2x1_ASAP7_75t_L``    inputs tied low, output open
+``nor1``   ``NOR2x1_ASAP7_75t_L``    inputs tied low, output open
+``inv0``   ``INVx1_ASAP7_75t_L``     input tied low, output open
+``inv1``   ``INVx1_ASAP7_75t_L``     input tied low, output open
+``aoi0``   ``AOI22x1_ASAP7_75t_L``   inputs tied low, output open
+``aoi1``   ``AOI22x1_ASAP7_75t_L``   inputs tied low, output open
+``oai0``   ``OAI22x1_ASAP7_75t_L``   inputs tied low, output open
+``oai1``   ``OAI22x1_ASAP7_75t_L``   inputs tied low, output open
+``xor``    ``XOR2x1_ASAP7_75t_L``    inputs tied low, output open
+``buf``    ``BUFx4_ASAP7_75t_L``     input tied low, output open
+``tie``    ``TIELOx1_ASAP7_75t_L``   drives the group's tie net
+=========  ========================  ===========================================
+
+The groups of release 1.2 are listed below, with the centre of each
+group's planned box in um from the lower-left corner of the block, the
+unit with the most registers within 18 um, and the clocks of its two
+flops (``scripts/spare_table.py`` on the flow's listing
+``results/spare_groups.txt``). The legal cells of a group lie within
+about 2 um of its centre. Every register of the design lies within 18.8 um
+of a whole group (``make spares``, run R20).
+
+============  ======  ======  ================  =================
+Group         x (um)  y (um)  Unit nearby       Flop clocks
+============  ======  ======  ================  =================
+``spare_00``  83.0    3.0     ``u_lane[0]``     ``clk``
+``spare_01``  169.0   7.0     ``u_cov_mem``     ``clk``
+``spare_02``  83.0    11.0    ``u_lane[0]``     ``clk``
+``spare_03``  131.0   11.0    ``u_cov_mem``     ``clk``, ``pclk``
+``spare_04``  139.0   17.0    ``u_cov_mem``     ``clk``
+``spare_05``  21.0    19.0    ``u_ch_mem``      ``clk``
+``spare_06``  21.0    21.0    ``u_ch_mem``      ``clk``
+``spare_07``  95.0    25.0    ``u_lane[0]``     ``clk``
+``spare_08``  129.0   31.0    ``u_sched``       ``clk``
+``spare_09``  71.0    39.0    ``u_lane[0]``     ``clk``
+``spare_10``  99.0    43.0    ``u_lane[0]``     ``clk``
+``spare_11``  129.0   57.0    ``u_merge``       ``clk``
+``spare_12``  139.0   57.0    ``u_merge``       ``clk``
+``spare_13``  93.0    59.0    ``u_lane[0]``     ``clk``
+``spare_14``  21.0    61.0    ``u_ch_mem``      ``clk``, ``pclk``
+``spare_15``  45.0    69.0    ``u_sched``       ``clk``, ``pclk``
+``spare_16``  109.0   83.0    ``u_merge``       ``clk``
+``spare_17``  131.0   85.0    ``u_covariance``  ``clk``
+``spare_18``  67.0    87.0    ``u_residual``    ``clk``, ``pclk``
+``spare_19``  151.0   87.0    ``u_covariance``  ``clk``
+``spare_20``  89.0    89.0    ``u_residual``    ``clk``
+``spare_21``  27.0    95.0    ``u_apb``         ``clk``, ``pclk``
+``spare_22``  21.0    97.0    ``u_apb``         ``clk``, ``pclk``
+``spare_23``  77.0    97.0    ``u_residual``    ``clk``
+``spare_24``  57.0    101.0   ``u_residual``    ``clk``, ``pclk``
+``spare_25``  153.0   101.0   ``u_covariance``  ``clk``
+``spare_26``  159.0   101.0   ``u_covariance``  ``clk``
+``spare_27``  129.0   115.0   ``u_residual``    ``clk``
+``spare_28``  143.0   115.0   ``u_covariance``  ``clk``
+``spare_29``  111.0   117.0   ``u_residual``    ``clk``
+``spare_30``  83.0    123.0   ``u_residual``    ``clk``
+``spare_31``  35.0    125.0   ``u_sched``       ``clk``
+``spare_32``  21.0    131.0   ``u_sched``       ``clk``
+``spare_33``  81.0    133.0   ``u_residual``    ``clk``
+``spare_34``  57.0    135.0   ``u_sched``       ``clk``
+``spare_35``  67.0    151.0   ``u_delay``       ``clk``
+``spare_36``  37.0    159.0   ``u_sched``       ``clk``
+``spare_37``  73.0    165.0   ``u_delay``       ``clk``
+``spare_38``  35.0    171.0   ``u_sched``       ``clk``
+``spare_39``  21.0    189.0   ``u_wt_mem``      ``clk``
+``spare_40``  51.0    189.0   ``u_weight``      ``clk``
+``spare_41``  77.0    195.0   ``u_weight``      ``clk``
+``spare_42``  21.0    197.0   ``u_wt_mem``      ``clk``
+``spare_43``  77.0    213.0   ``u_weight``      ``clk``
+``spare_44``  49.0    223.0   ``u_weight``      ``clk``
+``spare_45``  21.0    231.0   ``u_wt_mem``      ``clk``
+``spare_46``  79.0    233.0   ``u_weight``      ``clk``
+``spare_47``  61.0    245.0   ``u_weight``      ``clk``
+``spare_48``  57.0    251.0   ``u_weight``      ``clk``
+``spare_49``  55.0    261.0   ``u_weight``      ``clk``
+============  ======  ======  ================  =================
+
+A fix is a patch of the RTL (a unified diff, as ``eco/stale_status.patch``)
+and is made on the routed database of the release by
+
+.. code-block:: text
+
+   make eco-metal ECO_PATCH=eco/FIX.patch
+   make eco-signoff ECO_PATCH=eco/FIX.patch
+
+``make eco-metal`` applies the patch to a copy of ``rtl/`` and
+synthesizes the copy as the base was synthesized. ``scripts/eco_patch.py``
+then finds the registers that the patch changes or adds, by their names,
+and the logic cones that drive them, against the routed netlist of the
+base, by random simulation of both netlists with the registers cut open.
+It writes the patch as generic logic, and checks it by splicing it into
+the base netlist and simulating that against the changed netlist on
+patterns of another seed. The patch is then mapped onto the spare gates'
+functions alone (``scripts/spare_liberty.py`` writes a library of those
+cells), and ``scripts/eco_plan.py`` assigns each new gate the nearest free
+spare of its cell, and each new register the nearest free spare flop of
+its clock, nearest to the pins that it joins. ``flow/eco_metal.tcl``
+reconnects the pins on the routed database, leaves every cell in its
+place with its master, removes the wiring of the touched nets and routes
+them again, incrementally, and times the result at SS and FF with the
+paths through the patch reported. The stage writes all the views of
+section 1 under ``build/rodeo_rfc/metal/handoff/``.
+
+``make eco-signoff`` runs the whole sign-off with
+``signoff/rodeo_rfc_eco.toml``, which differs from the block's
+configuration in its views and a ``[frozen]`` section: the hand-off DEF of
+the base is the start, and the base layers, the pins and the outline must
+stay as they were. Sign-off's RTL comparison and equivalence read the
+patched RTL, so the patch itself is proven against the changed design.
+A new register uses a spare flop, which stays on its chain, so the chains,
+their lengths and the scan chain view keep their order; ``make
+eco-metal`` writes the view again from the changed netlist and fails if a
+link no longer traces.
+
+The stage repairs no hold. Where a path through the patch misses hold at
+FF, the patch takes a spare buffer of a nearby group as a delay, or the
+spare flop's clock pin moves to the leaf of the registers that it feeds,
+both in metal. Two flops and about twelve gates a group allow a fix of two
+register bits in one place, and wider fixes take the groups around it. A
+fix that needs a cell that no group holds, or more spares than stand
+within reach, needs the base layers again.
+
+The trial fix of release 1.2, ``eco/stale_status.patch``, gives the
+``STATUS`` bit of stale weights its value one cycle later from a new flop
+in the weight unit. It was made once, in a scratch copy of the release,
+and is not part of the release. Its record (run E1) is that of runs R18
+to R20.

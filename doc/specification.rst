@@ -455,34 +455,35 @@ C       the short leg,                   covariance unit (outer product and accu
                                          of the lane and of the residual
 ======  ===============================  =======================================================
 
-The tables of this section that give run R16 are written by
+The tables of this section that give run R20 are written by
 ``scripts/floorplan_tables.tcl`` (``make floorplan-tables``) from the routed
-database after the ECO of run R16, the layout of release 1.1, which the
-release run R17 rebuilt byte for byte. In R16 the placed cells
-of each unit lie in the regions as follows (share of the unit's cell area,
-without taps, decaps and fill). The flow's buffers are the clock, hold and
-repair buffers, which belong to no unit.
+database after the ECO of run R20, the layout of release 1.2. In R20 the
+placed cells of each unit lie in the regions as follows (share of the
+unit's cell area, without taps, decaps and fill). The flow's buffers are
+the clock, hold and repair buffers, which belong to no unit, and the spare
+groups (section 10.5) are listed apart.
 
 ==============  =====  ========  ====  ====  ====
 Unit            Cells  Area um2  A     B     C
 ==============  =====  ========  ====  ====  ====
-flow's buffers  6437   619       45%   31%   24%
+flow's buffers  6224   617       42%   30%   28%
+spare groups    750    104       34%   35%   31%
 u_apb           1228   240       7%    93%   0%
 u_apb_reset     3      1         0%    0%    100%
-u_ch_mem        962    200       4%    96%   0%
+u_ch_mem        963    200       4%    96%   0%
 u_core_reset    3      1         0%    0%    100%
-u_cov_mem       1049   217       0%    7%    93%
-u_covariance    5635   876       0%    3%    97%
-u_delay         2550   465       70%   12%   18%
+u_cov_mem       1050   217       0%    7%    93%
+u_covariance    5634   878       0%    3%    97%
+u_delay         2542   464       70%   12%   18%
 u_input         269    73        100%  0%    0%
-u_lane[0]       11751  1758      0%    52%   47%
-u_merge         3456   629       0%    2%    98%
-u_regs          838    161       70%   30%   0%
-u_residual      7284   1178      3%    59%   38%
-u_sched         3595   934       50%   38%   12%
+u_lane[0]       11741  1764      0%    52%   47%
+u_merge         3450   628       0%    2%    98%
+u_regs          834    161       70%   30%   0%
+u_residual      7276   1181      3%    59%   38%
+u_sched         3594   934       50%   38%   12%
 u_sweep         43     7         0%    100%  0%
-u_weight        9547   1483      100%  0%    0%
-u_wt_mem        1010   211       100%  0%    0%
+u_weight        9530   1485      100%  0%    0%
+u_wt_mem        1011   212       100%  0%    0%
 ==============  =====  ========  ====  ====  ====
 
 10.1 Macros
@@ -492,7 +493,7 @@ Every macro stands against an outer edge of the L, turned so that its pins
 face the logic that uses it: MY against the left edge and the bottom of the
 long leg, R0 against a right edge. The delay-line pair stands on the notch
 edge, where its 84-bit write bus arrives from the FFT pins. The positions in
-run R16 are listed below. The last column gives the units that take the read
+run R20 are listed below. The last column gives the units that take the read
 data beyond the macro's own wrapper (the scheduler feeds the solver lane).
 
 =================================  ==================  ===============  =======  ========  ======  ==========================
@@ -530,7 +531,7 @@ edge is sized from three loads:
 - Halo. No cell stands within 1.0 um of a macro.
 
 That sums to about 6.7 um, and the channel is set at 8.0 um (8.012 um on
-the site grid). The channels of run R16 are measured below. Hold buffers
+the site grid). The channels of run R20 are measured below. Hold buffers
 are those between an input pin and the cell that drives it, the fill is
 the cell area in the 8 um strip beside the pins, and the hold slack is the
 worst at the macro's inputs at FF (ps, flow extraction). A gap wider than
@@ -539,16 +540,16 @@ worst at the macro's inputs at FF (ps, flow extraction). A gap wider than
 =================================  ======  =============  ==============  ============  ==========  =======
 Instance                           Gap um  Pins in / out  Read registers  Hold buffers  Strip fill  Hold FF
 =================================  ======  =============  ==============  ============  ==========  =======
-u_ch_mem.bank[0].column[0].u_ram   8.012   106 / 96       96              0             21%         33.6
-u_ch_mem.bank[1].column[0].u_ram   69.518  106 / 96       96              0             35%         35.6
-u_cov_mem.bank[0].column[0].u_ram  8.012   138 / 128      128             0             8%          48.0
-u_cov_mem.bank[0].column[1].u_ram  81.560  98 / 88        88              4             25%         23.9
-u_cov_mem.bank[1].column[0].u_ram  81.560  138 / 128      128             1             34%         36.4
-u_cov_mem.bank[1].column[1].u_ram  8.012   98 / 88        88              1             3%          34.1
-u_delay.u_line_high.u_macro        44.786  60 / 44        0               0             34%         25.1
-u_delay.u_line_low.u_macro         69.518  80 / 64        0               0             39%         35.8
-u_wt_mem.bank[0].column[0].u_ram   8.012   113 / 103      103             6             19%         21.3
-u_wt_mem.bank[1].column[0].u_ram   44.786  113 / 103      103             0             36%         31.8
+u_ch_mem.bank[0].column[0].u_ram   8.012   106 / 96       96              0             21%         37.1
+u_ch_mem.bank[1].column[0].u_ram   69.518  106 / 96       96              3             36%         26.8
+u_cov_mem.bank[0].column[0].u_ram  8.012   138 / 128      128             1             8%          20.7
+u_cov_mem.bank[0].column[1].u_ram  81.560  98 / 88        88              0             26%         49.6
+u_cov_mem.bank[1].column[0].u_ram  81.560  138 / 128      128             1             34%         30.4
+u_cov_mem.bank[1].column[1].u_ram  8.012   98 / 88        88              1             3%          21.7
+u_delay.u_line_high.u_macro        44.786  60 / 44        0               0             34%         21.8
+u_delay.u_line_low.u_macro         69.518  80 / 64        0               0             40%         16.1
+u_wt_mem.bank[0].column[0].u_ram   8.012   113 / 103      103             2             19%         33.8
+u_wt_mem.bank[1].column[0].u_ram   44.786  113 / 103      103             0             37%         31.4
 =================================  ======  =============  ==============  ============  ==========  =======
 
 The cells fill at most 36% of any strip, and every macro input meets its
@@ -562,7 +563,7 @@ macros, most of them on the write data of the two weight macros.
 10.2 Pins
 ---------
 
-The ports stand on the edges listed below (run R16), in increasing x or y
+The ports stand on the edges listed below (run R20), in increasing x or y
 in um. The layer runs across its edge: M4 on the vertical notch edge, M5
 on the horizontal ones.
 
@@ -615,11 +616,22 @@ The reasons are the following:
   4 ns, and the core reset and core scan pins have 445 ps to a single
   register (a synchronizer or the first flop of a chain).
 
+Each FFT pin is an M4 box whose east end lies on the notch edge. The
+router's tool covers the notch with an obstruction on every layer, which
+it takes as wide metal of no net, so every FFT pin touched it and faced it
+at 0 nm, which gave one short and one end-of-line marker a pin in the
+router's own report up to release 1.1 (200 in all). Before detailed
+routing, ``flow/pre_route.tcl`` opens the M4 obstruction in front of each
+pin by the spacing of M4 to wide metal (72 nm, from the technology LEF),
+so wires keep that spacing from the far side of the opening and stay
+inside the die. The pins do not move, and the router reads no marker there
+from run R20 on.
+
 10.3 Power grid
 ---------------
 
 Signals route on M2 to M7, M1 holding only the cells' pins and the rails,
-and M8 and M9 carry power. The grid of run R16 is measured below (um). Rails
+and M8 and M9 carry power. The grid of run R20 is measured below (um). Rails
 follow every row of cells, so their count is the number of row pairs, and
 the macro straps are those over the macros.
 
@@ -636,7 +648,7 @@ M8     core   horizontal  1.600  8.0    33 / 33
 M9     core   vertical    1.600  8.0    23 / 24
 =====  =====  ==========  =====  =====  ================
 
-The sizes follow from the current. Run R16 draws 54.0 mW at SS, 0.63 V
+The sizes follow from the current. Run R20 draws 54.0 mW at SS, 0.63 V
 (sign-off's power check), so each rail carries 86 mA, 37.7 mW of it in the
 macros. The chip's bumps stand on a 50 um grid for each rail, VSS 25 um
 above VDD, with one VDD bump over the centre of the delay-line pair. Over
@@ -647,7 +659,7 @@ configuration, so a bump carries about 6.6 mA (VDD) or 7.2 mA (VSS).
 - M8 and M9 carry that current from the bumps, so they are wide and close:
   1.6 um (M8 allows at most 2.0 um), every 8 um for each net, so a 16 um
   bump pad covers two straps of its net. The largest current in one
-  grid segment of R16 is 2.9 mA (VDD).
+  grid segment of R16 was 2.9 mA (VDD).
 - The delay-line pair is the densest load, 12.4 mW in 562 um2, against
   16.3 mW for all the logic in about 25,800 um2. M7 therefore runs at the
   M6 pitch, 5.5 um, less than the 8.36 um width of a register file, so
@@ -656,34 +668,35 @@ configuration, so a bump carries about 6.6 mA (VDD) or 7.2 mA (VSS).
 - M5 and M6 stay narrow (0.12 and 0.29 um at 5.5 um), since signals route
   on them.
 
-The static drop of run R16 is 0.98% of VDD (6.20 mV) and 0.75% of VSS
-(4.73 mV), both at the upper delay-line macro, against the specification's
-2.5% per rail.
+The static drop of run R20 is 1.01% of VDD (6.34 mV), at a clock buffer
+beside the upper delay-line macro, and 0.75% of VSS (4.72 mV), at that
+macro, against the specification's 2.5% per rail (R16: 0.98% and 0.75%).
 
 10.4 Clocks
 -----------
 
 ``clk`` is a tree of BUFx12, BUFx8 and BUFx4 rooted at a BUFx12 beside its
-pin on the bottom edge, and ``pclk`` a tree of three levels. The levels of
-run R16 are listed below. A level's sinks are those that it drives, and
+pin on the bottom edge, and ``pclk`` a tree of four levels. The levels of
+run R20 are listed below. A level's sinks are those that it drives, and
 gates are clock gates, which count as a level.
 
 =====  =====  ================================  =====  =============  ==========
 Clock  Level  Buffers                           Gates  Register pins  Macro pins
 =====  =====  ================================  =====  =============  ==========
 clk    1      1 BUFx12                          0      0              0
-clk    2      2 BUFx12                          0      0              0
-clk    3      13 BUFx12                         1      0              2
-clk    4      1 BUFx4, 24 BUFx12, 7 BUFx8       14     0              9
-clk    5      13 BUFx8, 149 BUFx12              138    3866           1
-clk    6      104 BUFx4, 113 BUFx12, 140 BUFx8  1      6415           0
-clk    7      12 BUFx8, 7 BUFx12                0      304            0
+clk    2      1 BUFx12                          0      0              0
+clk    3      8 BUFx12                          0      0              0
+clk    4      14 BUFx12, 2 BUFx4, 2 BUFx8       1      0              6
+clk    5      1 BUFx4, 26 BUFx12, 8 BUFx8       23     0              4
+clk    6      167 BUFx8, 3 BUFx4, 38 BUFx12     130    3312           2
+clk    7      100 BUFx12, 105 BUFx4, 211 BUFx8  0      7366           0
 pclk   1      1 BUFx12                          0      0              0
 pclk   2      1 BUFx12                          0      0              0
-pclk   3      1 BUFx8, 2 BUFx4, 7 BUFx12        0      175            0
+pclk   3      2 BUFx12                          0      0              0
+pclk   4      10 BUFx12, 3 BUFx4                0      182            0
 =====  =====  ================================  =====  =============  ==========
 
-Registers on ``clk`` thus sit 5 to 7 cells from the pin. The SRAM clock
+Registers on ``clk`` thus sit 6 or 7 cells from the pin. The SRAM clock
 pins are held off the tree while it is built, so that the tree builder
 does not give them a tree of their own, and are then clocked as planned
 below.
@@ -745,10 +758,10 @@ That loss is in the queried slack, and it is why a macro on a far branch
 gains less than its insertion delay suggests. The weight macros at the far
 end of the long leg show it: through their long wire they gain about 35 ps
 at two levels up, and the top of the tree would clock them later again. At
-the tree stage their worst inputs stay 29 and 11 ps short of zero hold
-slack, which hold buffers still cover.
+the tree stage of R16 their worst inputs stayed 29 and 11 ps short of zero
+hold slack, which hold buffers still cover.
 
-The macro buffers of run R16 are listed below, with their depth from the
+The macro buffers of run R20 are listed below, with their depth from the
 clock pin (the tap included) and their distance to the macro's clock pin,
 the arrival at the macro pin less the mean arrival at the registers, and
 the worst hold and setup slack at the macro's inputs after repair (ps, flow
@@ -759,26 +772,27 @@ macro figures above.
 =====================================  ==============  ======  =====  ===========  =====  =====  =============  ==============
 Clock pin                              Buffer          Cell    Level  Distance um  SS     FF     Input hold FF  Input setup SS
 =====================================  ==============  ======  =====  ===========  =====  =====  =============  ==============
-u_ch_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_0  BUFx12  4      47.645       -83.8  -48.1  33.6           290.3
-u_ch_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_1  BUFx12  4      34.391       -74.3  -42.4  35.6           305.1
-u_cov_mem.bank[0].column[0].u_ram/clk  clkbuf_macro_2  BUFx12  4      23.129       -89.5  -54.2  48.0           166.1
-u_cov_mem.bank[0].column[1].u_ram/clk  clkbuf_macro_3  BUFx12  5      16.217       -35.3  -24.2  23.9           191.1
-u_cov_mem.bank[1].column[0].u_ram/clk  clkbuf_macro_4  BUFx12  4      11.283       -81.9  -50.0  36.4           220.8
-u_cov_mem.bank[1].column[1].u_ram/clk  clkbuf_macro_5  BUFx12  4      23.865       -75.3  -44.3  34.1           203.2
-u_delay.u_line_high.u_macro/wclk       clkbuf_macro_6  BUFx12  3      7.173        -86.0  -44.9  25.1           279.0
-u_delay.u_line_high.u_macro/rclk       clkbuf_macro_6  BUFx12  3      7.029        -86.1  -44.9  25.1           279.0
-u_delay.u_line_low.u_macro/wclk        clkbuf_macro_7  BUFx12  4      6.309        -75.3  -47.5  35.8           302.2
-u_delay.u_line_low.u_macro/rclk        clkbuf_macro_7  BUFx12  4      6.387        -74.7  -47.0  35.8           302.2
-u_wt_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_8  BUFx12  4      48.917       -43.9  -17.5  21.3           162.8
-u_wt_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_9  BUFx12  4      23.375       -49.8  -23.5  31.8           175.7
+u_ch_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_0  BUFx12  4      26.477       -98.0  -56.3  37.1           282.1
+u_ch_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_1  BUFx12  4      17.165       -80.9  -43.5  26.8           307.8
+u_cov_mem.bank[0].column[0].u_ram/clk  clkbuf_macro_2  BUFx12  6      6.743        -15.3  -10.9  20.7           229.0
+u_cov_mem.bank[0].column[1].u_ram/clk  clkbuf_macro_3  BUFx12  5      14.735       -73.6  -44.7  49.6           202.2
+u_cov_mem.bank[1].column[0].u_ram/clk  clkbuf_macro_4  BUFx12  5      7.857        -65.6  -40.3  30.4           254.9
+u_cov_mem.bank[1].column[1].u_ram/clk  clkbuf_macro_5  BUFx12  6      22.029       -33.5  -18.4  21.7           237.8
+u_delay.u_line_high.u_macro/wclk       clkbuf_macro_6  BUFx12  4      9.201        -78.3  -44.7  21.8           279.8
+u_delay.u_line_high.u_macro/rclk       clkbuf_macro_6  BUFx12  4      9.057        -78.2  -44.5  21.8           279.8
+u_delay.u_line_low.u_macro/wclk        clkbuf_macro_7  BUFx12  5      6.405        -52.8  -31.9  16.1           313.4
+u_delay.u_line_low.u_macro/rclk        clkbuf_macro_7  BUFx12  5      6.549        -52.8  -31.9  16.1           313.4
+u_wt_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_8  BUFx12  4      46.865       -57.4  -22.4  33.8           166.5
+u_wt_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_9  BUFx12  4      21.539       -59.4  -25.6  31.4           147.3
 =====================================  ==============  ======  =====  ===========  =====  =====  =============  ==============
 
 **Scan chain order.** Chain 15 holds every ``pclk`` flop and chains 0 to 14
 the ``clk`` flops, so no chain mixes the clocks, and the shift constraints
 bound the paths between the clocks without a hold check (section 9). The
-chains are stitched by location after the first placement, before the tree
-exists. After the tree is built, the clock tree script stitches each chain
-again in the order of the tree. A chain keeps its flops, its clock, its
+chains are stitched by location after the first placement, and again after
+the timing-driven placement once the spare flops stand (section 10.5),
+before the tree exists. After the tree is built, the clock tree script
+stitches each chain again in the order of the tree. A chain keeps its flops, its clock, its
 length and its last flop. The tree is walked from its root, the branches of
 each node are taken latest first (by the mean arrival at FF of the chain's
 flops below them), and the flops of one leaf net follow a nearest-neighbour
@@ -792,33 +806,154 @@ capturing flop is clocked more than 1 ps after the launching one fall from
 The port registers must lie within 30 ps of their mean arrival. The tree
 step gives a buffer of its own to every port register more than 20 ps after
 the mean at SS, and the ECO to every one still more than 30 ps after it. In
-run R16 neither found one (the tree step read a mean of 287.0 ps by
-placement estimates, the ECO 275.5 ps), so no clock driver serves port
-registers alone on ``clk``. The arrivals of run R16 are measured below (ps,
+run R20 neither found one (the tree step read a mean of 280.8 ps by
+placement estimates, the ECO 269.5 ps), so no clock driver serves port
+registers alone on ``clk``. The arrivals of run R20 are measured below (ps,
 flow extraction, macros left out).
 
 =====  ======  =========  ========  =====  ======  ==============  ==========  ================
 Clock  Corner  Registers  Earliest  Mean   Latest  Port registers  Their mean  Farthest from it
 =====  ======  =========  ========  =====  ======  ==============  ==========  ================
-clk    SS      10585      264.6     275.6  290.1   238             279.2       14.5
-clk    FF      10585      156.7     167.6  178.9   238             173.4       13.1
-pclk   SS      175        142.5     147.2  148.9   171             147.2       4.7
-pclk   FF      175        89.9      93.5   95.5    171             93.5        3.6
+clk    SS      10678      257.2     269.5  280.9   237             265.6       13.6
+clk    FF      10678      154.1     162.4  170.9   237             162.5       8.4
+pclk   SS      182        163.8     166.3  167.5   171             166.3       2.5
+pclk   FF      182        99.0      101.8  102.9   171             101.8       2.8
 =====  ======  =========  ========  =====  ======  ==============  ==========  ================
 
-Sign-off's clocks check of run R16, on its own extraction, gives the
+Sign-off's clocks check of run R20, on its own extraction, gives the
 figures below. The port skew is measured from the mean arrival at all of
 the clock's registers, against 5% of the period.
 
 ======================================  ==================  ==================
 Item                                    ``clk``             ``pclk``
 ======================================  ==================  ==================
-Mean arrival at the registers, SS       279.9 ps            147.6 ps
-Mean arrival at the registers, FF       171.4 ps            94.2 ps
-Port skew, SS                           14.5 ps of 44.45    2.4 ps of 200
-Port skew, FF                           12.0 ps of 44.45    2.2 ps of 200
-Clock slew at the registers, TT         24.0 ps of 60       under 24.0 ps
+Mean arrival at the registers, SS       270.3 ps            167.6 ps
+Mean arrival at the registers, FF       163.6 ps            103.4 ps
+Port skew, SS                           10.7 ps of 44.45    2.3 ps of 200
+Port skew, FF                           10.0 ps of 44.45    2.7 ps of 200
+Clock slew at the registers, TT         23.0 ps of 60       under 23.0 ps
 ======================================  ==================  ==================
+
+10.5 Spare cells
+----------------
+
+A functional fix found after the layout has gone to the chip is made in
+metal only, on spare cells placed in the base layout. The spares are the
+one set of cells in the block that serve no function until such a fix, and
+they cost about 1% of the cells. The changes that this block would most
+likely need decide the cells of a spare group:
+
+- A register field or a counter rule in the register bank (``u_regs``,
+  ``u_apb``): a flop a bit, an address decode term of a few 2-input gates,
+  a hold multiplexer for the write and a read-back term.
+- An enable or a select in a unit's datapath control (the weight unit's
+  stale check, the scheduler's group select, the lane's pivot rule): an
+  AND-OR or OR-AND term and an inverter.
+- A pipeline flop on a control signal, with a buffer where its load is far.
+
+One group holds the cells below. Every input, the flops' data inputs
+included, is tied low through the group's own tie cell, and every output of
+a gate is left open.
+
+=======  ========================  =====  ===========================================
+Kind     Cell                      Count  Use in a fix
+=======  ========================  =====  ===========================================
+flop     ``SDFHx1_ASAP7_75t_L``    2      a new register bit or pipeline stage
+nand     ``NAND2x1_ASAP7_75t_L``   2      decode and enable terms
+nor      ``NOR2x1_ASAP7_75t_L``    2      decode terms, a reset or clear
+inv      ``INVx1_ASAP7_75t_L``     2      polarity, since the flops give QN only
+aoi      ``AOI22x1_ASAP7_75t_L``   2      a 2-to-1 multiplexer or read-back term
+oai      ``OAI22x1_ASAP7_75t_L``   2      a hold multiplexer, a gated clear
+xor      ``XOR2x1_ASAP7_75t_L``    1      a counter bit, a compare or a parity
+buf      ``BUFx4_ASAP7_75t_L``     1      a long wire or a hold delay after the fix
+tie      ``TIELOx1_ASAP7_75t_L``   1      holds the group's inputs low
+=======  ========================  =====  ===========================================
+
+A read-write register bit with read-back takes one flop, an OAI22 as hold
+multiplexer, two inverters, an AOI22 and a NAND2, and a sticky bit cleared
+by writing one takes seven gates, so one group serves two bits of a field.
+Wider fields take the groups around them. The gates are the drives of 1
+(``x1``), which the flow's repair may use; synthesis also places ``xp``
+sizes, but the flow's own steps keep them out. A group is about 2.1 um2 of
+cell area.
+
+``flow/spares.tcl`` places the groups after the timing-driven global
+placement. It bins the registers in 2 um squares and picks group centres by
+a greedy cover: each new centre is the free place that brings the most
+registers not yet covered within 18 um. A place is free when the group's
+box of about 2.6 by 1.1 um lies at least 2 um from every macro, which leaves
+the macro halo and the pin edge to the router, at least 1 um inside the
+core and outside the notch. The channels between the macro columns are 8
+um wide and hold the wrappers' registers, so a group may stand in a
+channel's middle. The legalizer then moves the cells onto free sites, so a
+legal group spans 2 to 4 um in 3 to 6 rows, and the check below holds each
+cell 1.5 um from every macro. The same greedy cover on the placement of run
+R17 gave 43 groups at 20 um and 64 at 16 um. At 18 um it gives 50 groups.
+The 12 um left of the 30 um target covers the moves of the later repair
+steps, which took single registers up to 16.2 um in R17, but most by far
+less, and the check on the routed layout below measures the result. Each
+group takes the name of the unit that has the most registers within its
+radius in ``results/spare_groups.txt``.
+
+In run R20, the layout of release 1.2, the 50 groups hold 750 cells, 1.34%
+of the 56,145 placed cells, and every register lies within 18.8 um of a
+whole group (``make spares``). They take 104 um2 of cell area, which is
+0.28% of the area of the L, so the utilization of the L rises from 54.1% at
+the floorplan by that much. At SS the flow's timer gives them 7.1 uW of
+leakage and 162 uW in all (``make spare-slack``), most of it the clock
+pins of the 100 flops, which toggle while the flops are unused. Sign-off's
+power check reads 54.02 mW for R20 against 53.97 mW for R17, with 0.15 mW
+more in the clock.
+
+The flops are clocked from the tree like every register. ``flop0`` joins
+``clk`` and ``flop1`` joins ``pclk`` where a ``pclk`` register lies within
+the plan radius, otherwise ``clk``. Both sit on an ungated leaf of the
+tree, so their insertion delay and skew are the tree's own (section 10.4).
+A fix whose new register talks to registers behind a clock gate can meet
+them tens of ps early at FF, since the gated leaves arrive later. Their
+``SE`` joins ``scan_en``, and the chains are stitched again by location
+once the groups stand, so every spare flop is on a chain and the flop that
+a fix brings into use is already scanned. A fix connects the flop's ``D``
+only, and its ``QN`` still feeds the next flop's ``SI``. The 15 ``clk``
+chains stay within one flop of each other (711 or 712 flops in R20). Chain
+15 holds every ``pclk`` flop with its spares (182), because no chain mixes
+the clocks. In capture a spare flop loads 0.
+
+The gates, the tie cells and the tie nets are ``dont_touch`` from the
+moment they are made, so no sizing, repair or buffer sweep of the flow
+changes or removes them. The flops are left free, because the tree builder
+stops on a ``dont_touch`` sink, and no step removes them since each drives
+the next flop of its chain. After the legal placement every spare is fixed,
+so later legalization does not move it. ``scripts/check_spares.tcl``
+(``make spares``) checks on the placed and on the routed layout that every
+group is whole and tied, that no gate output drives logic, that each flop
+is clocked and on ``scan_en``, that every cell of a group lies 1.5 um or
+more from every macro, that every register of the design lies within 30 um
+of a whole group's centre, that the spares are 1 to 2% of the placed
+cells, and that the ``clk`` chains differ by one flop at most.
+
+In this kit the base layers, which a metal-only fix leaves as they are,
+are the layers below ``M1``: the wells, fins, gates, active, the implant
+and threshold layers (``Nselect``, ``Pselect``, ``SLVT``, ``LVT``), the
+gate cut and dummy layers, ``SDT``, ``LIG``, ``LISD`` and ``V0``. The cells
+also draw their pins and internal wiring on ``M1``, and the router adds
+``M1`` stubs at the pins, so a fix keeps every cell in its place with its
+master and may change ``M1`` to ``M7`` and their vias. The well taps
+(``TAPCELL_ASAP7_75t_L``), the decap and fill cells (``DECAPx1`` to
+``DECAPx10``, ``FILLER`` and ``FILLERxp5``) and the tie cells are cells of
+the base and stay with it. The flow puts no metal fill in the block.
+
+A fix is made by ``make eco-metal`` on the routed base (integration notes,
+section 8): the
+patched RTL is synthesized again, the changed registers' cones are found
+against the base netlist, their new gates are mapped onto the spare gates
+alone, and each takes the nearest free spare of its cell. New registers
+take a spare flop of their clock. Only metal is changed, and sign-off's
+frozen check holds the base cells, the pins and the outline to the start.
+The stage times the result at SS and FF and reports the patch's paths.
+It repairs no hold itself: where a new path misses hold, the patch takes
+spare buffers of the nearby groups as delay, or the flop's clock pin moves
+to the gated leaf of the registers that it feeds, both in metal.
 
 11 Budgets
 ==========
@@ -966,42 +1101,44 @@ ties are set aside (run R12). The placed design holds more, because the
 flow adds hold buffers, the clock tree and repair cells, and removes a few
 cells of the netlist. The design is not changed to lower the count, so the
 planned size is corrected to about 50,000 logic cells and about 56,000
-placed cells. The placed cells of R16's routed database after the ECO are
-broken down by origin in the following table, which
-``scripts/cell_breakdown.tcl`` prints from that database and the
-synthesized netlist (``make cell-breakdown``), beside those of R14, the
-layout of release 1.0.
+placed cells. The placed cells of R20's routed database after the ECO, the
+layout of release 1.2, are broken down by origin in the following table,
+which ``scripts/cell_breakdown.tcl`` prints from that database and the
+synthesized netlist (``make cell-breakdown``), beside those of R17, the
+layout of release 1.1 (the same as R16).
 
 ==================================  ======  ======
-Class                                R14     R16
+Class                                R17     R20
 ==================================  ======  ======
-Synthesized logic                   38,639  38,533
+Synthesized logic                   38,533  38,481
 Synthesized flops                   10,760  10,760
 Synthesized clock gates                154     154
-Hold buffers, macro inputs           3,852     782
-Hold buffers, scan shift paths       2,926     164
-Hold buffers, functional paths       1,123   1,113
-Clock tree buffers                     588     598
-Repair buffers and inverters         3,201   2,623
-Logic rebuilt by timing repair         240     284
-Port buffers                           298     298
+Hold buffers, macro inputs             782     612
+Hold buffers, scan shift paths         164     115
+Hold buffers, functional paths       1,113     821
+Clock tree buffers                     598     704
+Repair buffers and inverters         2,623   2,695
+Logic rebuilt by timing repair         284     405
+Port buffers                           298     297
 Tie cells                              351     351
-Placed cells                        62,132  55,660
+Spare cells, ties included               0     750
+Placed cells                        55,660  56,145
 ==================================  ======  ======
 
 The total is the placed-cell count of sign-off's placement check, which
 takes every standard cell, ties included, and leaves out the 5,973 tap and
 end cap cells, the fill and decap cells and the ten macros. Of the 50,768
-cells of the netlist 49,447 remain in R16, since the flow removes the
-netlist's buffers and ties and its repair steps replace some inverters and
-logic.
+cells of the netlist 49,395 remain in R20 (49,447 in R17), since the flow
+removes the netlist's buffers and ties and its repair steps replace some
+inverters and logic. The spare groups (section 10.5) add 750 cells, 1.34%
+of the placed cells.
 
 Each hold buffer is classed by the endpoints that its output reaches
 through further buffers and logic. A buffer that reaches more than one kind
 is counted once, as a macro buffer if it reaches a macro input and otherwise
-as a scan buffer if it reaches a scan input. R16's flow logs count 1,305
-hold buffers added at the clock tree stage, 707 at global route and 47 in
-the ECO, 2,059 in all, against R14's 7,901.
+as a scan buffer if it reaches a scan input. R20's flow logs count 993
+hold buffers added at the clock tree stage, 540 at global route and 15 in
+the ECO, 1,548 in all, against R17's 2,059 and R14's 7,901.
 
 Release 1.0 clocked each macro with the registers around it, stitched the
 scan chains by location alone and repaired hold to margins of 10 and 3 ps.
@@ -1015,11 +1152,19 @@ tree gains them only 35 ps (section 10.4). The functional buffers are mostly
 at the FFT and decision inputs, whose hold budget is an external delay of 0
 ps against the mean clock arrival. With the reference's full OCV and no
 common clock path, those inputs need about 40 ps of delay at FF, which the
-budget sets and the layout cannot remove. Of the 164 scan buffers, 24 sit on
-the paths from the ``scan_in`` pins, whose budget is the same, and the rest
-on 130 links where a chain passes from the earliest leaf of one branch of
-the tree to the latest leaf of the next. Fewer hold buffers also let timing
-repair add fewer buffers and inverters (2,623 against 3,201).
+budget sets and the layout cannot remove. Of R16's 164 scan buffers, 24 sit
+on the paths from the ``scan_in`` pins, whose budget is the same, and the
+rest on 130 links where a chain passes from the earliest leaf of one branch
+of the tree to the latest leaf of the next. Fewer hold buffers also let
+timing repair add fewer buffers and inverters (2,623 against 3,201).
+
+Release 1.2 adds the spare groups and stitches the chains again by the
+timing-driven placement, which starts the clock-tree order from shorter
+links. R20 holds 1,548 hold buffers against R17's 2,059, with fewer in
+every class. The cause of the drop in the functional class (821 against
+1,113) was not traced. The tree holds 106 more buffers, because the 100
+spare flops are sinks spread over the whole block and the ``pclk`` tree
+gains a level for its seven spare flops.
 
 13 Verification
 ===============

@@ -47,6 +47,9 @@ T9     n/c       1       ECO           55,660      +29.3      0          +8.0   
 R15    23d156c   1       ECO           56,036      +26.9      0          +7.4       n/r       n/r       n/r       r15_hold
 R16    c7e6844   1       ECO           55,660      +38.8      0          +7.9       0         200 / 0   9,052     r15_hold
 R17    33be55b   1       ECO           55,660      +38.8      0          +7.9       0         200 / 0   9,052     release_1_1
+R18    743cefd   1       ECO           n/r         +31.2      0          +8.0       n/r       n/r       n/r       r18_spares
+R19    n/c       1       ECO           n/r         n/r        n/r        n/r        n/r       n/r       n/r       r18_spares
+R20    d587d11   1       ECO           56,145      +32.9      0          +9.2       0         0 / 0     9,164     r18_spares
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -79,8 +82,15 @@ same record lists the three runs of sign-off's drop check alone with the
 bump grid moved, on T9's layout. R17, the release run of version 1.1, rebuilt every
 result in a clean clone with the release bars, and gave R16's layout.
 
+R18 to R20 place the spare groups and open the router's obstruction at the
+FFT pins. R18 was judged by sign-off's slack, electrical, structure,
+crossings and size checks alone, and failed two of them at the scan
+outputs; R19, with the chains' ends kept on the port buffers but not yet
+committed, passed those two and was not recorded further. R20 signed off
+the layout of release 1.2 with ``--record``.
+
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
-wrote, last in R16. A release run (``SIGNOFF_FLAGS=--release``) compares
+wrote, last in R20. A release run (``SIGNOFF_FLAGS=--release``) compares
 its figures with it, within 2% (2% of the period for a slack).
 
 2 Clock at the port registers
@@ -121,12 +131,14 @@ R16    SS      279.2 ps            14.5 ps
 R16    FF      173.4 ps            13.1 ps
 R17    SS      279.2 ps            14.5 ps
 R17    FF      173.4 ps            13.1 ps
+R20    SS      265.6 ps            13.6 ps
+R20    FF      162.5 ps            8.4 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
 clock's registers, so its figures differ: 46.5 ps in R04 and 39.5 ps in
 R05, 10.5 ps at SS from R07 to R14, and 14.5 ps in R16, against its
-44.45 ps (R17 the same).
+44.45 ps (R17 the same), and 10.7 ps at SS in R20.
 
 3 Accumulator loop
 ==================
@@ -158,5 +170,7 @@ R14    ECO           +106.1 (extracted)
 R15    ECO           +85.6 (extracted, on trial T8's identical layout)
 R16    ECO           +103.2 (extracted)
 R17    ECO           +103.2 (extracted)
+R18    ECO           not run
+R20    ECO           +76.2 (extracted)
 =====  ============  ===============
 

@@ -10,92 +10,96 @@ refreshes the group's weights by Cholesky factorization. The block is
 hardened flat in ASAP7 as an L-shaped level, `rodeo_rfc`, at 1.125 GHz,
 with ten SRAM macros.
 
-![Routed layout of run R17, cells coloured by unit](doc/images/layout.png)
+![Routed layout of run R20, cells coloured by unit](doc/images/layout.png)
 
-The picture is the routed layout of run R17 (commit 33be55b), drawn by
-`make picture` with the supply straps above M4 hidden. Macros are pale
-green. The weight unit (green) sits at the weight macros in the far end of
-the long leg, the delay line's logic (yellow) beside its register files on
-the notch edge, and the residual (cyan), the covariance array and
+The picture is the routed layout of run R20, the layout of release 1.2,
+drawn by `make picture` with the supply straps above M4 hidden. Macros are
+pale green. The weight unit (green) sits at the weight macros in the far
+end of the long leg, the delay line's logic (yellow) beside its register
+files on the notch edge, and the residual (cyan), the covariance array and
 accumulator (magenta), the merge (orange), the scheduler (dark green) and
 the solver lane (purple) toward the corner and the short leg. The FFT block
 fills the notch at the upper right (black).
 
 ## Status
 
-This is **release 1.1**, made at commit 33be55b (tag `v1.1`), and the
-block is **signed off**. The release run R17, `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of 33be55b with an empty build
-folder and the locked limits compared, rebuilt every result from the
-sources and ended with `SIGNOFF PASS rodeo_rfc: 29 passed`, its figures
-within the record of run R16, and the project's nine own checks passed in
-the same run ([runs/release_1_1.rst](runs/release_1_1.rst)). Sign-off read
-the layout from the hand-off folder, whose views and checksums are listed
-in the integration notes ([doc/integration.rst](doc/integration.rst)).
-Later commits change documents, and merge repeated procedures of the
-layout scripts (7e2811a), after which a rebuild gives all nine views byte
-for byte. The RTL is frozen at commit
+This is **release 1.2**, and the block is **signed off**. Run R20,
+`make signoff` with `--record` on the layout inputs of commit d587d11 and
+the locked limits compared, rebuilt every result from the sources and
+ended with `SIGNOFF PASS rodeo_rfc: 28 passed`, and the project's 11 own
+checks passed in the same run
+([runs/r18_spares.rst](runs/r18_spares.rst)). Its figures are recorded in
+`runs/signoff.csv` for the release run. Later commits rebuilt the nine
+views of the layout byte for byte, and add the metal-only ECO stage and
+the views' script for it. Sign-off read the layout from the hand-off
+folder, whose views and checksums are listed in the integration notes
+([doc/integration.rst](doc/integration.rst)). The RTL is frozen at commit
 ef0f2c9. Nothing fails, and the items below stay open as notes of what was
 checked and as limits of the design.
 
-Release 1.0 (commit 57006fd, tag `v1.0`, run R14) placed 7,901 hold
-buffers, 12.7% of its cells. Release 1.1 changes the layout only, at the
-same RTL, outline, limits and constraints, and removes most of them at
-their causes (specification, sections 10.4, 11.6 and 12; the diagnosis,
-trials and runs in [runs/r15_hold.rst](runs/r15_hold.rst)):
+Release 1.1 (commit 33be55b, tag `v1.1`, run R17) had no spare cells, so a
+functional fix found after the block had gone to the chip would have
+needed every mask again. Release 1.2 changes the layout only, at the same
+RTL, outline, limits and constraints, and makes the block ready for a fix
+in metal:
 
-- Each macro is clocked ahead of its registers, from a higher level of the
-  clock tree through a tap buffer, by what its inputs' 50 ps of hold needs,
-  within the setup at its inputs and the hold at its read registers.
-- The scan chains are stitched again after the tree is built, in the
-  tree's order, so that most shift links meet hold by their own
-  clock-to-output. The chains keep their flops, clocks and lengths.
-- The flow's hold margins (7 ps, 4 ps in the ECO, against 10 and 3 ps)
-  come from the measured correlation of the flow's hold slack with
-  sign-off's at FF.
-- The shift constraints' comment on the tester's strobe now states it
-  exactly.
+- 50 groups of 15 spare cells (two scan flops, NAND2, NOR2, INV, AOI22 and
+  OAI22 in pairs, an XOR2, a BUFx4 and a tie cell) stand among the
+  registers, every register within 18.8 um of a whole group, 750 cells or
+  1.34% of the placed cells. The spares serve no function until a fix:
+  they are the one exception to the rule that every cell serves the
+  function, and they cost 104 um2 and about 0.16 mW at SS
+  (specification, section 10.5). The spare flops are clocked from the tree
+  and stitched into the scan chains, which stay within one flop of each
+  other.
+- `make eco-metal` takes a patch of the RTL to a changed layout on the
+  spares alone, and `make eco-signoff` judges it with sign-off's frozen
+  check of the base cells, pins and outline. It is tried once on the
+  release layout in a scratch copy (trial E1), which is not part of the
+  release.
+- The hand-off folder holds a scan chain view, `rodeo_rfc_scan.def`, with
+  the 16 chains in DEF's `SCANCHAINS` section (integration notes,
+  section 3.1).
+- The router's 200 markers at the FFT pins came from an obstruction over
+  the notch that its tool takes as wide metal; a hook before detailed
+  routing opens it in front of each pin, and the router reads 0 markers
+  (specification, section 10.2).
 
-| Figure | R14, release 1.0 | R17, release 1.1 |
+| Figure | R17, release 1.1 | R20, release 1.2 |
 |---|---|---|
-| Hold buffers | 7,901 | 2,059 |
-| at macro inputs, scan paths, functional paths | 3,852, 2,926, 1,123 | 782, 164, 1,113 |
-| Placed cells | 62,132 | 55,660 |
-| Power at SS | 54.2 mW | 54.0 mW |
-| of which standard cells | 16.5 mW | 16.3 mW |
-| Setup at SS, hold at FF | +32.0 ps, +8.7 ps | +38.8 ps, +7.9 ps |
+| Setup at SS, hold at FF | +38.8 ps, +7.9 ps | +32.9 ps, +9.2 ps |
+| Placed cells | 55,660 | 56,145, 750 of them spares |
+| Hold buffers | 2,059 | 1,548 |
+| Power at SS, leakage | 53.97 mW, 2.27 mW | 54.02 mW, 2.16 mW |
+| Router markers | 200 | 0 |
 
-The hold buffers are counted by `make cell-breakdown` on R16's routed
-database, whose DEF and netlist R17 rebuilt byte for byte. Power falls by
-less than the buffers' share of the area suggests, since a hold buffer
-toggles only with its data.
-
-The targets of the specification and the results of run R17 are listed
+The targets of the specification and the results of run R20 are listed
 below. Figures are from sign-off's own extraction unless marked as an own
 check.
 
-| Target | Specification | R17 (33be55b) |
+| Target | Specification | R20 |
 |---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +38.8 ps |
-| Hold at FF | 8 ps uncertainty | +7.9 ps |
+| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +32.9 ps |
+| Hold at FF | 8 ps uncertainty | +9.2 ps |
 | APB clock | 4 ns, asynchronous | met |
-| Port-register skew (sign-off) | within 5% of the period | 14.5 ps of 44.45 at SS, 12.0 ps at FF |
-| Port registers from their mean (own check) | 30 ps | 14.5 ps at SS, 13.1 ps at FF |
-| Clock slew at registers, TT | 60 ps | 24.0 ps |
-| Accumulator loop, SS (own check) | no exception | +103.2 ps |
-| Static drop per rail | 2.5% | 0.98% VDD, 0.75% VSS |
+| Port-register skew (sign-off) | within 5% of the period | 10.7 ps of 44.45 at SS, 10.0 ps at FF |
+| Port registers from their mean (own check) | 30 ps | 13.6 ps at SS, 8.4 ps at FF |
+| Clock slew at registers, TT | 60 ps | 23.0 ps |
+| Accumulator loop, SS (own check) | no exception | +76.2 ps |
+| Static drop per rail | 2.5% | 1.01% VDD, 0.75% VSS |
 | Power at SS | no limit | 54.0 mW, 37.7 mW of it in macros (estimates) |
 | Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone |
 | Throughput | 100 tones per 100 offered | 100 |
-| Size | about 50,000 logic cells | 50,768 synthesized, 55,660 placed |
+| Size | about 50,000 logic cells | 50,768 synthesized, 56,145 placed |
 | Outline | at most 50,067 um2 | 50,066.6 um2, an L of 37,550 um2 |
-| Utilization of the L (own check) | 54% at the floorplan | 54.1% |
-| SLVT share (own check) | at most 25% | 7.7% |
+| Utilization of the L (own check) | 54% at the floorplan | 54.1%, and 0.28 points of spares |
+| SLVT share (own check) | at most 25% | 4.0% |
+| Spare cells (own check) | a group within 30 um of every register, 1 to 2% of cells | 18.8 um, 1.34% |
 | Routing | M1 to M7, M8 and M9 for power | clean, no overflow |
 | DRC, LVS, gate simulation, equivalence, crossings | clean | pass |
-| RTL coverage, lines and branches | 90% each | 99.0% and 97.4% |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 90.0% |
-| Scan (own check) | 16 chains, shift through each | 15 of 705 or 706 flops, one of 175, shift passes |
+| RTL coverage, lines and branches | 90% each | 99.0% and 97.4% (R17, same RTL and testbench) |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 90.0% (R17, same RTL and testbench) |
+| Scan (own check) | 16 chains, shift through each | 15 of 711 or 712 flops, one of 182, shift passes |
 | Four-state after reset (own check) | no unknown control output | pass |
 | Hand-off (own checks) | abstract inside the L, views of the checked layout | pass |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS |
@@ -104,28 +108,30 @@ What passes with notes, and what stays open:
 
 - Macro timing, power and drop rest on the SRAM macros' typical views
   (sign-off's notes). The constraints derate the macros by 10%.
-- Sign-off's RTL comparison rests on random cycles for 1,100 of its 33,767
-  compare points. `make equivalence-routed` proves the hand-off netlist
-  equal to the RTL with scan held off.
-- The DRC deck runs on 103 of the die's 513 windows, drawn by seed, and
-  leaves 125,814 markers in 14 rules that stock blocks break too. The kit
-  has no antenna rules and no LVS deck, so LVS traces metal to the cells'
+- Sign-off's RTL comparison rests on random cycles for part of its compare
+  points. `make equivalence-routed` proves the hand-off netlist equal to
+  the RTL with scan held off.
+- The DRC deck runs on a sample of the die's windows, drawn by seed, and
+  leaves 126,635 markers in rules that stock blocks break too. The kit has
+  no antenna rules and no LVS deck, so LVS traces metal to the cells'
   pins. Fanout has no limit in the specification or the libraries.
 - Three mutants of sign-off's draw survive, each changing nothing at the
   ports, and two testbench limits are known (specification, section 13).
 - Static drop was signed off for one bump alignment. Nineteen other
   offsets, run on the layout of release 1.0, stayed under 2.5%, worst
-  2.26% of VDD (integration notes, section 6). On the layout of release
-  1.1 only three of the worst were run again, at most 2.25% of VDD.
+  2.26% of VDD (integration notes, section 6), and on the layout of
+  release 1.1 three of the worst, at most 2.25%. The sweep on the layout of
+  release 1.2 follows the release run.
 - The two weight macros, far from the top of the clock tree, keep hold
   buffers at their write data (specification, section 10.4), and the FFT
   and decision inputs keep theirs, which their hold budget sets.
-- The order of the flops within each scan chain differs from release 1.0.
-  The hand-off folder holds no chain listing; the order is in the routed
-  netlist and in the build's listing (integration notes, section 3).
-- The router reports 200 markers of 2 nm where the FFT pins end on the
-  notch edge (runs R04 to R17), which sign-off's routing and DRC checks do
-  not count.
+- Against R17, setup at SS falls 5.9 ps and the accumulator loop 27.0 ps,
+  and the SLVT share falls from 7.7% to 4.0%; all stay met, and the causes
+  were not traced beyond the groups' effect on placement.
+- The ECO stage repairs no hold by itself; a fix whose new path misses hold
+  takes spare buffers as delay by hand (integration notes, section 8).
+  Its inputs for the failing cases of its scripts (`tests/cases/eco/`) are
+  not run by `make ci`.
 - A limit of the design, which no check fails on: more than seven
   consecutive lost decisions in an unbroken run of tones also drop later
   decisions until idle cycles come (specification, section 5.1). The
