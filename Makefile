@@ -345,6 +345,12 @@ spare-slack:
 	grep -E '^(spare_|spare cells|near the groups|PASS|FAIL)' $(FLOW)/logs/spare_slack.log
 	grep -q '^PASS spare_slack' $(FLOW)/logs/spare_slack.log
 
+# The ECO patch script on its small cases: a change found, no change, three
+# unreadable inputs and a broken patch (tests/cases/eco)
+.PHONY: eco-cases
+eco-cases:
+	scripts/eco_cases.sh tests/cases/eco $(BUILD)/eco_cases
+
 # Shift through every scan chain of the hand-off netlist
 SCAN_NETLIST ?= $(HANDOFF)/$(DESIGN).v
 SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
@@ -440,7 +446,8 @@ signoff: views
 
 # The landing checks: sources, bench, coverage, mutants and lock by
 # sign-off, then the layout through placement, its proof against the RTL,
-# the early sign-off checks and the project's own floorplan and SLVT checks.
+# the early sign-off checks, the project's own floorplan, SLVT and spare
+# checks, and the ECO patch script on its small cases.
 ci:
 	scripts/run_checks.sh \
 	    "tools:$(MAKE) --no-print-directory tools" \
@@ -450,7 +457,8 @@ ci:
 	    "early:$(MAKE) --no-print-directory early" \
 	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(PLACED_DEF) $(LAYOUT) scripts/check_floorplan.tcl" \
 	    "slvt:python3 scripts/check_slvt.py $(PLACED_DEF)" \
-	    "spares:$(MAKE) --no-print-directory spares SPARE_DEF=$(PLACED_DEF)"
+	    "spares:$(MAKE) --no-print-directory spares SPARE_DEF=$(PLACED_DEF)" \
+	    "eco-cases:$(MAKE) --no-print-directory eco-cases"
 
 clean:
 	rm -rf $(BUILD)

@@ -36,7 +36,9 @@ example::
     scripts/eco_patch.py tests/cases/eco/base.v tests/cases/eco/new.v \
         tests/cases/eco/broken_patch --top eco_case --verify-only
 
-A FAIL exits with status 1.
+A FAIL exits with status 1. ``make eco-cases`` (``scripts/eco_cases.sh``)
+runs every case of the table and checks its exit status and the line that
+names its result, and ``make ci`` runs it.
 
 2 The broken patch
 ==================
