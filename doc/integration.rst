@@ -15,10 +15,10 @@ FFT block. It is delivered as one hardened level with the files listed
 below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
 from the routed database after the ECO. The dates in the GDS are cleared, so
 every file is the same, byte for byte, when the layout is rebuilt from the
-same commit. The layout of release 1.2 is that of run R20, which signed it
-off with ``--record`` on the layout inputs of commit d587d11; later commits
-rebuilt the same files byte for byte (see the README and the runs table),
-which have the checksums below. Against release 1.1 (run R17, commit
+same commit. The layout of release 1.2 is that of runs R20 and R21, each of
+which signed it off. The files of release 1.2 were built and signed off by
+run R21, the release run at commit a95d166 (see the README and the runs
+table), and have the checksums below. Against release 1.1 (run R17, commit
 33be55b), the layout holds 50 groups of spare cells (section 8) and the
 router's openings at the FFT pins (specification, section 10.2), so the
 layout, timing models, netlist, parasitics and chain order are new. The
@@ -46,7 +46,7 @@ File                    Content
 ======================  =======================================================
 
 ======================  ================================================================
-File                    SHA-256 (release 1.2, run R20)
+File                    SHA-256 (release 1.2, run R21)
 ======================  ================================================================
 ``rodeo_rfc.gds``       4553649891740ba2c811e703310d23b3d6701b2f433d5732379076633266020e
 ``rodeo_rfc.def``       385212fdb2f8987373507a154836c3316f3d69503d05ecfffedee9c2a07c78c7
@@ -104,7 +104,7 @@ and decision pins stand on the top edge of the long leg, and APB, clocks,
 resets and scan on the bottom edge.
 
 The signal pins are listed in the following table, by edge, from the routed
-DEF of R20 (``scripts/port_edges.py``). Positions are pin centres along the
+DEF of R21 (``scripts/port_edges.py``). Positions are pin centres along the
 edge, in um from the lower-left corner of the bounding box. Every pin is
 0.024 um wide and reaches 0.084 um into the block.
 
@@ -144,7 +144,7 @@ The supply pins are the M9 straps, 1.6 um wide, which alternate between VDD
 and VSS every 4 um and run the length of each leg. The chip's bumps land on
 them (section 6). The abstract also carries, as pins of the same nets, the
 ends of the M1 and M2 rails and of the M5, M6 and M8 straps where they meet
-the edges of the L. The pin shapes of each layer in the routed DEF of R20
+the edges of the L. The pin shapes of each layer in the routed DEF of R21
 are counted below (``scripts/port_edges.py``).
 
 =======  ===  ===  ==  ==  ==  ==
@@ -199,7 +199,7 @@ needs every output valid 3 ns before the next edge (``shift.sdc``).
 files hold them constant, so the tester must let a change of ``scan_en``
 settle for a whole shift cycle before the next edge. No chain mixes the
 clocks. Each scan flop passes its scan input to an inverted output, so a
-chain of odd length inverts. The chains of the R20 layout are listed below,
+chain of odd length inverts. The chains of the R21 layout are listed below,
 from the header of the scan chain view (section 3.1), which traces every
 link through the routed netlist.
 
@@ -269,7 +269,7 @@ order is in its routed netlist.
 
 The block's port budgets count from the mean clock arrival at its
 registers, not from the clock pin. The mean arrival of each clock that
-sign-off measured in R20 (``clock_arrival_clk_func_SS_ns`` and the like,
+sign-off measured in R21 (``clock_arrival_clk_func_SS_ns`` and the like,
 over every register of the clock) is given below, beside the clock tree
 paths (least to greatest) of the timing models.
 
@@ -285,7 +285,7 @@ interface in the next table, in ps: its clock's mean arrival, the
 specification's budget, and the slow and fast models' setup, hold and
 clock to output. They are read at 20 ps of transition on the clock and
 data pins and 5 fF of load beyond the pin's own
-(``scripts/liberty_table.py`` on the views and report of run R20).
+(``scripts/liberty_table.py`` on the views and report of run R21).
 Setup and hold are the greatest over the interface's pins, rise and fall,
 and clock to output the latest of the late arcs and the earliest of the
 early ones. The resets and scan pins have no budget in the specification,
@@ -338,8 +338,8 @@ Scan output 15        latest at most 2341 / 2276       earliest at least 176 / 1
 ====================  ===============================  ================================
 
 Every figure lies within its bound, as sign-off found on its own extraction
-of the same layout (R20: every port path within the block's +32.9 ps of
-setup at SS and +9.2 ps of hold at FF). The bounds assume that the chip clocks the
+of the same layout (R20 and R21: every port path within the block's
++32.9 ps of setup at SS and +9.2 ps of hold at FF). The bounds assume that the chip clocks the
 registers on the far side of each interface at the block's mean arrival,
 taking the models' clock tree path as the insertion delay behind the
 block's clock pin. The reset arcs bound only the wire into the
@@ -399,7 +399,7 @@ are not read, and the bounds of section 4 take their place.
 =======================
 
 The power of the block at SS is listed below, from sign-off's power check
-of R20 on the activity of the testbench's ``workload`` run (four symbols at
+of R21 on the activity of the testbench's ``workload`` run (four symbols at
 70% of cycles, adaptation on) in the functional mode. The activity comes
 from a simulation without cell delays, so glitch power is left out. At
 0.63 V the total is 86 mA per rail. Power was analysed at SS only.
@@ -438,7 +438,7 @@ VSS     40.418, 90.418, 140.418      40.84 to 240.84, every 50       12     234
 
 With that pattern the block's own drop is 1.01% of VDD (6.34 mV), at a
 clock buffer beside the upper delay-line macro, and 0.75% of VSS
-(4.72 mV), at that macro (R20).
+(4.72 mV), at that macro (R21).
 
 On the chip, an instance sees the bump grid at another offset, and a
 mirrored instance at yet another, since the grid is regular. The bump grid
@@ -447,26 +447,27 @@ signed-off alignment), with sign-off's IR check alone
 (``make ir-offset``). Each cell gives the drop of VDD, then VSS, in percent
 of the supply at SS.
 
-=========  ============  ============  ============  ============
-x / y      0             12.5          25            37.5
-=========  ============  ============  ============  ============
-0          0.99, 0.75    1.03, 0.82    0.83, 0.95    1.03, 0.88
-6.25       2.24, 0.81    2.18, 0.89    2.21, 1.05
-12.5       2.26, 2.10    2.21, 2.05    2.22, 2.10    2.21, 2.05
-18.75      1.99, 1.82
-25         1.67, 1.46    1.59, 1.44    1.58, 1.51    1.62, 1.43
-37.5       0.94, 1.10    0.96, 1.12    0.80, 1.21    0.96, 1.13
-=========  ============  ============  ============  ============
+=====  ==========  ==========  ==========  ==========
+x / y  0           12.5        25          37.5
+=====  ==========  ==========  ==========  ==========
+0      1.01, 0.75  1.02, 0.82  0.83, 0.95  1.03, 0.87
+6.25   2.22, 0.81  2.16, 0.89  2.20, 1.05
+12.5   2.25, 2.08  2.20, 2.04  2.20, 2.09  2.20, 2.04
+18.75  1.98, 1.81
+25     1.66, 1.45  1.59, 1.43  1.57, 1.50  1.61, 1.42
+37.5   0.94, 1.10  0.95, 1.12  0.80, 1.20  0.95, 1.13
+=====  ==========  ==========  ==========  ==========
 
-All these runs were made on the layout of run R07, which is the layout of
-R14 (release 1.0). On the layout of release 1.1 three of the worst offsets
-were run again: (12.5, 0) gives 2.25% and 2.09%, (6.25, 0) 2.23% and 0.81%,
-and (12.5, 25) 2.21% and 2.09%. Every sampled offset stays under 2.5%. The
-drop depends mainly on x and is worst at the delay-line macros, where the
-VDD column nearest to them falls over the notch, which the FFT block owns.
-It varies by up to 0.25% with y. The grid was sampled every 12.5 um, and
-every 6.25 um in x where the drop peaks. The drop between samples was not
-computed.
+These runs were made on the layout of release 1.2, whose hand-off DEF and
+GDS equal R21's byte for byte (``make ir-sweep``, which prints the table
+with ``scripts/ir_table.py``; the run record of R21, section 5). The
+worst offset is (12.5, 0), with 2.25% of VDD and 2.08% of VSS, as on the
+layouts of releases 1.0 (2.26% and 2.10%) and 1.1 (2.25% and 2.09%).
+Every sampled offset stays under 2.5%. The drop depends mainly on x and is
+worst at the delay-line macros, where the VDD column nearest to them falls
+over the notch, which the FFT block owns. It varies by up to 0.24% with y.
+The grid was sampled every 12.5 um, and every 6.25 um in x where the drop
+peaks. The drop between samples was not computed.
 
 Any offset and either orientation on the 50 um bump grid may therefore be
 used with this bump pattern, with the chip's share taken from the worst
@@ -477,9 +478,8 @@ and leaves the rest to the chip's grid, as listed below.
 ==================================  ====================  ====================
 Bump alignment                      Block, VDD / VSS (%)  Chip, VDD / VSS (%)
 ==================================  ====================  ====================
-signed off (R16)                    0.98 / 0.75           1.52 / 1.75
-worst of the sweep (R07's layout)   2.26 / 2.10           0.24 / 0.40
-worst offset again (R16's layout)   2.25 / 2.09           0.25 / 0.41
+signed off (R21)                    1.01 / 0.75           1.49 / 1.75
+worst of the sweep (12.5, 0)        2.25 / 2.08           0.25 / 0.42
 ==================================  ====================  ====================
 
 7 Estimates and known limits
@@ -494,7 +494,7 @@ Item                   Estimate or limit                                        
 SRAM timing            The macros have typical views only. The constraints         11.1
                        derate them by 10% early and late in place of 5%, and
                        every path through a macro is an estimate.
-SRAM power and drop    Macro power (37.7 mW in R16) is Liberty's clock-pin         11.5
+SRAM power and drop    Macro power (37.7 mW in R21) is Liberty's clock-pin         11.5
                        energy of the typical view, so the power and the static
                        drop of section 6 are estimates.
 Lost decisions         More than seven consecutive lost decisions during an        5.1
@@ -548,7 +548,7 @@ unit with the most registers within 18 um, and the clocks of its two
 flops (``scripts/spare_table.py`` on the flow's listing
 ``results/spare_groups.txt``). The legal cells of a group lie within
 about 2 um of its centre. Every register of the design lies within 18.8 um
-of a whole group (``make spares``, run R20).
+of a whole group (``make spares``, run R21).
 
 ============  ======  ======  ================  =================
 Group         x (um)  y (um)  Unit nearby       Flop clocks
@@ -622,20 +622,21 @@ It writes the patch as generic logic, and checks it by splicing it into
 the base netlist and simulating that against the changed netlist on
 patterns of another seed. The patch is then mapped onto the spare gates'
 functions alone (``scripts/spare_liberty.py`` writes a library of those
-cells), and ``scripts/eco_plan.py`` assigns each new gate the nearest free
-spare of its cell, and each new register the nearest free spare flop of
-its clock, nearest to the pins that it joins. ``flow/eco_metal.tcl``
-reconnects the pins on the routed database, leaves every cell in its
-place with its master, removes the wiring of the touched nets and routes
-them again, incrementally, and times the result at SS and FF with the
-paths through the patch reported. The stage writes all the views of
-section 1 under ``build/rodeo_rfc/metal/handoff/``.
+cells), and ``scripts/eco_plan.py`` writes the plan. On the routed
+database, ``flow/eco_metal.tcl`` gives each new register the free spare
+flop of its clock, and each new gate the free spare of its cell, nearest
+to the mean place of the pins that it joins, reconnects the pins, leaves
+every cell in its place with its master, removes the wiring of the
+touched nets and routes them again, incrementally, and times the result at
+SS and FF with the paths through the patch reported. The stage writes all
+the views of section 1 under ``build/rodeo_rfc/metal/handoff/``.
 
 ``make eco-signoff`` runs the whole sign-off with
 ``signoff/rodeo_rfc_eco.toml``, which differs from the block's
 configuration in its views and a ``[frozen]`` section: the hand-off DEF of
 the base is the start, and the base layers, the pins and the outline must
-stay as they were. Sign-off's RTL comparison and equivalence read the
+stay as they were. It records the fix's figures under ``rodeo_rfc_eco`` in
+``runs/signoff.csv``, which is committed with the fix's patch. Sign-off's RTL comparison and equivalence read the
 patched RTL, so the patch itself is proven against the changed design.
 A new register uses a spare flop, which stays on its chain, so the chains,
 their lengths and the scan chain view keep their order; ``make
@@ -653,5 +654,8 @@ within reach, needs the base layers again.
 The trial fix of release 1.2, ``eco/stale_status.patch``, gives the
 ``STATUS`` bit of stale weights its value one cycle later from a new flop
 in the weight unit. It was made once, in a scratch copy of the release,
-and is not part of the release. Its record (run E1) is that of runs R18
-to R20.
+and is not part of the release. It took one spare flop and ten spare
+gates of five groups, added 644 um of wire, and passed sign-off with the
+frozen check, at +32.7 ps of setup at SS and +9.2 ps of hold at FF (run
+E1, in the record of runs R18 to R20, section 5). Its abstract and scan
+chain view equalled the base's byte for byte.

@@ -457,7 +457,9 @@ C       the short leg,                   covariance unit (outer product and accu
 
 The tables of this section that give run R20 are written by
 ``scripts/floorplan_tables.tcl`` (``make floorplan-tables``) from the routed
-database after the ECO of run R20, the layout of release 1.2. In R20 the
+database after the ECO of run R20, the layout of release 1.2. The release
+run R21 rebuilt that layout byte for byte, and the same script on its
+database printed the same tables. In R20 the
 placed cells of each unit lie in the regions as follows (share of the
 unit's cell area, without taps, decaps and fill). The flow's buffers are
 the clock, hold and repair buffers, which belong to no unit, and the spare
@@ -955,6 +957,21 @@ It repairs no hold itself: where a new path misses hold, the patch takes
 spare buffers of the nearby groups as delay, or the flop's clock pin moves
 to the gated leaf of the registers that it feeds, both in metal.
 
+Trial E1 (record of runs R18 to R20, section 5), a change of ``STATUS``
+bit 5 with one new flop on the release 1.2 layout, took ten gates: seven
+NOR2, two NAND2 and an inverter, from five groups, 2 to 40 um from one
+another, and one spare flop. The mapping onto the spare functions takes
+the smallest cells, so the AOI22 and OAI22 stayed free, and the two NOR2 of
+a group were the first cells to run out. A fix of that size therefore
+draws on the groups around its place, which the spacing of the plan
+allows; the plan is kept, and a group with more NOR2 is the first change
+to weigh if fixes come to need more. The flop took the spare nearest the
+mean place of its connections. The patch took its reset term from a base
+net that the patch script found equal to it, whose driver stands at (118,
+11) um near the bottom edge, so the flop stood about 40 um from its data
+source while a free spare flop stood 3 um from it. The
+slack stayed large, but the touched nets grew from 161 to 805 um of wire.
+
 11 Budgets
 ==========
 
@@ -1105,7 +1122,8 @@ placed cells. The placed cells of R20's routed database after the ECO, the
 layout of release 1.2, are broken down by origin in the following table,
 which ``scripts/cell_breakdown.tcl`` prints from that database and the
 synthesized netlist (``make cell-breakdown``), beside those of R17, the
-layout of release 1.1 (the same as R16).
+layout of release 1.1 (the same as R16). The release run R21 gave the same
+database, and the script printed the same counts on it.
 
 ==================================  ======  ======
 Class                                R17     R20

@@ -50,6 +50,8 @@ R17    33be55b   1       ECO           55,660      +38.8      0          +7.9   
 R18    743cefd   1       ECO           n/r         +31.2      0          +8.0       n/r       n/r       n/r       r18_spares
 R19    n/c       1       ECO           n/r         n/r        n/r        n/r        n/r       n/r       n/r       r18_spares
 R20    d587d11   1       ECO           56,145      +32.9      0          +9.2       0         0 / 0     9,164     r18_spares
+R21    a95d166   1       ECO           56,145      +32.9      0          +9.2       0         0 / 0     9,164     release_1_2
+E1     a95d166   1       metal ECO     56,145      +32.7      0          +9.2       0         0 / 0     9,164     r18_spares
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -87,11 +89,19 @@ FFT pins. R18 was judged by sign-off's slack, electrical, structure,
 crossings and size checks alone, and failed two of them at the scan
 outputs; R19, with the chains' ends kept on the port buffers but not yet
 committed, passed those two and was not recorded further. R20 signed off
-the layout of release 1.2 with ``--record``.
+the layout of release 1.2 with ``--record``. R21, the release run of
+version 1.2, rebuilt every result in a clean clone with the release bars,
+and gave R20's layout. E1 is the trial of the metal-only ECO stage on that
+layout with the patch ``eco/stale_status.patch``, in a clean clone that
+rebuilt R20's views byte for byte. Its row gives its third sign-off run,
+at the release commit, which passed with the frozen check; the two before
+it stopped at LVS (the fix's GDS had lost its wires) and at the missing
+record row, as its record tells. The fix is not part of any release.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
-wrote, last in R20. A release run (``SIGNOFF_FLAGS=--release``) compares
-its figures with it, within 2% (2% of the period for a slack).
+wrote, under ``rodeo_rfc`` last in R20 and under ``rodeo_rfc_eco`` in E1's
+third run. A release run (``SIGNOFF_FLAGS=--release``) compares its
+figures with the block's rows, within 2% (2% of the period for a slack).
 
 2 Clock at the port registers
 =============================
@@ -133,12 +143,14 @@ R17    SS      279.2 ps            14.5 ps
 R17    FF      173.4 ps            13.1 ps
 R20    SS      265.6 ps            13.6 ps
 R20    FF      162.5 ps            8.4 ps
+R21    SS      265.6 ps            13.6 ps
+R21    FF      162.5 ps            8.4 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
 clock's registers, so its figures differ: 46.5 ps in R04 and 39.5 ps in
 R05, 10.5 ps at SS from R07 to R14, and 14.5 ps in R16, against its
-44.45 ps (R17 the same), and 10.7 ps at SS in R20.
+44.45 ps (R17 the same), and 10.7 ps at SS in R20 and R21.
 
 3 Accumulator loop
 ==================
@@ -172,5 +184,7 @@ R16    ECO           +103.2 (extracted)
 R17    ECO           +103.2 (extracted)
 R18    ECO           not run
 R20    ECO           +76.2 (extracted)
+R21    ECO           +76.2 (extracted)
+E1     metal ECO     not run (the stage's own timing: section 5.3 of its record)
 =====  ============  ===============
 
