@@ -273,11 +273,12 @@ early: place
 bench:
 	$(BENCH) $(BUILD)/bench
 
-# A check script in the flow's environment, on one result stage: it prints
-# its figures and PASS or FAIL with its name, and the log decides.
+# A check script in the flow's environment, on one result stage, with
+# further settings in the fourth argument: it prints its figures and PASS or
+# FAIL with its name, and the log decides.
 define stage_check
-	$(ORFS) run RUN_SCRIPT=$(abspath scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(1)_$(3) $(2)=$(3) > /dev/null || true
-	grep -E '^(slow:|fast:|accumulator loop|PASS|FAIL)' $(FLOW)/logs/$(1)_$(3).log
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(1)_$(3) $(2)=$(3) $(4) > /dev/null || true
+	grep -E '^(slow:|fast:|accumulator loop|spare|near the groups|PASS|FAIL)' $(FLOW)/logs/$(1)_$(3).log
 	grep -q '^PASS $(1)' $(FLOW)/logs/$(1)_$(3).log
 endef
 
@@ -340,10 +341,7 @@ SPARE_STAGE ?= 7_eco
 
 .PHONY: spare-slack
 spare-slack:
-	$(ORFS) run RUN_SCRIPT=$(abspath scripts/spare_slack.tcl) RUN_LOG_NAME_STEM=spare_slack \
-	    SPARE_STAGE=$(SPARE_STAGE) SPARE_GROUPS=$(RESULTS)/spare_groups.txt > /dev/null || true
-	grep -E '^(spare_|spare cells|near the groups|PASS|FAIL)' $(FLOW)/logs/spare_slack.log
-	grep -q '^PASS spare_slack' $(FLOW)/logs/spare_slack.log
+	$(call stage_check,spare_slack,SPARE_STAGE,$(SPARE_STAGE),SPARE_GROUPS=$(RESULTS)/spare_groups.txt)
 
 # The ECO patch script on its small cases: a change found, no change, three
 # unreadable inputs and a broken patch (tests/cases/eco)
