@@ -59,9 +59,9 @@ d587d11. Sign-off passed with 28 checks and the project's 11 checks passed,
 in 34 minutes for sign-off. Its figures are ``runs/signoff.csv``. A clean
 clone of commit 61e9925, which moves a repeated procedure of the layout
 scripts into ``port_registers.tcl``, rebuilt the same hand-off DEF and GDS
-byte for byte. On a new machine, the build folder of commit c000fcd and a
-clean clone of commit 1a62bb6, whose views are written by one recipe for
-the base and a fix and whose GDS is streamed with absolute LEF paths,
+byte for byte. On a new machine, the build folder of commit c000fcd (R20b)
+and a clean clone of commit 1a62bb6, whose views are written by one recipe
+for the base and a fix and whose GDS is streamed with absolute LEF paths,
 rebuilt all ten views of R20 byte for byte.
 
 .. code-block:: text
@@ -253,7 +253,7 @@ could not pass (design review, item R4-1). The patch is
             .ch_we       (ch_p1_we),
 
 Sign-off's bench, coverage and mutant checks, which run the locked
-testbench, passed on the patched RTL in runs 2 and 3 below.
+testbench, passed on the patched RTL in runs E1.2 and E1.3 below.
 
 5.2 Runs
 --------
@@ -267,7 +267,7 @@ layout of release 1.2. ``make eco-metal`` then applied the patch, and
 machine, at commit 61e9925, was cut off with the machine before its
 sign-off ended, and nothing of it was read.
 
-- Run 1, at commit c000fcd: sign-off's LVS check failed. The fix's GDS,
+- Run E1.1, at commit c000fcd: sign-off's LVS check failed. The fix's GDS,
   streamed from its own folder, had lost its wires and vias, since the
   stream read the flow's LEFs by paths relative to the DEF's folder:
 
@@ -283,7 +283,7 @@ sign-off ended, and nothing of it was read.
   cannot place, and write every view of the fix. The base's views stayed
   the same byte for byte.
 
-- Run 2, at commit 1a62bb6: 28 checks passed, the frozen check and LVS
+- Run E1.2, at commit 1a62bb6: 28 checks passed, the frozen check and LVS
   among them, and the record check stopped because ``runs/signoff.csv``
   had no row for ``rodeo_rfc_eco``:
 
@@ -300,8 +300,8 @@ sign-off ended, and nothing of it was read.
   Commit b0b5716 lets ``make eco-signoff`` record the fix's figures, as
   ``make signoff`` does for the base.
 
-As a check that the equivalence can fail, sign-off's ``equiv`` check
-alone judged the unfixed base against the same patched netlist
+As a check that the equivalence can fail, run E1n, sign-off's ``equiv``
+check alone, judged the unfixed base against the same patched netlist
 (``-D layout=build/rodeo_rfc/handoff``), and failed as it should:
 
 .. code-block:: text
@@ -312,7 +312,7 @@ alone judged the unfixed base against the same patched netlist
            note: 1 registers of the synthesised netlist have no partner:
            u_weight.stale_flag
 
-- Run 3, at commit a95d166, the release commit, after the release run R21
+- Run E1.3, at commit a95d166, the release commit, after the release run R21
   and on the same base (``make eco-signoff``, which now records): sign-off
   passed, with the frozen check, the equivalence of the fixed layout's
   netlist with the patched RTL's synthesis and LVS of the fix's GDS, and

@@ -51,7 +51,11 @@ R18    743cefd   1       ECO           n/r         +31.2      0          +8.0   
 R19    n/c       1       ECO           n/r         n/r        n/r        n/r        n/r       n/r       n/r       r18_spares
 R20    d587d11   1       ECO           56,145      +32.9      0          +9.2       0         0 / 0     9,164     r18_spares
 R21    a95d166   1       ECO           56,145      +32.9      0          +9.2       0         0 / 0     9,164     release_1_2
-E1     a95d166   1       metal ECO     56,145      +32.7      0          +9.2       0         0 / 0     9,164     r18_spares
+R20b   c000fcd   1       ECO           56,145      n/r        n/r        n/r        n/r       n/r       9,164     r18_spares
+E1.1   c000fcd   1       metal ECO     56,145      n/r        n/r        n/r        n/r       0 / n/r   n/r       r18_spares
+E1.2   1a62bb6   1       metal ECO     56,145      +32.7      0          +9.2       0         0 / 0     9,164     r18_spares
+E1.3   a95d166   1       metal ECO     56,145      +32.7      0          +9.2       0         0 / 0     9,164     r18_spares
+E1n    a95d166   1       ECO           56,145      n/r        n/r        n/r        n/r       n/r       n/r       r18_spares
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -91,17 +95,22 @@ outputs; R19, with the chains' ends kept on the port buffers but not yet
 committed, passed those two and was not recorded further. R20 signed off
 the layout of release 1.2 with ``--record``. R21, the release run of
 version 1.2, rebuilt every result in a clean clone with the release bars,
-and gave R20's layout. E1 is the trial of the metal-only ECO stage on that
-layout with the patch ``eco/stale_status.patch``, in a clean clone that
-rebuilt R20's views byte for byte. Its row gives its third sign-off run,
-at the release commit, which passed with the frozen check; the two before
-it stopped at LVS (the fix's GDS had lost its wires) and at the missing
-record row, as its record tells. The fix is not part of any release.
+and gave R20's layout. R20b is the build folder of commit c000fcd on a new
+machine, which rebuilt R20's ten views byte for byte; sign-off's power
+and clocks checks alone and the drop sweep of the release record ran on
+it. E1.1 to E1.3 are the three sign-off runs of trial E1, the metal-only
+ECO stage on that layout with the patch ``eco/stale_status.patch``, in a
+clean clone that rebuilt R20's views byte for byte: E1.1 failed LVS, since
+the fix's GDS had lost its wires, E1.2 passed every check but the record,
+which had no row for the fix, and E1.3, at the release commit, passed
+with the frozen check. E1n is sign-off's equivalence check alone on the
+unfixed base against the patched netlist, which failed as it should. The
+fix is not part of any release.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
-wrote, under ``rodeo_rfc`` last in R20 and under ``rodeo_rfc_eco`` in E1's
-third run. A release run (``SIGNOFF_FLAGS=--release``) compares its
-figures with the block's rows, within 2% (2% of the period for a slack).
+wrote, under ``rodeo_rfc`` last in R20 and under ``rodeo_rfc_eco`` in E1.3.
+A release run (``SIGNOFF_FLAGS=--release``) compares its figures with the
+block's rows, within 2% (2% of the period for a slack).
 
 2 Clock at the port registers
 =============================
@@ -185,6 +194,6 @@ R17    ECO           +103.2 (extracted)
 R18    ECO           not run
 R20    ECO           +76.2 (extracted)
 R21    ECO           +76.2 (extracted)
-E1     metal ECO     not run (the stage's own timing: section 5.3 of its record)
+E1.3   metal ECO     not run (the stage's own timing: section 5.3 of its record)
 =====  ============  ===============
 

@@ -57,7 +57,8 @@ in metal:
   check of the base cells, pins and outline. Trial E1 made one such fix
   in a scratch copy of release 1.2, a new flop and ten gates on eleven
   spares of five groups with 644 um of wire added, and it passed sign-off
-  with the frozen check (+32.7 ps of setup at SS, +9.2 ps of hold at FF).
+  with the frozen check in run E1.3 at a95d166 (+32.7 ps of setup at SS,
+  +9.2 ps of hold at FF).
   The fix is not part of the release.
 - The hand-off folder holds a scan chain view, `rodeo_rfc_scan.def`, with
   the 16 chains in DEF's `SCANCHAINS` section (integration notes,
