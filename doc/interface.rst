@@ -79,7 +79,9 @@ the usual setup and access phases and ends in the first access cycle with
 ==============
 
 The registers are listed in the following table. Reset values are those after
-a core reset. Counters are 16-bit, stop at 65,535 and clear on any write.
+a core reset. Counters are 16-bit and stop at 65,535. A write of any value
+clears a counter, but an increment in the cycle of the write is kept
+(section 4).
 
 =======  ===============  ======  ==========  ====================================================
 Offset   Name             Access  Reset       Fields
@@ -151,5 +153,7 @@ Channel write and lane read, same group            As above.
                                                    specification), never the shadow.
 APB access during a core reset or sweep            Ends with ``apb_pslverr = 1``; nothing changes.
 Decisions during the sweep                         Discarded, not counted.
-Counter write and an increment, same cycle         The counter clears; the increment is lost.
+Counter write and an increment, same cycle         The counter holds that cycle's increment instead of 0: 1, or
+                                                   for ``PIVOT_CNT`` the number of lanes that skipped a solve.
+                                                   The event stays counted, as it stays flagged in ``STATUS``.
 =================================================  ================================================================

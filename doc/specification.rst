@@ -80,6 +80,20 @@ A decision is accepted at a rising edge of ``clk`` where ``dec_tvalid`` and
 each output tone, in order, and each is accepted within 112 cycles after the
 edge at which the FEQ samples the tone.
 
+3.3 Error counters
+------------------
+
+Five counters count missing entries, dropped decisions, skipped solves,
+stale weight reads and overruns, and each event also sets a sticky
+``STATUS`` bit (rodeo-rfc interface, section 3). Firmware reads a counter
+and its bit and then clears both. An event in the cycle of the counter's
+write must stay counted, as it stays flagged in ``STATUS``: the write
+leaves the counter holding that cycle's increment instead of 0. Release 1.2
+cleared the counter and lost that increment, so firmware could find the bit
+set and the counter at 0 for the same event. Release 1.3 keeps the
+increment, and changes the layout of release 1.2 in metal only
+(section 10.5). Reset and the stop at 65,535 are unchanged.
+
 4 Tone path
 ===========
 
