@@ -402,8 +402,9 @@ package rfc_model_pkg;
         // Groups put into the solver queue, which may find it full
         int           queued;
 
-        // Counters and sticky bits
+        // Counters, their increments at the latest edge, and sticky bits
         int           count [5];
+        int           step [5];
         bit [6:0]     sticky;
 
         // Saturation seen in the accumulator, per entry, for one watched group
@@ -462,6 +463,7 @@ package rfc_model_pkg;
             queued = 0;
             for (int i = 0; i < 5; i++) begin
                 count[i] = 0;
+                step[i] = 0;
             end
             sticky = 7'b0000010;
         endfunction
@@ -474,6 +476,7 @@ package rfc_model_pkg;
         endfunction
 
         function void increment(int counter);
+            step[counter]++;
             if (count[counter] < 65535) begin
                 count[counter]++;
             end
@@ -490,6 +493,9 @@ package rfc_model_pkg;
         function void clock_edge(longint c, bit tone_valid, logic [83:0] ports, logic [13:0] index,
                                  bit dec_valid, logic [23:0] d, logic [13:0] dec_index);
             rfc_decision decision;
+            for (int i = 0; i < 5; i++) begin
+                step[i] = 0;
+            end
             if (tone_valid) begin
                 accept_tone(c, ports, index);
             end
@@ -777,8 +783,10 @@ package rfc_model_pkg;
             alt_pending[g] = 0;
         endfunction
 
+        // A write clears the counter but keeps the increment of its own
+        // cycle, so it is modelled right after that cycle's edge
         function void counter_write(int counter);
-            count[counter] = 0;
+            count[counter] = step[counter];
         endfunction
 
         function void status_write(logic [31:0] value);

@@ -410,6 +410,7 @@ module rodeo_rfc_tb;
         end
         if (core_live) begin
             model.clock_edge(c, tone_taken, fft_tdata, fft_tuser, dec_taken, dec_tdata, dec_tuser);
+            stream_edge(c);
             if (tone_taken) begin
                 sent_q.push_back({fft_tuser, stim_d(fft_tuser)});
                 if (first_accept_edge < 0) begin
@@ -1991,6 +1992,290 @@ module rodeo_rfc_tb;
         check_registers();
     endtask
 
+    // ========================================================================
+    // Counter writes that meet an increment
+    // ========================================================================
+    // A counter written in the cycle of one of its increments keeps that
+    // increment. An access reaches the core a fixed but unknown number of
+    // core edges after its setup edge, the same for a read and a write. Each
+    // test therefore runs a stream of increments that repeats with a known
+    // period, writes the counter, and reads it back with a whole number of
+    // periods between the two setup edges. The read must then return the
+    // increments of exactly that many cycles, the write's own cycle included.
+    // The model takes each access at the edge after its setup edge.
+    localparam real PCLK_NS       = 4.0;
+    localparam int  STREAM_MARGIN = 32;
+
+    string       counter_names [5] = '{"MISSING_CNT", "DROPPED_CNT", "PIVOT_CNT", "STALE_CNT", "OVERRUN_CNT"};
+    real         clk_rise_ns;
+    int          stream_counter = -1;
+    int          stream_steps [longint];
+    longint      model_write_edge = -1;
+    longint      model_read_edge = -1;
+    int          model_read_count;
+
+    always @(posedge clk) begin
+        clk_rise_ns = $realtime;
+    end
+
+    function automatic void stream_edge(longint c);
+        if (stream_counter < 0) begin
+            return;
+        end
+        stream_steps[c] = model.step[stream_counter];
+        if (c == model_write_edge) begin
+            model.counter_write(stream_counter);
+        end
+        if (c == model_read_edge) begin
+            model_read_count = model.count[stream_counter];
+        end
+    endfunction
+
+    // Core edge count at a coming time, or -1 when that time lies within
+    // 50 ps of a clk edge, where the crossing could go either way. It is
+    // called away from clk edges, so that edge_count and clk_rise_ns agree.
+    function automatic longint edge_count_at(real time_ns);
+        real    ahead;
+        real    offset;
+        longint edges;
+        ahead = time_ns - clk_rise_ns;
+        edges = longint'($floor(ahead / period_ns));
+        offset = ahead - real'(edges) * period_ns;
+        if (offset < 0.05 || offset > period_ns - 0.05) begin
+            return -1;
+        end
+        return edge_count + edges;
+    endfunction
+
+    // An access whose setup edge count, modulo the period, is one that the
+    // mask allows. apb_access started within a pclk cycle sets up at the
+    // second pclk edge after its start.
+    task automatic timed_access(bit write, int counter, int period, logic [31:0] allowed,
+                                output logic [31:0] rdata, output longint setup_edge);
+        bit    err;
+        int    tries;
+        bit    found;
+        real   setup_ns;
+        string what;
+        what = $sformatf("%s %s", counter_names[counter], write ? "write" : "read");
+        found = 0;
+        for (tries = 0; tries < 128 && !found; tries++) begin
+            @(posedge pclk);
+            setup_ns = $realtime + 2.0 * PCLK_NS;
+            #0.5;
+            if ($realtime - clk_rise_ns < 0.02 || $realtime - clk_rise_ns > period_ns - 0.02) begin
+                #0.25;
+            end
+            setup_edge = edge_count_at(setup_ns);
+            if (setup_edge >= 0) begin
+                found = allowed[int'(setup_edge % period)];
+            end
+        end
+        if (!found) begin
+            fail($sformatf("%s: no pclk edge in 128 gave the setup edge wanted", what));
+        end
+        if (write) begin
+            model_write_edge = setup_edge + 1;
+        end else begin
+            model_read_edge = setup_edge;
+        end
+        apb_access(write, MISSING_CNT + 12'(4 * counter), 32'hFFFF_FFFF, rdata, err);
+        if (err) begin
+            fail($sformatf("%s ended with PSLVERR", what));
+        end
+    endtask
+
+    // One write and one read of the counter during its stream
+    task automatic stream_pair(int counter, int period, logic [31:0] allowed, output longint write_setup);
+        string       name;
+        logic [31:0] value;
+        longint      read_setup;
+        longint      first;
+        longint      last;
+        int          sum;
+        name = counter_names[counter];
+        timed_access(1'b1, counter, period, allowed, value, write_setup);
+        timed_access(1'b0, counter, period, 32'd1 << int'(write_setup % period), value, read_setup);
+        $display("collision %s: write set up at edge %0d, read %0d edges later, %0d counted, model %0d",
+                 name, write_setup, read_setup - write_setup, value, model_read_count);
+        expect_equal($sformatf("%s read after a write in the cycle of an increment", name), value,
+                     model_read_count);
+
+        // The stream ran unchanged from before the write to after the read
+        first = write_setup - STREAM_MARGIN;
+        last = apb_done_edge + STREAM_MARGIN;
+        wait_cycles(STREAM_MARGIN + 2);
+        sum = 0;
+        for (longint e = first; e <= last; e++) begin
+            if (!stream_steps.exists(e)) begin
+                fail($sformatf("%s: the stream had not started at edge %0d", name, e));
+                break;
+            end
+            if (e < first + period) begin
+                sum += stream_steps[e];
+            end else if (stream_steps[e] != stream_steps[e - period]) begin
+                fail($sformatf("%s: the increments changed at edge %0d, near the write or the read", name, e));
+                break;
+            end
+        end
+        if (sum == 0) begin
+            fail($sformatf("%s: no increment near the write", name));
+        end
+    endtask
+
+    // The writes fall on more phases of the period than it has cycles
+    // without an increment, so at least one meets an increment
+    task automatic stream_attempts(int counter, int period);
+        logic [31:0] covered;
+        int          idle;
+        longint      write_setup;
+        wait_cycles(STREAM_MARGIN + period);
+        idle = 0;
+        for (int k = 1; k <= period; k++) begin
+            if (stream_steps.exists(edge_count - k) && stream_steps[edge_count - k] == 0) begin
+                idle++;
+            end
+        end
+        covered = 32'd0;
+        for (int attempt = 0; attempt < period && $countones(covered) <= idle; attempt++) begin
+            stream_pair(counter, period, ((64'd1 << period) - 1) & ~covered, write_setup);
+            covered[int'(write_setup % period)] = 1'b1;
+        end
+        $display("collision %s: writes on %0d of the %0d phases of the period, which has %0d without an increment",
+                 counter_names[counter], $countones(covered), period, idle);
+        if ($countones(covered) <= idle) begin
+            fail($sformatf("%s: the writes missed the increments", counter_names[counter]));
+        end
+    endtask
+
+    task automatic stream_start(int counter);
+        stream_steps.delete();
+        stream_counter = counter;
+    endtask
+
+    // The streamed counter holds the increments from the core's own access
+    // cycle on, which the model does not know, so it is cleared unchecked
+    task automatic stream_finish(int counter);
+        stream_counter = -1;
+        model_write_edge = -1;
+        model_read_edge = -1;
+        settle();
+        reg_check(STATUS, $sformatf("STATUS after the %s stream", counter_names[counter]));
+        for (int k = 0; k < 5; k++) begin
+            if (k != counter) begin
+                reg_check(MISSING_CNT + 12'(4 * k), $sformatf("%s after the %s stream", counter_names[k],
+                                                               counter_names[counter]));
+            end
+        end
+        clear_counters();
+        check_registers();
+    endtask
+
+    function automatic slot_t zero_tone(int g, int t);
+        slot_t slot;
+        slot.valid = 1'b1;
+        slot.index = 14'(g * 32 + t);
+        slot.ports = '0;
+        slot.d = qam();
+        return slot;
+    endfunction
+
+    // Decisions with no tones are dropped, one at every edge
+    task automatic collide_dropped();
+        stream_start(1);
+        for (int k = 0; k < 400; k++) begin
+            dec_sched.push_back('{edge_count + 4 + k, 14'(k), 24'd0});
+        end
+        last_due = edge_count + 403;
+        while (model.count[1] < 16) @(posedge clk);
+        stream_attempts(1, 1);
+        stream_finish(1);
+    endtask
+
+    // Tones whose decisions are all lost time out one at every edge
+    task automatic collide_missing();
+        stream_start(0);
+        lose_run(out_count, 15 * 32);
+        push_groups(0, 14, 0, 0);
+        while (model.count[0] < 16) @(posedge clk);
+        stream_attempts(0, 1);
+        stream_finish(0);
+    endtask
+
+    // One-tone symbols with adaptation on lead to symbol 3, where a new group
+    // at every edge reads weights of tag 0, all stale
+    task automatic collide_stale();
+        int lead;
+        set_ctrl(1, 0, 0);
+        lead = (2 - model.sym) & 3;
+        if (lead < 2) begin
+            lead += 4;
+        end
+        stream_start(3);
+        lose_run(out_count, lead + 512);
+        for (int k = 0; k < lead; k++) begin
+            stim_q.push_back(make_tone(0, 0));
+        end
+        for (int g = 0; g < 512; g++) begin
+            stim_q.push_back(make_tone(g, 0));
+        end
+        while (model.count[3] < 16) @(posedge clk);
+        expect_equal("STALE_CNT stream: symbol count", model.sym, 3);
+        stream_attempts(3, 1);
+        stream_finish(3);
+    endtask
+
+    // Single-tone runs of zero ports close a matched group at every edge, and
+    // the merge takes one sum in eight. The other seven come too soon. With
+    // one lane the taken groups have the other parity than the symbol, so
+    // none is queued and the queue cannot fill.
+    task automatic collide_overrun();
+        int parity;
+        lat_min = 40;
+        lat_max = 40;
+        parity = model.sym & 1;
+        stream_start(4);
+        for (int g = parity; g < 512; g++) begin
+            stim_q.push_back(zero_tone(g, 31));
+        end
+        while (model.count[4] < 16) @(posedge clk);
+        stream_attempts(4, 8);
+        stream_finish(4);
+    endtask
+
+    // Eight-tone runs of zero ports give a sum at every eighth edge, all
+    // merged, and with one lane every second one is solved. Zero covariance
+    // and no diagonal load make each solve skip. One skip in sixteen edges
+    // leaves the lane up to sixteen cycles for each.
+    task automatic collide_pivot();
+        lat_min = 40;
+        lat_max = 40;
+        stream_start(2);
+        for (int g = 0; g < 512; g++) begin
+            for (int t = 24; t < 32; t++) begin
+                stim_q.push_back(zero_tone(g, t));
+            end
+        end
+        while (model.count[2] < 4) @(posedge clk);
+        stream_attempts(2, 16);
+        stream_finish(2);
+    endtask
+
+    // A core reset first, so that the memories hold zeros and weights of
+    // tag 0
+    task automatic counter_collisions();
+        assert_core_reset();
+        wait_cycles(6);
+        release_core_reset();
+        wait_live();
+        wait_cycles(20);
+        collide_dropped();
+        collide_missing();
+        collide_stale();
+        collide_overrun();
+        collide_pivot();
+    endtask
+
     task automatic run_counters();
         power_up();
         lat_min = 40;
@@ -1998,6 +2283,7 @@ module rodeo_rfc_tb;
         stale_after_pause();
         overrun_burst();
         ctrl_inside_every_symbol();
+        counter_collisions();
     endtask
 
     // ========================================================================
