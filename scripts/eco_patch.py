@@ -29,6 +29,10 @@ from collections import defaultdict
 WIDTH = 4096
 BALANCE = 0.02
 
+# A rare net is matched only by its whole truth table over its cut points,
+# which is simulated in full up to this many of them.
+RARE_SUPPORT = 20
+
 # A decode of a new register's address fires on about one pattern in a
 # thousand, so 16 chunks of patterns are simulated to see it.
 CHUNKS = 16
@@ -837,6 +841,7 @@ class Patch:
         self.new = new
         keys = sorted(set(base.cuts) | set(new.cuts))
         bits = {key: position for position, key in enumerate(keys)}
+        self.bits = bits
         self.base_support = base.supports(bits)
         self.new_support = new.supports(bits)
         self.base_signatures = base_signatures
@@ -873,6 +878,18 @@ class Patch:
         for entries in self.candidates.values():
             entries.sort()
 
+        # Rare BASE nets by support, for the full truth tables
+        self.rare_candidates = defaultdict(list)
+        for net in range(len(base.names)):
+            support = self.base_support[net]
+            if net in base.clock_nets or base_signatures.balanced(net) or not support \
+                    or support.bit_count() > RARE_SUPPORT:
+                continue
+            order = (net in base.port_nets, depth[net], plain(base.names[net]))
+            self.rare_candidates[support].append((order, net))
+        for entries in self.rare_candidates.values():
+            entries.sort()
+
         # Fan-in walk from every changed or new compare point
         self.mapped = {}
         self.built = set()
@@ -903,11 +920,71 @@ class Patch:
         # patterns, so they are rebuilt in the patch and never matched.
         signatures = self.new_signatures
         if not signatures.balanced(net):
-            return None
+            return self.reuse_rare(net)
         for _, base_net in self.candidates.get(signatures.digest[net], ()):
             if self.base_support[base_net] == self.new_support[net]:
                 return ("net", base_net, signatures.polarity[net] != self.base_signatures.polarity[base_net])
         return None
+
+    def reuse_rare(self, net):
+        """A BASE net of the same support whose full truth table equals that of a
+        rare NEW net, or its complement."""
+        support = self.new_support[net]
+        entries = self.rare_candidates.get(support)
+        if not entries:
+            return None
+        value, mask = self.truth_table(self.new, support, [net])[net]
+        tables = self.truth_table(self.base, support, [base_net for _, base_net in entries])
+        for _, base_net in entries:
+            if tables[base_net][0] == value:
+                return ("net", base_net, False)
+            if tables[base_net][0] == value ^ mask:
+                return ("net", base_net, True)
+        return None
+
+    def truth_table(self, design, support, nets):
+        """Values of NETS of DESIGN over all patterns of the cut points in
+        SUPPORT, from their cones alone."""
+        if not hasattr(design, "position"):
+            design.position = {nets_of[pin]: position for position, (_, nets_of, expressions)
+                               in enumerate(design.combinational) for pin in expressions}
+            design.rank = {position: rank for rank, position in enumerate(design.order)}
+        positions = [bit for bit in range(support.bit_length()) if support >> bit & 1]
+        width = 1 << len(positions)
+        mask = (1 << width) - 1
+        patterns = {}
+        for variable, bit in enumerate(positions):
+            run = 1 << variable
+            value = ((1 << run) - 1) << run
+            span = 2 * run
+            while span < width:
+                value |= value << span
+                span *= 2
+            patterns[bit] = value & mask
+        cut_values = {}
+        for cut, pairs in design.cuts.items():
+            value = patterns.get(self.bits[cut], 0)
+            for cut_net, invert in pairs:
+                cut_values[cut_net] = value ^ mask if invert else value
+
+        cone = set()
+        stack = list(nets)
+        while stack:
+            current = stack.pop()
+            position = design.position.get(current)
+            if position is None or position in cone:
+                continue
+            cone.add(position)
+            for _, used in design.combinational[position][2].values():
+                stack.extend(used)
+        values = dict(cut_values)
+        for net, constant in design.constants.items():
+            values[net] = mask if constant else 0
+        for position in sorted(cone, key=design.rank.get):
+            _, nets_of, expressions = design.combinational[position]
+            for pin, (expression, used) in expressions.items():
+                values[nets_of[pin]] = eval(expression, {"M": mask}, {"v": values})
+        return {net: (values.get(net, 0), mask) for net in nets}
 
     def cut_source(self, net):
         """BASE net, BASE pin or new register behind a cut point of NEW."""
@@ -1220,6 +1297,42 @@ def verify(base_module, new, patch_module, description, cells, seed, chunks):
     return len(new.compares), sorted(failed)
 
 
+def write_module(module, path):
+    """A flat netlist of MODULE, as read_verilog reads it back."""
+    def bit(net):
+        match = re.fullmatch(r"(.+)\[(\d+)\]", net)
+        if net.startswith("1'b") or (match and match.group(1) in module.ranges):
+            return net if net.startswith("1'b") else f"{verilog_name(match.group(1))}[{match.group(2)}]"
+        return verilog_name(net)
+
+    declared = set(module.port_order)
+    wires = []
+    for _, _, pins in module.instances:
+        for nets in pins.values():
+            for net in nets:
+                match = re.fullmatch(r"(.+)\[(\d+)\]", net)
+                name = match.group(1) if match and match.group(1) in module.ranges else net
+                if name not in declared and not name.startswith("1'b"):
+                    declared.add(name)
+                    wires.append(name)
+    lines = [f"module {module.name} ({', '.join(verilog_name(name) for name in module.port_order)});"]
+    for name in module.port_order:
+        span = module.ranges.get(name)
+        lines.append(f"  {module.directions[name]} {f'[{span[0]}:{span[1]}] ' if span else ''}{verilog_name(name)};")
+    for name in wires:
+        span = module.ranges.get(name)
+        lines.append(f"  wire {f'[{span[0]}:{span[1]}] ' if span else ''}{verilog_name(name)};")
+    for cell_type, instance, pins in module.instances:
+        connections = []
+        for pin, nets in pins.items():
+            text = bit(nets[0]) if len(nets) == 1 else "{" + ", ".join(bit(net) for net in nets) + "}"
+            connections.append(f".{pin}({text if nets else ''})")
+        lines.append(f"  {cell_type} {verilog_name(instance)} ({', '.join(connections)});")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -1234,6 +1347,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", help="standard cell libraries")
     parser.add_argument("--macro-liberty", nargs="+", help="macro libraries, cut at their pins")
     parser.add_argument("--verify-only", action="store_true", help="check the folder's patch again")
+    parser.add_argument("--spliced", help="write the base netlist with the patch spliced in to this file")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -1288,6 +1402,16 @@ def main():
         patch_module = read_verilog(os.path.join(arguments.folder, "patch.v"), "eco_patch")
         verify_seed = description["seed"] + 1000
         points, failed = verify(base_module, new, patch_module, description, cells, verify_seed, arguments.chunks)
+        if arguments.spliced and not failed:
+            module, overrides = splice(base_module, patch_module, description, cells)
+            if overrides:
+                raise PatchError("a patch that drives an output port cannot be written as a netlist")
+            write_module(module, arguments.spliced)
+            # The file is read back and simulated against NEW on its own
+            points, failed = verify(read_verilog(arguments.spliced, arguments.top), new, Module("eco_patch"),
+                                    {"inputs": [], "changed": [], "new_points": [], "new_registers": []},
+                                    cells, verify_seed, arguments.chunks)
+            print(f"eco_patch: {arguments.spliced} written, {len(module.instances)} cells")
     except (PatchError, OSError) as error:
         print(f"eco_patch: {error}")
         print("FAIL eco_patch")
