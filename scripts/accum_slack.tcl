@@ -2,14 +2,15 @@
 # accum_slack.tcl : setup slack of the accumulator loop at SS
 # ============================================================================
 # Run in the flow's environment with ACCUM_STAGE set to a result stem such
-# as 3_place or 7_eco. A routed stage is extracted, a placed one estimated.
+# as 3_place, 7_eco or 8_metal. A routed stage is extracted, a placed one
+# estimated.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set stage $::env(ACCUM_STAGE)
 source [file join [file dirname [info script]] stage_sdc.tcl]
 load_design $stage.odb [stage_sdc $stage]
 
-if {[regexp {^[567]_} $stage]} {
+if {[regexp {^[5678]_} $stage]} {
     source [file join [file dirname [info script]] extracted.tcl]
     read_extracted $stage
 } else {

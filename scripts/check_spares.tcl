@@ -70,7 +70,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A spare whose inputs have left the tie net serves a fix and counts as used.
 set complete {}
+set used {}
 dict for {group members} $groups {
     set faults {}
     if {![dict exists $members tie] || [[[dict get $members tie] getMaster] getName] ne $::spare_tie_cell} {
@@ -88,6 +90,15 @@ dict for {group members} $groups {
         if {[[$inst getMaster] getName] ne $cell} {
             lappend faults "$kind is [[$inst getMaster] getName]"
         }
+        set taken 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} && [$iterm getNet] ne $low} {
+                set taken 1
+            }
+        }
+        if {$taken} {
+            lappend used "$group $kind $cell"
+        }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
@@ -96,17 +107,17 @@ dict for {group members} $groups {
             }
             if {[string match SDFH* $cell]} {
                 switch $pin {
-                    D   { if {$net ne $low} { lappend faults "$kind/D is not tied" } }
+                    D   { if {$net eq "NULL"} { lappend faults "$kind/D is open" } }
                     CLK { if {$net eq "NULL" || [root_port $net] ni {clk pclk}} { lappend faults "$kind/CLK has no clock" } }
                     SE  { if {$net eq "NULL" || [root_port $net] ne "scan_en"} { lappend faults "$kind/SE is off scan_en" } }
                     SI  { if {$net eq "NULL"} { lappend faults "$kind/SI is open" } }
                     QN  { if {$net eq "NULL"} { lappend faults "$kind/QN is open" } }
                 }
             } elseif {[$iterm isInputSignal]} {
-                if {$net ne $low} {
-                    lappend faults "$kind/$pin is not tied"
+                if {$net eq "NULL"} {
+                    lappend faults "$kind/$pin is open"
                 }
-            } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            } elseif {!$taken && $net ne "NULL" && [llength [$net getITerms]] > 1} {
                 lappend faults "$kind/$pin drives logic"
             }
         }
@@ -137,6 +148,10 @@ dict for {group members} $groups {
 }
 puts [format "spare groups: %d complete of %d, %d cells, %.2f%% of %d placed cells" \
     [llength $complete] [dict size $groups] $spare_count [expr {100.0 * $spare_count / max($placed, 1)}] $placed]
+puts "spare cells used: [llength $used], free: [expr {$spare_count - [dict size $groups] - [llength $used]}]"
+foreach entry $used {
+    puts "used $entry"
+}
 if {$spare_count < 0.01 * $placed || $spare_count > 0.02 * $placed} {
     miss "spare cells are not 1 to 2% of the placed cells"
 }
