@@ -187,3 +187,21 @@ group, every ``pclk`` register within 17.2 um of a ``pclk`` spare flop), the
 chain lengths and the share of 1.19% (88.9 um2, 0.24 points of utilization
 and 4.2 uW of leakage at SS for the 13-cell groups of R18). The review timed
 at FF only, with ideal new wires, and did not run sign-off.
+
+5 Faults found after release 1.2
+================================
+
+The faults below were found in the function of a released layout. Each
+is fixed in metal on the spares of that layout, and is covered by a test
+that fails on the release that had the fault.
+
+=====  ==================================================  ========  ==================================================  ===================================
+Item   Failing case                                        Severity  Fix                                                 Covered by
+=====  ==================================================  ========  ==================================================  ===================================
+F5-1   Firmware reads a counter and its ``STATUS`` bit     medium    A write in the cycle of an increment leaves the     ``counters`` (a collision test of
+       and then clears both. An event in the cycle of                counter holding that increment (specification       each counter), ``make
+       the counter's write sets the bit, while the write             3.3). Release 1.3 makes the change in metal on      counter-rule`` (fails on release
+       clears the counter and loses the increment, so the            32 spare gates of release 1.2's layout              1.2's sources), sign-off's faults
+       bit stays set with the counter at 0 and the event                                                                 check with the old rule planted,
+       is missing from every later count                                                                                 equiv of the unfixed base fails
+=====  ==================================================  ========  ==================================================  ===================================

@@ -12,18 +12,30 @@ rodeo-rfc integration notes
 ``rodeo_rfc`` is the joint RFI and crosstalk canceller of one MGfast line
 port, an L-shaped hardened block at 1.125 GHz whose notch holds the port's
 FFT block. It is delivered as one hardened level with the files listed
-below. ``make views`` builds them under ``build/rodeo_rfc/handoff/``
-from the routed database after the ECO. The dates in the GDS are cleared, so
-every file is the same, byte for byte, when the layout is rebuilt from the
-same commit. The layout of release 1.2 is that of runs R20 and R21, each of
-which signed it off. The files of release 1.2 were built and signed off by
-run R21, the release run at commit a95d166 (see the README and the runs
-table), and have the checksums below. Against release 1.1 (run R17, commit
-33be55b), the layout holds 50 groups of spare cells (section 8) and the
-router's openings at the FFT pins (specification, section 10.2), so the
-layout, timing models, netlist, parasitics and chain order are new. The
-abstract, ``func.sdc`` and ``shift.sdc`` are unchanged, and the scan chain
-view ``rodeo_rfc_scan.def`` is new (section 3.1).
+below. Release 1.3 is release 1.2's layout with one functional fix made in
+metal and vias only, on the spare cells of that layout (section 8). ``make
+views`` rebuilds the base, the layout of release 1.2, under
+``build/rodeo_rfc/handoff/``, and its views must equal release 1.2's byte
+for byte (``base/SHA256SUMS``). ``make eco-metal`` then makes the fix and
+writes the views of release 1.3 under ``build/rodeo_rfc/metal/handoff/``.
+The dates in the GDS are cleared, so every file is the same, byte for
+byte, when the layout is rebuilt from the same commit. The files of
+release 1.3 were built and signed off by run R23 at commit 40754f0 (see
+the README and the runs table), and have the checksums below.
+
+Against release 1.2 (run R21, commit a95d166), 32 spare gates are joined
+into the logic of the register bank and 71 nets are routed again, so the
+layout, the DEF, the netlist, the parasitics and the timing models are
+new. The abstract, ``func.sdc``, ``shift.sdc`` and the scan chain view are
+unchanged, since the pins, the outline and the chains stay. Firmware sees
+one change: a write of ``MISSING_CNT``, ``DROPPED_CNT``, ``PIVOT_CNT``,
+``STALE_CNT`` or ``OVERRUN_CNT`` in the cycle of an increment of that
+counter leaves the counter holding the increment instead of 0 (rodeo-rfc
+interface, sections 3 and 4). Reading a counter and its ``STATUS`` bit and
+then clearing both no longer loses an event that falls between the read
+and the clear of the counter. Firmware written for release 1.2 runs
+unchanged, and can find a counter at 1 (or at the number of lanes, for
+``PIVOT_CNT``) right after its clear.
 
 ======================  =======================================================
 File                    Content
@@ -45,16 +57,18 @@ File                    Content
 ``SHA256SUMS``          SHA-256 of every file above
 ======================  =======================================================
 
+The checksums of release 1.2's views are in ``base/SHA256SUMS``.
+
 ======================  ================================================================
-File                    SHA-256 (release 1.2, run R21)
+File                    SHA-256 (release 1.3, run R23)
 ======================  ================================================================
-``rodeo_rfc.gds``       4553649891740ba2c811e703310d23b3d6701b2f433d5732379076633266020e
-``rodeo_rfc.def``       385212fdb2f8987373507a154836c3316f3d69503d05ecfffedee9c2a07c78c7
+``rodeo_rfc.gds``       d6a77299db1e60fe3e9691d375c8ee4808620cbc24b321eff0acd51ac790ecde
+``rodeo_rfc.def``       7125a9e7566f70460954a17f553c8e63d7025d97c391ed0cc0394db4a53cc4fc
 ``rodeo_rfc.lef``       cc84bdfc6d7f194a6311854e3a3d0059065258604473277a59e9b222340cfd77
-``rodeo_rfc_slow.lib``  e98d8b9529640877d601c6e8a1d9098b5fe502cbf1e025670922b4e7bea97edb
-``rodeo_rfc_fast.lib``  e6ada9f62d924e0e086cb3502ed131f80a6702f29a4c6c92bed248178de55cf9
-``rodeo_rfc.v``         8076e04f5f10b067938fc840d571bcfa5b4e305cbb013a55c190be33a1a98f0b
-``rodeo_rfc.spef``      e28d42e179189decb43a71bb17e79c176383f7916497968539e596b76a447df9
+``rodeo_rfc_slow.lib``  76499f3bb7733c7922b0acbe88370c43878b6a0c12585f55f248efd1384ffda5
+``rodeo_rfc_fast.lib``  1cd7ad7201ae325e15b7e5e77b0441a62ca1ea103fb5fb63d254b7bb12fae59a
+``rodeo_rfc.v``         b3fc0de7ce9bfa0a63070a49638fdcfd896e9107fc64e5d53efa3123a2afddd9
+``rodeo_rfc.spef``      5700736e92936a3b1da4b6448e66a9d2d819cbc3a8ffe5f6d3e9fc03b417eb3c
 ``func.sdc``            f5289aa245cd8e743d0a49e61fcd753ca61ce680347e0f7e8e59b9d69a2572d0
 ``shift.sdc``           dc890f02f22fcf8a91d17eae89e191ba8339099d9298b50d3de49b099a1456d4
 ``rodeo_rfc_scan.def``  5b20a77efcda8ad0b95bf8507830b3e18cae9b292cacb98c5ab9f2bc5874db58
@@ -605,57 +619,70 @@ Group         x (um)  y (um)  Unit nearby       Flop clocks
 ``spare_49``  55.0    261.0   ``u_weight``      ``clk``
 ============  ======  ======  ================  =================
 
-A fix is a patch of the RTL (a unified diff, as ``eco/stale_status.patch``)
-and is made on the routed database of the release by
+A fix is a patch of the base's sources, the RTL of release 1.2 (a unified
+diff, as ``eco/counter_clear.patch``), made on the routed database of the
+base by
 
 .. code-block:: text
 
-   make eco-metal ECO_PATCH=eco/FIX.patch
-   make eco-signoff ECO_PATCH=eco/FIX.patch
+   make eco-metal
+   make signoff
 
-``make eco-metal`` applies the patch to a copy of ``rtl/`` and
-synthesizes the copy as the base was synthesized. ``scripts/eco_patch.py``
-then finds the registers that the patch changes or adds, by their names,
-and the logic cones that drive them, against the routed netlist of the
-base, by random simulation of both netlists with the registers cut open.
-It writes the patch as generic logic, and checks it by splicing it into
-the base netlist and simulating that against the changed netlist on
-patterns of another seed. The patch is then mapped onto the spare gates'
-functions alone (``scripts/spare_liberty.py`` writes a library of those
-cells), and ``scripts/eco_plan.py`` writes the plan. On the routed
+``make eco-metal`` applies the patch to a copy of the base's sources, which
+must then equal rtl/, and synthesizes the copy as the base was synthesized.
+``scripts/eco_patch.py`` then finds the registers that the patch changes
+or adds, by their names, and the logic cones that drive them, against the
+routed netlist of the base, by random simulation of both netlists with the
+registers cut open, and matches a net that the patterns rarely set by its
+whole truth table. It writes the patch as generic logic, and checks it by
+splicing it into the base netlist and simulating that against the changed
+netlist on patterns of another seed. The patch is then mapped onto the
+spare gates' functions alone (``scripts/spare_liberty.py`` writes a library
+of those cells), and ``scripts/eco_plan.py`` writes the plan. On the routed
 database, ``flow/eco_metal.tcl`` gives each new register the free spare
-flop of its clock, and each new gate the free spare of its cell, nearest
-to the mean place of the pins that it joins, reconnects the pins, leaves
-every cell in its place with its master, removes the wiring of the
-touched nets and routes them again, incrementally, and times the result at
-SS and FF with the paths through the patch reported. The stage writes all
-the views of section 1 under ``build/rodeo_rfc/metal/handoff/``.
+flop of its clock with the least sum of distances to the nearest pin of
+each net of its data cone and to its loads, and each new gate the free
+spare of its cell with the least sum of distances to the nearest pin of
+each of its nets. It reconnects the pins, leaves every cell in its place
+with its master, removes the wiring of the touched nets and routes them
+again, incrementally. A path through the patch that misses the ECO's hold
+margin at SS or FF then takes a spare ``BUFx4`` or pair of inverters in
+front of the patch's pin, and is routed and extracted again, for up to six
+rounds. The stage times the result at SS and FF, reports the paths
+through the patch, and writes all the views of section 1 under
+``build/rodeo_rfc/metal/handoff/``. A second run of the patch script
+splices the same change into the base's synthesis, which is the netlist
+that sign-off's equivalence check compares with the fixed layout.
 
-``make eco-signoff`` runs the whole sign-off with
-``signoff/rodeo_rfc_eco.toml``, which differs from the block's
-configuration in its views and a ``[frozen]`` section: the hand-off DEF of
-the base is the start, and the base layers, the pins and the outline must
-stay as they were. It records the fix's figures under ``rodeo_rfc_eco`` in
-``runs/signoff.csv``, which is committed with the fix's patch. Sign-off's RTL comparison and equivalence read the
-patched RTL, so the patch itself is proven against the changed design.
-A new register uses a spare flop, which stays on its chain, so the chains,
-their lengths and the scan chain view keep their order; ``make
-eco-metal`` writes the view again from the changed netlist and fails if a
-link no longer traces.
+``make signoff`` rebuilds the base and the fix, and judges the fixed layout
+with ``signoff/rodeo_rfc.toml``. Its ``[frozen]`` section takes the base's
+hand-off DEF as the start, and the base layers, the pins and the outline
+must stay as they were. Sign-off's RTL comparison and the project's own
+equivalence check read rtl/, so the fixed layout is proven against the
+changed design. ``make equivalence-unfixed`` judges the unfixed base
+against the same netlist and passes only if that fails. A new register
+uses a spare flop, which stays on its chain, so the chains, their lengths
+and the scan chain view keep their order. ``make eco-metal`` writes the
+view again from the changed netlist and fails if a link no longer traces.
+A trial fix on the same base is made with ``make eco-metal
+ECO_PATCH=eco/FIX.patch`` in a scratch copy, as trial E1 was.
 
-The stage repairs no hold. Where a path through the patch misses hold at
-FF, the patch takes a spare buffer of a nearby group as a delay, or the
-spare flop's clock pin moves to the leaf of the registers that it feeds,
-both in metal. Two flops and about twelve gates a group allow a fix of two
-register bits in one place, and wider fixes take the groups around it. A
-fix that needs a cell that no group holds, or more spares than stand
-within reach, needs the base layers again.
+Two flops and about twelve gates a group allow a fix of two register bits
+in one place, and wider fixes take the groups around it. A fix that needs
+a cell that no group holds, or more spares than stand within reach, needs
+the base layers again.
+
+The fix of release 1.3 changes the next state of bit 0 of the five error
+counters. It took 32 spare gates of ten groups beside the register bank
+and no flop, added 1,481 um of wire, and needed no hold repair. The gates
+used are listed in the specification, section 10.5. Of the 700 spare
+cells other than the ties, 668 stay free, among them all 100 flops, every
+AOI22, OAI22 and ``BUFx4``, and 40 whole groups. The groups used are
+``spare_30``, ``spare_31`` and ``spare_33`` to ``spare_40``.
 
 The trial fix of release 1.2, ``eco/stale_status.patch``, gives the
 ``STATUS`` bit of stale weights its value one cycle later from a new flop
-in the weight unit. It was made once, in a scratch copy of the release,
-and is not part of the release. It took one spare flop and ten spare
-gates of five groups, added 644 um of wire, and passed sign-off with the
-frozen check, at +32.7 ps of setup at SS and +9.2 ps of hold at FF (run
-E1, in the record of runs R18 to R20, section 5). Its abstract and scan
-chain view equalled the base's byte for byte.
+in the weight unit. It was made in a scratch copy of release 1.2 and is
+not part of any release (run E1, in the record of runs R18 to R20, section
+5), and made again on the stage of release 1.3 (case E1r, record of runs
+R22 to R24, section 4.1).

@@ -960,16 +960,21 @@ master and may change ``M1`` to ``M7`` and their vias. The well taps
 the base and stay with it. The flow puts no metal fill in the block.
 
 A fix is made by ``make eco-metal`` on the routed base (integration notes,
-section 8): the
-patched RTL is synthesized again, the changed registers' cones are found
-against the base netlist, their new gates are mapped onto the spare gates
-alone, and each takes the nearest free spare of its cell. New registers
-take a spare flop of their clock. Only metal is changed, and sign-off's
-frozen check holds the base cells, the pins and the outline to the start.
-The stage times the result at SS and FF and reports the patch's paths.
-It repairs no hold itself: where a new path misses hold, the patch takes
-spare buffers of the nearby groups as delay, or the flop's clock pin moves
-to the gated leaf of the registers that it feeds, both in metal.
+section 8). The patch of the base's sources is applied to a copy, which is
+synthesized again. The changed registers' cones are found against the base
+netlist, and a net that random patterns rarely set, such as an address
+decode, is matched to a base net by its whole truth table. The new gates
+are mapped onto the spare gates alone. A new register takes the free spare
+flop of its clock with the least sum of distances to the nearest pin of
+each net of its data cone and to its loads, and each gate the free spare
+of its cell with the least sum of distances to the nearest pin of each of
+its nets, from the reconnected pins back towards the patch's inputs. Only
+metal is changed, and sign-off's frozen check holds the base cells, the
+pins and the outline to the start. The stage times the result at SS and
+FF, and a path through the patch that misses the ECO's 4 ps hold margin
+takes a spare ``BUFx4`` or a pair of spare inverters in front of the
+patch's pin, in rounds of routing and extraction, until it meets the
+margin or the stage fails.
 
 Trial E1 (record of runs R18 to R20, section 5), a change of ``STATUS``
 bit 5 with one new flop on the release 1.2 layout, took ten gates: seven
@@ -978,13 +983,34 @@ another, and one spare flop. The mapping onto the spare functions takes
 the smallest cells, so the AOI22 and OAI22 stayed free, and the two NOR2 of
 a group were the first cells to run out. A fix of that size therefore
 draws on the groups around its place, which the spacing of the plan
-allows; the plan is kept, and a group with more NOR2 is the first change
-to weigh if fixes come to need more. The flop took the spare nearest the
-mean place of its connections. The patch took its reset term from a base
-net that the patch script found equal to it, whose driver stands at (118,
-11) um near the bottom edge, so the flop stood about 40 um from its data
-source while a free spare flop stood 3 um from it. The
-slack stayed large, but the touched nets grew from 161 to 805 um of wire.
+allows. Its flop took the spare nearest the mean place of its connections,
+about 40 um from its data source, which led to the register rule above.
+
+Release 1.3 fixes the counter clear rule of section 3.3 on this plan. The
+fix changes the next state of bit 0 of the five counters. It took 32
+spare gates of ten groups around the register bank and no flop, as listed
+below, and added 1,481 um of wire (record of runs R22 to R24).
+
+=============  ======================================  =====
+Group          Cells used                              Count
+=============  ======================================  =====
+``spare_30``   NOR2                                    1
+``spare_31``   NOR2 (2), INV                           3
+``spare_33``   NOR2                                    1
+``spare_34``   NOR2 (2), INV, XOR2                     4
+``spare_35``   NOR2 (2), XOR2                          3
+``spare_36``   NOR2 (2), NAND2 (2), INV (2), XOR2      7
+``spare_37``   NOR2 (2), INV, XOR2                     4
+``spare_38``   NOR2 (2), INV (2), XOR2                 5
+``spare_39``   NOR2 (2)                                2
+``spare_40``   NOR2 (2)                                2
+=============  ======================================  =====
+
+Of the 700 spare cells (ties aside), 668 stay free: all 100 flops, 82 of
+the 100 NOR2, 98 NAND2, 93 inverters, 45 XOR2, every AOI22, OAI22 and
+``BUFx4``, and 40 groups stand whole. The groups nearest the register bank
+(``spare_36`` and ``spare_38``) have few gates left, so a second fix there
+would draw on groups farther out. No path needed a hold repair.
 
 11 Budgets
 ==========
@@ -1119,8 +1145,16 @@ and the solver queue holds at most 52 groups. After the lane rework and the
 RTL freeze the synthesized netlist has 50,768 cells, 10,760 of them flops
 (run R12).
 
-The RTL is frozen at commit ef0f2c9. A later change of the RTL needs a
-reason from a report, a review or a failing test. With the frozen netlist
+The RTL was frozen at commit ef0f2c9. A later change of the RTL needs a
+reason from a report, a review or a failing test. The one change since,
+the counter clear rule of section 3.3 (release 1.3), changes the logic of
+the register bank alone and is made in metal on the spares of release
+1.2's layout, so the placed cells below stay those of release 1.2, 32
+spares among them now joined into the logic. Sign-off's reference netlist
+of release 1.3 is release 1.2's synthesis with the fix's 27 cells spliced
+in, 50,795 cells. A new synthesis of rtl/ gives 50,225 cells, 10,760 of
+them flops, and closed through the whole flow in run F1, which is not
+released (record of runs R22 to R24, section 6). With the frozen netlist
 after scan insertion, standard cells take 8,536 um2 and macros 11,798 um2,
 so the outline is frozen at a bounding box of 189.216 by 264.6 um
 (50,067 um2) with a notch of 94.608 by 132.3 um, an L of 37,550 um2 filled
@@ -1229,7 +1263,8 @@ Run               Checks
                   complex channel against the transmitted decision, solves whose
                   weight writes wait behind the weight unit's reads
 ``counters``      stale count with adaptation paused, CTRL written inside a
-                  symbol of each count, overruns, counter reads
+                  symbol of each count, overruns, counter reads, a write of
+                  each counter in the cycle of an increment
 ``random`` (2)    random gaps, data, forgetting shift and decision latency
 ================  ================================================================
 

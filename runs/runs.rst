@@ -56,6 +56,14 @@ E1.1   c000fcd   1       metal ECO     56,145      n/r        n/r        n/r    
 E1.2   1a62bb6   1       metal ECO     56,145      +32.7      0          +9.2       0         0 / 0     9,164     r18_spares
 E1.3   a95d166   1       metal ECO     56,145      +32.7      0          +9.2       0         0 / 0     9,164     r18_spares
 E1n    a95d166   1       ECO           56,145      n/r        n/r        n/r        n/r       n/r       n/r       r18_spares
+F1     n/c       1       ECO           55,663      n/r        n/r        n/r        0         0 / n/r   n/r       release_1_3
+R22    n/c       1       metal ECO     56,145      n/r        n/r        n/r        0         0 / 0     n/r       release_1_3
+R22a   n/c       1       metal ECO     56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
+R22b   n/c       1       metal ECO     56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
+E1r    823d54f   1       metal ECO     56,145      +32.9      0          +9.2       n/r       n/r       n/r       release_1_3
+H1     823d54f   1       metal ECO     56,145      +32.9      0          +9.2       n/r       n/r       n/r       release_1_3
+R23    40754f0   1       metal ECO     56,145      +33.1      0          +9.2       0         0 / 0     9,164     release_1_3
+U1     40754f0   1       ECO           56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -107,8 +115,26 @@ with the frozen check. E1n is sign-off's equivalence check alone on the
 unfixed base against the patched netlist, which failed as it should. The
 fix is not part of any release.
 
+R22 to R24 make release 1.3, the counter clear rule fixed in metal on
+release 1.2's layout, and each run of them but F1 began with release
+1.2's views rebuilt byte for byte. F1 took the fixed RTL through the whole flow once in
+a scratch clone, with the flow's own figures, and is not released. R22,
+the first whole sign-off run of the fix, with uncommitted scripts, failed
+equiv on 47 undecided registers against a new synthesis of rtl/ and was
+stopped in its faults check. R22a and R22b are sign-off's equiv check
+alone on R22's layout, against a synthesis that follows the base's
+operator choices (the same 47 undecided) and against the base's synthesis
+with the patch spliced in (passed). E1r and H1 are the stage's cases in a
+scratch clone: E1's patch made again, and a patch that makes a hold miss,
+each judged by sign-off's frozen, equiv and slack checks alone. R23 signed
+off the fixed layout with ``--record``, from an empty build folder on a
+new machine, and U1 is sign-off's equiv check
+alone on the unfixed base against the fixed netlist, which failed as it
+should. R24 is the release run of version 1.3, to be run on the commit
+that adds R23's record.
+
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
-wrote, under ``rodeo_rfc`` last in R20 and under ``rodeo_rfc_eco`` in E1.3.
+wrote, under ``rodeo_rfc`` last in R23 and under ``rodeo_rfc_eco`` in E1.3.
 A release run (``SIGNOFF_FLAGS=--release``) compares its figures with the
 block's rows, within 2% (2% of the period for a slack).
 
@@ -154,12 +180,15 @@ R20    SS      265.6 ps            13.6 ps
 R20    FF      162.5 ps            8.4 ps
 R21    SS      265.6 ps            13.6 ps
 R21    FF      162.5 ps            8.4 ps
+R23    SS      265.7 ps            13.5 ps
+R23    FF      162.6 ps            8.4 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
 clock's registers, so its figures differ: 46.5 ps in R04 and 39.5 ps in
 R05, 10.5 ps at SS from R07 to R14, and 14.5 ps in R16, against its
-44.45 ps (R17 the same), and 10.7 ps at SS in R20 and R21.
+44.45 ps (R17 the same), 10.7 ps at SS in R20 and R21, and 10.9 ps at SS
+in R23.
 
 3 Accumulator loop
 ==================
@@ -195,5 +224,6 @@ R18    ECO           not run
 R20    ECO           +76.2 (extracted)
 R21    ECO           +76.2 (extracted)
 E1.3   metal ECO     not run (the stage's own timing: section 5.3 of its record)
+R23    metal ECO     +76.2 (extracted)
 =====  ============  ===============
 

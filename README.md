@@ -10,98 +10,109 @@ refreshes the group's weights by Cholesky factorization. The block is
 hardened flat in ASAP7 as an L-shaped level, `rodeo_rfc`, at 1.125 GHz,
 with ten SRAM macros.
 
-![Routed layout of run R21, cells coloured by unit](doc/images/layout.png)
+![Routed layout of release 1.3, cells coloured by unit](doc/images/layout.png)
 
-The picture is the routed layout of the release run R21 (the same, byte for
-byte, as R20's), drawn by `make picture` with the supply straps above M4
-hidden. Macros are pale green. The weight unit (green) sits at the weight
-macros in the far end of the long leg, the delay line's logic (yellow)
-beside its register files on the notch edge, and the residual (cyan), the
-covariance array and accumulator (magenta), the merge (orange), the
-scheduler (dark green) and the solver lane (purple) toward the corner and
-the short leg. The FFT block fills the notch at the upper right (black).
+The picture is the routed layout of release 1.3 from run R23, drawn by
+`make picture` with the supply straps above M4 hidden. Macros are pale
+green. The weight unit (green) sits at the weight macros in the far end of
+the long leg, the delay line's logic (yellow) beside its register files on
+the notch edge, and the residual (cyan), the covariance array and
+accumulator (magenta), the merge (orange), the scheduler (dark green) and
+the solver lane (purple) toward the corner and the short leg. The FFT
+block fills the notch at the upper right (black).
 
 ## Status
 
-This is **release 1.2**, made at commit a95d166 (tag `v1.2`), and the block
-is **signed off**. The release run R21, `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of a95d166 with an empty build
-folder and the locked limits compared, rebuilt every result from the
-sources and ended with `SIGNOFF PASS rodeo_rfc: 29 passed`, its figures
-within the record of run R20, and the project's 11 own checks passed in the
-same run ([runs/release_1_2.rst](runs/release_1_2.rst)). Sign-off read the
-layout from the hand-off folder, whose views and checksums are listed in
-the integration notes ([doc/integration.rst](doc/integration.rst)). Later
-commits add the ECO patch script's small cases to `make ci` and change
-documents and run records; none changes the layout or its views. The RTL is
-frozen at commit ef0f2c9. Nothing fails, and the items below stay open as
-notes of what was checked and as limits of the design.
+Release 1.3 is **signed off but not yet released**. Its fixed layout
+passed the whole sign-off in run R23: `make signoff` at commit 40754f0,
+from an empty build folder, rebuilt release 1.2's layout from the sources,
+equal to it byte for byte, made the fix in metal on its spares, and ended
+with `SIGNOFF PASS rodeo_rfc: 30 passed` on the fixed layout, with the
+project's 12 own checks passed in the same run
+([runs/release_1_3.rst](runs/release_1_3.rst)). The commit that holds this
+README adds R23's record (`runs/signoff.csv`) and the documents. Still
+open: the release run R24, `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of that commit with an empty build folder and the locked
+limits compared; the CI run of `make ci` since the planted-fault check
+joined it; and the drop sweep on release 1.3's layout. None of the three
+has run. Sign-off read the layout from the fixed hand-off folder, whose
+views and checksums are listed in the integration notes
+([doc/integration.rst](doc/integration.rst)).
 
-Release 1.1 (commit 33be55b, tag `v1.1`, run R17) had no spare cells, so a
-functional fix found after the block had gone to the chip would have
-needed every mask again. Release 1.2 changes the layout only, at the same
-RTL, outline, limits and constraints, and makes the block ready for a fix
-in metal:
+The releases, each named by the commit of its release run:
 
-- 50 groups of 15 spare cells (two scan flops, NAND2, NOR2, INV, AOI22 and
-  OAI22 in pairs, an XOR2, a BUFx4 and a tie cell) stand among the
-  registers, every register within 18.8 um of a whole group, 750 cells or
-  1.34% of the placed cells. The spares serve no function until a fix:
-  they are the one exception to the rule that every cell serves the
-  function, and they cost 104 um2 and about 0.16 mW at SS
-  (specification, section 10.5). The spare flops are clocked from the tree
-  and stitched into the scan chains, which stay within one flop of each
-  other.
-- `make eco-metal` takes a patch of the RTL to a changed layout on the
-  spares alone, and `make eco-signoff` judges it with sign-off's frozen
-  check of the base cells, pins and outline. Trial E1 made one such fix
-  in a scratch copy of release 1.2, a new flop and ten gates on eleven
-  spares of five groups with 644 um of wire added, and it passed sign-off
-  with the frozen check in run E1.3 at a95d166 (+32.7 ps of setup at SS,
-  +9.2 ps of hold at FF).
-  The fix is not part of the release.
-- The hand-off folder holds a scan chain view, `rodeo_rfc_scan.def`, with
-  the 16 chains in DEF's `SCANCHAINS` section (integration notes,
-  section 3.1).
-- The router's 200 markers at the FFT pins came from an obstruction over
-  the notch that its tool takes as wide metal; a hook before detailed
-  routing opens it in front of each pin, and the router reads 0 markers
-  (specification, section 10.2).
+| Release | Commit | Run | Change |
+|---|---|---|---|
+| 1.1 | 33be55b | R17 | clock plan, hold margins |
+| 1.2 | a95d166 | R21 | 50 spare groups, metal-only ECO stage |
+| 1.3 | not yet released | R24 (not run) | counter clear rule, fixed in metal on release 1.2's spares |
 
-| Figure | R17, release 1.1 | R21, release 1.2 |
+Release 1.2 cleared an error counter on a firmware write and lost an
+increment of the same cycle, while the `STATUS` bit of that event stayed
+set. Firmware that reads a counter and its bit and then clears both could
+find the bit set and the counter at 0 for the same event. In release 1.3 a
+write in the cycle of an increment leaves the counter holding the increment
+(specification, section 3.3). The fix was made the way a block on the chip
+takes one:
+
+- rtl/ holds the fixed RTL. `base/rtl/` keeps release 1.2's register bank,
+  from which the build rebuilds release 1.2's layout, whose views must
+  equal release 1.2's checksums (`base/SHA256SUMS`).
+- `eco/counter_clear.patch` is the change from the base's sources to rtl/.
+  `make eco-metal` maps it onto 32 spare gates of ten groups beside the
+  register bank, routes 71 nets again and leaves every cell of the base in
+  its place with its master, the pins and the outline as they were.
+  Sign-off's frozen check holds the fixed layout to release 1.2's DEF.
+- The testbench tests the collision for every counter. The test fails on
+  release 1.2's sources and passes on rtl/ (`make counter-rule`), and a
+  fault that restores the old rule is caught by the bench in sign-off's
+  faults check. The unfixed base fails sign-off's equivalence check
+  against the fixed netlist (`make equivalence-unfixed`).
+- The ECO stage was mended before use: a new register now takes the spare
+  flop nearest its data source and loads, gates likewise, the stage
+  repairs hold on spare buffers by itself, and the patch script no longer
+  rebuilds address decodes and other rarely set nets.
+
+| Figure | R21, release 1.2 | R23 (40754f0), release 1.3 |
 |---|---|---|
-| Setup at SS, hold at FF | +38.8 ps, +7.9 ps | +32.9 ps, +9.2 ps |
-| Placed cells | 55,660 | 56,145, 750 of them spares |
-| Hold buffers | 2,059 | 1,548 |
-| Power at SS, leakage | 53.97 mW, 2.27 mW | 54.02 mW, 2.16 mW |
-| Router markers | 200 | 0 |
+| Setup at SS, hold at FF | +32.9 ps, +9.2 ps | +33.1 ps, +9.2 ps |
+| Paths through the fix, setup at SS, hold at FF (the stage's timing) | none | +84.4 ps, +29.7 ps |
+| Placed cells | 56,145, 750 of them spares | 56,145, 32 spares joined into the logic, 668 of 700 free (ties aside) |
+| Frozen check: cells added, removed, resized, moved | none | 0, 0, 0, 0 |
+| Nets routed again (frozen check) | none | 71: 32 new, the ten groups' tie nets, 29 of the base |
+| Wire | 478,199 um | 479,678 um |
+| Power at SS, leakage | 54.02 mW, 2.16 mW | 54.02 mW, 2.16 mW |
+| Sign-off's reference netlist | 50,768 cells, new synthesis | 50,795 cells, release 1.2's synthesis with the fix spliced in |
+| Hand-off views changed | all new | GDS, DEF, Liberty, netlist, SPEF; LEF, SDC and scan chain view unchanged |
 
-The targets of the specification and the results of the release run R21 are
-listed below. Figures are from sign-off's own extraction unless marked as
+The targets of the specification and the results of run R23 are listed
+below. Figures are from sign-off's own extraction unless marked as
 an own check.
 
-| Target | Specification | R21 (a95d166) |
+| Target | Specification | R23 (40754f0) |
 |---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +32.9 ps |
+| Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +33.1 ps |
 | Hold at FF | 8 ps uncertainty | +9.2 ps |
 | APB clock | 4 ns, asynchronous | met |
-| Port-register skew (sign-off) | within 5% of the period | 10.7 ps of 44.45 at SS, 10.0 ps at FF |
-| Port registers from their mean (own check) | 30 ps | 13.6 ps at SS, 8.4 ps at FF |
+| Port-register skew (sign-off) | within 5% of the period | 10.9 ps of 44.45 at SS, 10.2 ps at FF |
+| Port registers from their mean (own check) | 30 ps | 13.5 ps at SS, 8.4 ps at FF |
 | Clock slew at registers, TT | 60 ps | 23.0 ps |
 | Accumulator loop, SS (own check) | no exception | +76.2 ps |
 | Static drop per rail | 2.5% | 1.01% VDD, 0.75% VSS |
 | Power at SS | no limit | 54.0 mW, 37.7 mW of it in macros (estimates) |
 | Tone path | fixed, at most 10 cycles | 8 cycles, asserted on every tone |
 | Throughput | 100 tones per 100 offered | 100 |
-| Size | about 50,000 logic cells | 50,768 synthesized, 56,145 placed |
+| Size | about 50,000 logic cells | 50,795 in the reference netlist, 56,145 placed |
 | Outline | at most 50,067 um2 | 50,066.6 um2, an L of 37,550 um2 |
 | Utilization of the L (own check) | 54% at the floorplan | 54.1%, and 0.28 points of spares |
 | SLVT share (own check) | at most 25% | 4.0% |
-| Spare cells (own check) | a group within 30 um of every register, 1 to 2% of cells | 18.8 um, 1.34% |
-| Routing | M1 to M7, M8 and M9 for power | clean, no overflow |
+| Spare cells (own check) | a group within 30 um of every register, 1 to 2% of cells | 18.8 um, 1.34%, 32 used |
+| Base layers, pins, outline against release 1.2 (frozen) | no change | 0 changes, no cell moved |
+| Routing | M1 to M7, M8 and M9 for power | clean |
 | DRC, LVS, gate simulation, equivalence, crossings | clean | pass |
 | RTL coverage, lines and branches | 90% each | 99.0% and 97.4% |
 | Mutants caught, all and control | 85% and 70% | 96.7% and 90.0% |
+| Planted fault: the old counter rule | caught | caught by the bench |
 | Scan (own check) | 16 chains, shift through each | 15 of 711 or 712 flops, one of 182, shift passes |
 | Four-state after reset (own check) | no unknown control output | pass |
 | Hand-off (own checks) | abstract inside the L, views of the checked layout | pass |
@@ -111,30 +122,36 @@ What passes with notes, and what stays open:
 
 - Macro timing, power and drop rest on the SRAM macros' typical views
   (sign-off's notes). The constraints derate the macros by 10%.
-- Sign-off's RTL comparison rests on random cycles for 1,098 of its 33,818
-  compare points. `make equivalence-routed` proves the hand-off netlist
-  equal to the RTL with scan held off.
+- Sign-off's equivalence check compares the fixed layout with release
+  1.2's synthesis patched by the ECO's own script, not with a new
+  synthesis of rtl/: against a new synthesis it left 47 registers of the
+  residual's products undecided (run R22). The patched netlist is checked
+  against the new synthesis by simulation, and `make equivalence-routed`
+  proves the fixed layout's netlist equal to rtl/ with scan held off.
+- Sign-off's RTL comparison rests on random cycles for 1,100 of its
+  33,818 compare points.
 - The DRC deck runs on 103 of the die's 513 windows, drawn by seed, and
-  leaves 126,635 markers in 14 rules that stock blocks break too. The kit
-  has no antenna rules and no LVS deck, so LVS traces metal to the cells'
-  pins. Fanout has no limit in the specification or the libraries.
+  leaves 126,801 markers in 14 rules that stock blocks break too. The
+  kit has no antenna rules and no LVS deck, so LVS traces metal to the
+  cells' pins. Fanout has no limit in the specification or the libraries.
 - Three mutants of sign-off's draw survive, each changing nothing at the
   ports, and two testbench limits are known (specification, section 13).
-- Static drop was signed off for one bump alignment. Nineteen other
-  offsets, run again on the layout of release 1.2, stayed under 2.5%,
-  worst 2.25% of VDD and 2.08% of VSS at (12.5, 0) um (integration notes,
-  section 6). The drop between the sampled offsets was not computed.
+- Static drop was signed off for one bump alignment. The sweep of nineteen
+  other offsets was last run on release 1.2's layout (worst 2.25% of VDD
+  and 2.08% of VSS at (12.5, 0) um, integration notes, section 6). The fix
+  leaves the grid and the bumps as they were, but the sweep was not run
+  again on release 1.3's layout: it was started after R23 and stopped
+  unfinished at the end of the working session.
+- The ECO stage's hold repair was tried on one genuine miss of 2.4 ps;
+  a miss on a path with no pin that a fix may move stops the stage. The
+  patch script takes the base net that it finds equal, not the nearest
+  one, and maps onto the smallest cells, so NOR2 run out first.
 - The two weight macros, far from the top of the clock tree, keep hold
   buffers at their write data (specification, section 10.4), and the FFT
   and decision inputs keep theirs, which their hold budget sets.
 - Against R17, setup at SS falls 5.9 ps and the accumulator loop 27.0 ps,
   and the SLVT share falls from 7.7% to 4.0%; all stay met, and the causes
-  were not traced beyond the groups' effect on placement.
-- The ECO stage repairs no hold by itself; a fix whose new path misses hold
-  takes spare buffers as delay by hand (integration notes, section 8).
-  It was tried on one change only, whose new flop took a spare about 40 um
-  from its data source while one stood 3 um from it (specification,
-  section 10.5).
+  were not traced beyond the spare groups' effect on placement.
 - A limit of the design, which no check fails on: more than seven
   consecutive lost decisions in an unbroken run of tones also drop later
   decisions until idle cycles come (specification, section 5.1). The
@@ -149,20 +166,23 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks that the tools are on the path, runs sign-off's lock, design,
-bench, coverage and mutant checks, the flow through legal placement, the
-proof of the placed netlist against the RTL, the early sign-off checks on
-the placed design, the project's own floorplan, SLVT and spare checks, and
-the ECO patch script on its small cases. It ends with a count of passed and
-failed checks and takes about 25 minutes. Where
-the locked limits are absent, the lock check is not applicable.
+bench, coverage, mutant and planted-fault checks, the counters' collision
+test on rtl/ and on release 1.2's sources, the flow of the base through
+legal placement, the proof of the placed netlist against the base's
+sources, the early sign-off checks on the placed design, the project's own
+floorplan, SLVT and spare checks, and the ECO patch script on its small
+cases. It ends with a count of passed and failed checks. Where the locked limits are absent, the lock check is not
+applicable.
 
     make signoff
 
-rebuilds every result from the sources to the hand-off views, runs the
-whole sign-off with `--record`, and then the project's own checks. A
-release run sets `SIGNOFF_FLAGS=--release`, which compares the figures with
+rebuilds every result from the sources: release 1.2's layout and views,
+checked against release 1.2's checksums, then the fix in metal and its
+views. It runs the whole sign-off of the fixed layout with `--record`, and
+then the project's own checks. A release run sets
+`SIGNOFF_FLAGS=--release`, which compares the figures with
 `runs/signoff.csv` and allows no pending item. From an empty build folder
-it takes 45 minutes to an hour (R16 took 52 minutes, R17 44, R21 54).
+it takes about an hour (R21 took 54 minutes, R23 52).
 Stages are redone only when their inputs' content changes. The other make
 targets are listed below.
 
@@ -171,11 +191,12 @@ targets are listed below.
 | `synth` | synthesized netlist |
 | `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow's stages |
 | `eco` | hold and port-register repair on the routed database, and its GDS |
-| `views` (also `all`) | hand-off folder `build/rodeo_rfc/handoff/`: GDS, DEF, LEF cut to the L, Liberty per corner, netlist, SPEF, SDC, scan chain view and `SHA256SUMS` |
-| `equivalence`, `equivalence-routed` | proof of the placed netlist and of the hand-off netlist against the RTL |
+| `views` (also `all`) | release 1.2's hand-off folder `build/rodeo_rfc/handoff/`: GDS, DEF, LEF cut to the L, Liberty per corner, netlist, SPEF, SDC, scan chain view and `SHA256SUMS` |
+| `eco-metal` | the fix `ECO_PATCH` (default `eco/counter_clear.patch`) in metal on the spares of release 1.2's layout, with the views of release 1.3 under `build/rodeo_rfc/metal/handoff/` (integration notes, section 8) |
+| `equivalence`, `equivalence-routed` | proof of the base's placed netlist against the base's sources, and of release 1.3's hand-off netlist against rtl/ |
+| `equivalence-unfixed`, `counter-rule` | sign-off's equivalence check on the unfixed base, which must fail, and the counters' collision test on both sources |
 | `early`, `bench` | sign-off's checks before routing, and the testbench runs |
-| `accum-slack`, `port-clock`, `spares`, `scan-shift`, `four-state` | own checks that `make signoff` runs |
-| `eco-metal`, `eco-signoff` | a metal-only fix from the patch `ECO_PATCH` on the spares of the routed base, its views under `build/rodeo_rfc/metal/handoff/`, and its whole sign-off with the frozen check (integration notes, section 8) |
+| `accum-slack`, `port-clock`, `spares`, `scan-shift`, `four-state` | own checks that `make signoff` runs, on the fixed layout |
 | `eco-cases` | the ECO patch script on its small cases, which `make ci` runs |
 | `spare-slack` | worst slack at the registers near each spare group, and the spares' power |
 | `ir-offset`, `ir-sweep` | sign-off's drop check with the bump grid moved by `IR_OFFSET`, and at every offset of the integration notes |
@@ -203,8 +224,9 @@ The folders of the repository are listed below.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the design, one module per file |
+| `base/` | release 1.2's sources where they differ from `rtl/`, and the checksums of release 1.2's views |
 | `tb/` | the reference model and the top-level testbench |
-| `tests/` | the testbenches of the own scan-shift and four-state checks, and the ECO patch script's cases |
+| `tests/` | the testbenches of the own scan-shift and four-state checks, the ECO stage's cases and the planted fault |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings and the floorplan, grid, pin, scan, spare, clock, routing and ECO scripts |
 | `tools/` | tool command lines, the synthesis script and the equivalence job |
@@ -212,5 +234,5 @@ The folders of the repository are listed below.
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, units, design review and integration notes |
 | `runs/` | the table of layout runs, their records and the recorded figures |
-| `eco/` | patches of the RTL for metal-only fixes: that of trial E1, which `make eco-metal` applies to a copy of the RTL unless `ECO_PATCH` names another |
+| `eco/` | patches of the base's sources for metal-only fixes: the counter fix of release 1.3, which `make eco-metal` applies, and that of trial E1 |
 | `design.json`, `.ci/` | the design's description for sign-off, and the CI entry point |
