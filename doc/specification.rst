@@ -989,7 +989,8 @@ about 40 um from its data source, which led to the register rule above.
 Release 1.3 fixes the counter clear rule of section 3.3 on this plan. The
 fix changes the next state of bit 0 of the five counters. It took 32
 spare gates of ten groups around the register bank and no flop, as listed
-below, and added 1,481 um of wire (record of runs R22 to R24).
+below, and its touched nets grew by 1,481 um of wire (record of runs R22
+to R24).
 
 =============  ======================================  =====
 Group          Cells used                              Count

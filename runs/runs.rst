@@ -116,22 +116,21 @@ unfixed base against the patched netlist, which failed as it should. The
 fix is not part of any release.
 
 R22 to R24 make release 1.3, the counter clear rule fixed in metal on
-release 1.2's layout, and each run of them but F1 began with release
-1.2's views rebuilt byte for byte. F1 took the fixed RTL through the whole flow once in
-a scratch clone, with the flow's own figures, and is not released. R22,
-the first whole sign-off run of the fix, with uncommitted scripts, failed
-equiv on 47 undecided registers against a new synthesis of rtl/ and was
-stopped in its faults check. R22a and R22b are sign-off's equiv check
-alone on R22's layout, against a synthesis that follows the base's
-operator choices (the same 47 undecided) and against the base's synthesis
-with the patch spliced in (passed). E1r and H1 are the stage's cases in a
-scratch clone: E1's patch made again, and a patch that makes a hold miss,
-each judged by sign-off's frozen, equiv and slack checks alone. R23 signed
-off the fixed layout with ``--record``, from an empty build folder on a
-new machine, and U1 is sign-off's equiv check
-alone on the unfixed base against the fixed netlist, which failed as it
-should. R24 is the release run of version 1.3, to be run on the commit
-that adds R23's record.
+release 1.2's layout, and each run of them but F1 began with release 1.2's
+views rebuilt byte for byte. F1 took the fixed RTL through the whole flow
+once in a scratch clone, with the flow's own figures, and is not released.
+R22, the first whole sign-off run of the fix, with uncommitted scripts,
+failed equiv on 47 undecided registers against a new synthesis of rtl/ and
+was stopped in its faults check. R22a and R22b are sign-off's equiv check
+alone on R22's layout, against a synthesis that follows the base's operator
+choices (the same 47 undecided) and against the base's synthesis with the
+patch spliced in (passed). E1r and H1 are the stage's cases in a scratch
+clone: E1's patch made again, and a patch that makes a hold miss, each
+judged by sign-off's frozen, equiv and slack checks alone. R23 signed off
+the fixed layout with ``--record``, from an empty build folder on a new
+machine, and U1 is sign-off's equiv check alone on the unfixed base against
+the fixed netlist, which failed as it should. R24 is the release run of
+version 1.3, to be run on the commit that adds R23's record.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
 wrote, under ``rodeo_rfc`` last in R23 and under ``rodeo_rfc_eco`` in E1.3.

@@ -149,9 +149,10 @@ What passes with notes, and what stays open:
 - The two weight macros, far from the top of the clock tree, keep hold
   buffers at their write data (specification, section 10.4), and the FFT
   and decision inputs keep theirs, which their hold budget sets.
-- Against R17, setup at SS falls 5.9 ps and the accumulator loop 27.0 ps,
-  and the SLVT share falls from 7.7% to 4.0%; all stay met, and the causes
-  were not traced beyond the spare groups' effect on placement.
+- Release 1.2's layout, against R17 of release 1.1, lowered setup at SS by
+  5.9 ps and the accumulator loop by 27.0 ps, and the SLVT share from 7.7%
+  to 4.0%; all stay met in R23, and the causes were not traced beyond the
+  spare groups' effect on placement.
 - A limit of the design, which no check fails on: more than seven
   consecutive lost decisions in an unbroken run of tones also drop later
   decisions until idle cycles come (specification, section 5.1). The
@@ -182,7 +183,7 @@ views. It runs the whole sign-off of the fixed layout with `--record`, and
 then the project's own checks. A release run sets
 `SIGNOFF_FLAGS=--release`, which compares the figures with
 `runs/signoff.csv` and allows no pending item. From an empty build folder
-it takes about an hour (R21 took 54 minutes, R23 52).
+it takes about an hour (R21 took 54 minutes, R23 48).
 Stages are redone only when their inputs' content changes. The other make
 targets are listed below.
 
