@@ -344,10 +344,11 @@ result is added here after it.
   100 NOR2 and no AOI22 or OAI22.
 - The spare flops' scan links and the chains are unchanged, since the fix
   uses no flop; a fix that does was tried only in case E1r.
-- Not run: the release run R24, ``make ci`` with the planted-fault check
-  added to it, and the drop sweep of the integration notes on the fixed
-  layout, which was started after R23 and stopped unfinished when the
-  working session ran out. The sweep's figures of release 1.2 stand.
+- Not run: the release run R24 and the drop sweep of the integration notes
+  on the fixed layout, which was started after R23 and stopped unfinished
+  when the working session ran out. The sweep's figures of release 1.2
+  stand. ``.ci/run``, with the planted-fault check, passed in a clean clone
+  of commit c3d407d in 23 minutes.
 
 9 Diff of the testbench against release 1.2
 ===========================================

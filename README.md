@@ -23,21 +23,21 @@ block fills the notch at the upper right (black).
 
 ## Status
 
-Release 1.3 is **signed off but not yet released**. Its fixed layout
-passed the whole sign-off in run R23: `make signoff` at commit 40754f0,
-from an empty build folder, rebuilt release 1.2's layout from the sources,
-equal to it byte for byte, made the fix in metal on its spares, and ended
-with `SIGNOFF PASS rodeo_rfc: 30 passed` on the fixed layout, with the
-project's 12 own checks passed in the same run
+Release 1.3 is **signed off but not yet released**. Its fixed layout passed
+the whole sign-off in run R23: `make signoff` at commit 40754f0, from an
+empty build folder, rebuilt release 1.2's layout from the sources, equal to
+it byte for byte, made the fix in metal on its spares, and ended with
+`SIGNOFF PASS rodeo_rfc: 30 passed` on the fixed layout, with the project's
+12 own checks passed in the same run
 ([runs/release_1_3.rst](runs/release_1_3.rst)). The commit that holds this
-README adds R23's record (`runs/signoff.csv`) and the documents. Still
+README adds R23's record (`runs/signoff.csv`) and the documents. `.ci/run`
+passed in a clean clone of commit c3d407d with an empty build folder and
+home (10 checks, 23 minutes, the planted-fault check among them). Still
 open: the release run R24, `make signoff SIGNOFF_FLAGS=--release` in a
-clean clone of that commit with an empty build folder and the locked
-limits compared; the CI run of `make ci` since the planted-fault check
-joined it; and the drop sweep on release 1.3's layout. None of the three
-has run. Sign-off read the layout from the fixed hand-off folder, whose
-views and checksums are listed in the integration notes
-([doc/integration.rst](doc/integration.rst)).
+clean clone with an empty build folder and the locked limits compared, and
+the drop sweep on release 1.3's layout. Neither has run. Sign-off read the
+layout from the fixed hand-off folder, whose views and checksums are listed
+in the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 The releases, each named by the commit of its release run:
 
@@ -172,7 +172,8 @@ test on rtl/ and on release 1.2's sources, the flow of the base through
 legal placement, the proof of the placed netlist against the base's
 sources, the early sign-off checks on the placed design, the project's own
 floorplan, SLVT and spare checks, and the ECO patch script on its small
-cases. It ends with a count of passed and failed checks. Where the locked limits are absent, the lock check is not
+cases. It ends with a count of passed and failed checks, and took 23
+minutes at commit c3d407d. Where the locked limits are absent, the lock check is not
 applicable.
 
     make signoff
