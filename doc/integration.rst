@@ -20,8 +20,10 @@ for byte (``base/SHA256SUMS``). ``make eco-metal`` then makes the fix and
 writes the views of release 1.3 under ``build/rodeo_rfc/metal/handoff/``.
 The dates in the GDS are cleared, so every file is the same, byte for
 byte, when the layout is rebuilt from the same commit. The files of
-release 1.3 were built and signed off by run R23 at commit 40754f0 (see
-the README and the runs table), and have the checksums below.
+release 1.3 were built and signed off by run R23 at commit 40754f0 and
+built again, equal byte for byte, and signed off by the release run R24
+at commit 8a60cb2 (see the README and the runs table). They have the
+checksums below.
 
 Against release 1.2 (run R21, commit a95d166), 32 spare gates are joined
 into the logic of the register bank and 71 nets are routed again, so the
@@ -60,7 +62,7 @@ File                    Content
 The checksums of release 1.2's views are in ``base/SHA256SUMS``.
 
 ======================  ================================================================
-File                    SHA-256 (release 1.3, run R23)
+File                    SHA-256 (release 1.3, runs R23 and R24)
 ======================  ================================================================
 ``rodeo_rfc.gds``       d6a77299db1e60fe3e9691d375c8ee4808620cbc24b321eff0acd51ac790ecde
 ``rodeo_rfc.def``       7125a9e7566f70460954a17f553c8e63d7025d97c391ed0cc0394db4a53cc4fc

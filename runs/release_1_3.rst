@@ -325,8 +325,42 @@ was not run on it.
 7 Release run, R24
 ==================
 
-The release run follows on the commit that adds this record, and its
-result is added here after it.
+R24 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+8a60cb2, the commit that adds R23's record and this record's sections up
+to 6, with an empty build folder and the locked limits beside the clone.
+It took 53 minutes, the drop sweep of section 8 running beside it from
+its twentieth minute. It rebuilt release 1.2's ten views byte for byte
+(own check ``base``), and ``make eco-metal`` gave the ten views of R23
+byte for byte, with the checksums of the integration notes, section 1.
+Sign-off compared the lock and R23's record and passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       3 of 3 items passed, 153 s
+   PASS  equiv        6 of 6 items passed, 162 s
+   PASS  slack        36 of 36 items passed, 168 s
+   PASS  lvs          7 of 7 items passed, 288 s
+   PASS  rtl          7 of 7 items passed, 869 s
+   PASS  gatesim      20 of 20 items passed, 1304 s
+   PASS  drc          3 of 3 items passed, 1305 s
+   PASS  mutants      2 of 2 items passed, 1381 s
+   PASS  ir           2 of 2 items passed, 1587 s
+   PASS  faults       1 of 1 items passed, 1133 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rodeo_rfc: 31 passed; not applicable: antenna, rebuilt, levels
+   === signoff: PASS (2730 s)
+
+The record check found each of R23's 15 recorded figures measured again
+and equal (setup +33.1 ps, hold +9.2 ps, wire 479,678 um, power 54.017
+mW, 50,795 reference cells among them). The 12 own checks passed again,
+and every figure of the table in section 5 came out as in R23: frozen 0,
+0, 0, 0 with 71 nets rerouted, port-register skew 10.9 ps at SS and 10.2
+ps at FF, port registers 13.5 ps and 8.4 ps from their mean, clock slew
+23.0 ps, accumulator loop +76.2 ps, drop 1.01% of VDD and 0.75% of VSS,
+coverage 99.0% and 97.4%, mutants 96.7% and 90.0%, 1,100 RTL compare
+points on random cycles, SLVT 4.0%, utilization 54.1%, and the planted
+old rule caught by the bench with 6 errors.
 
 8 Not done and known weaknesses
 ===============================
@@ -344,11 +378,10 @@ result is added here after it.
   100 NOR2 and no AOI22 or OAI22.
 - The spare flops' scan links and the chains are unchanged, since the fix
   uses no flop; a fix that does was tried only in case E1r.
-- Not run: the release run R24 and the drop sweep of the integration notes
-  on the fixed layout, which was started after R23 and stopped unfinished
-  when the working session ran out. The sweep's figures of release 1.2
-  stand. ``.ci/run``, with the planted-fault check, passed in a clean clone
-  of commit c3d407d in 23 minutes.
+- Not run when R24 was committed: the drop sweep of the integration notes
+  on the fixed layout, which runs beside it; until its figures are added
+  here, those of release 1.2 stand. ``.ci/run``, with the planted-fault
+  check, passed in a clean clone of commit c3d407d in 23 minutes.
 
 9 Diff of the testbench against release 1.2
 ===========================================

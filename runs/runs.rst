@@ -64,6 +64,7 @@ E1r    823d54f   1       metal ECO     56,145      +32.9      0          +9.2   
 H1     823d54f   1       metal ECO     56,145      +32.9      0          +9.2       n/r       n/r       n/r       release_1_3
 R23    40754f0   1       metal ECO     56,145      +33.1      0          +9.2       0         0 / 0     9,164     release_1_3
 U1     40754f0   1       ECO           56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
+R24    8a60cb2   1       metal ECO     56,145      +33.1      0          +9.2       0         0 / 0     9,164     release_1_3
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -129,8 +130,10 @@ clone: E1's patch made again, and a patch that makes a hold miss, each
 judged by sign-off's frozen, equiv and slack checks alone. R23 signed off
 the fixed layout with ``--record``, from an empty build folder on a new
 machine, and U1 is sign-off's equiv check alone on the unfixed base against
-the fixed netlist, which failed as it should. R24 is the release run of
-version 1.3, to be run on the commit that adds R23's record.
+the fixed netlist, which failed as it should. R24, the release run of
+version 1.3, rebuilt every result in a clean clone of commit 8a60cb2 with
+an empty build folder and the release bars, and gave R23's views byte for
+byte and R23's figures.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
 wrote, under ``rodeo_rfc`` last in R23 and under ``rodeo_rfc_eco`` in E1.3.
@@ -181,13 +184,15 @@ R21    SS      265.6 ps            13.6 ps
 R21    FF      162.5 ps            8.4 ps
 R23    SS      265.7 ps            13.5 ps
 R23    FF      162.6 ps            8.4 ps
+R24    SS      265.7 ps            13.5 ps
+R24    FF      162.6 ps            8.4 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
 clock's registers, so its figures differ: 46.5 ps in R04 and 39.5 ps in
 R05, 10.5 ps at SS from R07 to R14, and 14.5 ps in R16, against its
 44.45 ps (R17 the same), 10.7 ps at SS in R20 and R21, and 10.9 ps at SS
-in R23.
+in R23 and R24.
 
 3 Accumulator loop
 ==================
@@ -224,5 +229,6 @@ R20    ECO           +76.2 (extracted)
 R21    ECO           +76.2 (extracted)
 E1.3   metal ECO     not run (the stage's own timing: section 5.3 of its record)
 R23    metal ECO     +76.2 (extracted)
+R24    metal ECO     +76.2 (extracted)
 =====  ============  ===============
 

@@ -23,21 +23,20 @@ block fills the notch at the upper right (black).
 
 ## Status
 
-Release 1.3 is **signed off but not yet released**. Its fixed layout passed
-the whole sign-off in run R23: `make signoff` at commit 40754f0, from an
-empty build folder, rebuilt release 1.2's layout from the sources, equal to
-it byte for byte, made the fix in metal on its spares, and ended with
-`SIGNOFF PASS rodeo_rfc: 30 passed` on the fixed layout, with the project's
-12 own checks passed in the same run
-([runs/release_1_3.rst](runs/release_1_3.rst)). The commit that holds this
-README adds R23's record (`runs/signoff.csv`) and the documents. `.ci/run`
-passed in a clean clone of commit c3d407d with an empty build folder and
-home (10 checks, 23 minutes, the planted-fault check among them). Still
-open: the release run R24, `make signoff SIGNOFF_FLAGS=--release` in a
-clean clone with an empty build folder and the locked limits compared, and
-the drop sweep on release 1.3's layout. Neither has run. Sign-off read the
-layout from the fixed hand-off folder, whose views and checksums are listed
-in the integration notes ([doc/integration.rst](doc/integration.rst)).
+Release 1.3 is **released and signed off**. Its release run R24, `make
+signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 8a60cb2 with an
+empty build folder and the locked limits compared, rebuilt release 1.2's
+layout from the sources, equal to it byte for byte, made the fix in metal
+on its spares, and ended with `SIGNOFF PASS rodeo_rfc: 31 passed` on the
+fixed layout, the record check included, with the project's 12 own checks
+passed in the same run ([runs/release_1_3.rst](runs/release_1_3.rst),
+section 7). R24 gave the views and every figure of run R23 (`make signoff`
+at commit 40754f0, whose figures `runs/signoff.csv` records), so the tables
+below name both. `.ci/run` passed in a clean clone of commit c3d407d with
+an empty build folder and home (10 checks, 23 minutes, the planted-fault
+check among them). Sign-off read the layout from the fixed hand-off
+folder, whose views and checksums are listed in the integration notes
+([doc/integration.rst](doc/integration.rst)).
 
 The releases, each named by the commit of its release run:
 
@@ -45,7 +44,7 @@ The releases, each named by the commit of its release run:
 |---|---|---|---|
 | 1.1 | 33be55b | R17 | clock plan, hold margins |
 | 1.2 | a95d166 | R21 | 50 spare groups, metal-only ECO stage |
-| 1.3 | not yet released | R24 (not run) | counter clear rule, fixed in metal on release 1.2's spares |
+| 1.3 | 8a60cb2 | R24 | counter clear rule, fixed in metal on release 1.2's spares |
 
 Release 1.2 cleared an error counter on a firmware write and lost an
 increment of the same cycle, while the `STATUS` bit of that event stayed
@@ -73,7 +72,7 @@ takes one:
   repairs hold on spare buffers by itself, and the patch script no longer
   rebuilds address decodes and other rarely set nets.
 
-| Figure | R21, release 1.2 | R23 (40754f0), release 1.3 |
+| Figure | R21, release 1.2 | R23 (40754f0) and R24 (8a60cb2), release 1.3 |
 |---|---|---|
 | Setup at SS, hold at FF | +32.9 ps, +9.2 ps | +33.1 ps, +9.2 ps |
 | Paths through the fix, setup at SS, hold at FF (the stage's timing) | none | +84.4 ps, +29.7 ps |
@@ -85,11 +84,11 @@ takes one:
 | Sign-off's reference netlist | 50,768 cells, new synthesis | 50,795 cells, release 1.2's synthesis with the fix spliced in |
 | Hand-off views changed | all new | GDS, DEF, Liberty, netlist, SPEF; LEF, SDC and scan chain view unchanged |
 
-The targets of the specification and the results of run R23 are listed
-below. Figures are from sign-off's own extraction unless marked as
+The targets of the specification and the results of runs R23 and R24,
+which are the same, are listed below. Figures are from sign-off's own extraction unless marked as
 an own check.
 
-| Target | Specification | R23 (40754f0) |
+| Target | Specification | R23 (40754f0) and R24 (8a60cb2) |
 |---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +33.1 ps |
 | Hold at FF | 8 ps uncertainty | +9.2 ps |
@@ -151,8 +150,8 @@ What passes with notes, and what stays open:
   and decision inputs keep theirs, which their hold budget sets.
 - Release 1.2's layout, against R17 of release 1.1, lowered setup at SS by
   5.9 ps and the accumulator loop by 27.0 ps, and the SLVT share from 7.7%
-  to 4.0%; all stay met in R23, and the causes were not traced beyond the
-  spare groups' effect on placement.
+  to 4.0%; all stay met in R23 and R24, and the causes were not traced
+  beyond the spare groups' effect on placement.
 - A limit of the design, which no check fails on: more than seven
   consecutive lost decisions in an unbroken run of tones also drop later
   decisions until idle cycles come (specification, section 5.1). The
@@ -184,7 +183,7 @@ views. It runs the whole sign-off of the fixed layout with `--record`, and
 then the project's own checks. A release run sets
 `SIGNOFF_FLAGS=--release`, which compares the figures with
 `runs/signoff.csv` and allows no pending item. From an empty build folder
-it takes about an hour (R21 took 54 minutes, R23 48).
+it takes about an hour (R21 took 54 minutes, R23 48, R24 53).
 Stages are redone only when their inputs' content changes. The other make
 targets are listed below.
 
