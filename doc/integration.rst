@@ -474,11 +474,12 @@ x / y  0           12.5        25          37.5
 37.5   0.94, 1.10  0.95, 1.12  0.80, 1.20  0.95, 1.13
 =====  ==========  ==========  ==========  ==========
 
-These runs were made on the layout of release 1.2, whose hand-off DEF and
-GDS equal R21's byte for byte (``make ir-sweep``, which prints the table
-with ``scripts/ir_table.py``; the run record of R21, section 5). The
-worst offset is (12.5, 0), with 2.25% of VDD and 2.08% of VSS, as on the
-layouts of releases 1.0 (2.26% and 2.10%) and 1.1 (2.25% and 2.09%).
+These runs were made on the layout of release 1.3, whose hand-off DEF and
+GDS equal R24's byte for byte, beside R24 (``make ir-sweep``, which prints
+the table with ``scripts/ir_table.py``), and gave every cell as on the
+layout of release 1.2 (the run record of R21, section 5). The worst offset
+is (12.5, 0), with 2.25% of VDD and 2.08% of VSS, as on the layouts of
+releases 1.0 (2.26% and 2.10%) and 1.1 (2.25% and 2.09%).
 Every sampled offset stays under 2.5%. The drop depends mainly on x and is
 worst at the delay-line macros, where the VDD column nearest to them falls
 over the notch, which the FFT block owns. It varies by up to 0.24% with y.
@@ -494,7 +495,7 @@ and leaves the rest to the chip's grid, as listed below.
 ==================================  ====================  ====================
 Bump alignment                      Block, VDD / VSS (%)  Chip, VDD / VSS (%)
 ==================================  ====================  ====================
-signed off (R21)                    1.01 / 0.75           1.49 / 1.75
+signed off (R21, R24)               1.01 / 0.75           1.49 / 1.75
 worst of the sweep (12.5, 0)        2.25 / 2.08           0.25 / 0.42
 ==================================  ====================  ====================
 

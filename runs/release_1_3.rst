@@ -362,6 +362,27 @@ coverage 99.0% and 97.4%, mutants 96.7% and 90.0%, 1,100 RTL compare
 points on random cycles, SLVT 4.0%, utilization 54.1%, and the planted
 old rule caught by the bench with 6 errors.
 
+The drop sweep of the integration notes, section 6 (``make ir-sweep``:
+sign-off's IR check alone at 19 offsets of the bump grid and at the
+signed-off one), ran beside R24 on the build folder of commit 8a60cb2,
+whose fixed views equal R24's byte for byte. It took 85 minutes, four
+offsets at a time, and gave every cell of release 1.2's table again:
+
+.. code-block:: text
+
+   =====  ==========  ==========  ==========  ==========
+   x / y  0           12.5        25          37.5
+   =====  ==========  ==========  ==========  ==========
+   0      1.01, 0.75  1.02, 0.82  0.83, 0.95  1.03, 0.87
+   6.25   2.22, 0.81  2.16, 0.89  2.20, 1.05
+   12.5   2.25, 2.08  2.20, 2.04  2.20, 2.09  2.20, 2.04
+   18.75  1.98, 1.81
+   25     1.66, 1.45  1.59, 1.43  1.57, 1.50  1.61, 1.42
+   37.5   0.94, 1.10  0.95, 1.12  0.80, 1.20  0.95, 1.13
+   =====  ==========  ==========  ==========  ==========
+
+   worst: (12.5, 0) with 2.25% of VDD and 2.08% of VSS, over 20 offsets
+
 8 Not done and known weaknesses
 ===============================
 
@@ -378,10 +399,11 @@ old rule caught by the bench with 6 errors.
   100 NOR2 and no AOI22 or OAI22.
 - The spare flops' scan links and the chains are unchanged, since the fix
   uses no flop; a fix that does was tried only in case E1r.
-- Not run when R24 was committed: the drop sweep of the integration notes
-  on the fixed layout, which runs beside it; until its figures are added
-  here, those of release 1.2 stand. ``.ci/run``, with the planted-fault
-  check, passed in a clean clone of commit c3d407d in 23 minutes.
+- The drop sweep samples the bump offsets every 12.5 um, and every 6.25
+  um in x where the drop peaks; the drop between samples was not
+  computed. ``.ci/run``, with the planted-fault check, passed in a clean
+  clone of commit c3d407d in 23 minutes; it was not run again on the
+  commits that only add R24's and the sweep's results to the documents.
 
 9 Diff of the testbench against release 1.2
 ===========================================

@@ -133,7 +133,8 @@ machine, and U1 is sign-off's equiv check alone on the unfixed base against
 the fixed netlist, which failed as it should. R24, the release run of
 version 1.3, rebuilt every result in a clean clone of commit 8a60cb2 with
 an empty build folder and the release bars, and gave R23's views byte for
-byte and R23's figures.
+byte and R23's figures. The drop sweep of release 1.3 ran beside it on the
+build folder of the same commit, whose views equal R24's.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
 wrote, under ``rodeo_rfc`` last in R23 and under ``rodeo_rfc_eco`` in E1.3.

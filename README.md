@@ -136,11 +136,10 @@ What passes with notes, and what stays open:
 - Three mutants of sign-off's draw survive, each changing nothing at the
   ports, and two testbench limits are known (specification, section 13).
 - Static drop was signed off for one bump alignment. The sweep of nineteen
-  other offsets was last run on release 1.2's layout (worst 2.25% of VDD
-  and 2.08% of VSS at (12.5, 0) um, integration notes, section 6). The fix
-  leaves the grid and the bumps as they were, but the sweep was not run
-  again on release 1.3's layout: it was started after R23 and stopped
-  unfinished at the end of the working session.
+  other offsets (`make ir-sweep`), run on release 1.3's layout beside
+  R24, gave the same table as on release 1.2's, worst 2.25% of VDD and
+  2.08% of VSS at (12.5, 0) um (integration notes, section 6). The drop
+  between the sampled offsets was not computed.
 - The ECO stage's hold repair was tried on one genuine miss of 2.4 ps;
   a miss on a path with no pin that a fix may move stops the stage. The
   patch script takes the base net that it finds equal, not the nearest
