@@ -401,9 +401,9 @@ offsets at a time, and gave every cell of release 1.2's table again:
   uses no flop; a fix that does was tried only in case E1r.
 - The drop sweep samples the bump offsets every 12.5 um, and every 6.25
   um in x where the drop peaks; the drop between samples was not
-  computed. ``.ci/run``, with the planted-fault check, passed in a clean
-  clone of commit c3d407d in 23 minutes; it was not run again on the
-  commits that only add R24's and the sweep's results to the documents.
+  computed. ``.ci/run``, with the planted-fault check, passed in clean
+  clones of commit c3d407d in 23 minutes and of commit f5a2e0b, which
+  adds R24's and the sweep's results, in 22 minutes.
 
 9 Diff of the testbench against release 1.2
 ===========================================

@@ -32,11 +32,11 @@ fixed layout, the record check included, with the project's 12 own checks
 passed in the same run ([runs/release_1_3.rst](runs/release_1_3.rst),
 section 7). R24 gave the views and every figure of run R23 (`make signoff`
 at commit 40754f0, whose figures `runs/signoff.csv` records), so the tables
-below name both. `.ci/run` passed in a clean clone of commit c3d407d with
-an empty build folder and home (10 checks, 23 minutes, the planted-fault
-check among them). Sign-off read the layout from the fixed hand-off
-folder, whose views and checksums are listed in the integration notes
-([doc/integration.rst](doc/integration.rst)).
+below name both. `.ci/run` passed in clean clones of commits c3d407d and
+f5a2e0b with an empty build folder and home (10 checks, 23 and 22
+minutes, the planted-fault check among them). Sign-off read the layout
+from the fixed hand-off folder, whose views and checksums are listed in
+the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 The releases, each named by the commit of its release run:
 
