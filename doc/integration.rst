@@ -474,9 +474,9 @@ x / y  0           12.5        25          37.5
 37.5   0.94, 1.10  0.95, 1.12  0.80, 1.20  0.95, 1.13
 =====  ==========  ==========  ==========  ==========
 
-These runs were made on the layout of release 1.3, whose hand-off DEF and
-GDS equal R24's byte for byte, beside R24 (``make ir-sweep``, which prints
-the table with ``scripts/ir_table.py``), and gave every cell as on the
+These runs (run D1, ``make ir-sweep``, which prints the table with
+``scripts/ir_table.py``) were made on the layout of release 1.3, whose
+DEF and GDS equal R24's byte for byte, and gave every cell as on the
 layout of release 1.2 (the run record of R21, section 5). The worst offset
 is (12.5, 0), with 2.25% of VDD and 2.08% of VSS, as on the layouts of
 releases 1.0 (2.26% and 2.10%) and 1.1 (2.25% and 2.09%).

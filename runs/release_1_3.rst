@@ -328,8 +328,8 @@ was not run on it.
 R24 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
 8a60cb2, the commit that adds R23's record and this record's sections up
 to 6, with an empty build folder and the locked limits beside the clone.
-It took 53 minutes, the drop sweep of section 8 running beside it from
-its twentieth minute. It rebuilt release 1.2's ten views byte for byte
+It took 53 minutes, with the drop sweep D1 below running beside it from
+its 19th minute on. It rebuilt release 1.2's ten views byte for byte
 (own check ``base``), and ``make eco-metal`` gave the ten views of R23
 byte for byte, with the checksums of the integration notes, section 1.
 Sign-off compared the lock and R23's record and passed:
@@ -362,9 +362,9 @@ coverage 99.0% and 97.4%, mutants 96.7% and 90.0%, 1,100 RTL compare
 points on random cycles, SLVT 4.0%, utilization 54.1%, and the planted
 old rule caught by the bench with 6 errors.
 
-The drop sweep of the integration notes, section 6 (``make ir-sweep``:
-sign-off's IR check alone at 19 offsets of the bump grid and at the
-signed-off one), ran beside R24 on the build folder of commit 8a60cb2,
+Run D1, the drop sweep of the integration notes, section 6 (``make
+ir-sweep``: sign-off's IR check alone at 19 offsets of the bump grid and
+at the signed-off one), ran beside R24 on the build folder of commit 8a60cb2,
 whose fixed views equal R24's byte for byte. It took 85 minutes, four
 offsets at a time, and gave every cell of release 1.2's table again:
 

@@ -65,6 +65,7 @@ H1     823d54f   1       metal ECO     56,145      +32.9      0          +9.2   
 R23    40754f0   1       metal ECO     56,145      +33.1      0          +9.2       0         0 / 0     9,164     release_1_3
 U1     40754f0   1       ECO           56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
 R24    8a60cb2   1       metal ECO     56,145      +33.1      0          +9.2       0         0 / 0     9,164     release_1_3
+D1     8a60cb2   1       metal ECO     56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -133,8 +134,9 @@ machine, and U1 is sign-off's equiv check alone on the unfixed base against
 the fixed netlist, which failed as it should. R24, the release run of
 version 1.3, rebuilt every result in a clean clone of commit 8a60cb2 with
 an empty build folder and the release bars, and gave R23's views byte for
-byte and R23's figures. The drop sweep of release 1.3 ran beside it on the
-build folder of the same commit, whose views equal R24's.
+byte and R23's figures. D1 is the drop sweep of release 1.3, sign-off's IR
+check alone at 20 bump offsets, run beside R24 on the build folder of the
+same commit, whose views equal R24's.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
 wrote, under ``rodeo_rfc`` last in R23 and under ``rodeo_rfc_eco`` in E1.3.

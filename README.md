@@ -85,8 +85,8 @@ takes one:
 | Hand-off views changed | all new | GDS, DEF, Liberty, netlist, SPEF; LEF, SDC and scan chain view unchanged |
 
 The targets of the specification and the results of runs R23 and R24,
-which are the same, are listed below. Figures are from sign-off's own extraction unless marked as
-an own check.
+which are the same, are listed below. Figures are from sign-off's own
+extraction unless marked as an own check.
 
 | Target | Specification | R23 (40754f0) and R24 (8a60cb2) |
 |---|---|---|
@@ -136,7 +136,7 @@ What passes with notes, and what stays open:
 - Three mutants of sign-off's draw survive, each changing nothing at the
   ports, and two testbench limits are known (specification, section 13).
 - Static drop was signed off for one bump alignment. The sweep of nineteen
-  other offsets (`make ir-sweep`), run on release 1.3's layout beside
+  other offsets (`make ir-sweep`), run D1 on release 1.3's layout beside
   R24, gave the same table as on release 1.2's, worst 2.25% of VDD and
   2.08% of VSS at (12.5, 0) um (integration notes, section 6). The drop
   between the sampled offsets was not computed.
@@ -171,8 +171,8 @@ legal placement, the proof of the placed netlist against the base's
 sources, the early sign-off checks on the placed design, the project's own
 floorplan, SLVT and spare checks, and the ECO patch script on its small
 cases. It ends with a count of passed and failed checks, and took 23
-minutes at commit c3d407d. Where the locked limits are absent, the lock check is not
-applicable.
+minutes at commit c3d407d and 22 at f5a2e0b. Where the locked limits are
+absent, the lock check is not applicable.
 
     make signoff
 
