@@ -33,9 +33,9 @@ unchanged, since the pins, the outline and the chains stay. Firmware sees
 one change: a write of ``MISSING_CNT``, ``DROPPED_CNT``, ``PIVOT_CNT``,
 ``STALE_CNT`` or ``OVERRUN_CNT`` in the cycle of an increment of that
 counter leaves the counter holding the increment instead of 0 (rodeo-rfc
-interface, sections 3 and 4). Reading a counter and its ``STATUS`` bit and
-then clearing both no longer loses an event that falls between the read
-and the clear of the counter. Firmware written for release 1.2 runs
+interface, sections 3 and 4). An event between firmware's read of a
+counter and its write is cleared with the count; only the increment of the
+write's own cycle is kept. Firmware written for release 1.2 runs
 unchanged, and can find a counter at 1 (or at the number of lanes, for
 ``PIVOT_CNT``) right after its clear.
 
@@ -521,9 +521,11 @@ Decision latency       The slicer must return each decision within 112 cycles of
                        the edge at which the FEQ samples the tone. An entry that
                        waits 126 cycles retires as missing.
 Weight refresh         With one solver lane a group's weights are refreshed every  8
-                       second symbol. The rule holds when a group's next tone
-                       comes no sooner than 4,608 cycles after the last decision
-                       of its previous run.
+                       second symbol. The rule holds when symbols of 16,384
+                       tones start no sooner than 20,480 cycles apart and a
+                       group's next tone comes no sooner than 4,608 cycles after
+                       the retire of the last entry of its previous run (its
+                       decision or its time-out).
 =====================  ==========================================================  ===============
 
 8 Spare cells and metal-only fixes

@@ -87,9 +87,9 @@ clears a counter, but an increment in the cycle of the write is kept
 Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ====================================================
 0x000    ``ID``           RO      0x52464331  block identifier
-0x004    ``CONFIG``       RO      LANES       1:0 ``LANES``
+0x004    ``CONFIG``       RO      LANES       1:0 ``LANES``; other bits read 0
 0x008    ``CTRL``         RW      0           0 ``ADAPT_EN``, 6:4 ``FORGET``, 31:16 ``LOAD``;
-                                              other bits read 0
+                                              other bits read 0. A read returns the shadow.
 0x00C    ``STATUS``       RO/W1C  0           0 ``READY`` (RO, reads 1), 1 ``CORE_RESET``,
                                               2 ``MISSING``, 3 ``DROPPED``, 4 ``PIVOT``,
                                               5 ``STALE``, 6 ``OVERRUN``; sticky, write 1 to clear
@@ -101,8 +101,10 @@ Offset   Name             Access  Reset       Fields
 0x040    ``CH_DATA0``     RW      none        ``h0`` staged for a write, or read back
 0x044    ``CH_DATA1``     RW      none        ``h1``
 0x048    ``CH_DATA2``     RW      none        ``h2``
-0x04C    ``CH_CMD``       WO      none        8:0 group, 31 read (1) or write (0)
-0x060    ``WT_CMD``       WO      none        8:0 group; reads the group's weight word
+0x04C    ``CH_CMD``       WO      none        8:0 group, 31 read (1) or write (0); other
+                                              bits are ignored
+0x060    ``WT_CMD``       WO      none        8:0 group; reads the group's weight word;
+                                              other bits are ignored
 0x064    ``WT_DATA0``     RO      0           ``m0``
 0x068    ``WT_DATA1``     RO      0           ``m1``
 0x06C    ``WT_DATA2``     RO      0           ``m2``
@@ -143,9 +145,10 @@ Firmware weight read and lane write, same group    Order is free: ``WT_DATA`` ho
                                                    never a mix.
 Firmware weight read during traffic                The tone path's weight register is not touched.
 Channel write and residual read, same group        Defined when the write ends in the group's idle window, from
-                                                   its solve (at most 4,608 cycles after its last decision) to its
-                                                   next tone: the next run uses the new vector. Free within the
-                                                   busy window, old or new vector, never a mix.
+                                                   its solve (at most 4,608 cycles after the retire of the last
+                                                   entry of its previous run, its decision or its time-out) to
+                                                   its next tone: the next run uses the new vector. Free within
+                                                   the busy window, old or new vector, never a mix.
 Channel write and lane read, same group            As above.
 ``CTRL`` write and a symbol's first tone           Defined when the tone is accepted before the access starts or
                                                    after it ends. Free during the access.
