@@ -64,6 +64,7 @@
       "+test=apb",
       "+test=errors",
       "+test=solver",
+      "+test=lane_writes",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=counters"

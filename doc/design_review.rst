@@ -44,8 +44,9 @@ DR-7   A lane write and a first-tone read meet at the      medium    Arbiter bes
 DR-8   A one-bit stale tag miscounts with one lane         medium    Two bits of symbol count in each weight word        ``workload``, ``errors``
 DR-9   The first symbol after a reset uses zero weights    medium    The held group has a valid bit that reset clears    ``reset_core``
 DR-10  Flops behind a clock gate miss the synchronous      medium    Every clock gate's enable includes its domain's     ``reset_core``, four-state check
-       reset                                                         reset                                               after reset on the RTL and the
-                                                                                                                         routed netlist (R07: pass)
+       reset                                                         reset, but that of the bridge's answer words,       after reset on the RTL and the
+                                                                     whose flops have no reset and must hold through a   routed netlist (R07: pass),
+                                                                     core reset                                          ``make bridge-hold``
 DR-11  Macro power would be counted twice                  medium    ``power.macro_mw`` is not set; macro clocks are     power check of the whole sign-off
                                                                      never gated                                         run R07: 54.2 mW at SS, 37.7 mW
                                                                                                                          of it in the macros (at least 28)

@@ -69,11 +69,15 @@ the usual setup and access phases and ends in the first access cycle with
   ``apb_pslverr = 1``. A write there changes nothing, and a read returns 0.
 - While the core is in reset or sweeping, every transfer ends with
   ``apb_pslverr = 1`` and changes nothing, a transfer already waiting for the
-  core included. The first transfer whose setup phase comes after the core
+  core included. A transfer that the core answered just before its reset
+  can instead end with that answer, which is then complete: a read returns
+  the value with ``apb_pslverr = 0``, and a channel read-back loads all three
+  staging words. The first transfer whose setup phase comes after the core
   ready level has crossed back is served normally.
 - An APB reset in the middle of a transfer abandons it. The core completes an
   access that it has already received, and the bridge ignores its
-  acknowledge.
+  acknowledge. A setup phase sampled while the bridge is in reset has no
+  effect, so the first transfer after the reset is served normally.
 
 3 Register map
 ==============
@@ -152,8 +156,9 @@ Channel write and residual read, same group        Defined when the write ends i
 Channel write and lane read, same group            As above.
 ``CTRL`` write and a symbol's first tone           Defined when the tone is accepted before the access starts or
                                                    after it ends. Free during the access.
-``CTRL`` write and a merge                         The merge uses the setting of its own symbol (section 6 of the
-                                                   specification), never the shadow.
+``CTRL`` write and a merge or solve                The merge uses the setting of its own symbol (section 6 of the
+                                                   specification), never the shadow. A solve uses ``LOAD`` of the
+                                                   group's last merge before the lane read its covariance.
 APB access during a core reset or sweep            Ends with ``apb_pslverr = 1``; nothing changes.
 Decisions during the sweep                         Discarded, not counted.
 Counter write and an increment, same cycle         The counter holds that cycle's increment instead of 0: 1, or

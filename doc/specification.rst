@@ -151,31 +151,35 @@ Cycle    Work
 ------------------------------------
 
 Every accepted tone enters the delay line as an entry holding its ports,
-its tone index, its symbol count and the edge at which it was accepted
-(``a``). The delay line holds 128 entries. The rule below keeps at most 126
-live, so it never overflows.
+its tone index, its symbol count, the setting of its symbol (section 6) and
+the edge at which it was accepted (``a``). The delay line holds 128 entries.
+The rule below keeps at most 126 live, so it never overflows.
 
-Decisions wait in a decision queue of 8 entries. At each rising edge ``c`` the
-matcher does at most one of the following steps, in priority order, where
-``E`` is the oldest live entry that is eligible (``c - a >= 4``) and ``D`` is
-the decision at the head of the queue:
+Decisions wait in a decision queue of 8 entries. At each rising edge ``c``,
+``E0`` to ``E7`` are the oldest eight live entries that are eligible
+(``c - a >= 4``), or all of them if fewer are, in the order in which they
+were accepted. ``D`` is the decision at the head of the queue. The matcher
+does at most one of the following steps, in priority order:
 
-1. ``D`` exists, ``E`` exists and ``D.index = E.index``: ``E`` retires as
+1. ``D`` and ``E0`` exist and ``D.index = E0.index``: ``E0`` retires as
    matched with ``d = D.d``, and ``D`` leaves the queue.
-2. ``E`` exists and ``c - a >= 126``: ``E`` retires as missing (time-out).
-3. ``D`` and ``E`` exist and ``D`` is after ``E``: ``E`` retires as missing.
-4. ``D`` exists, and ``E`` does not exist or ``D`` is before ``E``: ``D`` is
-   dropped.
+2. ``E0`` exists and ``c - a >= 126`` for it: ``E0`` retires as missing
+   (time-out).
+3. ``D`` exists and ``D.index = Ek.index`` for some ``k`` from 1 to 7:
+   ``E0`` retires as missing.
+4. ``D`` exists and matches none of ``E0`` to ``E7``, or no entry is
+   eligible: ``D`` is dropped.
 
-``D`` is after ``E`` when ``(D.index - E.index) mod 16384`` lies in 1 to
-8191, and before it otherwise. A decision accepted at edge ``c`` joins the
-queue after the step of edge ``c``. If the queue is then full, the new
+A decision accepted at edge ``c`` joins the queue after the step of edge
+``c``. If the queue is then full, the new
 decision is dropped. Each missing entry increments the missing counter and
 each dropped decision the dropped counter.
 
-Up to seven consecutive lost decisions cost only their own entries. A longer
-loss during an unbroken run of tones can also drop later decisions, until
-idle cycles let the queue drain.
+Up to seven consecutive lost decisions cost only their own entries, for
+symbols of any length and with any groups left out, since the rule compares
+indices for equality only. After a longer loss during an unbroken run of
+tones the later decisions match no entry of the window and are dropped,
+until idle cycles let the queue drain.
 
 A decision accepted at an edge where ``fft_tready`` is 0 (while the memory
 sweep runs, section 7) is discarded and not counted. A core reset empties the delay line and the queue.
@@ -237,11 +241,12 @@ The merge updates the stored covariance ``R`` of the group with its sum
 ``R_i = sat24(R_i + rnd(S_i - R_i, lambda))``, with ``lambda = FORGET + 1``
 
 where ``S_i - R_i`` is exact (25 bits) and ``FORGET`` (0 to 7) is the value of
-the symbol the group belongs to (section 6). The merge is done only when
-``ADAPT_EN`` of that symbol is 1. It reads ``R`` from the covariance memory,
-writes the result back, and then puts the group and its symbol count into
-the solver queue. With ``LANES = 1`` only groups whose parity ``g[0]`` equals
-the symbol count's parity ``s[0]`` enter the queue.
+the symbol the group belongs to, which the sum carries (section 6). The merge
+is done only when ``ADAPT_EN`` of that symbol is 1. It reads ``R`` from the
+covariance memory, writes the result back together with ``LOAD`` of that
+symbol, and then puts the group and its symbol count into the solver queue.
+With ``LANES = 1`` only groups whose parity ``g[0]`` equals the symbol
+count's parity ``s[0]`` enter the queue.
 
 A sum whose symbol has ``ADAPT_EN = 0`` is ignored and not counted, and
 does not restart the spacing below. The merge takes a new group sum 8 cycles
@@ -269,9 +274,9 @@ the pivot counter is incremented.
 
 Load and normalize
   ``A_kk = sat24(R_kk + LOAD)`` for k = 0, 1, 2 with ``LOAD`` (16-bit
-  unsigned) of the group's symbol. The upper entries ``A_01 = R01``,
-  ``A_02 = R02``, ``A_12 = R12``, and the lower ones are their conjugates
-  (24-bit).
+  unsigned) read with ``R`` from the covariance word (section 6). The upper
+  entries ``A_01 = R01``, ``A_02 = R02``, ``A_12 = R12``, and the lower
+  ones are their conjugates (24-bit).
   ``mx = max(A_00, A_11, A_22)``. If ``mx <= 0``: skip.
   ``n = 22 - floor(log2(mx))``, 0 to 22. Every entry becomes
   ``a = sat24(A * 2**n)``, so the largest diagonal entry lies in
@@ -342,11 +347,26 @@ values, in decimal, are listed below, eight to a row.
 
 ``CTRL`` is double-buffered. Firmware writes the shadow copy. At the first
 tone of each symbol the block copies the shadow into the symbol's own
-setting, kept in a table of four entries indexed by the symbol count. A write
-therefore applies from the first symbol whose first tone is accepted after the
-access completes. For a first tone accepted during the access the order is
-free. Every merge, solve and stale check uses the setting of the symbol its
-data came from. A core reset clears the shadow and the table.
+setting (``ADAPT_EN``, ``FORGET`` and ``LOAD``). A write therefore applies
+from the first symbol whose first tone is accepted after the access
+completes. For a first tone accepted during the access the order is free.
+
+Every merge, solve and stale check uses the setting of the symbol its data
+came from, for symbols of any length, because the setting travels with the
+data. Each delay-line entry holds the setting of its tone's symbol
+(section 7), and each group sum takes it on to the merge, which uses its
+``ADAPT_EN`` and ``FORGET``. The merge writes ``LOAD`` into the covariance
+word with the merged entries, and a lane takes ``LOAD`` from the word it
+reads. A solve therefore uses the ``LOAD`` of the last merge of the group
+before its read. This is the merge that queued it, unless the group was
+merged again before the lane read the covariance, in which case the solve
+uses the newer covariance and its ``LOAD`` together. The stale check uses
+``ADAPT_EN`` of the tone's own symbol and of the one or two symbols before
+it. These are the last copies when the tone enters the tone path, so the
+check's condition is taken there and carried with the tone to its weight
+read.
+
+A core reset clears the shadow and the copied settings.
 
 7 Memories
 ==========
@@ -357,7 +377,7 @@ The ten macros are listed in the following table. ``g`` is the group.
 Memory       Macro                  Count  Organization                               Users, in priority order
 ===========  =====================  =====  =========================================  ===========================
 Covariance   fakeram_256x128        4      bank ``g[0]``, address ``g[8:1]``,         merge, lanes
-                                           two macros wide, 216 of 256 bits
+                                           two macros wide, 232 of 256 bits
 Channel      fakeram_256x128        2      bank ``g[0]``, address ``g[8:1]``,         residual, firmware, lanes
                                            96 of 128 bits
 Weights      fakeram_256x128        2      bank ``g[0]``, address ``g[8:1]``,         weight unit, lanes, firmware
@@ -372,12 +392,16 @@ The word layouts are given below, from bit 0 upwards.
 Word           Fields
 =============  ================================================================
 Covariance     ``R00, R11, R22, R01.re, R01.im, R02.re, R02.im, R12.re,
-               R12.im``, 24 bits each; bits 255:216 are 0
+               R12.im``, 24 bits each; ``LOAD`` in 231:216; bits 255:232
+               are 0
 Channel        ``h0, h1, h2``, complex 16-bit each; bits 127:96 are 0
 Weights        ``m0, m1, m2`` (complex 16-bit each), ``E`` in 100:96, tag in
                102:101; bits 127:103 are 0
-Delay line     ``y0, y1, y2`` in 83:0, tone index in 97:84, symbol count in
-               99:98, accept edge (low 8 bits of a cycle count) in 107:100
+Delay line     ``y0`` and ``y1.re`` in 41:0, tone index in 55:42, accept edge
+               (low 8 bits of a cycle count) in 63:56, ``y1.im`` and ``y2``
+               in 105:64, symbol count in 107:106, setting of the symbol:
+               ``ADAPT_EN`` in 108, ``FORGET`` in 111:109, ``LOAD`` in
+               127:112
 =============  ================================================================
 
 After a core reset the memory sweep writes every address of every
@@ -442,12 +466,24 @@ synchronizer. While it is low the APB bridge ends every access, one already
 waiting included, with ``apb_pslverr = 1``, and nothing changes. The end of
 every sweep sets the sticky ``STATUS.CORE_RESET`` bit.
 
+The core reset leaves the bridge's acknowledge toggle, error flag and answer
+words as they are. An access that the core answered before its reset
+therefore ends with that whole answer if the acknowledge crosses before the
+ready level falls, and with ``apb_pslverr = 1`` otherwise. While the core is
+not ready, its acknowledge toggle follows the request toggle, and a request
+that changes it is answered with an error and not passed on.
+
 An APB reset alone clears only the bridge's handshake state. The core keeps
 running with its configuration. The bridge's address, data and channel
 staging registers have no reset, so a transfer in flight is either finished
-with its own data or dropped, never done with corrupt data.
+with its own data or dropped, never done with corrupt data. While the bridge
+is in reset it decides no transfer, and a setup phase sampled then has no
+effect.
 
-Every clock gate's enable includes the synchronized reset of its domain.
+Every clock gate's enable includes the synchronized reset of its domain,
+except the gate of the bridge's answer words. That gate opens only for an
+answer, because a core reset must not change the words while they cross, and
+no flop behind it has a reset.
 
 10 Floorplan
 ============
@@ -1061,6 +1097,14 @@ The 128-entry queue covers both. Three lanes never let more than a few wait.
 An entry lives at most 126 cycles (section 5.1), and one enters each cycle
 at most, so at most 126 of the 128 entries are live.
 
+The matcher works out each step one cycle ahead from registers, so it needs
+the nine oldest entries in view, as the step in between can retire one. The
+low macro (bits 63:0 of the word) is read into a window of ten 64-bit
+registers. A read lands one cycle after it is issued and is issued before
+the step in flight is known, which takes the tenth slot. The high macro is
+read in the cycle before its entry retires and needs no register beyond the
+retire stream. The window holds 640 flops.
+
 11.4 Area
 ---------
 
@@ -1242,7 +1286,7 @@ gains a level for its seven spare flops.
 The reference model is bit-exact and drives the scoreboard of the top-level
 testbench, which checks every FEQ tone, the tone latency, the ready rules,
 the registers and the weight words against it. Its runs are listed below.
-All ten take about 8 s together in Verilator.
+All eleven take about 7 s together in Verilator.
 
 ================  ================================================================
 Run               Checks
@@ -1256,29 +1300,47 @@ Run               Checks
                   group sent last before a reset and first after it
 ``reset_apb``     APB reset in mid-transfer, access right after it, a channel
                   write abandoned while it waits for its bank, with staging
-                  reads and a staging write behind it
+                  reads and a staging write behind it, setup phases sampled
+                  during an APB reset and the transfers right after it
 ``apb``           every register, CTRL at symbol edges, channel writes in the
                   idle and busy windows, weight reads during traffic, both bank 1
                   arbiters, weight reads in a row behind traffic
 ``errors``        missing, extra, late and mismatched decisions, losses of 2, 7,
-                  8, 20 and 112 decisions, reset with decisions owed
+                  8, 20 and 112 decisions, reset with decisions owed, losses of
+                  1 to 7 decisions right before an index that lies behind or
+                  more than 8,191 ahead
 ``solver``        zero, small, singular and extreme covariances, quiet port, seed
                   table ends, pivots whose Newton product lies on a rounding half,
                   complex channel against the transmitted decision, solves whose
                   weight writes wait behind the weight unit's reads
+``lane_writes``   a weight write waiting behind the weight unit's reads while
+                  the lane's next solve skips, for the lane count that
+                  ``CONFIG`` reads
 ``counters``      stale count with adaptation paused, CTRL written inside a
                   symbol of each count, overruns, counter reads, a write of
-                  each counter in the cycle of an increment
+                  each counter in the cycle of an increment, one-group symbols
+                  whose sums are merged and solved after four later symbols
+                  have started, each with its own setting
 ``random`` (2)    random gaps, data, forgetting shift and decision latency
 ================  ================================================================
+
+Sign-off's bench runs the design as it is configured, with one lane, and
+may neither set a parameter nor reach inside the design. Two checks of the
+project's run beside it. ``make bench-lanes`` runs every run but
+``reset_apb`` on copies of the RTL with ``LANES`` set to 2 and to 3.
+``make bridge-hold`` watches the APB bridge's answer words and error flag
+from each acknowledge until the APB side takes the answer, with core resets
+swept across that window for register reads and a channel read-back, and
+fails on any change in the window or on a transfer that ends with a mix of
+value and error.
 
 Of the mutants that survived the first mutant run, five were caught by the
 tests added for them. Three change nothing at the ports. A constant in the
 lane's first-pivot multiplexer reaches it only in cycles whose result is not
 written. A forced negate flag in the lane's multiply stage matters only for
 steps that already negate. The scheduler's write-group hold matters only
-with two or more lanes, which the bench cannot select, since it may not
-override parameters.
+with two or more lanes, which sign-off's bench cannot select, since it may
+not override parameters.
 
 A second draw of mutants (seed 1) left seven survivors. Four were caught by
 the tests added for them: the abandoned channel write, the weight reads in a

@@ -42,22 +42,31 @@ Inputs: ``ready`` (sweep done), ``rst``.
 The tone path from the input register to the FEQ pins (cycles 1 to 7). It
 drives port 0 of the two weight banks and receives the read word in cycle 3
 from the register beside the macro. It raises ``stale_inc`` for each stale
-read, using ``adapt_hist[3:0]`` (``ADAPT_EN`` of each symbol-count entry)
-from the register file.
+read. The condition on ``ADAPT_EN`` is formed in cycle 1 from
+``adapt_hist[2:0]`` of the register file (``ADAPT_EN`` of the newest symbol
+in bit 0 and of the two before it above), where the newest symbol is the
+tone's own, and it travels with the tone to the check in cycle 3.
 
 2.3 Delay line, ``u_delay`` (``rfc_delay_line``)
 ------------------------------------------------
 
-Holds the two ``fakeregfile_128x64`` wrappers, the read-ahead queue, the
-decision queue and the matcher of section 5.1 of the specification. Output
-is the retire stream, at most one entry a cycle:
+Holds the two ``fakeregfile_128x64`` wrappers, the window, the decision
+queue and the matcher of section 5.1 of the specification. Each entry is
+written to both wrappers at one address, with the setting of its symbol
+(``tone_setting[19:0]``) in the high word. The low wrapper holds the tone
+index and the accept edge and is read into a window of ten registers ahead
+of the matcher. The high wrapper is read in the cycle before its entry
+retires. Output is the retire stream, at most one entry a cycle:
 
 - ``ret_valid``, ``ret_matched``, ``ret_y[83:0]``, ``ret_d[23:0]``,
-  ``ret_index[13:0]``, ``ret_sym[1:0]``.
+  ``ret_index[13:0]``, ``ret_sym[1:0]``, ``ret_setting[19:0]``.
 - ``missing_inc``, ``dropped_inc`` to the register file.
 
 The matcher's step for port edge ``c`` is taken at edge ``c + 1``, because
-the decision port register delays every decision by one cycle.
+the decision port register delays every decision by one cycle. The step is
+worked out one cycle earlier from the window and the decision queue and held
+in a register. That register sets the high wrapper's read address and the
+window's fill, so the comparisons never reach a read pin of either macro.
 
 2.4 Residual, ``u_residual`` (``rfc_residual``)
 -----------------------------------------------
@@ -66,7 +75,8 @@ Reads the channel vector through port 0 of the channel banks at each group
 run, forms ``e`` in three stages (products, rounding add, saturation) and
 passes the retire stream on with a fixed latency:
 ``res_valid``, ``res_matched``, ``res_e[59:0]`` (``e0, e1, e2``, each re in
-the low 10 bits), ``res_index[13:0]``, ``res_sym[1:0]``.
+the low 10 bits), ``res_index[13:0]``, ``res_sym[1:0]``,
+``res_setting[19:0]`` (the entry's ``ret_setting``).
 
 2.5 Covariance, ``u_covariance`` (``rfc_covariance``)
 -----------------------------------------------------
@@ -74,17 +84,18 @@ the low 10 bits), ``res_index[13:0]``, ``res_sym[1:0]``.
 The outer-product array and the accumulator ``u_accum`` (``rfc_accum``),
 with group open and close. Output, after repeater registers toward the
 corner: ``sum_valid``, ``sum_data[215:0]`` (word layout of the covariance
-memory), ``sum_group[8:0]``, ``sum_sym[1:0]``. Only groups with a matched
-entry are sent.
+memory), ``sum_group[8:0]``, ``sum_sym[1:0]``, ``sum_setting[19:0]`` (the
+setting of the group's symbol, taken at its first entry). Only groups with a
+matched entry are sent.
 
 2.6 Merge, ``u_merge`` (``rfc_merge``)
 --------------------------------------
 
-Takes the group sums, reads ``FORGET`` and ``ADAPT_EN`` of the sum's symbol
-from ``ctrl_forget[11:0]`` and ``adapt_hist[3:0]`` (three and one bits for
-each symbol-count entry), updates the covariance bank through its port 0,
-and pushes ``q_push``, ``q_group[8:0]``, ``q_sym[1:0]`` into the solver
-queue, which answers ``q_full``. Raises ``overrun_inc``.
+Takes the group sums with their ``sum_setting``, whose ``ADAPT_EN`` and
+``FORGET`` it uses, updates the covariance bank through its port 0 with
+``LOAD`` of the same setting in bits 231:216 of the word, and pushes
+``q_push``, ``q_group[8:0]``, ``q_sym[1:0]`` into the solver queue, which
+answers ``q_full``. Raises ``overrun_inc``.
 
 2.7 Scheduler, ``u_sched`` (``rfc_solver_sched``)
 -------------------------------------------------
@@ -105,10 +116,10 @@ arrival of its covariance word to its weight write. It is started by
 ``start`` with ``start_sym`` and answers ``busy``; the scheduler keeps the
 group of each lane and addresses the memories for it. Its
 memory ports are request and done pairs: ``cov_req`` / ``cov_done`` with
-``cov_data[215:0]``, ``ch_req`` / ``ch_done`` with ``ch_data[95:0]``,
+``cov_data[231:0]``, ``ch_req`` / ``ch_done`` with ``ch_data[95:0]``,
 ``wt_req`` / ``wt_done`` with ``wt_data[102:0]``, all for its own group.
-It takes ``load_by_sym[63:0]`` (16 bits for each symbol-count entry) and
-raises ``pivot_inc``.
+It registers ``LOAD`` from bits 231:216 of the covariance word at
+``cov_done`` and raises ``pivot_inc``.
 
 2.9 Register file, ``u_regs`` (``rfc_regs``)
 --------------------------------------------
@@ -117,9 +128,12 @@ The core side of the register map. It takes one request at a time from the
 crossing (``req_valid``, ``req_write``, ``req_addr[11:2]``,
 ``req_wdata[31:0]``, plus the three staged channel words) and answers
 ``ack_valid``, ``ack_rdata[31:0]``, ``ack_err`` once the access is done. It
-keeps ``CTRL``, its per-symbol table (updated by ``tone_start`` and
-``tone_sym``), the counters and ``STATUS``, and drives port 1 of the
-channel banks and port 2 of the weight banks.
+keeps ``CTRL``, the setting copied at each symbol's first tone, the
+counters and ``STATUS``, and drives port 1 of the channel banks and port 2
+of the weight banks. It gives every tone its symbol's setting on
+``tone_setting[19:0]`` (``LOAD`` in 19:4, ``FORGET`` in 3:1, ``ADAPT_EN`` in
+bit 0), in the tone's own cycle, and ``adapt_hist[2:0]`` to the weight
+unit. With ``LANES`` of 2 or 3 bit 2 of ``adapt_hist`` is 0.
 
 2.10 APB bridge, ``u_apb`` (``rfc_apb_bridge``)
 -----------------------------------------------

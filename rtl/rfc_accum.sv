@@ -11,11 +11,13 @@ module rfc_accum (
     input  wire  [188:0] prod_data,
     input  wire   [13:0] prod_index,
     input  wire    [1:0] prod_sym,
+    input  wire   [19:0] prod_setting,
 
     output logic         group_valid,
     output logic [215:0] group_data,
     output logic   [8:0] group_number,
-    output logic   [1:0] group_sym
+    output logic   [1:0] group_sym,
+    output logic  [19:0] group_setting
 );
 
     // ------------------------------------------------------------------------
@@ -26,6 +28,7 @@ module rfc_accum (
     logic        closing;
     logic        any_matched;
     logic [10:0] group_id;
+    logic [19:0] open_setting;
     logic        new_group;
     logic        last_tone;
     logic        load;
@@ -52,8 +55,9 @@ module rfc_accum (
 
     always_ff @(posedge clk) begin
         if (load) begin
-            group_id    <= {prod_sym, prod_index[13:5]};
-            any_matched <= prod_matched;
+            group_id     <= {prod_sym, prod_index[13:5]};
+            open_setting <= prod_setting;
+            any_matched  <= prod_matched;
         end else if (prod_valid) begin
             any_matched <= any_matched | prod_matched;
         end
@@ -103,8 +107,9 @@ module rfc_accum (
         for (int i = 0; i < 9; i++) begin
             group_data[24*i +: 24] <= sum[i];
         end
-        group_number <= group_id[8:0];
-        group_sym    <= group_id[10:9];
+        group_number  <= group_id[8:0];
+        group_sym     <= group_id[10:9];
+        group_setting <= open_setting;
     end
 
     always_ff @(posedge clk) begin

@@ -98,8 +98,10 @@ module rfc_apb_bridge (
     // Transfer control
     // ------------------------------------------------------------------------
     // A transfer is decided from the pins at its setup edge, or later while
-    // an abandoned request still holds the crossing.
+    // an abandoned request still holds the crossing. Every term is held off
+    // while the bridge is in reset, since the pins may take any value then.
     logic active;
+    logic waiting;
     logic refuse;
     logic stage_read;
     logic stage_write;
@@ -109,13 +111,14 @@ module rfc_apb_bridge (
     logic respond;
     logic channel_read;
 
-    assign active       = ((state == IDLE) & apb_psel & ~apb_penable) | (state == PEND);
+    assign active       = ~rst_apb & (((state == IDLE) & apb_psel & ~apb_penable) | (state == PEND));
+    assign waiting      = ~rst_apb & (state == WAIT);
     assign refuse       = active & (~ready_sync | unmapped);
     assign stage_read   = active & ready_sync & is_stage & ~apb_pwrite;
     assign stage_write  = active & ready_sync & is_stage & apb_pwrite & crossing_idle;
     assign issue        = active & ready_sync & is_core & crossing_idle;
-    assign abort        = (state == WAIT) & ~ready_sync;
-    assign complete     = (state == WAIT) & ready_sync & (ack_sync == req_toggle);
+    assign abort        = waiting & ~ready_sync;
+    assign complete     = waiting & ready_sync & (ack_sync == req_toggle);
     assign respond      = refuse | stage_read | stage_write | abort | complete;
     assign channel_read = pc_write & (pc_addr == 10'h013) & pc_wdata_upper[31];
 
@@ -208,12 +211,16 @@ module rfc_apb_bridge (
     logic pending;
     logic accept;
     logic drop;
+    logic answer;
     logic request_clk;
     logic answer_clk;
 
+    // No core reset: a cleared copy of the request would make an answered
+    // request look open, and its drop would change the error flag while the
+    // bridge may still be taking the answer.
     rfc_sync u_req_sync (
         .clk      (clk),
-        .rst      (rst),
+        .rst      (1'b0),
         .data_in  (req_toggle),
         .data_out (req_sync)
     );
@@ -226,6 +233,7 @@ module rfc_apb_bridge (
     assign pending = (req_sync != ack_toggle) & ~busy;
     assign accept  = pending & core_ready;
     assign drop    = pending & ~core_ready;
+    assign answer  = busy & ack_valid;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -261,24 +269,29 @@ module rfc_apb_bridge (
     // ------------------------------------------------------------------------
     // Acknowledge
     // ------------------------------------------------------------------------
-    // A core reset reads as an error, so a transfer that sees its toggle
-    // change through the reset ends with PSLVERR.
+    // The core reset leaves the toggle, the error flag and the answer words
+    // alone, so an answer given before it stays intact until the bridge has
+    // taken it. While the core is not ready the toggle follows the request,
+    // which also sets it after power-up, and a change is answered as a drop.
     always_ff @(posedge clk) begin
-        if (rst) begin
-            ack_toggle <= 1'b0;
-            core_err   <= 1'b1;
-        end else if (drop) begin
+        if (answer | ~core_ready) begin
             ack_toggle <= req_sync;
-            core_err   <= 1'b1;
-        end else if (busy & ack_valid) begin
-            ack_toggle <= req_sync;
-            core_err   <= ack_err;
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (answer) begin
+            core_err <= ack_err;
+        end else if (drop) begin
+            core_err <= 1'b1;
+        end
+    end
+
+    // Not opened by the core reset, unlike every other gate, so that the
+    // reset cannot change an answer that is crossing.
     rfc_clock_gate u_answer_gate (
         .clk         (clk),
-        .enable      (ack_valid | rst),
+        .enable      (answer),
         .test_enable (scan_en),
         .gated_clk   (answer_clk)
     );

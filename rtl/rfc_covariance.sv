@@ -11,11 +11,13 @@ module rfc_covariance (
     input  wire   [59:0] res_e,
     input  wire   [13:0] res_index,
     input  wire    [1:0] res_sym,
+    input  wire   [19:0] res_setting,
 
     output logic         sum_valid,
     output logic [215:0] sum_data,
     output logic   [8:0] sum_group,
-    output logic   [1:0] sum_sym
+    output logic   [1:0] sum_sym,
+    output logic  [19:0] sum_setting
 );
 
     // ------------------------------------------------------------------------
@@ -59,6 +61,7 @@ module rfc_covariance (
     logic [188:0] prod_data;
     logic  [13:0] prod_index;
     logic   [1:0] prod_sym;
+    logic  [19:0] prod_setting;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -75,6 +78,7 @@ module rfc_covariance (
         prod_matched <= res_matched;
         prod_index   <= res_index;
         prod_sym     <= res_sym;
+        prod_setting <= res_setting;
     end
 
     // ------------------------------------------------------------------------
@@ -85,20 +89,23 @@ module rfc_covariance (
     logic [215:0] group_data;
     logic   [8:0] group_number;
     logic   [1:0] group_sym;
+    logic  [19:0] group_setting;
 
     rfc_accum u_accum (
-        .clk          (clk),
-        .rst          (rst),
-        .scan_en      (scan_en),
-        .prod_valid   (prod_valid),
-        .prod_matched (prod_matched),
-        .prod_data    (prod_data),
-        .prod_index   (prod_index),
-        .prod_sym     (prod_sym),
-        .group_valid  (group_valid),
-        .group_data   (group_data),
-        .group_number (group_number),
-        .group_sym    (group_sym)
+        .clk           (clk),
+        .rst           (rst),
+        .scan_en       (scan_en),
+        .prod_valid    (prod_valid),
+        .prod_matched  (prod_matched),
+        .prod_data     (prod_data),
+        .prod_index    (prod_index),
+        .prod_sym      (prod_sym),
+        .prod_setting  (prod_setting),
+        .group_valid   (group_valid),
+        .group_data    (group_data),
+        .group_number  (group_number),
+        .group_sym     (group_sym),
+        .group_setting (group_setting)
     );
 
     // ------------------------------------------------------------------------
@@ -115,9 +122,10 @@ module rfc_covariance (
     );
 
     always_ff @(posedge repeat_clk) begin
-        sum_data  <= group_data;
-        sum_group <= group_number;
-        sum_sym   <= group_sym;
+        sum_data    <= group_data;
+        sum_group   <= group_number;
+        sum_sym     <= group_sym;
+        sum_setting <= group_setting;
     end
 
     always_ff @(posedge clk) begin

@@ -12,14 +12,12 @@ module rfc_merge #(
     input  wire  [215:0] sum_data,
     input  wire    [8:0] sum_group,
     input  wire    [1:0] sum_sym,
-
-    input  wire   [11:0] ctrl_forget,
-    input  wire    [3:0] adapt_hist,
+    input  wire   [19:0] sum_setting,
 
     output logic         cov_req,
     output logic         cov_we,
     output logic   [8:0] cov_group,
-    output logic [215:0] cov_wdata,
+    output logic [231:0] cov_wdata,
     input  wire          cov_rvalid,
     input  wire  [215:0] cov_rdata,
 
@@ -44,7 +42,7 @@ module rfc_merge #(
     logic       too_soon;
 
     assign busy     = (busy_count != 3'd0);
-    assign offered  = sum_valid & adapt_hist[sum_sym];
+    assign offered  = sum_valid & sum_setting[0];
     assign accept   = offered & ~busy;
     assign too_soon = offered & busy;
 
@@ -61,6 +59,7 @@ module rfc_merge #(
     logic         sum_clk;
     logic [215:0] held_sum;
     logic   [2:0] forget;
+    logic  [15:0] load;
 
     rfc_clock_gate u_sum_gate (
         .clk         (clk),
@@ -73,7 +72,8 @@ module rfc_merge #(
         held_sum  <= sum_data;
         cov_group <= sum_group;
         q_sym     <= sum_sym;
-        forget    <= ctrl_forget[3*sum_sym +: 3];
+        forget    <= sum_setting[3:1];
+        load      <= sum_setting[19:4];
     end
 
     assign q_group = cov_group;
@@ -119,7 +119,8 @@ module rfc_merge #(
     // Round, add and saturate
     // ------------------------------------------------------------------------
 
-    logic write_clk;
+    logic             write_clk;
+    logic [8:0][23:0] merged_words;
 
     rfc_clock_gate u_write_gate (
         .clk         (clk),
@@ -137,14 +138,18 @@ module rfc_merge #(
             merged = 26'(twice >>> 1);
 
             if (merged > 26'sd8388607) begin
-                cov_wdata[24*i +: 24] <= 24'h7fffff;
+                merged_words[i] <= 24'h7fffff;
             end else if (merged < -26'sd8388608) begin
-                cov_wdata[24*i +: 24] <= 24'h800000;
+                merged_words[i] <= 24'h800000;
             end else begin
-                cov_wdata[24*i +: 24] <= merged[23:0];
+                merged_words[i] <= merged[23:0];
             end
         end
     end
+
+    // LOAD of the sum's symbol is stored with the covariance for the lanes.
+    // The held copy stays until the next sum is taken, after the write.
+    assign cov_wdata = {load, merged_words};
 
     // ------------------------------------------------------------------------
     // Memory requests

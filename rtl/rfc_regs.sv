@@ -23,10 +23,8 @@ module rfc_regs #(
 
     input  wire               tone_valid,
     input  wire               tone_start,
-    input  wire  [1:0]        tone_sym,
-    output logic [3:0]        adapt_hist,
-    output logic [11:0]       ctrl_forget,
-    output logic [63:0]       load_by_sym,
+    output logic [19:0]       tone_setting,
+    output logic [2:0]        adapt_hist,
 
     input  wire               missing_inc,
     input  wire               dropped_inc,
@@ -92,11 +90,13 @@ module rfc_regs #(
     assign simple         = req_valid & ~start_channel & ~start_weight;
 
     // ------------------------------------------------------------------------
-    // CTRL shadow and per-symbol table
+    // CTRL shadow and symbol setting
     // ------------------------------------------------------------------------
     logic        shadow_adapt;
     logic [2:0]  shadow_forget;
     logic [15:0] shadow_load;
+    logic [19:0] shadow_setting;
+    logic [19:0] setting;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -110,28 +110,45 @@ module rfc_regs #(
         end
     end
 
-    for (genvar s = 0; s < 4; s++) begin : symbol
+    assign shadow_setting = {shadow_load, shadow_forget, shadow_adapt};
 
-        logic        adapt;
-        logic [2:0]  forget;
-        logic [15:0] load;
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            setting <= 20'd0;
+        end else if (tone_valid & tone_start) begin
+            setting <= shadow_setting;
+        end
+    end
+
+    // The first tone of a symbol is written to the delay line in the cycle
+    // of the copy, so it takes the shadow itself.
+    assign tone_setting = tone_start ? shadow_setting : setting;
+
+    // ADAPT_EN of the last symbols, newest in bit 0
+    logic adapt_previous;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            adapt_previous <= 1'b0;
+        end else if (tone_valid & tone_start) begin
+            adapt_previous <= setting[0];
+        end
+    end
+
+    if (LANES == 1) begin : two_before
+        logic adapt_earlier;
 
         always_ff @(posedge clk) begin
             if (rst) begin
-                adapt  <= 1'b0;
-                forget <= 3'd0;
-                load   <= 16'd0;
-            end else if (tone_valid & tone_start & (tone_sym == 2'(s))) begin
-                adapt  <= shadow_adapt;
-                forget <= shadow_forget;
-                load   <= shadow_load;
+                adapt_earlier <= 1'b0;
+            end else if (tone_valid & tone_start) begin
+                adapt_earlier <= adapt_previous;
             end
         end
 
-        assign adapt_hist[s]           = adapt;
-        assign ctrl_forget[3*s +: 3]   = forget;
-        assign load_by_sym[16*s +: 16] = load;
-
+        assign adapt_hist = {adapt_earlier, adapt_previous, setting[0]};
+    end else begin : one_before
+        assign adapt_hist = {1'b0, adapt_previous, setting[0]};
     end
 
     // ------------------------------------------------------------------------

@@ -12,6 +12,7 @@ module rfc_residual (
     input  wire  [23:0] ret_d,
     input  wire  [13:0] ret_index,
     input  wire   [1:0] ret_sym,
+    input  wire  [19:0] ret_setting,
 
     output logic        ch_req,
     output logic  [8:0] ch_group,
@@ -22,7 +23,8 @@ module rfc_residual (
     output logic        res_matched,
     output logic [59:0] res_e,
     output logic [13:0] res_index,
-    output logic  [1:0] res_sym
+    output logic  [1:0] res_sym,
+    output logic [19:0] res_setting
 );
 
     localparam int DELAY = 4;
@@ -79,6 +81,7 @@ module rfc_residual (
     logic [DELAY-1:0][23:0] d_q;
     logic [DELAY-1:0][13:0] index_q;
     logic [DELAY-1:0] [1:0] sym_q;
+    logic [DELAY-1:0][19:0] setting_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -94,6 +97,7 @@ module rfc_residual (
         d_q       <= {d_q[DELAY-2:0], ret_d};
         index_q   <= {index_q[DELAY-2:0], ret_index};
         sym_q     <= {sym_q[DELAY-2:0], ret_sym};
+        setting_q <= {setting_q[DELAY-2:0], ret_setting};
     end
 
     // ------------------------------------------------------------------------
@@ -111,6 +115,7 @@ module rfc_residual (
     logic               matched_p;
     logic        [13:0] index_p;
     logic         [1:0] sym_p;
+    logic        [19:0] setting_p;
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 3; k++) begin
@@ -133,6 +138,7 @@ module rfc_residual (
         matched_p <= matched_q[DELAY-1];
         index_p   <= index_q[DELAY-1];
         sym_p     <= sym_q[DELAY-1];
+        setting_p <= setting_q[DELAY-1];
     end
 
     always_ff @(posedge clk) begin
@@ -158,6 +164,7 @@ module rfc_residual (
     logic             matched_r;
     logic      [13:0] index_r;
     logic       [1:0] sym_r;
+    logic      [19:0] setting_r;
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 3; k++) begin
@@ -173,6 +180,7 @@ module rfc_residual (
         matched_r <= matched_p;
         index_r   <= index_p;
         sym_r     <= sym_p;
+        setting_r <= setting_p;
     end
 
     always_ff @(posedge clk) begin
@@ -205,6 +213,7 @@ module rfc_residual (
         res_matched <= matched_r;
         res_index   <= index_r;
         res_sym     <= sym_r;
+        res_setting <= setting_r;
     end
 
     always_ff @(posedge clk) begin

@@ -9,11 +9,10 @@ module rfc_solver_lane (
     input  wire          start,
     input  wire  [1:0]   start_sym,
     output logic         busy,
-    input  wire  [63:0]  load_by_sym,
 
     output logic         cov_req,
     input  wire          cov_done,
-    input  wire  [215:0] cov_data,
+    input  wire  [231:0] cov_data,
     output logic         ch_req,
     input  wire          ch_done,
     input  wire  [95:0]  ch_data,
@@ -559,9 +558,11 @@ module rfc_solver_lane (
     logic [23:0] norm_in;
     logic [23:0] norm_out;
 
-    // The symbol is fixed from the start, a cycle or more before the load step
+    // LOAD comes with the covariance word, which the merge wrote with it
     always_ff @(posedge gated_clk) begin
-        load <= load_by_sym[16*sym +: 16];
+        if (cov_done) begin
+            load <= cov_data[231:216];
+        end
     end
 
     always_comb begin

@@ -20,7 +20,7 @@ module rfc_solver_sched #(
 
     input  wire  [LANES-1:0]     lane_cov_req,
     output logic [LANES-1:0]     lane_cov_done,
-    output logic [215:0]         lane_cov_data,
+    output logic [231:0]         lane_cov_data,
     input  wire  [LANES-1:0]     lane_ch_req,
     output logic [LANES-1:0]     lane_ch_done,
     output logic [95:0]          lane_ch_data,
@@ -32,7 +32,7 @@ module rfc_solver_sched #(
     output logic [8:0]           cov_group,
     input  wire                  cov_done,
     input  wire                  cov_rvalid,
-    input  wire  [215:0]         cov_rdata,
+    input  wire  [231:0]         cov_rdata,
 
     output logic                 ch_req,
     output logic [8:0]           ch_group,
@@ -145,13 +145,14 @@ module rfc_solver_sched #(
         end
     end
 
-    // A finished lane can be started again before its weight write is
-    // granted, so the write keeps the group of the solve in write_group.
+    // write_group follows the lane's group only while the lane has no write
+    // waiting, because the lane can be started on its next group, and that
+    // solve can end, before the write is granted.
     logic [8:0] write_group [LANES];
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < LANES; i++) begin
-            if (busy_seen[i] & ~lane_busy[i]) begin
+            if (~lane_wt_req[i]) begin
                 write_group[i] <= lane_group[9*i +: 9];
             end
         end
@@ -306,13 +307,12 @@ module rfc_solver_sched #(
         .gated_clk   (wt_data_clk)
     );
 
-    // In the cycle that write_group loads, the group comes from lane_group
     always_ff @(posedge wt_data_clk) begin
         wt_owner <= wt_pick;
         for (int i = 0; i < LANES; i++) begin
             if (wt_pick == 2'(i)) begin
                 wt_wdata <= lane_wt_data[103*i +: 103];
-                wt_group <= (busy_seen[i] & ~lane_busy[i]) ? lane_group[9*i +: 9] : write_group[i];
+                wt_group <= write_group[i];
             end
         end
     end

@@ -14,7 +14,7 @@ module rfc_weight #(
     input  wire    [1:0] tone_sym,
     input  wire          tone_start,
 
-    input  wire    [3:0] adapt_hist,
+    input  wire    [2:0] adapt_hist,
 
     output logic         wt_req,
     output logic   [8:0] wt_group,
@@ -83,6 +83,7 @@ module rfc_weight #(
     logic [83:0] ports_2;
     logic [13:0] index_2;
     logic  [1:0] sym_2;
+    logic        adapt_2;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -92,10 +93,13 @@ module rfc_weight #(
         end
     end
 
+    // A tone in cycle 1 finds its own symbol newest in the ADAPT_EN history,
+    // whatever the length of the symbols, so the history is sampled here.
     always_ff @(posedge clk) begin
         ports_2 <= ports_1;
         index_2 <= index_1;
         sym_2   <= sym_1;
+        adapt_2 <= adapt_hist[0] & adapt_hist[1] & ((LANES != 1) | adapt_hist[2]);
     end
 
     // ------------------------------------------------------------------------
@@ -158,6 +162,7 @@ module rfc_weight #(
     logic  [1:0] sym_3;
     logic  [4:0] shift_3;
     logic  [1:0] tag_3;
+    logic        adapt_3;
     logic        read_3;
 
     always_ff @(posedge clk) begin
@@ -173,6 +178,7 @@ module rfc_weight #(
     always_ff @(posedge clk) begin
         index_3 <= index_2;
         sym_3   <= sym_2;
+        adapt_3 <= adapt_2;
         shift_3 <= word[100:96];
         tag_3   <= wt_rdata[102:101];
     end
@@ -250,19 +256,14 @@ module rfc_weight #(
 
     // Stale check
     logic [1:0] age;
-    logic       adapt_now;
-    logic       adapt_before;
 
-    assign age          = sym_3 - tag_3;
-    assign adapt_now    = adapt_hist[sym_3];
-    assign adapt_before = (LANES == 1) ? (adapt_hist[sym_3 - 2'd1] & adapt_hist[sym_3 - 2'd2])
-                                       : adapt_hist[sym_3 - 2'd1];
+    assign age = sym_3 - tag_3;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             stale_inc <= 1'b0;
         end else begin
-            stale_inc <= read_3 & (age > 2'(STALE_AGE)) & adapt_now & adapt_before;
+            stale_inc <= read_3 & (age > 2'(STALE_AGE)) & adapt_3;
         end
     end
 

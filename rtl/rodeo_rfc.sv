@@ -72,6 +72,7 @@ module rodeo_rfc #(
     logic [83:0]  tone_data;
     logic [13:0]  tone_index;
     logic [1:0]   tone_sym;
+    logic [19:0]  tone_setting;
     logic         tone_start;
     logic [7:0]   tone_stamp;
     logic         dec_valid;
@@ -85,6 +86,7 @@ module rodeo_rfc #(
     logic [23:0]  ret_d;
     logic [13:0]  ret_index;
     logic [1:0]   ret_sym;
+    logic [19:0]  ret_setting;
 
     // Residual stream
     logic         res_valid;
@@ -92,12 +94,14 @@ module rodeo_rfc #(
     logic [59:0]  res_e;
     logic [13:0]  res_index;
     logic [1:0]   res_sym;
+    logic [19:0]  res_setting;
 
     // Group sums
     logic         sum_valid;
     logic [215:0] sum_data;
     logic [8:0]   sum_group;
     logic [1:0]   sum_sym;
+    logic [19:0]  sum_setting;
 
     // Solver queue
     logic         q_push;
@@ -111,7 +115,7 @@ module rodeo_rfc #(
     logic [LANES-1:0]     lane_busy;
     logic [LANES-1:0]     lane_cov_req;
     logic [LANES-1:0]     lane_cov_done;
-    logic [215:0]         lane_cov_data;
+    logic [231:0]         lane_cov_data;
     logic [LANES-1:0]     lane_ch_req;
     logic [LANES-1:0]     lane_ch_done;
     logic [95:0]          lane_ch_data;
@@ -120,10 +124,8 @@ module rodeo_rfc #(
     logic [103*LANES-1:0] lane_wt_data;
     logic [LANES-1:0]     pivot_inc;
 
-    // Configuration per symbol
-    logic [3:0]   adapt_hist;
-    logic [11:0]  ctrl_forget;
-    logic [63:0]  load_by_sym;
+    // ADAPT_EN of the last symbols
+    logic [2:0]   adapt_hist;
 
     // Error events
     logic         missing_inc;
@@ -182,7 +184,7 @@ module rodeo_rfc #(
     logic         cov_p0_req;
     logic         cov_p0_we;
     logic [8:0]   cov_p0_group;
-    logic [215:0] cov_p0_wdata;
+    logic [231:0] cov_p0_wdata;
     logic         cov_p0_rvalid;
     logic         cov_p1_req;
     logic [8:0]   cov_p1_group;
@@ -263,24 +265,26 @@ module rodeo_rfc #(
     // Adaptation loop
     // ========================================================================
     rfc_delay_line u_delay (
-        .clk         (clk),
-        .rst         (rst),
-        .tone_valid  (tone_valid),
-        .tone_data   (tone_data),
-        .tone_index  (tone_index),
-        .tone_sym    (tone_sym),
-        .tone_stamp  (tone_stamp),
-        .dec_valid   (dec_valid),
-        .dec_d       (dec_d),
-        .dec_index   (dec_index),
-        .ret_valid   (ret_valid),
-        .ret_matched (ret_matched),
-        .ret_y       (ret_y),
-        .ret_d       (ret_d),
-        .ret_index   (ret_index),
-        .ret_sym     (ret_sym),
-        .missing_inc (missing_inc),
-        .dropped_inc (dropped_inc)
+        .clk          (clk),
+        .rst          (rst),
+        .tone_valid   (tone_valid),
+        .tone_data    (tone_data),
+        .tone_index   (tone_index),
+        .tone_sym     (tone_sym),
+        .tone_setting (tone_setting),
+        .tone_stamp   (tone_stamp),
+        .dec_valid    (dec_valid),
+        .dec_d        (dec_d),
+        .dec_index    (dec_index),
+        .ret_valid    (ret_valid),
+        .ret_matched  (ret_matched),
+        .ret_y        (ret_y),
+        .ret_d        (ret_d),
+        .ret_index    (ret_index),
+        .ret_sym      (ret_sym),
+        .ret_setting  (ret_setting),
+        .missing_inc  (missing_inc),
+        .dropped_inc  (dropped_inc)
     );
 
     rfc_residual u_residual (
@@ -293,6 +297,7 @@ module rodeo_rfc #(
         .ret_d       (ret_d),
         .ret_index   (ret_index),
         .ret_sym     (ret_sym),
+        .ret_setting (ret_setting),
         .ch_req      (ch_p0_req),
         .ch_group    (ch_p0_group),
         .ch_rvalid   (ch_p0_rvalid),
@@ -301,7 +306,8 @@ module rodeo_rfc #(
         .res_matched (res_matched),
         .res_e       (res_e),
         .res_index   (res_index),
-        .res_sym     (res_sym)
+        .res_sym     (res_sym),
+        .res_setting (res_setting)
     );
 
     rfc_covariance u_covariance (
@@ -313,10 +319,12 @@ module rodeo_rfc #(
         .res_e       (res_e),
         .res_index   (res_index),
         .res_sym     (res_sym),
+        .res_setting (res_setting),
         .sum_valid   (sum_valid),
         .sum_data    (sum_data),
         .sum_group   (sum_group),
-        .sum_sym     (sum_sym)
+        .sum_sym     (sum_sym),
+        .sum_setting (sum_setting)
     );
 
     rfc_merge #(
@@ -329,8 +337,7 @@ module rodeo_rfc #(
         .sum_data    (sum_data),
         .sum_group   (sum_group),
         .sum_sym     (sum_sym),
-        .ctrl_forget (ctrl_forget),
-        .adapt_hist  (adapt_hist),
+        .sum_setting (sum_setting),
         .cov_req     (cov_p0_req),
         .cov_we      (cov_p0_we),
         .cov_group   (cov_p0_group),
@@ -374,7 +381,7 @@ module rodeo_rfc #(
         .cov_group     (cov_p1_group),
         .cov_done      (cov_p1_done),
         .cov_rvalid    (cov_p1_rvalid),
-        .cov_rdata     (cov_p1_rdata[215:0]),
+        .cov_rdata     (cov_p1_rdata[231:0]),
         .ch_req        (ch_p2_req),
         .ch_group      (ch_p2_group),
         .ch_done       (ch_p2_done),
@@ -395,7 +402,6 @@ module rodeo_rfc #(
             .start       (lane_start[i]),
             .start_sym   (lane_sym[2*i +: 2]),
             .busy        (lane_busy[i]),
-            .load_by_sym (load_by_sym),
             .cov_req     (lane_cov_req[i]),
             .cov_done    (lane_cov_done[i]),
             .cov_data    (lane_cov_data),
@@ -442,42 +448,40 @@ module rodeo_rfc #(
     rfc_regs #(
         .LANES (LANES)
     ) u_regs (
-        .clk         (clk),
-        .rst         (rst),
-        .scan_en     (scan_en),
-        .ready       (ready),
-        .req_valid   (req_valid),
-        .req_write   (req_write),
-        .req_addr    (req_addr),
-        .req_wdata   (req_wdata),
-        .req_chdata  (req_chdata),
-        .ack_valid   (ack_valid),
-        .ack_rdata   (ack_rdata),
-        .ack_err     (ack_err),
-        .ack_chdata  (ack_chdata),
-        .tone_valid  (tone_valid),
-        .tone_start  (tone_start),
-        .tone_sym    (tone_sym),
-        .adapt_hist  (adapt_hist),
-        .ctrl_forget (ctrl_forget),
-        .load_by_sym (load_by_sym),
-        .missing_inc (missing_inc),
-        .dropped_inc (dropped_inc),
-        .pivot_inc   (pivot_inc),
-        .stale_inc   (stale_inc),
-        .overrun_inc (overrun_inc),
-        .ch_req      (ch_p1_req),
-        .ch_we       (ch_p1_we),
-        .ch_group    (ch_p1_group),
-        .ch_wdata    (ch_p1_wdata),
-        .ch_done     (ch_p1_done),
-        .ch_rvalid   (ch_p1_rvalid),
-        .ch_rdata    (ch_p1_rdata[95:0]),
-        .wt_req      (wt_p2_req),
-        .wt_group    (wt_p2_group),
-        .wt_done     (wt_p2_done),
-        .wt_rvalid   (wt_p2_rvalid),
-        .wt_rdata    (wt_p2_rdata[102:0])
+        .clk          (clk),
+        .rst          (rst),
+        .scan_en      (scan_en),
+        .ready        (ready),
+        .req_valid    (req_valid),
+        .req_write    (req_write),
+        .req_addr     (req_addr),
+        .req_wdata    (req_wdata),
+        .req_chdata   (req_chdata),
+        .ack_valid    (ack_valid),
+        .ack_rdata    (ack_rdata),
+        .ack_err      (ack_err),
+        .ack_chdata   (ack_chdata),
+        .tone_valid   (tone_valid),
+        .tone_start   (tone_start),
+        .tone_setting (tone_setting),
+        .adapt_hist   (adapt_hist),
+        .missing_inc  (missing_inc),
+        .dropped_inc  (dropped_inc),
+        .pivot_inc    (pivot_inc),
+        .stale_inc    (stale_inc),
+        .overrun_inc  (overrun_inc),
+        .ch_req       (ch_p1_req),
+        .ch_we        (ch_p1_we),
+        .ch_group     (ch_p1_group),
+        .ch_wdata     (ch_p1_wdata),
+        .ch_done      (ch_p1_done),
+        .ch_rvalid    (ch_p1_rvalid),
+        .ch_rdata     (ch_p1_rdata[95:0]),
+        .wt_req       (wt_p2_req),
+        .wt_group     (wt_p2_group),
+        .wt_done      (wt_p2_done),
+        .wt_rvalid    (wt_p2_rvalid),
+        .wt_rdata     (wt_p2_rdata[102:0])
     );
 
     rfc_sweep u_sweep (
@@ -496,7 +500,7 @@ module rodeo_rfc #(
     // ========================================================================
     rfc_sram_sp #(
         .WIDTH  (256),
-        .USED   (216),
+        .USED   (232),
         .READS  (3'b011),
         .WRITES (3'b001)
     ) u_cov_mem (
@@ -506,7 +510,7 @@ module rodeo_rfc #(
         .p0_req      (cov_p0_req),
         .p0_we       (cov_p0_we),
         .p0_group    (cov_p0_group),
-        .p0_wdata    ({40'd0, cov_p0_wdata}),
+        .p0_wdata    ({24'd0, cov_p0_wdata}),
         .p0_done     (cov_p0_done),
         .p0_rvalid   (cov_p0_rvalid),
         .p0_rdata    (cov_p0_rdata),

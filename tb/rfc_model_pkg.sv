@@ -18,6 +18,7 @@ package rfc_model_pkg;
     localparam int          TIMEOUT       = 126;
     localparam int          ELIGIBLE      = 4;
     localparam int          DEC_QUEUE     = 8;
+    localparam int          MATCH_WINDOW  = 8;
     localparam logic [102:0] PASS_WORD    = {2'd0, 5'd14, 64'd0, 16'd0, 16'd16384};
 
     localparam int SEED [64] = '{
@@ -329,6 +330,7 @@ package rfc_model_pkg;
         logic [83:0] ports;
         int          index;
         int          sym;
+        logic [31:0] ctrl;
         longint      accepted;
     endclass
 
@@ -373,9 +375,11 @@ package rfc_model_pkg;
         bit           alt_pending [512];
         logic [102:0] wt_alt [512];
 
-        // Configuration
+        // Configuration: the shadow, the current symbol's setting and
+        // ADAPT_EN of the current symbol and the two before it
         logic [31:0]  shadow;
-        logic [31:0]  sym_ctrl [4];
+        logic [31:0]  sym_ctrl;
+        bit [2:0]     adapt_recent;
 
         // Tone path
         bit           started;
@@ -394,6 +398,7 @@ package rfc_model_pkg;
         bit           acc_open;
         int           acc_group;
         int           acc_sym;
+        logic [31:0]  acc_ctrl;
         bit           acc_matched;
         longint       acc [9];
         logic [95:0]  acc_chan;
@@ -445,9 +450,8 @@ package rfc_model_pkg;
                 wt_alt[g] = PASS_WORD;
             end
             shadow = '0;
-            for (int s = 0; s < 4; s++) begin
-                sym_ctrl[s] = '0;
-            end
+            sym_ctrl = '0;
+            adapt_recent = '0;
             started = 0;
             sym = 0;
             prev_index = 0;
@@ -481,10 +485,6 @@ package rfc_model_pkg;
                 count[counter]++;
             end
             sticky[counter + 2] = 1;
-        endfunction
-
-        function bit adapt_of(int s);
-            return sym_ctrl[s & 3][0];
         endfunction
 
         // ====================================================================
@@ -529,7 +529,8 @@ package rfc_model_pkg;
             if (start) begin
                 sym = started ? (sym + 1) & 3 : 0;
                 started = 1;
-                sym_ctrl[sym] = shadow;
+                sym_ctrl = shadow;
+                adapt_recent = {adapt_recent[1:0], shadow[0]};
             end
             prev_index = int'(index);
 
@@ -547,9 +548,9 @@ package rfc_model_pkg;
                 held_valid = 1;
                 tag = int'(held_word[102:101]);
                 limit = (lanes == 1) ? 2 : 1;
-                adapt_on = adapt_of(sym) && adapt_of(sym - 1);
+                adapt_on = adapt_recent[0] && adapt_recent[1];
                 if (lanes == 1) begin
-                    adapt_on = adapt_on && adapt_of(sym - 2);
+                    adapt_on = adapt_on && adapt_recent[2];
                 end
                 if (((sym - tag) & 3) > limit && adapt_on) begin
                     increment(STALE);
@@ -567,6 +568,7 @@ package rfc_model_pkg;
             entry.ports = ports;
             entry.index = int'(index);
             entry.sym = sym;
+            entry.ctrl = sym_ctrl;
             entry.accepted = c;
             line.push_back(entry);
             if (!run_open[g]) begin
@@ -578,14 +580,22 @@ package rfc_model_pkg;
         // ====================================================================
         // Decision matcher
         // ====================================================================
-        function bit is_after(int d_index, int e_index);
-            int diff;
-            diff = (d_index - e_index) & 16383;
-            return diff >= 1 && diff <= 8191;
+        // Whether the decision matches one of the eligible entries 1 to 7
+        // behind the oldest, in delay-line order
+        function bit matches_later(longint c, int d_index);
+            for (int k = 1; k < MATCH_WINDOW && k < line.size(); k++) begin
+                if (c - line[k].accepted < ELIGIBLE) begin
+                    return 0;
+                end
+                if (line[k].index == d_index) begin
+                    return 1;
+                end
+            end
+            return 0;
         endfunction
 
-        // Steps in priority order: 1 match, 2 time-out, 3 decision after the
-        // entry, 4 drop the decision
+        // Steps in priority order: 1 match, 2 time-out, 3 decision of a
+        // later entry, 4 drop the decision
         function void match_step(longint c);
             rfc_entry    e;
             rfc_decision d;
@@ -604,7 +614,7 @@ package rfc_model_pkg;
                         step = 1;
                     end else if (age >= TIMEOUT) begin
                         step = 2;
-                    end else if (is_after(d.index, e.index)) begin
+                    end else if (matches_later(c, d.index)) begin
                         step = 3;
                     end else begin
                         step = 4;
@@ -650,6 +660,7 @@ package rfc_model_pkg;
                 acc_open = 1;
                 acc_group = g;
                 acc_sym = entry.sym;
+                acc_ctrl = entry.ctrl;
                 acc_matched = 0;
                 for (int i = 0; i < 9; i++) begin
                     acc[i] = 0;
@@ -695,7 +706,7 @@ package rfc_model_pkg;
             if (!acc_matched) begin
                 return;
             end
-            ctrl = sym_ctrl[s];
+            ctrl = acc_ctrl;
             if (!ctrl[0]) begin
                 return;
             end

@@ -1267,6 +1267,7 @@ module rodeo_rfc_tb;
         check_weights(3);
         check_weights(100);
         channel_write_abandoned();
+        setups_in_reset();
     endtask
 
     // Single-tone runs of odd groups keep bank 1 of the channel memory busy
@@ -1324,6 +1325,95 @@ module rodeo_rfc_tb;
         group_chan[1] = value;
         drain();
         check_channel(1);
+        check_registers();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Setup phases while the bridge is cleared
+    // ------------------------------------------------------------------------
+    localparam logic [31:0] WINDOW_CTRL  = 32'h03E8_0021;
+    localparam logic [31:0] WINDOW_WRITE = 32'h5A5A_0071;
+    localparam chan_t       WINDOW_STAGE = {32'h2468_ACE0, 32'h1357_9BDF, 32'h0246_8ACE};
+    localparam int          WINDOW_HOLD  = 4;
+
+    localparam int FOLLOW_NONE  = 0;
+    localparam int FOLLOW_READ  = 1;
+    localparam int FOLLOW_STAGE = 2;
+
+    // presetn is sampled low at edge n and high again at r = n + 4, so the
+    // bridge is cleared at edges n + 2 to r + 1. One write setup phase is
+    // driven for edge n + offset alone. The follow-up transfer is set up at
+    // edge r + 2, where psel is otherwise low.
+    task automatic setup_in_reset(int offset, logic [11:0] address, logic [31:0] wdata, int follow);
+        logic [31:0] rdata;
+        bit          err;
+        string       label;
+        label = $sformatf("write setup to 0x%03h at edge n + %0d of an APB reset", address, offset);
+        reg_write(CTRL, WINDOW_CTRL);
+        stage_channel(WINDOW_STAGE);
+
+        @(posedge pclk);
+        #0.5;
+        presetn = 1'b0;
+        for (int k = 1; k <= WINDOW_HOLD + 1; k++) begin
+            @(posedge pclk);
+            #0.5;
+            presetn = (k >= WINDOW_HOLD) ? 1'b1 : 1'b0;
+            apb_psel = (k == offset) ? 1'b1 : 1'b0;
+            apb_penable = 1'b0;
+            apb_pwrite = 1'b1;
+            apb_paddr = address;
+            apb_pwdata = wdata;
+        end
+
+        case (follow)
+            FOLLOW_READ: begin
+                apb_access(1'b0, ID, 32'd0, rdata, err);
+                if (err || rdata != ID_VALUE) begin
+                    fail($sformatf("ID read at edge r + 2 after a %s: PSLVERR %0b, 0x%08h", label, err, rdata));
+                end
+                if (apb_wait_cycles != 3) begin
+                    fail($sformatf("ID read at edge r + 2 after a %s ended in access cycle %0d, not 4",
+                                   label, apb_wait_cycles + 1));
+                end
+            end
+            FOLLOW_STAGE: begin
+                apb_access(1'b1, CH_DATA0, 32'h0F0F_1234, rdata, err);
+                if (err || apb_wait_cycles != 0) begin
+                    fail($sformatf("CH_DATA0 write at edge r + 2 after a %s: PSLVERR %0b in access cycle %0d, not 1",
+                                   label, err, apb_wait_cycles + 1));
+                end
+                staged[31:0] = 32'h0F0F_1234;
+            end
+            default: begin
+                @(posedge pclk);
+                #0.5;
+                apb_psel = 1'b0;
+            end
+        endcase
+
+        reg_read(CTRL, rdata);
+        expect_equal($sformatf("CTRL after a %s", label), rdata, WINDOW_CTRL);
+        for (int k = 0; k < 3; k++) begin
+            reg_read(CH_DATA0 + 12'(4 * k), rdata);
+            expect_equal($sformatf("staging word %0d after a %s", k, label), rdata, staged[32 * k +: 32]);
+        end
+    endtask
+
+    task automatic setups_in_reset();
+        logic [31:0] rdata;
+        reg_write(CTRL, WINDOW_CTRL);
+        reg_read(CTRL, rdata);
+        expect_equal("CTRL before the APB resets", rdata, WINDOW_CTRL);
+
+        for (int offset = 2; offset <= WINDOW_HOLD + 1; offset++) begin
+            setup_in_reset(offset, CTRL, WINDOW_WRITE, FOLLOW_NONE);
+            setup_in_reset(offset, CTRL, WINDOW_WRITE, FOLLOW_READ);
+            setup_in_reset(offset, CTRL, WINDOW_WRITE, FOLLOW_STAGE);
+            for (int k = 0; k < 3; k++) begin
+                setup_in_reset(offset, CH_DATA0 + 12'(4 * k), WINDOW_WRITE, FOLLOW_NONE);
+            end
+        end
         check_registers();
     endtask
 
@@ -1664,6 +1754,63 @@ module rodeo_rfc_tb;
         if (model.count[3] == 0) begin
             fail("the broken recurrence did not make a stale read in the model");
         end
+        losses_before_jumps();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Lost decisions before an index jump
+    // ------------------------------------------------------------------------
+    // The last decisions of one group are lost, and the next group follows
+    // at once with an index that lies behind or more than 8,191 ahead. Each
+    // lost decision costs only its own entry, and every later decision is
+    // matched.
+    localparam int JUMP_LATENCY = 10;
+
+    task automatic loss_before_jump(int from_group, int to_group, int groups, int lost);
+        logic [31:0] value;
+        longint      diagonal [512];
+        string       label;
+        label = $sformatf("%0d lost before the jump from group %0d to %0d", lost, from_group, to_group);
+        clear_counters();
+        lat_min = JUMP_LATENCY;
+        lat_max = JUMP_LATENCY;
+        lose_run(out_count + 32 - lost, lost);
+        for (int g = to_group; g < to_group + groups; g++) begin
+            diagonal[g] = model.cov[g][0];
+        end
+        push_group(from_group);
+        push_groups(to_group, to_group + groups - 1, 0, 0);
+        settle();
+        reg_read(MISSING_CNT, value);
+        expect_equal($sformatf("MISSING_CNT, %s", label), value, lost);
+        reg_read(DROPPED_CNT, value);
+        expect_equal($sformatf("DROPPED_CNT, %s", label), value, 0);
+        check_registers();
+        for (int g = to_group; g < to_group + groups; g++) begin
+            if (model.cov[g][0] == diagonal[g]) begin
+                fail($sformatf("group %0d was not merged, %s", g, label));
+            end
+            check_weights(g);
+        end
+    endtask
+
+    task automatic losses_before_jumps();
+        chan_t value;
+        value = random_chan(3000, 900, 150);
+        program_channels(300, 310, value);
+        set_ctrl(1, 2, 100);
+
+        // One lost decision before a new symbol, before a jump ahead in the
+        // same symbol and before an unbroken run of 16 groups
+        loss_before_jump(5, 2, 1, 1);
+        loss_before_jump(5, 300, 1, 1);
+        loss_before_jump(20, 0, 16, 1);
+
+        // Two to seven lost, behind and ahead
+        for (int lost = 2; lost <= 7; lost++) begin
+            loss_before_jump(40 + lost, 10 + lost, 2, lost);
+            loss_before_jump(20 + lost, 300 + lost, 1, lost);
+        end
     endtask
 
     // ========================================================================
@@ -1865,6 +2012,92 @@ module rodeo_rfc_tb;
     endtask
 
     // ========================================================================
+    // Run: lane_writes
+    // ========================================================================
+    // Firmware's channel h = (8192, 4096j, -2048 + 2048j) on even groups of
+    // weight bank 0, one symbol of them with no idle cycle. The last group's
+    // ports are exact, so its residual and covariance stay 0 and its solve
+    // skips while the lanes' writes wait behind the single-tone runs that
+    // follow. The runs leave out the solved groups, whose weights the tones
+    // must not read within 4,608 cycles of their solve.
+    localparam int LANE_RUNS  = 1500;
+    localparam int LANE_NOISE = 200;
+
+    function automatic slot_t uniform_tone(int g, int t, int noise);
+        slot_t  slot;
+        cplx_t  d;
+        cplx_t  hd;
+        int     noise_re;
+        int     noise_im;
+        longint re;
+        longint im;
+        slot.valid = 1'b1;
+        slot.index = 14'(g * 32 + t);
+        slot.d = qam();
+        d = field(128'(slot.d), 0, 12);
+        for (int k = 0; k < 3; k++) begin
+            hd = cmul(chan_part(group_chan[g], k), d);
+            noise_re = rng.range(-noise, noise);
+            noise_im = rng.range(-noise, noise);
+            re = rnd(hd.re, 11) + noise_re;
+            im = rnd(hd.im, 11) + noise_im;
+            slot.ports[28 * k +: 28] = port_value(re, im);
+        end
+        return slot;
+    endfunction
+
+    task automatic run_lane_writes();
+        chan_t       value;
+        logic [31:0] count;
+        int          last;
+        int          g;
+        longint      base;
+        power_up();
+
+        // Three lanes need twelve groups and later decisions to hold every
+        // lane's write
+        last = (model.lanes == 3) ? 22 : 8;
+        lat_min = (model.lanes == 3) ? 30 : 20;
+        lat_max = lat_min;
+        value = make_chan(cx(8192, 0), cx(0, 4096), cx(-2048, 2048));
+        stage_channel(value);
+        for (int group = 0; group <= last; group += 2) begin
+            group_chan[group] = value;
+            commit_channel(group);
+        end
+        set_ctrl(1, 2, 0);
+        clear_counters();
+        wait_cycles(50);
+
+        // One symbol, then single-tone runs with no decisions
+        base = out_count;
+        for (int group = 0; group <= last; group += 2) begin
+            for (int t = 0; t < 32; t++) begin
+                stim_q.push_back(uniform_tone(group, t, (group == last) ? 0 : LANE_NOISE));
+            end
+        end
+        base += 32 * (last / 2 + 1);
+        g = last + 2;
+        for (int k = 0; k < LANE_RUNS; k++) begin
+            fault_kind[base + k] = FAULT_LOSE;
+            stim_q.push_back(uniform_tone(g, 5, LANE_NOISE));
+            g = (g == 510) ? last + 2 : g + 2;
+        end
+        settle();
+
+        // The skipped group keeps the pass-through word, every other its own solve
+        if (model.wt[last] != PASS_WORD) begin
+            fail($sformatf("the model solved group %0d, whose covariance must stay 0", last));
+        end
+        for (int group = 0; group <= last; group += 2) begin
+            check_weights(group);
+        end
+        reg_read(PIVOT_CNT, count);
+        expect_equal("PIVOT_CNT after the skipped solve", count, 1);
+        check_registers();
+    endtask
+
+    // ========================================================================
     // Run: counters
     // ========================================================================
     // A read counts as stale only with ADAPT_EN set in its own symbol and in
@@ -1990,6 +2223,126 @@ module rodeo_rfc_tb;
             check_weights(first + 2);
         end
         check_registers();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sums merged after four later symbols
+    // ------------------------------------------------------------------------
+    // Symbols of one group each, with falling group numbers, follow one
+    // another and their decisions come 110 cycles after the FEQ sample, so
+    // each sum reaches the merge after four later symbols have started. It
+    // must still be merged and solved with the setting of its own symbol.
+    // The CTRL write for symbol n + 1 starts after the first tone of symbol n
+    // is accepted, and the tones of symbol n + 1 are queued once it has
+    // ended. A core reset comes first, so that the first group starts symbol
+    // 0 and every weight word is the swept one. Odd symbols take odd groups,
+    // so that one lane also solves every group.
+    localparam int LATE_SYMBOLS = 8;
+    localparam int LATE_LATENCY = 110;
+
+    typedef int          late_groups_t [LATE_SYMBOLS];
+    typedef logic [31:0] late_settings_t [LATE_SYMBOLS];
+
+    real late_start_ns [LATE_SYMBOLS];
+
+    function automatic late_groups_t late_groups(int first);
+        late_groups_t groups;
+        for (int n = 0; n < LATE_SYMBOLS; n++) begin
+            groups[n] = first - 20 * n + (n & 1);
+        end
+        return groups;
+    endfunction
+
+    // Symbol n holds tones first_tone[n] to 31 of groups[n]
+    task automatic late_symbols(late_groups_t groups, late_groups_t first_tone, late_settings_t settings);
+        chan_t       value;
+        logic [13:0] index;
+        int          spacing;
+        assert_core_reset();
+        wait_cycles(6);
+        release_core_reset();
+        wait_live();
+        value = random_chan(3000, 900, 150);
+        stage_channel(value);
+        foreach (groups[n]) begin
+            group_chan[groups[n]] = value;
+            commit_channel(groups[n]);
+        end
+        clear_counters();
+        lat_min = LATE_LATENCY;
+        lat_max = LATE_LATENCY;
+        reg_write(CTRL, settings[0]);
+
+        for (int n = 0; n < LATE_SYMBOLS; n++) begin
+            for (int t = first_tone[n]; t < 32; t++) begin
+                stim_q.push_back(make_tone(groups[n], t));
+            end
+            index = 14'(32 * groups[n] + first_tone[n]);
+            @(posedge clk);
+            while (!(fft_tvalid && fft_tready && fft_tuser == index)) @(posedge clk);
+            late_start_ns[n] = $realtime;
+            if (n + 1 < LATE_SYMBOLS && settings[n + 1] != settings[n]) begin
+                reg_write(CTRL, settings[n + 1]);
+            end
+        end
+
+        // The last decision of symbol n must come after symbol n + 4 has started
+        for (int n = 0; n + 4 < LATE_SYMBOLS; n++) begin
+            spacing = int'((late_start_ns[n + 4] - late_start_ns[n]) / period_ns);
+            $display("symbol %0d (group %0d) starts %0d cycles after symbol %0d", n + 4, groups[n + 4], spacing, n);
+            if (spacing >= 31 - first_tone[n] + 8 + LATE_LATENCY) begin
+                fail($sformatf("symbol %0d started after the last decision of symbol %0d", n + 4, n));
+            end
+        end
+        settle();
+        foreach (groups[n]) begin
+            check_weights(groups[n]);
+        end
+        check_registers();
+    endtask
+
+    // ADAPT_EN 1, FORGET n mod 8 and LOAD 1000 + 3000 n in symbol n
+    task automatic late_settings();
+        late_groups_t   groups;
+        late_groups_t   first_tone;
+        late_settings_t settings;
+        groups = late_groups(400);
+        for (int n = 0; n < LATE_SYMBOLS; n++) begin
+            first_tone[n] = 0;
+            settings[n] = {16'(1000 + 3000 * n), 9'd0, 3'(n % 8), 3'd0, 1'b1};
+        end
+        late_symbols(groups, first_tone, settings);
+        $display("weights of group %0d: %026h", groups[0], model.wt[groups[0]]);
+        if (model.solve_load[groups[0]] != 1000) begin
+            fail($sformatf("the model solved group %0d with LOAD %0d", groups[0], model.solve_load[groups[0]]));
+        end
+    endtask
+
+    // ADAPT_EN 0 in symbols 0 to 3 and 1 in symbols 4 to 7. Symbol 4 is the
+    // last tone of its group alone, so its sum comes right after the sum of
+    // symbol 3, which must neither be merged nor make symbol 4's come too
+    // soon.
+    task automatic late_adaptation();
+        late_groups_t   groups;
+        late_groups_t   first_tone;
+        late_settings_t settings;
+        int             gap;
+        groups = late_groups(480);
+        for (int n = 0; n < LATE_SYMBOLS; n++) begin
+            first_tone[n] = (n == 4) ? 31 : 0;
+            settings[n] = (n < 4) ? {16'd1000, 9'd0, 3'd1, 3'd0, 1'b0} : {16'd4000, 9'd0, 3'd2, 3'd0, 1'b1};
+        end
+        late_symbols(groups, first_tone, settings);
+        gap = int'((late_start_ns[4] - late_start_ns[3]) / period_ns) - 31;
+        if (gap >= 8) begin
+            fail($sformatf("symbol 4 came %0d cycles after the last tone of symbol 3", gap));
+        end
+        if (model.wt[groups[0]] != PASS_WORD) begin
+            fail($sformatf("the model solved group %0d, whose symbol has ADAPT_EN 0", groups[0]));
+        end
+        if (model.wt[groups[4]] == PASS_WORD) begin
+            fail($sformatf("the model did not solve group %0d", groups[4]));
+        end
     endtask
 
     // ========================================================================
@@ -2283,6 +2636,8 @@ module rodeo_rfc_tb;
         stale_after_pause();
         overrun_burst();
         ctrl_inside_every_symbol();
+        late_settings();
+        late_adaptation();
         counter_collisions();
     endtask
 
@@ -2387,6 +2742,7 @@ module rodeo_rfc_tb;
             "solver":     run_solver();
             "random":     run_random();
             "counters":   run_counters();
+            "lane_writes": run_lane_writes();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
 
