@@ -2,7 +2,6 @@
 # Makefile : rodeo_rfc from RTL to the hand-off views
 # ============================================================================
 include tools/tools.mk
-include tools/eco.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -15,11 +14,7 @@ FLOW    := $(abspath $(BUILD)/flow)
 RESULTS := $(FLOW)/results
 HANDOFF := $(BUILD)/handoff
 
-# rtl/ holds the design as it is now. The layout is that of release 1.2,
-# built from the same files with those of base/rtl/ in place of their
-# namesakes, and the fix since then is a patch in eco/ made in metal only.
 RTL        := $(sort $(wildcard rtl/*.sv))
-BASE_RTL   := $(foreach file,$(RTL),$(if $(wildcard base/$(file)),base/$(file),$(file)))
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
 FLOW_FILES := $(sort flow/config.mk $(filter-out flow/views.tcl flow/eco.tcl flow/eco_metal.tcl,$(wildcard flow/*.tcl)))
@@ -69,12 +64,12 @@ endef
 synth: $(NETLIST)
 
 $(STAMPS)/synth: FORCE
-	$(call content_stamp,$(BASE_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS))
+	$(call content_stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS))
 
 $(NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH)
 	mkdir -p $(BUILD)
-	$(SYNTHESIS) $(SYNTH) $(FUNC_SDC) $(BASE_RTL) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	$(SYNTHESIS) $(SYNTH) $(FUNC_SDC) $(RTL) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	$(SYNTHESIS_SUMMARY) $(BUILD)/synth.log
 
 # ----------------------------------------------------------------------------
@@ -161,87 +156,6 @@ $(RESULTS)/7_eco.gds: $(STAMPS)/eco
 	$(call stream_gds,$(RESULTS)/7_eco.def,$(RESULTS)/7_eco.gds,$(FLOW)/logs/7_eco_gds.log)
 
 # ----------------------------------------------------------------------------
-# Metal-only fix on the spares
-# ----------------------------------------------------------------------------
-# The fix since release 1.2 is the patch RELEASE_PATCH of the base's sources,
-# applied to a copy, which must then equal rtl/. The copy is synthesized
-# again, its changed and new registers' cones are found against the routed
-# netlist and mapped onto the spare gates alone, and flow/eco_metal.tcl puts
-# them on free spares of the routed database, routes the touched nets and
-# repairs hold on spare buffers. The fixed layout has views of its own,
-# which signoff/rodeo_rfc.toml judges with its frozen check against the
-# base's hand-off DEF. ECO_PATCH names another patch of the base's sources
-# for a trial, whose copy is not compared with rtl/.
-RELEASE_PATCH := eco/counter_clear.patch
-ECO_PATCH     ?= $(RELEASE_PATCH)
-METAL         := $(BUILD)/metal
-METAL_DIR     := $(abspath $(METAL))
-METAL_HANDOFF := $(METAL)/handoff
-METAL_FILES   := flow/config.mk scripts/eco_patch.py scripts/eco_plan.py scripts/spare_liberty.py flow/spare_cells.tcl \
-                 flow/eco_metal.tcl flow/port_registers.tcl scripts/extracted.tcl tools/eco.mk tools/tools.mk
-
-.PHONY: eco-metal
-eco-metal: $(METAL_HANDOFF)/SHA256SUMS $(METAL)/patched/$(DESIGN).v
-
-$(STAMPS)/metal_rtl: FORCE
-	$(call content_stamp,$(BASE_RTL) $(RTL) $(ECO_PATCH) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS) $(ECO_PATCH))
-
-$(METAL)/synth/$(DESIGN).v: $(STAMPS)/metal_rtl
-	rm -rf $(METAL)
-	mkdir -p $(METAL)/rtl
-	cp -r rtl/models $(METAL)/rtl/
-	cp $(BASE_RTL) $(METAL)/rtl/
-	patch -d $(METAL) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
-	if [ "$(ECO_PATCH)" = "$(RELEASE_PATCH)" ]; then \
-	    diff -r rtl $(METAL)/rtl || { echo "the base's sources with $(ECO_PATCH) differ from rtl/"; exit 1; }; \
-	fi
-	$(SYNTHESIS) $(METAL)/synth $(FUNC_SDC) $(METAL)/rtl/*.sv > $(METAL)/synth.log 2>&1 || \
-	    { tail -20 $(METAL)/synth.log; exit 1; }
-	$(SYNTHESIS_SUMMARY) $(METAL)/synth.log
-
-$(STAMPS)/metal: $(METAL)/synth/$(DESIGN).v $(RESULTS)/7_eco.gds FORCE
-	$(call content_stamp,$(METAL)/synth/$(DESIGN).v $(NETLIST) $(RESULTS)/7_eco.odb $(RESULTS)/7_eco.v $(METAL_FILES),$(OPENROAD_EXE) $(THREADS))
-
-$(METAL)/8_metal.gds: $(STAMPS)/metal
-	rm -rf $(METAL)/patch $(METAL_HANDOFF)
-	python3 scripts/eco_patch.py $(RESULTS)/7_eco.v $(METAL)/synth/$(DESIGN).v $(METAL)/patch
-	python3 scripts/eco_plan.py generic $(METAL)/patch
-	python3 scripts/spare_liberty.py flow/spare_cells.tcl $(METAL)/patch/spares.lib \
-	    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)
-	$(PATCH_MAPPING) --lib $(METAL)/patch/spares.lib -o $(METAL)/patch/mapped.v $(METAL)/patch/generic.v \
-	    > $(METAL)/patch/mapping.log 2>&1 || { tail -20 $(METAL)/patch/mapping.log; exit 1; }
-	python3 scripts/eco_plan.py plan $(METAL)/patch $(METAL)/patch/mapped.v $(METAL)/patch/plan.tcl
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=8_metal \
-	    METAL_PLAN=$(METAL_DIR)/patch/plan.tcl METAL_DIR=$(METAL_DIR)
-	cp $(RESULTS)/6_1_fill.sdc $(METAL)/8_metal.sdc
-	$(call stream_gds,$(METAL_DIR)/8_metal.def,$(METAL_DIR)/8_metal.gds,$(FLOW)/logs/8_metal_gds.log)
-
-# The base's synthesis with the same change spliced in, against which
-# sign-off's equivalence check judges the fixed layout. A synthesis of the
-# changed sources builds the residual's products otherwise, and the check
-# leaves them undecided.
-$(METAL)/patched/$(DESIGN).v: $(STAMPS)/metal
-	rm -rf $(METAL)/patched
-	python3 scripts/eco_patch.py $(NETLIST) $(METAL)/synth/$(DESIGN).v $(METAL)/patched --spliced $@.new
-	mv $@.new $@
-
-$(STAMPS)/metal_views: $(METAL)/8_metal.gds FORCE
-	$(call content_stamp,$(METAL)/8_metal.odb $(METAL)/8_metal.gds $(METAL)/8_metal.def $(RESULTS)/scan_chains.txt $(VIEW_FILES),$(OPENROAD_EXE) $(VIEWS))
-
-$(METAL_HANDOFF)/SHA256SUMS: $(STAMPS)/metal_views
-	$(call handoff_views,$(METAL)/8_metal.odb,$(METAL)/8_metal.gds,$(METAL)/8_metal.def,$(METAL)/8_metal.v,$(METAL_HANDOFF),_metal)
-
-# The unfixed base judged against the fixed RTL's netlist must fail
-# sign-off's equivalence check.
-.PHONY: equivalence-unfixed
-equivalence-unfixed: eco-metal views
-	rm -rf $(BUILD)/equivalence_unfixed
-	! $(SIGNOFF) run signoff/$(DESIGN).toml -D layout=$(HANDOFF) --only equiv --out $(BUILD)/equivalence_unfixed \
-	    > $(BUILD)/equivalence_unfixed.log 2>&1
-	grep -E '^ *(FAIL|PASS|ERROR) +equiv|registers|SIGNOFF' $(BUILD)/equivalence_unfixed.log
-	grep -qE '^ *FAIL +equiv' $(BUILD)/equivalence_unfixed.log
-
-# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Sign-off reads the DEF and GDS of this folder, so the views handed over
@@ -286,13 +200,12 @@ $(HANDOFF)/SHA256SUMS: $(STAMPS)/views
 # Checks
 # ----------------------------------------------------------------------------
 equivalence: place
-	$(EQUIVALENCE) $(PLACED) $(SYNTH) $(BUILD)/equivalence $(BASE_RTL)
+	$(EQUIVALENCE) $(PLACED) $(SYNTH) $(BUILD)/equivalence $(RTL)
 
-# The fixed layout's hand-off netlist, clock tree, hold buffers and spares
-# included, against rtl/
+# The hand-off netlist, clock tree, hold buffers and spares included
 equivalence-routed:
-	test -f $(METAL_HANDOFF)/$(DESIGN).v
-	$(EQUIVALENCE) $(METAL_HANDOFF)/$(DESIGN).v $(METAL)/synth $(BUILD)/equivalence_routed $(RTL)
+	test -f $(HANDOFF)/$(DESIGN).v
+	$(EQUIVALENCE) $(HANDOFF)/$(DESIGN).v $(SYNTH) $(BUILD)/equivalence_routed $(RTL)
 
 early: place
 	test -f $(PLACED_DEF)
@@ -304,17 +217,15 @@ bench:
 
 # A check script in the flow's environment, on one result stage, with
 # further settings in the fourth argument: it prints its figures and PASS or
-# FAIL with its name, and the log decides. The fixed layout's stage,
-# 8_metal, lies in its own folder.
+# FAIL with its name, and the log decides.
 define stage_check
-	$(ORFS) run RUN_SCRIPT=$(abspath scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(1)_$(3) $(2)=$(3) $(4) \
-	    $(if $(filter 8_%,$(3)),RESULTS_DIR=$(METAL_DIR)) > /dev/null || true
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(1)_$(3) $(2)=$(3) $(4) > /dev/null || true
 	grep -E '^(slow:|fast:|accumulator loop|spare|near the groups|PASS|FAIL)' $(FLOW)/logs/$(1)_$(3).log
 	grep -q '^PASS $(1)' $(FLOW)/logs/$(1)_$(3).log
 endef
 
 # Insertion delay and skew at the port registers, on a routed stage
-PORT_STAGE ?= 8_metal
+PORT_STAGE ?= 7_eco
 port-clock:
 	$(call stage_check,port_clock,PORT_STAGE,$(PORT_STAGE))
 
@@ -354,13 +265,13 @@ ir-sweep:
 	python3 scripts/ir_table.py $(BUILD)/ir $(IR_OFFSETS)
 
 # Setup slack of the accumulator loop at SS, on a placed or routed stage
-ACCUM_STAGE ?= 8_metal
+ACCUM_STAGE ?= 7_eco
 accum-slack:
 	$(call stage_check,accum_slack,ACCUM_STAGE,$(ACCUM_STAGE))
 
 # Spare groups whole, tied and within 30 um of every register, spare flops
 # on the chains, on a placed or routed DEF
-SPARE_DEF ?= $(METAL)/8_metal.def
+SPARE_DEF ?= $(RESULTS)/7_eco.def
 
 .PHONY: spares
 spares:
@@ -368,20 +279,14 @@ spares:
 
 # Worst setup and hold slack at the registers within 10 um of each spare
 # group, on a routed stage
-SPARE_STAGE ?= 8_metal
+SPARE_STAGE ?= 7_eco
 
 .PHONY: spare-slack
 spare-slack:
 	$(call stage_check,spare_slack,SPARE_STAGE,$(SPARE_STAGE),SPARE_GROUPS=$(RESULTS)/spare_groups.txt)
 
-# The ECO patch script on its small cases: a change found, no change, three
-# unreadable inputs and a broken patch (tests/cases/eco)
-.PHONY: eco-cases
-eco-cases:
-	scripts/eco_cases.sh tests/cases/eco $(BUILD)/eco_cases
-
 # Shift through every scan chain of the hand-off netlist
-SCAN_NETLIST ?= $(METAL_HANDOFF)/$(DESIGN).v
+SCAN_NETLIST ?= $(HANDOFF)/$(DESIGN).v
 SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
 SCAN_WORK    ?= $(BUILD)/scan_shift
 
@@ -391,7 +296,7 @@ scan-shift:
 
 # No unknown control output after reset, on the RTL and the hand-off netlist
 FOUR_STATE_RTL     ?= rtl
-FOUR_STATE_NETLIST ?= $(METAL_HANDOFF)/$(DESIGN).v
+FOUR_STATE_NETLIST ?= $(HANDOFF)/$(DESIGN).v
 FOUR_STATE_WORK    ?= $(BUILD)/four_state
 
 four-state:
@@ -439,65 +344,73 @@ cell-breakdown:
 
 # Port timing of the views and ports by edge, for the integration notes
 integration-tables:
-	python3 scripts/liberty_table.py $(METAL_HANDOFF)/$(DESIGN)_slow.lib $(METAL_HANDOFF)/$(DESIGN)_fast.lib \
+	python3 scripts/liberty_table.py $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib \
 	    --report $(BUILD)/signoff/report.json
-	python3 scripts/port_edges.py $(METAL_HANDOFF)/$(DESIGN).def
+	python3 scripts/port_edges.py $(HANDOFF)/$(DESIGN).def
 	python3 scripts/spare_table.py $(RESULTS)/spare_groups.txt
 
 # The README's picture of the hand-off layout
 picture:
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(METAL_HANDOFF)/$(DESIGN).def LAYOUT_PNG=doc/images/layout.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(HANDOFF)/$(DESIGN).def LAYOUT_PNG=doc/images/layout.png \
 	    openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 	test -s doc/images/layout.png
 
 # ----------------------------------------------------------------------------
+# RTL checks outside sign-off's bench
+# ----------------------------------------------------------------------------
+# The bridge's answer words held from the acknowledge until the APB side
+# takes them, with core resets swept across that window. The test observes
+# the bridge's own registers, which sign-off's bench may not reach.
+.PHONY: bridge-hold bench-lanes
+bridge-hold:
+	SIMULATE="$(SIMULATE)" scripts/bridge_hold.sh $(BUILD)/bridge_hold
+
+# The bench with two and three solver lanes, on copies of the RTL, since
+# sign-off's bench may not set parameters
+bench-lanes:
+	SIMULATE="$(SIMULATE)" scripts/bench_lanes.sh $(BUILD)/bench_lanes
+
+# ----------------------------------------------------------------------------
 # Whole run
 # ----------------------------------------------------------------------------
-# Every result from the sources: the base's layout and hand-off views, which
-# must equal release 1.2's (base/SHA256SUMS), the fix in metal and its views,
-# the whole sign-off run of the fixed layout, and the project's own checks of
+# Every result from the sources: synthesis, the layout and its ECO, the
+# hand-off views, the whole sign-off run, and the project's own checks of
 # what sign-off does not measure. A release run compares its figures with
 # runs/signoff.csv and allows no pending item (SIGNOFF_FLAGS=--release).
 SIGNOFF_FLAGS ?= --record
 
-signoff: views eco-metal
+signoff: views
 	scripts/run_checks.sh \
 	    "signoff:rm -rf $(BUILD)/signoff && $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff" \
-	    "base:grep -v '^#' base/SHA256SUMS | diff - $(HANDOFF)/SHA256SUMS" \
-	    "handoff:python3 scripts/handoff_check.py $(METAL_HANDOFF) $(BUILD)/signoff/report.json" \
-	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(METAL)/8_metal.def $(LAYOUT) scripts/check_floorplan.tcl" \
-	    "slvt:python3 scripts/check_slvt.py $(METAL)/8_metal.def" \
+	    "handoff:python3 scripts/handoff_check.py $(HANDOFF) $(BUILD)/signoff/report.json" \
+	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/7_eco.def $(LAYOUT) scripts/check_floorplan.tcl" \
+	    "slvt:python3 scripts/check_slvt.py $(RESULTS)/7_eco.def" \
 	    "spares:$(MAKE) --no-print-directory spares" \
-	    "accum-slack:$(MAKE) --no-print-directory accum-slack ACCUM_STAGE=8_metal" \
-	    "port-clock:$(MAKE) --no-print-directory port-clock PORT_STAGE=8_metal" \
+	    "accum-slack:$(MAKE) --no-print-directory accum-slack" \
+	    "port-clock:$(MAKE) --no-print-directory port-clock" \
 	    "scan-shift:$(MAKE) --no-print-directory scan-shift" \
 	    "four-state:$(MAKE) --no-print-directory four-state" \
-	    "lef-outline:python3 scripts/lef_outline.py check $(METAL_HANDOFF)/$(DESIGN).lef $(METAL)/8_metal.def" \
+	    "lef-outline:python3 scripts/lef_outline.py check $(HANDOFF)/$(DESIGN).lef $(RESULTS)/7_eco.def" \
 	    "equivalence-routed:$(MAKE) --no-print-directory equivalence-routed" \
-	    "counter-rule:$(MAKE) --no-print-directory counter-rule"
-
-# The counters' collision test fails on the base's sources and passes on rtl/
-.PHONY: counter-rule
-counter-rule:
-	SIMULATE="$(SIMULATE)" scripts/counter_rule.sh $(BUILD)/counter_rule
+	    "bridge-hold:$(MAKE) --no-print-directory bridge-hold" \
+	    "bench-lanes:$(MAKE) --no-print-directory bench-lanes"
 
 # The landing checks: sources, bench, coverage, mutants, planted faults and
-# lock by sign-off, the counters' collision test on both sources, then the
-# base's layout through placement, its proof against the base's sources, the
-# early sign-off checks, the project's own floorplan, SLVT and spare checks,
-# and the ECO patch script on its small cases.
+# lock by sign-off, the bridge and lane tests, then the layout through
+# legal placement, its proof against the RTL, the early sign-off checks and
+# the project's own floorplan, SLVT and spare checks.
 ci:
 	scripts/run_checks.sh \
 	    "tools:$(MAKE) --no-print-directory tools" \
 	    "function:$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/ci/function" \
-	    "counter-rule:$(MAKE) --no-print-directory counter-rule" \
+	    "bridge-hold:$(MAKE) --no-print-directory bridge-hold" \
+	    "bench-lanes:$(MAKE) --no-print-directory bench-lanes" \
 	    "place:$(MAKE) --no-print-directory place" \
 	    "equivalence:$(MAKE) --no-print-directory equivalence" \
 	    "early:$(MAKE) --no-print-directory early" \
 	    "floorplan:FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(PLACED_DEF) $(LAYOUT) scripts/check_floorplan.tcl" \
 	    "slvt:python3 scripts/check_slvt.py $(PLACED_DEF)" \
-	    "spares:$(MAKE) --no-print-directory spares SPARE_DEF=$(PLACED_DEF)" \
-	    "eco-cases:$(MAKE) --no-print-directory eco-cases"
+	    "spares:$(MAKE) --no-print-directory spares SPARE_DEF=$(PLACED_DEF)"
 
 clean:
 	rm -rf $(BUILD)
