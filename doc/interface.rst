@@ -55,7 +55,7 @@ cycle after the last sweep write. A tone offered in the first cycle with
 
 The bridge is an APB4 slave without ``PPROT`` and ``PSTRB``. A transfer takes
 the usual setup and access phases and ends in the first access cycle with
-``apb_pready = 1``.
+``apb_pready = 1``. A transfer that ends with ``apb_pslverr = 1`` reads 0.
 
 - Registers kept in the ``pclk`` domain (the channel staging words) end in
   the first access cycle, and a read returns the words as they are staged.
@@ -63,8 +63,11 @@ the usual setup and access phases and ends in the first access cycle with
   the crossing waits until the core has answered that request, so an open
   channel write never takes a mix of old and new words.
 - Registers kept in the core domain end after a request and acknowledge
-  crossing, five ``pclk`` cycles after the setup phase for a register read.
-  The core has done the access when the transfer ends.
+  crossing. A register read ends in its fourth access cycle, four ``pclk``
+  edges after the edge that samples the setup phase. A write of ``CTRL``,
+  ``STATUS`` or a counter ends likewise, and a write of ``WT_CMD`` or
+  ``CH_CMD`` once its memory access is done, in its fifth access cycle at
+  the earliest. The core has done the access when the transfer ends.
 - An address outside the map ends in the first access cycle with
   ``apb_pslverr = 1``. A write there changes nothing, and a read returns 0.
 - While the core is in reset or sweeping, every transfer ends with
@@ -73,10 +76,13 @@ the usual setup and access phases and ends in the first access cycle with
   can instead end with that answer, which is then complete: a read returns
   the value with ``apb_pslverr = 0``, and a channel read-back loads all three
   staging words. The first transfer whose setup phase comes after the core
-  ready level has crossed back is served normally.
+  ready level has crossed back is served normally. The level crosses within
+  three ``pclk`` edges, so a transfer whose setup phase is sampled three
+  ``pclk`` edges or more after ``fft_tready`` rises is served.
 - An APB reset in the middle of a transfer abandons it. The core completes an
   access that it has already received, and the bridge ignores its
-  acknowledge. A setup phase sampled while the bridge is in reset has no
+  acknowledge, so an abandoned channel read leaves the staging words
+  unchanged. A setup phase sampled while the bridge is in reset has no
   effect, so the first transfer after the reset is served normally.
 
 3 Register map

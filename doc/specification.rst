@@ -250,12 +250,15 @@ count's parity ``s[0]`` enter the queue.
 
 A sum whose symbol has ``ADAPT_EN = 0`` is ignored and not counted, and
 does not restart the spacing below. The merge takes a new group sum 8 cycles
-after the last sum it took at the earliest. A sum that arrives sooner is
+after the last sum it took at the earliest. The spacing counts from each
+group's close, which is one cycle after its tone 31 retires, or the cycle in
+which the other group's entry retires. A sum that arrives sooner is
 dropped and counted by the overrun counter. A group that finds the solver
 queue full is merged, but not queued, and is counted too. How many groups
 find the queue full depends on the lane's time for each solve, which is
 bounded only from above, so that count is not specified. Neither happens in
-traffic that keeps to section 3.
+traffic that keeps to section 3 and starts a symbol of 16,384 tones no
+sooner than 20,480 cycles after the previous one (section 8).
 
 5.5 Solver queue
 ----------------
@@ -454,8 +457,11 @@ In cycles: if ``rst_n`` is first sampled low at edge ``n``, every core flop is
 cleared at edge ``n + 2``. A tone accepted at edge ``n`` or later is lost,
 and from edge ``n + 2`` on ``feq_tvalid``, ``fft_tready`` and ``dec_tready``
 are 0. Tones already in the tone path leave it normally up to that edge, so
-the FEQ may still sample a tone at edges ``n + 1`` and ``n + 2``. The APB
-domain behaves the same with ``presetn`` on ``pclk``.
+the FEQ may still sample a tone at edges ``n + 1`` and ``n + 2``. If
+``rst_n`` is first sampled high at edge ``r``, ``dec_tready`` is 1 from edge
+``r + 2`` on, the sweep writes at edges ``r + 2`` to ``r + 257``, and
+``fft_tready`` is 1 from edge ``r + 257`` on. The APB domain behaves the
+same with ``presetn`` on ``pclk``.
 
 A core reset alone clears the core pipeline, the register file, the delay
 line, the decision queue, the accumulator and the solver queue, then runs the
