@@ -2703,6 +2703,33 @@ module rodeo_rfc_tb;
         end
     endtask
 
+    // Each run is a process of its own, so that the simulator's model of
+    // the bench is built as several routines rather than one.
+    bit test_started;
+    bit test_done;
+
+`define BENCH_RUN(NAME, TASK) \
+    initial begin \
+        wait (test_started); \
+        if (test_name == NAME) begin \
+            TASK(); \
+            test_done = 1; \
+        end \
+    end
+
+    `BENCH_RUN("workload", run_workload)
+    `BENCH_RUN("saturate", run_saturate)
+    `BENCH_RUN("reset_core", run_reset_core)
+    `BENCH_RUN("reset_apb", run_reset_apb)
+    `BENCH_RUN("apb", run_apb)
+    `BENCH_RUN("errors", run_errors)
+    `BENCH_RUN("solver", run_solver)
+    `BENCH_RUN("random", run_random)
+    `BENCH_RUN("counters", run_counters)
+    `BENCH_RUN("lane_writes", run_lane_writes)
+
+`undef BENCH_RUN
+
     // ========================================================================
     // Test selection and verdict
     // ========================================================================
@@ -2733,17 +2760,12 @@ module rodeo_rfc_tb;
         join_none
 
         case (test_name)
-            "workload":   run_workload();
-            "saturate":   run_saturate();
-            "reset_core": run_reset_core();
-            "reset_apb":  run_reset_apb();
-            "apb":        run_apb();
-            "errors":     run_errors();
-            "solver":     run_solver();
-            "random":     run_random();
-            "counters":   run_counters();
-            "lane_writes": run_lane_writes();
-            default:      fail($sformatf("unknown test %s", test_name));
+            "workload", "saturate", "reset_core", "reset_apb", "apb", "errors", "solver", "random",
+            "counters", "lane_writes": begin
+                test_started = 1;
+                wait (test_done);
+            end
+            default: fail($sformatf("unknown test %s", test_name));
         endcase
 
         check_model_rules();
