@@ -12,32 +12,35 @@ rodeo-rfc integration notes
 ``rodeo_rfc`` is the joint RFI and crosstalk canceller of one MGfast line
 port, an L-shaped hardened block at 1.125 GHz whose notch holds the port's
 FFT block. It is delivered as one hardened level with the files listed
-below. Release 1.3 is release 1.2's layout with one functional fix made in
-metal and vias only, on the spare cells of that layout (section 8). ``make
-views`` rebuilds the base, the layout of release 1.2, under
-``build/rodeo_rfc/handoff/``, and its views must equal release 1.2's byte
-for byte (``base/SHA256SUMS``). ``make eco-metal`` then makes the fix and
-writes the views of release 1.3 under ``build/rodeo_rfc/metal/handoff/``.
-The dates in the GDS are cleared, so every file is the same, byte for
-byte, when the layout is rebuilt from the same commit. The files of
-release 1.3 were built and signed off by run R23 at commit 40754f0 and
-built again, equal byte for byte, and signed off by the release run R24
-at commit 8a60cb2 (see the README and the runs table). They have the
+below, which ``make views`` builds from rtl/ under
+``build/rodeo_rfc/handoff/``. The dates in the GDS are cleared, so every
+file is the same, byte for byte, when the layout is rebuilt from the same
+commit. The files of release 1.4 were built and signed off by run R25 at
+commit c105daa (see the README and the runs table). They have the
 checksums below.
 
-Against release 1.2 (run R21, commit a95d166), 32 spare gates are joined
-into the logic of the register bank and 71 nets are routed again, so the
-layout, the DEF, the netlist, the parasitics and the timing models are
-new. The abstract, ``func.sdc``, ``shift.sdc`` and the scan chain view are
-unchanged, since the pins, the outline and the chains stay. Firmware sees
-one change: a write of ``MISSING_CNT``, ``DROPPED_CNT``, ``PIVOT_CNT``,
-``STALE_CNT`` or ``OVERRUN_CNT`` in the cycle of an increment of that
-counter leaves the counter holding the increment instead of 0 (rodeo-rfc
-interface, sections 3 and 4). An event between firmware's read of a
-counter and its write is cleared with the count; only the increment of the
-write's own cycle is kept. Firmware written for release 1.2 runs
-unchanged, and can find a counter at 1 (or at the number of lanes, for
-``PIVOT_CNT``) right after its clear.
+Release 1.4 mends five faults of the RTL of release 1.3 and is laid out
+again, with the floorplan, pins and clock plan of the earlier releases.
+The layout, the DEF, the netlist, the parasitics, the timing models and the
+scan chain view (chains of 751 or 752 flops) are new. The abstract,
+``func.sdc`` and ``shift.sdc`` are unchanged. Firmware sees these changes
+(rodeo-rfc interface, sections 2 and 4, and the specification):
+
+- A setup phase sampled while the APB bridge is in reset has no effect, and
+  the first transfer after an APB reset ends in its usual access cycle.
+- A read that the core answered just before a core reset ends with its
+  whole value or with ``apb_pslverr = 1`` and 0, never a mix.
+- With two or three lanes, a weight write that waits behind the weight
+  unit's reads reaches its own group when the lane's next solve skips.
+- Every merge and solve uses the setting of its own symbol, for symbols of
+  any length. A solve takes ``LOAD`` with the covariance it reads.
+- Up to seven consecutive lost decisions cost only their own entries also
+  across an index jump. An extra decision that matches none of the oldest
+  eight entries is dropped alone, and after more than seven consecutive
+  losses in an unbroken run the later decisions are dropped until idle
+  cycles come (specification, section 5.1).
+
+Firmware written for release 1.3 runs unchanged.
 
 ======================  =======================================================
 File                    Content
@@ -59,21 +62,19 @@ File                    Content
 ``SHA256SUMS``          SHA-256 of every file above
 ======================  =======================================================
 
-The checksums of release 1.2's views are in ``base/SHA256SUMS``.
-
 ======================  ================================================================
-File                    SHA-256 (release 1.3, runs R23 and R24)
+File                    SHA-256 (release 1.4, run R25)
 ======================  ================================================================
-``rodeo_rfc.gds``       d6a77299db1e60fe3e9691d375c8ee4808620cbc24b321eff0acd51ac790ecde
-``rodeo_rfc.def``       7125a9e7566f70460954a17f553c8e63d7025d97c391ed0cc0394db4a53cc4fc
+``rodeo_rfc.gds``       80c3c3f02176fa4b4af9c9addd5fec24a0f760c43408626823b801382a35f9db
+``rodeo_rfc.def``       83fdb54afad64b5b8cbae1dd3ce2a50dff12aea78309c68d247e9fc2d5c597f2
 ``rodeo_rfc.lef``       cc84bdfc6d7f194a6311854e3a3d0059065258604473277a59e9b222340cfd77
-``rodeo_rfc_slow.lib``  76499f3bb7733c7922b0acbe88370c43878b6a0c12585f55f248efd1384ffda5
-``rodeo_rfc_fast.lib``  1cd7ad7201ae325e15b7e5e77b0441a62ca1ea103fb5fb63d254b7bb12fae59a
-``rodeo_rfc.v``         b3fc0de7ce9bfa0a63070a49638fdcfd896e9107fc64e5d53efa3123a2afddd9
-``rodeo_rfc.spef``      5700736e92936a3b1da4b6448e66a9d2d819cbc3a8ffe5f6d3e9fc03b417eb3c
+``rodeo_rfc_slow.lib``  865609c361b8f716f9d112615542f1c69ae22b92cdae02b3524be333bf0d39b3
+``rodeo_rfc_fast.lib``  f9eb9d01998d6eb94366baaa5e260bd1b970321701eea9b23441c4f52f55bf26
+``rodeo_rfc.v``         a6a414334850ac625f5d57805407df55e937dcabb427d548fd53074e9378883e
+``rodeo_rfc.spef``      b7488a08b6202aad866d0ca2c30a924f48fc19989df6364f183b56267a7acf09
 ``func.sdc``            f5289aa245cd8e743d0a49e61fcd753ca61ce680347e0f7e8e59b9d69a2572d0
 ``shift.sdc``           dc890f02f22fcf8a91d17eae89e191ba8339099d9298b50d3de49b099a1456d4
-``rodeo_rfc_scan.def``  5b20a77efcda8ad0b95bf8507830b3e18cae9b292cacb98c5ab9f2bc5874db58
+``rodeo_rfc_scan.def``  c9d56c63b550e5de43244e9d349310db39ad4a1848c8377ba997fa31e45372e1
 ======================  ================================================================
 
 Sign-off reads the DEF and GDS of this folder, so the layout handed over is
@@ -531,15 +532,16 @@ Weight refresh         With one solver lane a group's weights are refreshed ever
 8 Spare cells and metal-only fixes
 ==================================
 
-The layout holds 50 groups of spare cells, so that a functional fix found
-after the block has gone to the chip changes metal and vias only. The plan,
-its reasons and its costs are in the specification, section 10.5. Each
-group ``spare_NN`` holds the 15 cells below, named ``spare_NN_KIND``. Every
-input is tied low through the group's tie cell and every gate output is
-open. The gates and tie cells are ``dont_touch`` in the database.
+The layout holds 51 groups of spare cells, so that a functional fix found
+after the block has gone to the chip can change metal and vias only. The
+plan, its reasons and its costs are in the specification, section 10.5.
+Each group ``spare_NN`` holds the 15 cells below, named
+``spare_NN_KIND``. Every input is tied low through the group's tie cell and
+every gate output is open. The gates and tie cells are ``dont_touch`` in the
+database.
 
 =========  ========================  ===========================================
-Kind       Cell                      Connection in the base
+Kind       Cell                      Connection in the layout
 =========  ========================  ===========================================
 ``flop0``  ``SDFHx1_ASAP7_75t_L``    ``CLK`` on a ``clk`` leaf, ``SE`` on
                                      ``scan_en``, ``SI`` and ``QN`` on a chain,
@@ -561,133 +563,88 @@ Kind       Cell                      Connection in the base
 ``tie``    ``TIELOx1_ASAP7_75t_L``   drives the group's tie net
 =========  ========================  ===========================================
 
-The groups of release 1.2 are listed below, with the centre of each
+The groups of release 1.4 are listed below, with the centre of each
 group's planned box in um from the lower-left corner of the block, the
 unit with the most registers within 18 um, and the clocks of its two
 flops (``scripts/spare_table.py`` on the flow's listing
 ``results/spare_groups.txt``). The legal cells of a group lie within
-about 2 um of its centre. Every register of the design lies within 18.8 um
-of a whole group (``make spares``, run R21).
+about 2 um of its centre. Every register of the design lies within 18.4 um
+of a whole group (``make spares``, run R25).
 
 ============  ======  ======  ================  =================
 Group         x (um)  y (um)  Unit nearby       Flop clocks
 ============  ======  ======  ================  =================
-``spare_00``  83.0    3.0     ``u_lane[0]``     ``clk``
-``spare_01``  169.0   7.0     ``u_cov_mem``     ``clk``
-``spare_02``  83.0    11.0    ``u_lane[0]``     ``clk``
-``spare_03``  131.0   11.0    ``u_cov_mem``     ``clk``, ``pclk``
-``spare_04``  139.0   17.0    ``u_cov_mem``     ``clk``
-``spare_05``  21.0    19.0    ``u_ch_mem``      ``clk``
-``spare_06``  21.0    21.0    ``u_ch_mem``      ``clk``
-``spare_07``  95.0    25.0    ``u_lane[0]``     ``clk``
-``spare_08``  129.0   31.0    ``u_sched``       ``clk``
-``spare_09``  71.0    39.0    ``u_lane[0]``     ``clk``
-``spare_10``  99.0    43.0    ``u_lane[0]``     ``clk``
-``spare_11``  129.0   57.0    ``u_merge``       ``clk``
-``spare_12``  139.0   57.0    ``u_merge``       ``clk``
-``spare_13``  93.0    59.0    ``u_lane[0]``     ``clk``
-``spare_14``  21.0    61.0    ``u_ch_mem``      ``clk``, ``pclk``
-``spare_15``  45.0    69.0    ``u_sched``       ``clk``, ``pclk``
-``spare_16``  109.0   83.0    ``u_merge``       ``clk``
-``spare_17``  131.0   85.0    ``u_covariance``  ``clk``
-``spare_18``  67.0    87.0    ``u_residual``    ``clk``, ``pclk``
-``spare_19``  151.0   87.0    ``u_covariance``  ``clk``
-``spare_20``  89.0    89.0    ``u_residual``    ``clk``
-``spare_21``  27.0    95.0    ``u_apb``         ``clk``, ``pclk``
-``spare_22``  21.0    97.0    ``u_apb``         ``clk``, ``pclk``
-``spare_23``  77.0    97.0    ``u_residual``    ``clk``
-``spare_24``  57.0    101.0   ``u_residual``    ``clk``, ``pclk``
-``spare_25``  153.0   101.0   ``u_covariance``  ``clk``
-``spare_26``  159.0   101.0   ``u_covariance``  ``clk``
-``spare_27``  129.0   115.0   ``u_residual``    ``clk``
-``spare_28``  143.0   115.0   ``u_covariance``  ``clk``
-``spare_29``  111.0   117.0   ``u_residual``    ``clk``
-``spare_30``  83.0    123.0   ``u_residual``    ``clk``
-``spare_31``  35.0    125.0   ``u_sched``       ``clk``
-``spare_32``  21.0    131.0   ``u_sched``       ``clk``
-``spare_33``  81.0    133.0   ``u_residual``    ``clk``
-``spare_34``  57.0    135.0   ``u_sched``       ``clk``
-``spare_35``  67.0    151.0   ``u_delay``       ``clk``
-``spare_36``  37.0    159.0   ``u_sched``       ``clk``
-``spare_37``  73.0    165.0   ``u_delay``       ``clk``
-``spare_38``  35.0    171.0   ``u_sched``       ``clk``
-``spare_39``  21.0    189.0   ``u_wt_mem``      ``clk``
-``spare_40``  51.0    189.0   ``u_weight``      ``clk``
-``spare_41``  77.0    195.0   ``u_weight``      ``clk``
-``spare_42``  21.0    197.0   ``u_wt_mem``      ``clk``
-``spare_43``  77.0    213.0   ``u_weight``      ``clk``
-``spare_44``  49.0    223.0   ``u_weight``      ``clk``
-``spare_45``  21.0    231.0   ``u_wt_mem``      ``clk``
-``spare_46``  79.0    233.0   ``u_weight``      ``clk``
-``spare_47``  61.0    245.0   ``u_weight``      ``clk``
-``spare_48``  57.0    251.0   ``u_weight``      ``clk``
-``spare_49``  55.0    261.0   ``u_weight``      ``clk``
+``spare_00``  21.0    3.0     ``u_ch_mem``      ``clk``
+``spare_01``  71.0    3.0     ``u_lane[0]``     ``clk``
+``spare_02``  169.0   3.0     ``u_cov_mem``     ``clk``
+``spare_03``  131.0   7.0     ``u_cov_mem``     ``clk``
+``spare_04``  103.0   15.0    ``u_lane[0]``     ``clk``, ``pclk``
+``spare_05``  21.0    25.0    ``u_ch_mem``      ``clk``
+``spare_06``  77.0    25.0    ``u_lane[0]``     ``clk``
+``spare_07``  131.0   25.0    ``u_sched``       ``clk``
+``spare_08``  71.0    27.0    ``u_lane[0]``     ``clk``
+``spare_09``  129.0   35.0    ``u_merge``       ``clk``
+``spare_10``  99.0    47.0    ``u_lane[0]``     ``clk``
+``spare_11``  101.0   47.0    ``u_lane[0]``     ``clk``
+``spare_12``  133.0   47.0    ``u_merge``       ``clk``
+``spare_13``  79.0    57.0    ``u_lane[0]``     ``clk``
+``spare_14``  21.0    59.0    ``u_ch_mem``      ``clk``, ``pclk``
+``spare_15``  131.0   59.0    ``u_merge``       ``clk``
+``spare_16``  21.0    61.0    ``u_ch_mem``      ``clk``, ``pclk``
+``spare_17``  131.0   65.0    ``u_merge``       ``clk``
+``spare_18``  45.0    69.0    ``u_sched``       ``clk``
+``spare_19``  129.0   69.0    ``u_merge``       ``clk``
+``spare_20``  79.0    75.0    ``u_residual``    ``clk``, ``pclk``
+``spare_21``  111.0   81.0    ``u_covariance``  ``clk``
+``spare_22``  131.0   83.0    ``u_covariance``  ``clk``
+``spare_23``  27.0    95.0    ``u_apb``         ``clk``, ``pclk``
+``spare_24``  81.0    95.0    ``u_residual``    ``clk``
+``spare_25``  149.0   95.0    ``u_covariance``  ``clk``
+``spare_26``  57.0    101.0   ``u_residual``    ``clk``, ``pclk``
+``spare_27``  65.0    107.0   ``u_residual``    ``clk``, ``pclk``
+``spare_28``  91.0    113.0   ``u_residual``    ``clk``
+``spare_29``  101.0   115.0   ``u_residual``    ``clk``
+``spare_30``  113.0   115.0   ``u_residual``    ``clk``
+``spare_31``  127.0   115.0   ``u_delay``       ``clk``
+``spare_32``  145.0   115.0   ``u_covariance``  ``clk``
+``spare_33``  35.0    121.0   ``u_sched``       ``clk``
+``spare_34``  35.0    127.0   ``u_sched``       ``clk``
+``spare_35``  77.0    139.0   ``u_delay``       ``clk``
+``spare_36``  35.0    143.0   ``u_sched``       ``clk``
+``spare_37``  67.0    157.0   ``u_delay``       ``clk``
+``spare_38``  35.0    161.0   ``u_sched``       ``clk``
+``spare_39``  71.0    173.0   ``u_delay``       ``clk``
+``spare_40``  35.0    175.0   ``u_sched``       ``clk``
+``spare_41``  67.0    187.0   ``u_weight``      ``clk``
+``spare_42``  21.0    195.0   ``u_wt_mem``      ``clk``
+``spare_43``  55.0    197.0   ``u_weight``      ``clk``
+``spare_44``  83.0    205.0   ``u_weight``      ``clk``
+``spare_45``  51.0    223.0   ``u_weight``      ``clk``
+``spare_46``  77.0    223.0   ``u_weight``      ``clk``
+``spare_47``  21.0    229.0   ``u_wt_mem``      ``clk``
+``spare_48``  77.0    229.0   ``u_weight``      ``clk``
+``spare_49``  71.0    247.0   ``u_weight``      ``clk``
+``spare_50``  59.0    251.0   ``u_weight``      ``clk``
 ============  ======  ======  ================  =================
 
-A fix is a patch of the base's sources, the RTL of release 1.2 (a unified
-diff, as ``eco/counter_clear.patch``), made on the routed database of the
-base by
-
-.. code-block:: text
-
-   make eco-metal
-   make signoff
-
-``make eco-metal`` applies the patch to a copy of the base's sources, which
-must then equal rtl/, and synthesizes the copy as the base was synthesized.
-``scripts/eco_patch.py`` then finds the registers that the patch changes
-or adds, by their names, and the logic cones that drive them, against the
-routed netlist of the base, by random simulation of both netlists with the
-registers cut open, and matches a net that the patterns rarely set by its
-whole truth table. It writes the patch as generic logic, and checks it by
-splicing it into the base netlist and simulating that against the changed
-netlist on patterns of another seed. The patch is then mapped onto the
-spare gates' functions alone (``scripts/spare_liberty.py`` writes a library
-of those cells), and ``scripts/eco_plan.py`` writes the plan. On the routed
-database, ``flow/eco_metal.tcl`` gives each new register the free spare
-flop of its clock with the least sum of distances to the nearest pin of
-each net of its data cone and to its loads, and each new gate the free
-spare of its cell with the least sum of distances to the nearest pin of
-each of its nets. It reconnects the pins, leaves every cell in its place
-with its master, removes the wiring of the touched nets and routes them
-again, incrementally. A path through the patch that misses the ECO's hold
-margin at SS or FF then takes a spare ``BUFx4`` or pair of inverters in
-front of the patch's pin, and is routed and extracted again, for up to six
-rounds. The stage times the result at SS and FF, reports the paths
-through the patch, and writes all the views of section 1 under
-``build/rodeo_rfc/metal/handoff/``. A second run of the patch script
-splices the same change into the base's synthesis, which is the netlist
-that sign-off's equivalence check compares with the fixed layout.
-
-``make signoff`` rebuilds the base and the fix, and judges the fixed layout
-with ``signoff/rodeo_rfc.toml``. Its ``[frozen]`` section takes the base's
-hand-off DEF as the start, and the base layers, the pins and the outline
-must stay as they were. Sign-off's RTL comparison and the project's own
-equivalence check read rtl/, so the fixed layout is proven against the
-changed design. ``make equivalence-unfixed`` judges the unfixed base
-against the same netlist and passes only if that fails. A new register
-uses a spare flop, which stays on its chain, so the chains, their lengths
-and the scan chain view keep their order. ``make eco-metal`` writes the
-view again from the changed netlist and fails if a link no longer traces.
-A trial fix on the same base is made with ``make eco-metal
-ECO_PATCH=eco/FIX.patch`` in a scratch copy, as trial E1 was.
+A fix in metal is a patch of the RTL (a unified diff, as
+``eco/counter_clear.patch``) mapped onto these spares on the routed
+database. The stage that does it made release 1.3 on the layout of
+release 1.2: ``scripts/eco_patch.py`` finds the registers that the patch
+changes or adds and the logic cones that drive them against the routed
+netlist, by random simulation with the registers cut open, and checks the
+patch by splicing it into that netlist. The patch is mapped onto the spare
+gates' functions alone (``scripts/spare_liberty.py``), and
+``flow/eco_metal.tcl`` puts each new register and gate on the nearest free
+spare of its kind, reconnects the pins, routes the touched nets again,
+repairs hold on spare buffers, and writes the views. Sign-off's frozen
+check then holds the fixed layout to the base's DEF. The stage and its
+cases stay in the tree, and run with the Makefile of commit 43a808d, whose
+base is release 1.2 (``base/``). The present build lays the block out
+from rtl/ and does not run them. A fix of release 1.4 would take this
+layout's routed database and this release's RTL as its base.
 
 Two flops and about twelve gates a group allow a fix of two register bits
 in one place, and wider fixes take the groups around it. A fix that needs
 a cell that no group holds, or more spares than stand within reach, needs
 the base layers again.
-
-The fix of release 1.3 changes the next state of bit 0 of the five error
-counters. It took 32 spare gates of ten groups beside the register bank
-and no flop, added 1,481 um of wire, and needed no hold repair. The gates
-used are listed in the specification, section 10.5. Of the 700 spare
-cells other than the ties, 668 stay free, among them all 100 flops, every
-AOI22, OAI22 and ``BUFx4``, and 40 whole groups. The groups used are
-``spare_30``, ``spare_31`` and ``spare_33`` to ``spare_40``.
-
-The trial fix of release 1.2, ``eco/stale_status.patch``, gives the
-``STATUS`` bit of stale weights its value one cycle later from a new flop
-in the weight unit. It was made in a scratch copy of release 1.2 and is
-not part of any release (run E1, in the record of runs R18 to R20, section
-5), and made again on the stage of release 1.3 (case E1r, record of runs
-R22 to R24, section 4.1).

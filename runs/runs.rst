@@ -66,6 +66,7 @@ R23    40754f0   1       metal ECO     56,145      +33.1      0          +9.2   
 U1     40754f0   1       ECO           56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
 R24    8a60cb2   1       metal ECO     56,145      +33.1      0          +9.2       0         0 / 0     9,164     release_1_3
 D1     8a60cb2   1       metal ECO     56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
+R25    c105daa   1       ECO           58,075      +32.3      0          +9.2       3         0 / 0     9,553     release_1_4
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -138,6 +139,12 @@ byte and R23's figures. D1 is the drop sweep of release 1.3, sign-off's IR
 check alone at 20 bump offsets, run beside R24 on the build folder of the
 same commit, whose views equal R24's.
 
+R25 lays out release 1.4, which mends five faults of release 1.3's RTL,
+from rtl/ in full with the flow, floorplan and clock plan of release 1.2,
+and signed it off with ``--record`` from the project's build folder. Its
+global route left 3 tracks over the adjusted capacity on 3 gcell edges of
+M6, each with free tracks, and detailed routing ended with no marker.
+
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
 wrote, under ``rodeo_rfc`` last in R23 and under ``rodeo_rfc_eco`` in E1.3.
 A release run (``SIGNOFF_FLAGS=--release``) compares its figures with the
@@ -189,6 +196,8 @@ R23    SS      265.7 ps            13.5 ps
 R23    FF      162.6 ps            8.4 ps
 R24    SS      265.7 ps            13.5 ps
 R24    FF      162.6 ps            8.4 ps
+R25    SS      271.9 ps            15.9 ps
+R25    FF      165.2 ps            8.1 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
@@ -233,5 +242,6 @@ R21    ECO           +76.2 (extracted)
 E1.3   metal ECO     not run (the stage's own timing: section 5.3 of its record)
 R23    metal ECO     +76.2 (extracted)
 R24    metal ECO     +76.2 (extracted)
+R25    ECO           +91.5 (extracted)
 =====  ============  ===============
 
