@@ -121,7 +121,7 @@ and decision pins stand on the top edge of the long leg, and APB, clocks,
 resets and scan on the bottom edge.
 
 The signal pins are listed in the following table, by edge, from the routed
-DEF of R21 (``scripts/port_edges.py``). Positions are pin centres along the
+DEF of R25 (``scripts/port_edges.py``). Positions are pin centres along the
 edge, in um from the lower-left corner of the bounding box. Every pin is
 0.024 um wide and reaches 0.084 um into the block.
 
@@ -161,7 +161,7 @@ The supply pins are the M9 straps, 1.6 um wide, which alternate between VDD
 and VSS every 4 um and run the length of each leg. The chip's bumps land on
 them (section 6). The abstract also carries, as pins of the same nets, the
 ends of the M1 and M2 rails and of the M5, M6 and M8 straps where they meet
-the edges of the L. The pin shapes of each layer in the routed DEF of R21
+the edges of the L. The pin shapes of each layer in the routed DEF of R25
 are counted below (``scripts/port_edges.py``).
 
 =======  ===  ===  ==  ==  ==  ==
@@ -216,25 +216,25 @@ needs every output valid 3 ns before the next edge (``shift.sdc``).
 files hold them constant, so the tester must let a change of ``scan_en``
 settle for a whole shift cycle before the next edge. No chain mixes the
 clocks. Each scan flop passes its scan input to an inverted output, so a
-chain of odd length inverts. The chains of the R21 layout are listed below,
+chain of odd length inverts. The chains of the R25 layout are listed below,
 from the header of the scan chain view (section 3.1), which traces every
 link through the routed netlist.
 
 =================================  ========  =====  ==================
 Chains                             Clock     Flops  ``scan_out``
 =================================  ========  =====  ==================
-0, 7                               ``clk``   711    inverted
-1 to 6, 8 to 14                    ``clk``   712    not inverted
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13    ``clk``   751    inverted
+2, 5, 8, 11, 14                    ``clk``   752    not inverted
 15                                 ``pclk``  182    not inverted
 =================================  ========  =====  ==================
 
-The 16 chains hold all 10,760 flops of the design and the 100 spare flops
-(section 8). A full load takes 712 shift cycles, 7.12 us at 100 MHz.
+The 16 chains hold all 11,350 flops of the design and the 102 spare flops
+(section 8). A full load takes 752 shift cycles, 7.52 us at 100 MHz.
 Chains 0 to 14 split the ``clk`` flops into strips across the die, in the
 order of their ``scan_in`` pins along the bottom edge. Within a chain the
 flops follow the clock tree (specification, section 10.4), and the chains
-are stitched again once the spare groups stand, so the order of the flops
-differs from release 1.1, and chain lengths rise by the spare flops.
+are stitched again once the spare groups stand, so each chain also holds
+the spare flops of its strip.
 Chain 15 holds every ``pclk`` flop and the spare flops clocked by
 ``pclk``. A test program takes the order of every chain from the scan
 chain view (section 3.1).
@@ -276,25 +276,24 @@ every chain, its clock and shift period, its length, the inverters on its
 links and whether ``scan_out`` is inverted. A chain inverts when its flops
 and its link inverters add up to an odd number, because every flop passes
 ``SI`` to ``QN`` inverted. The layout may place inverters on a link, and
-the view counts them. In the view of release 1.2, 94 inverters stand on
-the links, an even number on each, so no link inverts on its own and the
-polarities of the table above hold. Release 1.1 had no such view; its
-order is in its routed netlist.
+the view counts them. In the view of release 1.4 (run R25), 100 inverters
+stand on the links, an even number on each, so no link inverts on its own
+and the polarities of the table above hold.
 
 4 Timing
 ========
 
 The block's port budgets count from the mean clock arrival at its
 registers, not from the clock pin. The mean arrival of each clock that
-sign-off measured in R21 (``clock_arrival_clk_func_SS_ns`` and the like,
+sign-off measured in R25 (``clock_arrival_clk_func_SS_ns`` and the like,
 over every register of the clock) is given below, beside the clock tree
 paths (least to greatest) of the timing models.
 
 ========  ===========  ==========================  ==============================================
 Clock     Period (ps)  Mean arrival, SS / FF (ps)  Clock tree path of the views, slow / fast (ps)
 ========  ===========  ==========================  ==============================================
-``clk``   889          270.3 / 163.6               181 to 305 / 111 to 184
-``pclk``  4000         167.6 / 103.4               174 to 181 / 104 to 111
+``clk``   889          277.0 / 167.0               196 to 313 / 119 to 187
+``pclk``  4000         161.6 / 100.1               168 to 175 / 102 to 107
 ========  ===========  ==========================  ==============================================
 
 The figures that a chip-level constraint needs are listed for each
@@ -302,7 +301,7 @@ interface in the next table, in ps: its clock's mean arrival, the
 specification's budget, and the slow and fast models' setup, hold and
 clock to output. They are read at 20 ps of transition on the clock and
 data pins and 5 fF of load beyond the pin's own
-(``scripts/liberty_table.py`` on the views and report of run R21).
+(``scripts/liberty_table.py`` on the views and report of run R25).
 Setup and hold are the greatest over the interface's pins, rise and fall,
 and clock to output the latest of the late arcs and the earliest of the
 early ones. The resets and scan pins have no budget in the specification,
@@ -313,19 +312,19 @@ arcs.
 ====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
 Interface             Pins  Clock     Mean arrival, SS / FF  Budget  Setup, slow / fast  Hold, slow / fast  Clock to output, latest  Clock to output, earliest
 ====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
-FFT inputs            99    ``clk``   270.3 / 163.6          320     227 / 123           205 / 131
-FFT output            1     ``clk``   270.3 / 163.6          320                                            422 / 245                396 / 234
-FEQ outputs           47    ``clk``   270.3 / 163.6          445                                            446 / 252                360 / 215
-Decision inputs       39    ``clk``   270.3 / 163.6          445     -81 / -61           229 / 141
-Decision output       1     ``clk``   270.3 / 163.6          445                                            389 / 229                368 / 220
-APB inputs            47    ``pclk``  167.6 / 103.4          1800    446 / 220           106 / 70
-APB outputs           34    ``pclk``  167.6 / 103.4          1800                                           425 / 238                336 / 200
-Core reset            1     ``clk``   270.3 / 163.6          445     -115 / -78          187 / 121
-APB reset             1     ``pclk``  167.6 / 103.4          1800    -48 / -37           99 / 69
-Scan inputs 0 to 14   15    ``clk``   270.3 / 163.6          445     -37 / -33           197 / 122
-Scan input 15         1     ``pclk``  167.6 / 103.4          1800    -51 / -26           113 / 61
-Scan outputs 0 to 14  15    ``clk``   270.3 / 163.6          445                                            516 / 297                402 / 231
-Scan output 15        1     ``pclk``  167.6 / 103.4          1800                                           274 / 158                266 / 153
+FFT inputs            99    ``clk``   277.0 / 167.0          320     217 / 102           205 / 128
+FFT output            1     ``clk``   277.0 / 167.0          320                                            431 / 248                406 / 238
+FEQ outputs           47    ``clk``   277.0 / 167.0          445                                            446 / 253                365 / 217
+Decision inputs       39    ``clk``   277.0 / 167.0          445     -89 / -62           237 / 143
+Decision output       1     ``clk``   277.0 / 167.0          445                                            392 / 230                372 / 220
+APB inputs            47    ``pclk``  161.6 / 100.1          1800    439 / 232           91 / 59
+APB outputs           34    ``pclk``  161.6 / 100.1          1800                                           447 / 245                264 / 153
+Core reset            1     ``clk``   277.0 / 167.0          445     -110 / -72          184 / 117
+APB reset             1     ``pclk``  161.6 / 100.1          1800    -54 / -39           105 / 71
+Scan inputs 0 to 14   15    ``clk``   277.0 / 167.0          445     10 / -15            226 / 134
+Scan input 15         1     ``pclk``  161.6 / 100.1          1800    -38 / -16           102 / 53
+Scan outputs 0 to 14  15    ``clk``   277.0 / 167.0          445                                            529 / 302                368 / 215
+Scan output 15        1     ``pclk``  161.6 / 100.1          1800                                           285 / 163                278 / 159
 ====================  ====  ========  =====================  ======  ==================  =================  =======================  =========================
 
 A budget ``B`` of clock period ``P`` and mean arrival ``M`` leaves a setup
@@ -339,37 +338,37 @@ listed below for SS and FF, in ps.
 ====================  ===============================  ================================
 Interface             Setup or latest output, SS / FF  Hold or earliest output, SS / FF
 ====================  ===============================  ================================
-FFT inputs            setup at most 272 / 378          hold at most 262 / 156
-FFT output            latest at most 812 / 706         earliest at least 278 / 172
-FEQ outputs           latest at most 687 / 581         earliest at least 278 / 172
-Decision inputs       setup at most 147 / 253          hold at most 262 / 156
-Decision output       latest at most 687 / 581         earliest at least 278 / 172
-APB inputs            setup at most 2005 / 2070        hold at most 160 / 95
-APB outputs           latest at most 2341 / 2276       earliest at least 176 / 111
-Core reset            setup at most 147 / 253          hold at most 262 / 156
-APB reset             setup at most 2005 / 2070        hold at most 160 / 95
-Scan inputs 0 to 14   setup at most 147 / 253          hold at most 262 / 156
-Scan input 15         setup at most 2005 / 2070        hold at most 160 / 95
-Scan outputs 0 to 14  latest at most 687 / 581         earliest at least 278 / 172
-Scan output 15        latest at most 2341 / 2276       earliest at least 176 / 111
+FFT inputs            setup at most 265 / 375          hold at most 269 / 159
+FFT output            latest at most 819 / 709         earliest at least 285 / 175
+FEQ outputs           latest at most 694 / 584         earliest at least 285 / 175
+Decision inputs       setup at most 140 / 250          hold at most 269 / 159
+Decision output       latest at most 694 / 584         earliest at least 285 / 175
+APB inputs            setup at most 2011 / 2073        hold at most 154 / 92
+APB outputs           latest at most 2335 / 2273       earliest at least 170 / 108
+Core reset            setup at most 140 / 250          hold at most 269 / 159
+APB reset             setup at most 2011 / 2073        hold at most 154 / 92
+Scan inputs 0 to 14   setup at most 140 / 250          hold at most 269 / 159
+Scan input 15         setup at most 2011 / 2073        hold at most 154 / 92
+Scan outputs 0 to 14  latest at most 694 / 584         earliest at least 285 / 175
+Scan output 15        latest at most 2335 / 2273       earliest at least 170 / 108
 ====================  ===============================  ================================
 
 Every figure lies within its bound, as sign-off found on its own extraction
-of the same layout (R20 and R21: every port path within the block's
-+32.9 ps of setup at SS and +9.2 ps of hold at FF). The bounds assume that the chip clocks the
-registers on the far side of each interface at the block's mean arrival,
-taking the models' clock tree path as the insertion delay behind the
-block's clock pin. The reset arcs bound only the wire into the
-synchronizers. The models leave out path
-exceptions given with ``-through`` or ``-to``, and the functional
-constraints have none at the ports.
+of the same layout (in R25 every port path has at least the block's setup
+slack of +32.3 ps at SS and hold slack of +9.2 ps at FF). The bounds assume
+that the chip clocks the registers on the far side of each interface at the
+block's mean arrival, taking the models' clock tree path as the insertion
+delay behind the block's clock pin. The reset arcs bound only the wire into
+the synchronizers. The models leave out path exceptions given with
+``-through`` or ``-to``, and the functional constraints have none at the
+ports.
 
 The views of R13 and earlier were timed on cells alone, because the views
 stage extracted the parasitics without reading them back. Their clock tree
 paths of ``clk`` read 158 to 205 ps in the slow view, and their FFT input
 setup (280 ps) lay 10 ps over its bound. The views from R14 on are timed
 on the extracted wires, as in the tables above. The least clock tree path
-of ``clk`` in the views of release 1.2 (181 ps slow, 111 ps fast) is that
+of ``clk`` in the views of release 1.4 (196 ps slow, 119 ps fast) is that
 of the macros, which are clocked ahead of the registers (specification,
 section 10.4).
 
@@ -416,33 +415,33 @@ are not read, and the bounds of section 4 take their place.
 =======================
 
 The power of the block at SS is listed below, from sign-off's power check
-of R21 on the activity of the testbench's ``workload`` run (four symbols at
+of R25 on the activity of the testbench's ``workload`` run (four symbols at
 70% of cycles, adaptation on) in the functional mode. The activity comes
 from a simulation without cell delays, so glitch power is left out. At
-0.63 V the total is 86 mA per rail. Power was analysed at SS only.
+0.63 V the total is 88 mA per rail. Power was analysed at SS only.
 
 =============================  ==========
 Part                           Power (mW)
 =============================  ==========
-Total (estimate)               54.0
+Total (estimate)               55.2
 Macros (ten SRAMs, estimate)   37.7
-Standard cells                 16.3
-of which the clock network     3.6
-of which registers             7.7
-of which other logic           5.0
-Leakage, included above        2.2
+Standard cells                 17.6
+of which the clock network     3.9
+of which registers             8.5
+of which other logic           5.2
+Leakage, included above        2.1
 =============================  ==========
 
-The spare cells draw about 0.16 mW of it, most in the clock pins of the
-100 spare flops, by the flow's timer (specification, section 10.5).
+The spare cells draw about 0.17 mW of it, most in the clock pins of the
+102 spare flops, by the flow's timer (specification, section 10.5).
 
 The supply pins are the M9 straps of section 2. Static drop was signed off
 with the bump pattern below (``signoff/power_sources.toml``, written by
 ``scripts/power_sources.py`` from the routed DEF). It places one VDD and one
 VSS bump every 50 um in each direction, VSS 25 um above VDD in the same
 columns, with a VDD bump over the centre of the delay-line macros at
-(90.418, 165.84) um. A VDD bump then carries about 6.6 mA and a VSS bump
-7.2 mA. Each bump is a 16 um pad that feeds every M9 strap
+(90.418, 165.84) um. A VDD bump then carries about 6.7 mA and a VSS bump
+7.3 mA. Each bump is a 16 um pad that feeds every M9 strap
 of its rail under it at a point every 2 um. Bumps over the notch feed
 nothing.
 
@@ -453,9 +452,9 @@ VDD     40.418, 90.418, 140.418      15.84 to 215.84, every 50       13     216
 VSS     40.418, 90.418, 140.418      40.84 to 240.84, every 50       12     234
 ======  ===========================  ==============================  =====  ===========
 
-With that pattern the block's own drop is 1.01% of VDD (6.34 mV), at a
-clock buffer beside the upper delay-line macro, and 0.75% of VSS
-(4.72 mV), at that macro (R21).
+With that pattern the block's own drop is 1.16% of VDD (7.29 mV), at a
+repair inverter beside the pin edge of the delay-line macros, and 0.75% of
+VSS (4.72 mV), at the upper delay-line macro (R25).
 
 On the chip, an instance sees the bump grid at another offset, and a
 mirrored instance at yet another, since the grid is regular. The bump grid
@@ -475,30 +474,34 @@ x / y  0           12.5        25          37.5
 37.5   0.94, 1.10  0.95, 1.12  0.80, 1.20  0.95, 1.13
 =====  ==========  ==========  ==========  ==========
 
-These runs (run D1, ``make ir-sweep``, which prints the table with
-``scripts/ir_table.py``) were made on the layout of release 1.3, whose
-DEF and GDS equal R24's byte for byte, and gave every cell as on the
-layout of release 1.2 (the run record of R21, section 5). The worst offset
-is (12.5, 0), with 2.25% of VDD and 2.08% of VSS, as on the layouts of
-releases 1.0 (2.26% and 2.10%) and 1.1 (2.25% and 2.09%).
-Every sampled offset stays under 2.5%. The drop depends mainly on x and is
+The table comes from run D1 (``make ir-sweep``, which prints it with
+``scripts/ir_table.py``) on the layout of release 1.3, and was not
+measured again on the layout of release 1.4. That layout has the same
+grid, bumps and macros, but its own drop at the signed-off alignment is
+1.16% of VDD in R25 against 1.01% in release 1.3. On release 1.3 the worst
+offset is (12.5, 0), with 2.25% of VDD and 2.08% of VSS, as on the layouts
+of releases 1.0 (2.26% and 2.10%) and 1.1 (2.25% and 2.09%), and every
+sampled offset stays under 2.5%. The drop depends mainly on x and is
 worst at the delay-line macros, where the VDD column nearest to them falls
 over the notch, which the FFT block owns. It varies by up to 0.24% with y.
 The grid was sampled every 12.5 um, and every 6.25 um in x where the drop
 peaks. The drop between samples was not computed.
 
-Any offset and either orientation on the 50 um bump grid may therefore be
-used with this bump pattern, with the chip's share taken from the worst
-row of the table below. The block's drop adds to that of the chip's
-grid, so each instance takes its own drop out of the chip's 2.5% per rail,
-and leaves the rest to the chip's grid, as listed below.
+The block's drop adds to that of the chip's grid, so each instance takes
+its own drop out of the chip's 2.5% per rail, and leaves the rest to the
+chip's grid, as listed below. On release 1.3 any offset and either
+orientation on the 50 um bump grid could be used with this bump pattern,
+with the chip's share taken from the worst row. For release 1.4 the worst
+row below still comes from release 1.3. It may lie higher by about the
+0.15% of VDD that R25 adds at the signed-off alignment, which a sweep on
+R25 will settle.
 
-==================================  ====================  ====================
-Bump alignment                      Block, VDD / VSS (%)  Chip, VDD / VSS (%)
-==================================  ====================  ====================
-signed off (R21, R24)               1.01 / 0.75           1.49 / 1.75
-worst of the sweep (12.5, 0)        2.25 / 2.08           0.25 / 0.42
-==================================  ====================  ====================
+=======================================  ====================  ====================
+Bump alignment                           Block, VDD / VSS (%)  Chip, VDD / VSS (%)
+=======================================  ====================  ====================
+signed off (R25)                         1.16 / 0.75           1.34 / 1.75
+worst of the sweep (12.5, 0), run D1     2.25 / 2.08           0.25 / 0.42
+=======================================  ====================  ====================
 
 7 Estimates and known limits
 ============================
@@ -512,7 +515,7 @@ Item                   Estimate or limit                                        
 SRAM timing            The macros have typical views only. The constraints         11.1
                        derate them by 10% early and late in place of 5%, and
                        every path through a macro is an estimate.
-SRAM power and drop    Macro power (37.7 mW in R21) is Liberty's clock-pin         11.5
+SRAM power and drop    Macro power (37.7 mW in R25) is Liberty's clock-pin         11.5
                        energy of the typical view, so the power and the static
                        drop of section 6 are estimates.
 Lost decisions         More than seven consecutive lost decisions during an        5.1

@@ -88,11 +88,10 @@ stale weight reads and overruns, and each event also sets a sticky
 ``STATUS`` bit (rodeo-rfc interface, section 3). Firmware reads a counter
 and its bit and then clears both. An event in the cycle of the counter's
 write must stay counted, as it stays flagged in ``STATUS``: the write
-leaves the counter holding that cycle's increment instead of 0. Release 1.2
-cleared the counter and lost that increment, so firmware could find the bit
-set and the counter at 0 for the same event. Release 1.3 keeps the
-increment, and changes the layout of release 1.2 in metal only
-(section 10.5). Reset and the stop at 65,535 are unchanged.
+leaves the counter holding that cycle's increment instead of 0, so
+firmware never finds the bit set and the counter at 0 for the same event.
+An event between firmware's read of a counter and its write is cleared with
+the count. Reset and the stop at 65,535 are as for any other write.
 
 4 Tone path
 ===========
@@ -514,11 +513,9 @@ C       the short leg,                   covariance unit (outer product and accu
                                          of the lane and of the residual
 ======  ===============================  =======================================================
 
-The tables of this section that give run R20 are written by
+The tables of this section that give run R25 are written by
 ``scripts/floorplan_tables.tcl`` (``make floorplan-tables``) from the routed
-database after the ECO of run R20, the layout of release 1.2. The release
-run R21 rebuilt that layout byte for byte, and the same script on its
-database printed the same tables. In R20 the
+database after the ECO of run R25, the layout of release 1.4. In R25 the
 placed cells of each unit lie in the regions as follows (share of the
 unit's cell area, without taps, decaps and fill). The flow's buffers are
 the clock, hold and repair buffers, which belong to no unit, and the spare
@@ -527,24 +524,24 @@ groups (section 10.5) are listed apart.
 ==============  =====  ========  ====  ====  ====
 Unit            Cells  Area um2  A     B     C
 ==============  =====  ========  ====  ====  ====
-flow's buffers  6224   617       42%   30%   28%
-spare groups    750    104       34%   35%   31%
-u_apb           1228   240       7%    93%   0%
+flow's buffers  6609   686       41%   29%   30%
+spare groups    765    106       31%   33%   35%
+u_apb           1241   242       12%   88%   0%
 u_apb_reset     3      1         0%    0%    100%
-u_ch_mem        963    200       4%    96%   0%
-u_core_reset    3      1         0%    0%    100%
-u_cov_mem       1050   217       0%    7%    93%
-u_covariance    5634   878       0%    3%    97%
-u_delay         2542   464       70%   12%   18%
+u_ch_mem        965    200       1%    99%   0%
+u_core_reset    3      1         0%    57%   43%
+u_cov_mem       1078   230       0%    9%    91%
+u_covariance    5641   905       0%    3%    97%
+u_delay         4143   699       54%   14%   33%
 u_input         269    73        100%  0%    0%
-u_lane[0]       11741  1764      0%    52%   47%
-u_merge         3450   628       0%    2%    98%
-u_regs          834    161       70%   30%   0%
-u_residual      7276   1181      3%    59%   38%
-u_sched         3594   934       50%   38%   12%
+u_lane[0]       11613  1760      0%    57%   43%
+u_merge         3472   633       0%    1%    99%
+u_regs          675    131       100%  0%    0%
+u_residual      7461   1233      4%    60%   36%
+u_sched         3617   941       51%   37%   13%
 u_sweep         43     7         0%    100%  0%
-u_weight        9530   1485      100%  0%    0%
-u_wt_mem        1011   212       100%  0%    0%
+u_weight        9467   1486      100%  0%    0%
+u_wt_mem        1010   219       100%  0%    0%
 ==============  =====  ========  ====  ====  ====
 
 10.1 Macros
@@ -554,7 +551,7 @@ Every macro stands against an outer edge of the L, turned so that its pins
 face the logic that uses it: MY against the left edge and the bottom of the
 long leg, R0 against a right edge. The delay-line pair stands on the notch
 edge, where its 84-bit write bus arrives from the FFT pins. The positions in
-run R20 are listed below. The last column gives the units that take the read
+run R25 are listed below. The last column gives the units that take the read
 data beyond the macro's own wrapper (the scheduler feeds the solver lane).
 
 =================================  ==================  ===============  =======  ========  ======  ==========================
@@ -592,7 +589,7 @@ edge is sized from three loads:
 - Halo. No cell stands within 1.0 um of a macro.
 
 That sums to about 6.7 um, and the channel is set at 8.0 um (8.012 um on
-the site grid). The channels of run R20 are measured below. Hold buffers
+the site grid). The channels of run R25 are measured below. Hold buffers
 are those between an input pin and the cell that drives it, the fill is
 the cell area in the 8 um strip beside the pins, and the hold slack is the
 worst at the macro's inputs at FF (ps, flow extraction). A gap wider than
@@ -601,30 +598,31 @@ worst at the macro's inputs at FF (ps, flow extraction). A gap wider than
 =================================  ======  =============  ==============  ============  ==========  =======
 Instance                           Gap um  Pins in / out  Read registers  Hold buffers  Strip fill  Hold FF
 =================================  ======  =============  ==============  ============  ==========  =======
-u_ch_mem.bank[0].column[0].u_ram   8.012   106 / 96       96              0             21%         37.1
-u_ch_mem.bank[1].column[0].u_ram   69.518  106 / 96       96              3             36%         26.8
-u_cov_mem.bank[0].column[0].u_ram  8.012   138 / 128      128             1             8%          20.7
-u_cov_mem.bank[0].column[1].u_ram  81.560  98 / 88        88              0             26%         49.6
-u_cov_mem.bank[1].column[0].u_ram  81.560  138 / 128      128             1             34%         30.4
-u_cov_mem.bank[1].column[1].u_ram  8.012   98 / 88        88              1             3%          21.7
-u_delay.u_line_high.u_macro        44.786  60 / 44        0               0             34%         21.8
-u_delay.u_line_low.u_macro         69.518  80 / 64        0               0             40%         16.1
-u_wt_mem.bank[0].column[0].u_ram   8.012   113 / 103      103             2             19%         33.8
-u_wt_mem.bank[1].column[0].u_ram   44.786  113 / 103      103             0             37%         31.4
+u_ch_mem.bank[0].column[0].u_ram   8.012   106 / 96       96              0             20%         20.4
+u_ch_mem.bank[1].column[0].u_ram   69.518  106 / 96       96              0             41%         27.8
+u_cov_mem.bank[0].column[0].u_ram  8.012   138 / 128      128             0             8%          34.8
+u_cov_mem.bank[0].column[1].u_ram  81.560  114 / 104      104             2             40%         21.3
+u_cov_mem.bank[1].column[0].u_ram  81.560  138 / 128      128             0             39%         31.2
+u_cov_mem.bank[1].column[1].u_ram  8.012   114 / 104      104             0             2%          27.8
+u_delay.u_line_high.u_macro        44.786  80 / 64        64              0             28%         22.7
+u_delay.u_line_low.u_macro         69.518  80 / 64        0               1             38%         27.3
+u_wt_mem.bank[0].column[0].u_ram   8.012   113 / 103      103             4             21%         34.6
+u_wt_mem.bank[1].column[0].u_ram   44.786  113 / 103      103             6             38%         41.4
 =================================  ======  =============  ==============  ============  ==========  =======
 
-The cells fill at most 36% of any strip, and every macro input meets its
-hold with at least 21.3 ps to spare (estimates, from the macros' typical
+The cells fill at most 41% of any strip, and every macro input meets its
+hold with at least 20.4 ps to spare (estimates, from the macros' typical
 view). Since the macros are clocked ahead of their registers (section
 10.4), hardly any input takes a buffer at its pin. This table counts only
 the buffers between each input pin and the cell that drives it. Section 12
-also counts those ahead of that cell's logic, which gives 782 for the
-macros, most of them on the write data of the two weight macros.
+also counts those ahead of that cell's logic, which gives 854 for the
+macros, 839 of them on the write data of the two weight macros
+(``make hold-record``, run R25).
 
 10.2 Pins
 ---------
 
-The ports stand on the edges listed below (run R20), in increasing x or y
+The ports stand on the edges listed below (run R25), in increasing x or y
 in um. The layer runs across its edge: M4 on the vertical notch edge, M5
 on the horizontal ones.
 
@@ -685,14 +683,14 @@ router's own report up to release 1.1 (200 in all). Before detailed
 routing, ``flow/pre_route.tcl`` opens the M4 obstruction in front of each
 pin by the spacing of M4 to wide metal (72 nm, from the technology LEF),
 so wires keep that spacing from the far side of the opening and stay
-inside the die. The pins do not move, and the router reads no marker there
-from run R20 on.
+inside the die. The pins do not move. In run R25 the opening stands in
+front of all 100 pins, and the router reads no marker there.
 
 10.3 Power grid
 ---------------
 
 Signals route on M2 to M7, M1 holding only the cells' pins and the rails,
-and M8 and M9 carry power. The grid of run R20 is measured below (um). Rails
+and M8 and M9 carry power. The grid of run R25 is measured below (um). Rails
 follow every row of cells, so their count is the number of row pairs, and
 the macro straps are those over the macros.
 
@@ -709,55 +707,57 @@ M8     core   horizontal  1.600  8.0    33 / 33
 M9     core   vertical    1.600  8.0    23 / 24
 =====  =====  ==========  =====  =====  ================
 
-The sizes follow from the current. Run R20 draws 54.0 mW at SS, 0.63 V
-(sign-off's power check), so each rail carries 86 mA, 37.7 mW of it in the
+The sizes follow from the current. Run R25 draws 55.2 mW at SS, 0.63 V
+(sign-off's power check), so each rail carries 88 mA, 37.7 mW of it in the
 macros. The chip's bumps stand on a 50 um grid for each rail, VSS 25 um
 above VDD, with one VDD bump over the centre of the delay-line pair. Over
 the L that gives 13 VDD bumps with 216 feed points and 12 VSS bumps with
 234, as ``scripts/power_sources.py`` writes them into the sign-off
-configuration, so a bump carries about 6.6 mA (VDD) or 7.2 mA (VSS).
+configuration, so a bump carries about 6.7 mA (VDD) or 7.3 mA (VSS).
 
 - M8 and M9 carry that current from the bumps, so they are wide and close:
   1.6 um (M8 allows at most 2.0 um), every 8 um for each net, so a 16 um
   bump pad covers two straps of its net. The largest current in one
-  grid segment of R16 was 2.9 mA (VDD).
+  grid segment of R25 is 2.9 mA (VDD, on M8, in sign-off's IR check).
 - The delay-line pair is the densest load, 12.4 mW in 562 um2, against
-  16.3 mW for all the logic in about 25,800 um2. M7 therefore runs at the
-  M6 pitch, 5.5 um, less than the 8.36 um width of a register file, so
+  17.6 mW for all the logic in about 25,800 um2 (R25). M7 therefore runs
+  at the M6 pitch, 5.5 um, less than the 8.36 um width of a register file, so
   straps of both nets cross each of them (at 10.8 um, run R05 read 3.3%).
   M5 straps every 1.44 um over each macro pick up its M4 rails.
 - M5 and M6 stay narrow (0.12 and 0.29 um at 5.5 um), since signals route
   on them.
 
-The static drop of run R20 is 1.01% of VDD (6.34 mV), at a clock buffer
-beside the upper delay-line macro, and 0.75% of VSS (4.72 mV), at that
-macro, against the specification's 2.5% per rail (R16: 0.98% and 0.75%).
+The static drop of run R25 is 1.16% of VDD (7.29 mV), at a repair inverter
+on the write data of the lower delay-line macro (``rebuffer1095``, at
+84.97, 164.97 um), beside the pin edge of the pair, and 0.75% of VSS
+(4.72 mV), at the upper macro, against the specification's 2.5% per rail.
 
 10.4 Clocks
 -----------
 
 ``clk`` is a tree of BUFx12, BUFx8 and BUFx4 rooted at a BUFx12 beside its
 pin on the bottom edge, and ``pclk`` a tree of four levels. The levels of
-run R20 are listed below. A level's sinks are those that it drives, and
+run R25 are listed below. A level's sinks are those that it drives, and
 gates are clock gates, which count as a level.
 
-=====  =====  ================================  =====  =============  ==========
-Clock  Level  Buffers                           Gates  Register pins  Macro pins
-=====  =====  ================================  =====  =============  ==========
-clk    1      1 BUFx12                          0      0              0
-clk    2      1 BUFx12                          0      0              0
-clk    3      8 BUFx12                          0      0              0
-clk    4      14 BUFx12, 2 BUFx4, 2 BUFx8       1      0              6
-clk    5      1 BUFx4, 26 BUFx12, 8 BUFx8       23     0              4
-clk    6      167 BUFx8, 3 BUFx4, 38 BUFx12     130    3312           2
-clk    7      100 BUFx12, 105 BUFx4, 211 BUFx8  0      7366           0
-pclk   1      1 BUFx12                          0      0              0
-pclk   2      1 BUFx12                          0      0              0
-pclk   3      2 BUFx12                          0      0              0
-pclk   4      10 BUFx12, 3 BUFx4                0      182            0
-=====  =====  ================================  =====  =============  ==========
+=====  =====  ===============================  =====  =============  ==========
+Clock  Level  Buffers                          Gates  Register pins  Macro pins
+=====  =====  ===============================  =====  =============  ==========
+clk    1      1 BUFx12                         0      0              0
+clk    2      1 BUFx12                         0      0              0
+clk    3      8 BUFx12                         0      0              0
+clk    4      1 BUFx4, 1 BUFx8, 16 BUFx12      4      0              7
+clk    5      19 BUFx12, 28 BUFx8, 4 BUFx4     18     0              4
+clk    6      138 BUFx12, 24 BUFx8, 5 BUFx4    132    3303           1
+clk    7      145 BUFx12, 184 BUFx8, 99 BUFx4  0      7775           0
+clk    8      1 BUFx12, 11 BUFx8               0      192            0
+pclk   1      1 BUFx12                         0      0              0
+pclk   2      1 BUFx12                         0      0              0
+pclk   3      3 BUFx12                         0      0              0
+pclk   4      10 BUFx12, 4 BUFx4               0      182            0
+=====  =====  ===============================  =====  =============  ==========
 
-Registers on ``clk`` thus sit 6 or 7 cells from the pin. The SRAM clock
+Registers on ``clk`` thus sit 6 to 8 cells from the pin. The SRAM clock
 pins are held off the tree while it is built, so that the tree builder
 does not give them a tree of their own, and are then clocked as planned
 below.
@@ -776,12 +776,12 @@ R15 and R16).
 Clocking a macro earlier by ``d`` at FF removes ``d`` from every input's
 need. The paths into the macro pay for it with setup at SS, where the same
 move is about 1.6 times as large (the ratio of the tree's insertion delay at
-SS and FF, 272 against 166 ps). Those paths had at least 218 ps of setup
-slack at SS in R14 without their hold buffers, and the read paths gain what
-the inputs lose, from a read that takes 240 ps (218 ps with the 10% derate)
-against at least 439 ps of slack. The registers that take the read data
-bound the move from the other side. The read data change no sooner than 196
-ps (218 ps less 10%) after the macro's clock at every corner, since the
+SS and FF, 272 against 166 ps in R16). Those paths had at least 218 ps of
+setup slack at SS in R14 without their hold buffers, and the read paths gain
+what the inputs lose, from a read that takes 240 ps (218 ps with the 10%
+derate) against at least 439 ps of slack. The registers that take the read
+data bound the move from the other side. The read data change no sooner than
+196 ps (218 ps less 10%) after the macro's clock at every corner, since the
 model is typical only, while the tree is 1.6 times slower at SS. In run R15
 channel bank 0 was clocked 116 ps ahead of the registers' mean at SS, and
 its read registers, behind a clock gate, about 60 ps after it, which left
@@ -822,7 +822,7 @@ at two levels up, and the top of the tree would clock them later again. At
 the tree stage of R16 their worst inputs stayed 29 and 11 ps short of zero
 hold slack, which hold buffers still cover.
 
-The macro buffers of run R20 are listed below, with their depth from the
+The macro buffers of run R25 are listed below, with their depth from the
 clock pin (the tap included) and their distance to the macro's clock pin,
 the arrival at the macro pin less the mean arrival at the registers, and
 the worst hold and setup slack at the macro's inputs after repair (ps, flow
@@ -833,18 +833,18 @@ macro figures above.
 =====================================  ==============  ======  =====  ===========  =====  =====  =============  ==============
 Clock pin                              Buffer          Cell    Level  Distance um  SS     FF     Input hold FF  Input setup SS
 =====================================  ==============  ======  =====  ===========  =====  =====  =============  ==============
-u_ch_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_0  BUFx12  4      26.477       -98.0  -56.3  37.1           282.1
-u_ch_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_1  BUFx12  4      17.165       -80.9  -43.5  26.8           307.8
-u_cov_mem.bank[0].column[0].u_ram/clk  clkbuf_macro_2  BUFx12  6      6.743        -15.3  -10.9  20.7           229.0
-u_cov_mem.bank[0].column[1].u_ram/clk  clkbuf_macro_3  BUFx12  5      14.735       -73.6  -44.7  49.6           202.2
-u_cov_mem.bank[1].column[0].u_ram/clk  clkbuf_macro_4  BUFx12  5      7.857        -65.6  -40.3  30.4           254.9
-u_cov_mem.bank[1].column[1].u_ram/clk  clkbuf_macro_5  BUFx12  6      22.029       -33.5  -18.4  21.7           237.8
-u_delay.u_line_high.u_macro/wclk       clkbuf_macro_6  BUFx12  4      9.201        -78.3  -44.7  21.8           279.8
-u_delay.u_line_high.u_macro/rclk       clkbuf_macro_6  BUFx12  4      9.057        -78.2  -44.5  21.8           279.8
-u_delay.u_line_low.u_macro/wclk        clkbuf_macro_7  BUFx12  5      6.405        -52.8  -31.9  16.1           313.4
-u_delay.u_line_low.u_macro/rclk        clkbuf_macro_7  BUFx12  5      6.549        -52.8  -31.9  16.1           313.4
-u_wt_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_8  BUFx12  4      46.865       -57.4  -22.4  33.8           166.5
-u_wt_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_9  BUFx12  4      21.539       -59.4  -25.6  31.4           147.3
+u_ch_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_0  BUFx12  5      8.819        -64.7  -40.1  20.4           265.1
+u_ch_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_1  BUFx12  4      21.107       -81.8  -43.6  27.8           242.2
+u_cov_mem.bank[0].column[0].u_ram/clk  clkbuf_macro_2  BUFx12  5      19.609       -62.9  -38.4  34.8           204.4
+u_cov_mem.bank[0].column[1].u_ram/clk  clkbuf_macro_3  BUFx12  6      7.351        -39.5  -24.3  21.3           227.1
+u_cov_mem.bank[1].column[0].u_ram/clk  clkbuf_macro_4  BUFx12  5      5.397        -66.5  -41.4  31.2           251.5
+u_cov_mem.bank[1].column[1].u_ram/clk  clkbuf_macro_5  BUFx12  5      27.321       -55.6  -32.4  27.8           244.7
+u_delay.u_line_high.u_macro/wclk       clkbuf_macro_6  BUFx12  4      5.769        -73.9  -40.9  22.7           116.1
+u_delay.u_line_high.u_macro/rclk       clkbuf_macro_6  BUFx12  4      5.625        -74.0  -40.9  22.7           116.1
+u_delay.u_line_low.u_macro/wclk        clkbuf_macro_7  BUFx12  4      4.527        -85.7  -50.4  27.3           295.5
+u_delay.u_line_low.u_macro/rclk        clkbuf_macro_7  BUFx12  4      4.383        -86.4  -51.0  27.3           295.5
+u_wt_mem.bank[0].column[0].u_ram/clk   clkbuf_macro_8  BUFx12  4      52.319       -54.2  -18.7  34.6           112.9
+u_wt_mem.bank[1].column[0].u_ram/clk   clkbuf_macro_9  BUFx12  4      26.777       -60.2  -25.2  41.4           154.8
 =====================================  ==============  ======  =====  ===========  =====  =====  =============  ==============
 
 **Scan chain order.** Chain 15 holds every ``pclk`` flop and chains 0 to 14
@@ -862,37 +862,37 @@ by its own clock-to-output (about 28 ps, against 6.2 ps of scan-input hold,
 8 ps of uncertainty and the 7 ps margin), or runs from a later branch to an
 earlier one wherever the tree allows. At the tree stage, the links whose
 capturing flop is clocked more than 1 ps after the launching one fall from
-1,252 to 150 (run R16).
+1,252 to 150 (run R16), and from 1,400 to 143 in run R25.
 
 The port registers must lie within 30 ps of their mean arrival. The tree
 step gives a buffer of its own to every port register more than 20 ps after
 the mean at SS, and the ECO to every one still more than 30 ps after it. In
-run R20 neither found one (the tree step read a mean of 280.8 ps by
-placement estimates, the ECO 269.5 ps), so no clock driver serves port
-registers alone on ``clk``. The arrivals of run R20 are measured below (ps,
+run R25 neither found one (the tree step read a mean of 286.4 ps by
+placement estimates, the ECO 275.0 ps), so no clock driver serves port
+registers alone on ``clk``. The arrivals of run R25 are measured below (ps,
 flow extraction, macros left out).
 
 =====  ======  =========  ========  =====  ======  ==============  ==========  ================
 Clock  Corner  Registers  Earliest  Mean   Latest  Port registers  Their mean  Farthest from it
 =====  ======  =========  ========  =====  ======  ==============  ==========  ================
-clk    SS      10678      257.2     269.5  280.9   237             265.6       13.6
-clk    FF      10678      154.1     162.4  170.9   237             162.5       8.4
-pclk   SS      182        163.8     166.3  167.5   171             166.3       2.5
-pclk   FF      182        99.0      101.8  102.9   171             101.8       2.8
+clk    SS      11270      262.3     275.1  288.1   237             271.9       15.9
+clk    FF      11270      155.5     164.8  173.5   237             165.2       8.1
+pclk   SS      182        158.1     159.1  160.5   171             159.1       1.3
+pclk   FF      182        96.6      97.9   99.4    171             97.9        1.4
 =====  ======  =========  ========  =====  ======  ==============  ==========  ================
 
-Sign-off's clocks check of run R20, on its own extraction, gives the
+Sign-off's clocks check of run R25, on its own extraction, gives the
 figures below. The port skew is measured from the mean arrival at all of
 the clock's registers, against 5% of the period.
 
 ======================================  ==================  ==================
 Item                                    ``clk``             ``pclk``
 ======================================  ==================  ==================
-Mean arrival at the registers, SS       270.3 ps            167.6 ps
-Mean arrival at the registers, FF       163.6 ps            103.4 ps
-Port skew, SS                           10.7 ps of 44.45    2.3 ps of 200
-Port skew, FF                           10.0 ps of 44.45    2.7 ps of 200
-Clock slew at the registers, TT         23.0 ps of 60       under 23.0 ps
+Mean arrival at the registers, SS       277.0 ps            161.6 ps
+Mean arrival at the registers, FF       167.0 ps            100.1 ps
+Port skew, SS                           11.0 ps of 44.45    1.4 ps of 200
+Port skew, FF                           10.1 ps of 44.45    1.5 ps of 200
+Clock slew at the registers, TT         25.1 ps of 60       under 25.1 ps
 ======================================  ==================  ==================
 
 10.5 Spare cells
@@ -949,22 +949,24 @@ um wide and hold the wrappers' registers, so a group may stand in a
 channel's middle. The legalizer then moves the cells onto free sites, so a
 legal group spans 2 to 4 um in 3 to 6 rows, and the check below holds each
 cell 1.5 um from every macro. The same greedy cover on the placement of run
-R17 gave 43 groups at 20 um and 64 at 16 um. At 18 um it gives 50 groups.
+R17 gave 43 groups at 20 um and 64 at 16 um, and 50 at 18 um. On the
+placement of run R25 it gives 51 groups at 18 um.
 The 12 um left of the 30 um target covers the moves of the later repair
 steps, which took single registers up to 16.2 um in R17, but most by far
 less, and the check on the routed layout below measures the result. Each
 group takes the name of the unit that has the most registers within its
 radius in ``results/spare_groups.txt``.
 
-In run R20, the layout of release 1.2, the 50 groups hold 750 cells, 1.34%
-of the 56,145 placed cells, and every register lies within 18.8 um of a
-whole group (``make spares``). They take 104 um2 of cell area, which is
-0.28% of the area of the L, so the utilization of the L rises from 54.1% at
-the floorplan by that much. At SS the flow's timer gives them 7.1 uW of
-leakage and 162 uW in all (``make spare-slack``), most of it the clock
-pins of the 100 flops, which toggle while the flops are unused. Sign-off's
-power check reads 54.02 mW for R20 against 53.97 mW for R17, with 0.15 mW
-more in the clock.
+In run R25, the layout of release 1.4, the 51 groups hold 765 cells, 1.32%
+of the 58,075 placed cells, and every register lies within 18.4 um of a
+whole group (``make spares``, farthest ``u_residual.hd_ii[78]``). They take
+106 um2 of cell area, which is 0.28% of the area of the L, so the
+utilization of the L rises from 54.9% at the floorplan by that much. At SS
+the flow's timer gives them 7.3 uW of leakage and 166 uW in all (``make
+spare-slack``), most of it the clock pins of the 102 flops, which toggle
+while the flops are unused. Their cost in sign-off's power check was
+measured on release 1.2 only, where R20 read 54.02 mW against 53.97 mW for
+R17, which has no spares, with 0.15 mW more in the clock.
 
 The flops are clocked from the tree like every register. ``flop0`` joins
 ``clk`` and ``flop1`` joins ``pclk`` where a ``pclk`` register lies within
@@ -976,7 +978,7 @@ them tens of ps early at FF, since the gated leaves arrive later. Their
 once the groups stand, so every spare flop is on a chain and the flop that
 a fix brings into use is already scanned. A fix connects the flop's ``D``
 only, and its ``QN`` still feeds the next flop's ``SI``. The 15 ``clk``
-chains stay within one flop of each other (711 or 712 flops in R20). Chain
+chains stay within one flop of each other (751 or 752 flops in R25). Chain
 15 holds every ``pclk`` flop with its spares (182), because no chain mixes
 the clocks. In capture a spare flop loads 0.
 
@@ -1004,22 +1006,30 @@ master and may change ``M1`` to ``M7`` and their vias. The well taps
 ``DECAPx10``, ``FILLER`` and ``FILLERxp5``) and the tie cells are cells of
 the base and stay with it. The flow puts no metal fill in the block.
 
-A fix is made by ``make eco-metal`` on the routed base (integration notes,
-section 8). The patch of the base's sources is applied to a copy, which is
-synthesized again. The changed registers' cones are found against the base
-netlist, and a net that random patterns rarely set, such as an address
-decode, is matched to a base net by its whole truth table. The new gates
-are mapped onto the spare gates alone. A new register takes the free spare
-flop of its clock with the least sum of distances to the nearest pin of
-each net of its data cone and to its loads, and each gate the free spare
-of its cell with the least sum of distances to the nearest pin of each of
-its nets, from the reconnected pins back towards the patch's inputs. Only
-metal is changed, and sign-off's frozen check holds the base cells, the
-pins and the outline to the start. The stage times the result at SS and
+A fix is made on the routed layout by the metal-only fix stage
+(integration notes, section 8). The patch of the layout's sources is
+applied to a copy, which is synthesized again. The changed registers'
+cones are found against the routed netlist, and a net that random patterns
+rarely set, such as an address decode, is matched to a net of that netlist
+by its whole truth table. The new gates are mapped onto the spare gates
+alone. A new register takes the free spare flop of its clock with the least
+sum of distances to the nearest pin of each net of its data cone and to its
+loads, and each gate the free spare of its cell with the least sum of
+distances to the nearest pin of each of its nets, from the reconnected pins
+back towards the patch's inputs. Only metal is changed, and the stage's
+sign-off configuration holds the base cells, the pins and the outline to
+the start in its ``[frozen]`` table. The stage times the result at SS and
 FF, and a path through the patch that misses the ECO's 4 ps hold margin
 takes a spare ``BUFx4`` or a pair of spare inverters in front of the
 patch's pin, in rounds of routing and extraction, until it meets the
 margin or the stage fails.
+
+The stage and its cases stay in the tree and run with the Makefile of
+commit 43a808d, whose base is the layout of release 1.2. The build of
+release 1.4 lays the block out from rtl/ and has no ``make eco-metal``
+target, so a fix of this layout first takes the routed database and the
+RTL of run R25 as the stage's base. The 51 spare groups of R25 are kept
+for that fix.
 
 Trial E1 (record of runs R18 to R20, section 5), a change of ``STATUS``
 bit 5 with one new flop on the release 1.2 layout, took ten gates: seven
@@ -1031,32 +1041,13 @@ draws on the groups around its place, which the spacing of the plan
 allows. Its flop took the spare nearest the mean place of its connections,
 about 40 um from its data source, which led to the register rule above.
 
-Release 1.3 fixes the counter clear rule of section 3.3 on this plan. The
-fix changes the next state of bit 0 of the five counters. It took 32
-spare gates of ten groups around the register bank and no flop, as listed
-below, and its touched nets grew by 1,481 um of wire (record of runs R22
-to R24).
-
-=============  ======================================  =====
-Group          Cells used                              Count
-=============  ======================================  =====
-``spare_30``   NOR2                                    1
-``spare_31``   NOR2 (2), INV                           3
-``spare_33``   NOR2                                    1
-``spare_34``   NOR2 (2), INV, XOR2                     4
-``spare_35``   NOR2 (2), XOR2                          3
-``spare_36``   NOR2 (2), NAND2 (2), INV (2), XOR2      7
-``spare_37``   NOR2 (2), INV, XOR2                     4
-``spare_38``   NOR2 (2), INV (2), XOR2                 5
-``spare_39``   NOR2 (2)                                2
-``spare_40``   NOR2 (2)                                2
-=============  ======================================  =====
-
-Of the 700 spare cells (ties aside), 668 stay free: all 100 flops, 82 of
-the 100 NOR2, 98 NAND2, 93 inverters, 45 XOR2, every AOI22, OAI22 and
-``BUFx4``, and 40 groups stand whole. The groups nearest the register bank
-(``spare_36`` and ``spare_38``) have few gates left, so a second fix there
-would draw on groups farther out. No path needed a hold repair.
+The counter clear rule of section 3.3 is the one fix made on this plan,
+as release 1.3 on the layout of release 1.2. It changes the next state of
+bit 0 of the five counters, and took 32 spare gates of ten groups around
+the register bank, most of them NOR2, and no flop. Its touched nets grew
+by 1,481 um of wire, and no path needed a hold repair (record of runs R22
+to R24). In release 1.4 the rule is synthesized with the rest of rtl/, and
+every spare cell of run R25 is free.
 
 11 Budgets
 ==========
@@ -1086,7 +1077,9 @@ SDC procedure), so the flow and sign-off each time the ports against their
 own extraction.
 
 The accumulator loop (register, 24-bit saturating add, load multiplexer,
-register) and the tone path carry no timing exception.
+register) and the tone path carry no timing exception. In run R25 the loop
+meets setup at SS with 91.5 ps to spare over its 216 registers (flow
+extraction after the ECO).
 
 11.2 Solver queue
 -----------------
@@ -1166,7 +1159,11 @@ hold slack at SS is 21.9 ps, so FF sets the margins. At FF, run R16, the
 layout of release 1.1, confirms them: endpoints near the margin moved by at
 most -2.7 ps from the tree stage and -2.6 ps from global route, sign-off
 read at most 2.5 ps less than the flow's extraction, and sign-off's worst
-hold slack is +7.9 ps.
+hold slack is +7.9 ps. Run R25, the layout of release 1.4, reads the same
+(``make hold-record``). Endpoints within 15 ps of the margin moved by at
+most -3.8 ps from the tree stage and -1.9 ps from global route, sign-off
+read at most 2.5 ps less than the flow where the flow gave under 20 ps,
+and sign-off's worst hold slack is +9.2 ps at FF and +29.0 ps at SS.
 
 12 Sizing
 =========
@@ -1195,70 +1192,71 @@ memory wrappers  3,724   1,952  arbiters only
 With two lanes the netlist had 66,996 cells (run R01), against the planned
 50,000. One lane removes about 13,000, so ``LANES`` is set to 1, which comes
 nearest the plan. The refresh rule of section 8 for one lane then applies,
-and the solver queue holds at most 52 groups. After the lane rework and the
-RTL freeze the synthesized netlist has 50,768 cells, 10,760 of them flops
-(run R12).
+and the solver queue holds at most 52 groups. After the lane rework the
+netlist of the RTL freeze had 50,768 cells, 10,760 of them flops (run R12).
 
 The RTL was frozen at commit ef0f2c9. A later change of the RTL needs a
-reason from a report, a review or a failing test. The one change since,
-the counter clear rule of section 3.3 (release 1.3), changes the logic of
-the register bank alone and is made in metal on the spares of release
-1.2's layout, so the placed cells below stay those of release 1.2, 32
-spares among them now joined into the logic. Sign-off's reference netlist
-of release 1.3 is release 1.2's synthesis with the fix's 27 cells spliced
-in, 50,795 cells. A new synthesis of rtl/ gives 50,225 cells, 10,760 of
-them flops, and closed through the whole flow in run F1, which is not
-released (record of runs R22 to R24, section 6). With the frozen netlist
-after scan insertion, standard cells take 8,536 um2 and macros 11,798 um2,
-so the outline is frozen at a bounding box of 189.216 by 264.6 um
-(50,067 um2) with a notch of 94.608 by 132.3 um, an L of 37,550 um2 filled
-to 54.2% by that estimate. The floorplan check of run R13 reads 54.1%.
+reason from a report, a review or a failing test. The changes since are
+the counter clear rule of section 3.3 (release 1.3) and five mended faults
+(release 1.4): the APB bridge in reset, the bridge's answer words under a
+core reset, a lane's weight write with two or three lanes, the setting of
+each symbol, which travels with the data (section 6), and the decision
+matcher's window (section 5.1). Release 1.4 is laid out from rtl/ in
+full, and its synthesized netlist has 52,235 cells, 11,350 of them flops
+(run R25). Against release 1.2, the delay line with its window of ten
+64-bit registers (section 11.3) takes about 4,100 placed cells in place of
+about 2,500, and the setting that travels with the data takes about 300
+flops. With the frozen netlist after scan insertion, standard cells take
+8,536 um2 and macros 11,798 um2, so the outline is frozen at a bounding box
+of 189.216 by 264.6 um (50,067 um2) with a notch of 94.608 by 132.3 um, an
+L of 37,550 um2 filled to 54.2% by that estimate. The floorplan check reads
+54.1% in run R13 and 54.9% in run R25, with the 11,350 scan flops of
+release 1.4 in the same outline.
 
 The planned 50,000 is a count of logic cells, and the netlist keeps to it.
-Sign-off's size check counts 50,060 cells once the netlist's buffers and
-ties are set aside (run R12). The placed design holds more, because the
-flow adds hold buffers, the clock tree and repair cells, and removes a few
-cells of the netlist. The design is not changed to lower the count, so the
-planned size is corrected to about 50,000 logic cells and about 56,000
-placed cells. The placed cells of R20's routed database after the ECO, the
-layout of release 1.2, are broken down by origin in the following table,
-which ``scripts/cell_breakdown.tcl`` prints from that database and the
-synthesized netlist (``make cell-breakdown``), beside those of R17, the
-layout of release 1.1 (the same as R16). The release run R21 gave the same
-database, and the script printed the same counts on it.
+Sign-off's size check counts 51,584 cells once the netlist's buffers and
+ties are set aside (run R25, against 50,060 at the freeze in run R12). The
+placed design holds more, because the flow adds hold buffers, the clock
+tree and repair cells, and removes a few cells of the netlist. The design
+is not changed to lower the count, so the planned size is corrected to
+about 52,000 logic cells and about 58,000 placed cells. The placed cells of
+R25's routed database after the ECO, the layout of release 1.4, are broken
+down by origin in the following table, which ``scripts/cell_breakdown.tcl``
+prints from that database and the synthesized netlist (``make
+cell-breakdown``).
 
-==================================  ======  ======
-Class                                R17     R20
-==================================  ======  ======
-Synthesized logic                   38,533  38,481
-Synthesized flops                   10,760  10,760
-Synthesized clock gates                154     154
-Hold buffers, macro inputs             782     612
-Hold buffers, scan shift paths         164     115
-Hold buffers, functional paths       1,113     821
-Clock tree buffers                     598     704
-Repair buffers and inverters         2,623   2,695
-Logic rebuilt by timing repair         284     405
-Port buffers                           298     297
-Tie cells                              351     351
-Spare cells, ties included               0     750
-Placed cells                        55,660  56,145
-==================================  ======  ======
+==================================  ======
+Class                                R25
+==================================  ======
+Synthesized logic                   39,353
+Synthesized flops                   11,350
+Synthesized clock gates                154
+Hold buffers, macro inputs             854
+Hold buffers, scan shift paths         138
+Hold buffers, functional paths         914
+Clock tree buffers                     705
+Repair buffers and inverters         2,788
+Logic rebuilt by timing repair         458
+Port buffers                           297
+Tie cells                              299
+Spare cells, ties included             765
+Placed cells                        58,075
+==================================  ======
 
 The total is the placed-cell count of sign-off's placement check, which
 takes every standard cell, ties included, and leaves out the 5,973 tap and
-end cap cells, the fill and decap cells and the ten macros. Of the 50,768
-cells of the netlist 49,395 remain in R20 (49,447 in R17), since the flow
-removes the netlist's buffers and ties and its repair steps replace some
-inverters and logic. The spare groups (section 10.5) add 750 cells, 1.34%
-of the placed cells.
+end cap cells, the fill and decap cells and the ten macros. Of the 52,235
+cells of the netlist 50,857 remain in R25, since the flow removes the
+netlist's buffers and ties and its repair steps replace some inverters and
+logic. The spare groups (section 10.5) add 765 cells, 1.32% of the placed
+cells.
 
 Each hold buffer is classed by the endpoints that its output reaches
 through further buffers and logic. A buffer that reaches more than one kind
 is counted once, as a macro buffer if it reaches a macro input and otherwise
-as a scan buffer if it reaches a scan input. R20's flow logs count 993
-hold buffers added at the clock tree stage, 540 at global route and 15 in
-the ECO, 1,548 in all, against R17's 2,059 and R14's 7,901.
+as a scan buffer if it reaches a scan input. R25's flow logs count 1,177
+hold buffers added at the clock tree stage, 698 at global route and 31 in
+the ECO, 1,906 in all, against R20's 1,548, R17's 2,059 and R14's 7,901.
 
 Release 1.0 clocked each macro with the registers around it, stitched the
 scan chains by location alone and repaired hold to margins of 10 and 3 ps.
@@ -1285,6 +1283,14 @@ every class. The cause of the drop in the functional class (821 against
 1,113) was not traced. The tree holds 106 more buffers, because the 100
 spare flops are sinks spread over the whole block and the ``pclk`` tree
 gains a level for its seven spare flops.
+
+Release 1.4 adds 590 flops to the same floorplan and clock plan, and R25
+holds more hold buffers than R20 in every class, 854 at the macro inputs
+against 612, 138 on scan paths against 115 and 914 on functional paths
+against 821. Of the macro buffers, 839 stand on the write data of the two
+weight macros. The cause of the rise was not traced. The clock trees
+hold 705 buffers against 704, and 12 leaf buffers of ``clk``, which drive
+192 registers, sit at a depth of 8 (section 10.4).
 
 13 Verification
 ===============
