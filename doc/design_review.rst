@@ -189,20 +189,38 @@ chain lengths and the share of 1.19% (88.9 um2, 0.24 points of utilization
 and 4.2 uW of leakage at SS for the 13-cell groups of R18). The review timed
 at FF only, with ideal new wires, and did not run sign-off.
 
-5 Faults found after release 1.2
-================================
+5 Faults found in released layouts
+==================================
 
 The faults below were found in the function of a released layout. Each
-is fixed in metal on the spares of that layout, and is covered by a test
-that fails on the release that had the fault.
+is covered by a test that fails on the release that had the fault. F5-1
+was fixed in metal on the spares of release 1.2's layout (release 1.3),
+and F5-2 to F5-6 in the RTL of release 1.4, which is laid out again.
 
 =====  ==================================================  ========  ==================================================  ===================================
 Item   Failing case                                        Severity  Fix                                                 Covered by
 =====  ==================================================  ========  ==================================================  ===================================
 F5-1   Firmware reads a counter and its ``STATUS`` bit     medium    A write in the cycle of an increment leaves the     ``counters`` (a collision test of
-       and then clears both. An event in the cycle of                counter holding that increment (specification       each counter), ``make
-       the counter's write sets the bit, while the write             3.3). Release 1.3 makes the change in metal on      counter-rule`` (fails on release
-       clears the counter and loses the increment, so the            32 spare gates of release 1.2's layout              1.2's sources), sign-off's faults
-       bit stays set with the counter at 0 and the event                                                                 check with the old rule planted,
-       is missing from every later count                                                                                 equiv of the unfixed base fails
+       and then clears both. An event in the cycle of                counter holding that increment (specification       each counter), sign-off's faults
+       the counter's write sets the bit, while the write             3.3). Release 1.3 makes the change in metal on      check with the old rule planted;
+       clears the counter and loses the increment, so the            32 spare gates of release 1.2's layout              at commit 43a808d also ``make
+       bit stays set with the counter at 0 and the event                                                                 counter-rule`` (fails on release
+       is missing from every later count                                                                                 1.2's sources) and equiv of the
+                                                                                                                         unfixed base, which fails
+F5-2   An APB setup phase sampled while the bridge is in   medium    No term of the transfer decision is taken from the  ``reset_apb`` (setup phases at each
+       reset issues a core request, changes CTRL or a                pins while the bridge is in reset                   edge of an APB reset)
+       staging word, and delays the next transfer
+F5-3   A core reset changes the bridge's error flag and    medium    The core reset leaves the acknowledge toggle,       ``make bridge-hold`` (core resets
+       answer words at the pclk edge that takes them, so             error flag and answer words alone, and a cut        swept across each answer's window)
+       a read can end with a mix of value and error                  transfer ends through the ready level
+                                                                     (specification 9)
+F5-4   With two or three lanes a skipped solve sends a     medium    The write group holds while the lane's write waits  ``lane_writes``, and ``make
+       lane's waiting weight write to the skipped group                                                                  bench-lanes`` with two and three
+                                                                                                                         lanes
+F5-5   A merge or solve acting after four later symbols    medium    The setting travels with the data to the merge,     ``counters`` (one-group symbols
+       have started uses a later symbol's setting                    which writes LOAD into the covariance word          merged after four later symbols)
+                                                                     (specification 6)
+F5-6   One lost decision before an index jump drops every  medium    The matcher compares the head decision with the     ``errors`` (one to seven losses
+       later decision of the run                                     oldest eight entries in delay-line order            before a jump)
+                                                                     (specification 5.1)
 =====  ==================================================  ========  ==================================================  ===================================
