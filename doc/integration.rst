@@ -16,8 +16,9 @@ below, which ``make views`` builds from rtl/ under
 ``build/rodeo_rfc/handoff/``. The dates in the GDS are cleared, so every
 file is the same, byte for byte, when the layout is rebuilt from the same
 commit. The files of release 1.4 were built and signed off by run R25 at
-commit c105daa (see the README and the runs table). They have the
-checksums below.
+commit c105daa and built again, equal byte for byte, and signed off by the
+release run R26 at commit c706867 (see the README and the runs table).
+They have the checksums below.
 
 Release 1.4 mends five faults of the RTL of release 1.3 and is laid out
 again, with the floorplan, pins and clock plan of the earlier releases.
@@ -63,7 +64,7 @@ File                    Content
 ======================  =======================================================
 
 ======================  ================================================================
-File                    SHA-256 (release 1.4, run R25)
+File                    SHA-256 (release 1.4, runs R25 and R26)
 ======================  ================================================================
 ``rodeo_rfc.gds``       80c3c3f02176fa4b4af9c9addd5fec24a0f760c43408626823b801382a35f9db
 ``rodeo_rfc.def``       83fdb54afad64b5b8cbae1dd3ce2a50dff12aea78309c68d247e9fc2d5c597f2

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release_1_4.rst : run R25, five RTL faults and a new layout
+.. release_1_4.rst : runs R25 and R26, five RTL faults and a new layout
 .. ============================================================================
 
-================================================
-R25: release 1.4, five RTL faults, a new layout
-================================================
+========================================================
+R25 and R26: release 1.4, five RTL faults, a new layout
+========================================================
 
 1 Faults
 ========
@@ -150,11 +150,49 @@ own, which waits for the test to start. The largest routine is then 55,000
 lines and the build takes 1.5 minutes with four jobs. Every run gives the
 same edge count, counters and verdict as before, in both simulators.
 
-5 Not done and known weaknesses
+5 Release run, R26
+==================
+
+R26 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+c706867, the commit that adds R25's record and this record's sections up
+to 4, with an empty build folder and home folder and the locked limits
+beside the clone. It took 37 minutes, of which sign-off took 1,774 s, with
+the drop sweep D2 running beside it. The ten views equal R25's byte for
+byte (the checksums of the integration notes, section 1), and sign-off
+compared the lock and R25's record and passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 210 s
+   PASS  bench        15 of 15 items passed, 289 s
+   PASS  coverage     3 of 3 items passed, 353 s
+   PASS  slack        36 of 36 items passed, 377 s
+   PASS  lvs          7 of 7 items passed, 463 s
+   PASS  clocks       16 of 16 items passed, 1243 s
+   PASS  gatesim      22 of 22 items passed, 1259 s
+   PASS  ir           2 of 2 items passed, 1560 s
+   PASS  rtl          7 of 7 items passed, 1574 s
+   PASS  drc          3 of 3 items passed, 1585 s
+   PASS  mutants      2 of 2 items passed, 1628 s
+   PASS  faults       1 of 1 items passed, 138 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rodeo_rfc: 30 passed; not applicable: frozen, antenna,
+     rebuilt, levels
+   13 passed, 0 failed
+
+Every figure equals R25's: setup +32.3 ps at SS, hold +9.2 ps at FF, port
+skew 11.0 and 10.1 ps, port registers 15.9 and 8.1 ps from their mean,
+slew 25.1 ps, accumulator loop +91.5 ps, drop 1.16% of VDD and 0.75% of
+VSS, power 55.24 mW, coverage 99.1% and 97.5%, mutants 96.7% and 95.0%.
+The faults check took 138 s against R25's 2,590 s, since the bench now
+builds in minutes (section 4).
+
+6 Not done and known weaknesses
 ===============================
 
-- The release run in a clean clone, the drop sweep over the bump offsets
-  on this layout, and ``.ci/run`` on the release commit are still to come.
+- The drop sweep over the bump offsets on this layout and ``.ci/run`` on
+  the release's code were still running when this section was written.
 - ``make bridge-hold`` checks that the answer words hold across the
   crossing window in two-state simulation; it cannot show metastability
   itself. The request words into the core are held by construction and

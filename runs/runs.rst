@@ -67,6 +67,7 @@ U1     40754f0   1       ECO           56,145      n/r        n/r        n/r    
 R24    8a60cb2   1       metal ECO     56,145      +33.1      0          +9.2       0         0 / 0     9,164     release_1_3
 D1     8a60cb2   1       metal ECO     56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
 R25    c105daa   1       ECO           58,075      +32.3      0          +9.2       3         0 / 0     9,553     release_1_4
+R26    c706867   1       ECO           58,075      +32.3      0          +9.2       3         0 / 0     9,553     release_1_4
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -144,6 +145,9 @@ from rtl/ in full with the flow, floorplan and clock plan of release 1.2,
 and signed it off with ``--record`` from the project's build folder. Its
 global route left 3 tracks over the adjusted capacity on 3 gcell edges of
 M6, each with free tracks, and detailed routing ended with no marker.
+R26, the release run of version 1.4, rebuilt every result in a clean clone
+of commit c706867 with an empty build folder and the release bars, and
+gave R25's views byte for byte and R25's figures.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
 wrote, under ``rodeo_rfc`` last in R23 and under ``rodeo_rfc_eco`` in E1.3.
@@ -198,6 +202,8 @@ R24    SS      265.7 ps            13.5 ps
 R24    FF      162.6 ps            8.4 ps
 R25    SS      271.9 ps            15.9 ps
 R25    FF      165.2 ps            8.1 ps
+R26    SS      271.9 ps            15.9 ps
+R26    FF      165.2 ps            8.1 ps
 =====  ======  ==================  ==================
 
 Sign-off's own port-skew item measures from the mean arrival of all the
@@ -243,5 +249,6 @@ E1.3   metal ECO     not run (the stage's own timing: section 5.3 of its record)
 R23    metal ECO     +76.2 (extracted)
 R24    metal ECO     +76.2 (extracted)
 R25    ECO           +91.5 (extracted)
+R26    ECO           +91.5 (extracted)
 =====  ============  ===============
 

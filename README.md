@@ -23,14 +23,17 @@ the short leg. The FFT block fills the notch at the upper right (black).
 
 ## Status
 
-Release 1.4 is **signed off** by run R25, `make signoff` at commit c105daa
-from the sources: synthesis, a new layout, its ECO and views, and
-`SIGNOFF PASS rodeo_rfc: 29 passed`, with the project's 13 own checks
-passed in the same run ([runs/release_1_4.rst](runs/release_1_4.rst)).
-Its release run in a clean clone, with the locked limits and R25's record
-compared, is still to come. Sign-off read the layout from the hand-off
-folder, whose views and checksums are listed in the integration notes
-([doc/integration.rst](doc/integration.rst)).
+Release 1.4 is **released and signed off**. Its release run R26, `make
+signoff SIGNOFF_FLAGS=--release` in a clean clone of commit c706867 with an
+empty build folder and the locked limits compared, built the new layout
+from the sources and ended with `SIGNOFF PASS rodeo_rfc: 30 passed`, the
+record check against R25 included, with the project's 13 own checks passed
+in the same run ([runs/release_1_4.rst](runs/release_1_4.rst), section 5).
+R26 gave the ten views of run R25 (`make signoff` at commit c105daa, whose
+figures `runs/signoff.csv` records) byte for byte and every figure of
+R25, so the tables below name both. Sign-off read the layout from the
+hand-off folder, whose views and checksums are listed in the integration
+notes ([doc/integration.rst](doc/integration.rst)).
 
 The releases, each named by the commit of its release run:
 
@@ -39,7 +42,7 @@ The releases, each named by the commit of its release run:
 | 1.1 | 33be55b | R17 | clock plan, hold margins |
 | 1.2 | a95d166 | R21 | 50 spare groups, metal-only ECO stage |
 | 1.3 | 8a60cb2 | R24 | counter clear rule, fixed in metal on release 1.2's spares |
-| 1.4 | c105daa (R25) | R25 | five RTL faults mended, new layout |
+| 1.4 | c706867 | R26 | five RTL faults mended, new layout |
 
 Release 1.4 mends five faults of release 1.3's RTL, each with a test that
 fails on release 1.3 and passes now (the record, section 1):
@@ -66,7 +69,7 @@ out again from rtl/ with the floorplan, pins and clock plan of release
 stays in the tree outside the build and CI, and runs with the Makefile of
 commit 43a808d.
 
-| Figure | R24, release 1.3 | R25 (c105daa), release 1.4 |
+| Figure | R24, release 1.3 | R25 (c105daa) and R26 (c706867), release 1.4 |
 |---|---|---|
 | Synthesized cells, registers | 50,795 (spliced), 10,760 | 52,235, 11,350 |
 | Placed cells, spares among them | 56,145, 750 | 58,075, 765 |
@@ -77,11 +80,11 @@ commit 43a808d.
 | Utilization of the L at the floorplan | 54.1% | 54.9% |
 | Hand-off views changed | | all but the LEF, `func.sdc` and `shift.sdc` |
 
-The targets of the specification and the results of run R25 are listed
-below. Figures are from sign-off's own extraction unless marked as an own
-check.
+The targets of the specification and the results of runs R25 and R26,
+which are the same, are listed below. Figures are from sign-off's own
+extraction unless marked as an own check.
 
-| Target | Specification | R25 (c105daa) |
+| Target | Specification | R25 (c105daa) and R26 (c706867) |
 |---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C | 889 ps, 27 ps uncertainty, 5% OCV | +32.3 ps |
 | Hold at FF | 8 ps uncertainty | +9.2 ps |
@@ -113,10 +116,8 @@ check.
 
 What passes with notes, and what stays open:
 
-- Release 1.4 is signed off by R25 in the project's build folder. The
-  release run in a clean clone with the release bars, the drop sweep over
-  the bump offsets on this layout and `.ci/run` on the release commit are
-  still to come.
+- The drop sweep over the bump offsets on this layout and `.ci/run` on
+  the release's code are still to come.
 - Macro timing, power and drop rest on the SRAM macros' typical views
   (sign-off's notes). The constraints derate the macros by 10%.
 - Sign-off's RTL comparison rests on random cycles for 1,080 of its
@@ -165,9 +166,8 @@ and the hand-off views. It runs the whole sign-off of the layout with
 `--record`, and then the project's own checks. A release run sets
 `SIGNOFF_FLAGS=--release`, which compares the figures with
 `runs/signoff.csv` and allows no pending item. From an empty build folder
-the layout and views take about 4 minutes; R25's sign-off took 93 minutes,
-most of them in building the testbench, which the commit after it cut to
-minutes. Stages are redone only when their inputs' content changes. The
+the whole run takes about 40 minutes (R26 took 37, of which sign-off took
+30). Stages are redone only when their inputs' content changes. The
 other make targets are listed below.
 
 | Target | Result |
