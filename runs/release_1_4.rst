@@ -191,8 +191,11 @@ builds in minutes (section 4).
 6 Not done and known weaknesses
 ===============================
 
-- The drop sweep over the bump offsets on this layout and ``.ci/run`` on
-  the release's code were still running when this section was written.
+- ``.ci/run`` passed in a clean clone of commit eb999c2, which differs
+  from c706867 in documents only, with an empty build folder and home: 10
+  checks in 12 minutes, the planted-fault check among them. The drop sweep
+  over the bump offsets on this layout was still running when this
+  section was written.
 - ``make bridge-hold`` checks that the answer words hold across the
   crossing window in two-state simulation; it cannot show metastability
   itself. The request words into the core are held by construction and
