@@ -467,41 +467,35 @@ of the supply at SS.
 =====  ==========  ==========  ==========  ==========
 x / y  0           12.5        25          37.5
 =====  ==========  ==========  ==========  ==========
-0      1.01, 0.75  1.02, 0.82  0.83, 0.95  1.03, 0.87
-6.25   2.22, 0.81  2.16, 0.89  2.20, 1.05
-12.5   2.25, 2.08  2.20, 2.04  2.20, 2.09  2.20, 2.04
-18.75  1.98, 1.81
-25     1.66, 1.45  1.59, 1.43  1.57, 1.50  1.61, 1.42
-37.5   0.94, 1.10  0.95, 1.12  0.80, 1.20  0.95, 1.13
+0      1.16, 0.75  1.33, 0.82  1.32, 0.96  1.27, 0.88
+6.25   2.23, 0.81  2.20, 0.88  2.26, 1.05
+12.5   2.26, 2.09  2.25, 2.05  2.27, 2.10  2.25, 2.05
+18.75  1.99, 1.81
+25     1.66, 1.45  1.66, 1.43  1.70, 1.50  1.62, 1.42
+37.5   1.00, 1.10  1.19, 1.11  1.25, 1.20  1.11, 1.14
 =====  ==========  ==========  ==========  ==========
 
-The table comes from run D1 (``make ir-sweep``, which prints it with
-``scripts/ir_table.py``) on the layout of release 1.3, and was not
-measured again on the layout of release 1.4. That layout has the same
-grid, bumps and macros, but its own drop at the signed-off alignment is
-1.16% of VDD in R25 against 1.01% in release 1.3. On release 1.3 the worst
-offset is (12.5, 0), with 2.25% of VDD and 2.08% of VSS, as on the layouts
-of releases 1.0 (2.26% and 2.10%) and 1.1 (2.25% and 2.09%), and every
-sampled offset stays under 2.5%. The drop depends mainly on x and is
+The table comes from run D2 (``make ir-sweep``, which prints it with
+``scripts/ir_table.py``) on the layout of release 1.4, beside the release
+run R26. The worst offset is (12.5, 25), with 2.27% of VDD and 2.10% of
+VSS, against (12.5, 0) with 2.25% and 2.08% on release 1.3 (run D1), and
+every sampled offset stays under 2.5%. The drop depends mainly on x and is
 worst at the delay-line macros, where the VDD column nearest to them falls
-over the notch, which the FFT block owns. It varies by up to 0.24% with y.
+over the notch, which the FFT block owns. It varies by up to 0.25% with y.
 The grid was sampled every 12.5 um, and every 6.25 um in x where the drop
 peaks. The drop between samples was not computed.
 
 The block's drop adds to that of the chip's grid, so each instance takes
 its own drop out of the chip's 2.5% per rail, and leaves the rest to the
-chip's grid, as listed below. On release 1.3 any offset and either
-orientation on the 50 um bump grid could be used with this bump pattern,
-with the chip's share taken from the worst row. For release 1.4 the worst
-row below still comes from release 1.3. It may lie higher by about the
-0.15% of VDD that R25 adds at the signed-off alignment, which a sweep on
-R25 will settle.
+chip's grid, as listed below. Any offset and either orientation on the 50
+um bump grid can be used with this bump pattern, with the chip's share
+taken from the worst row.
 
 =======================================  ====================  ====================
 Bump alignment                           Block, VDD / VSS (%)  Chip, VDD / VSS (%)
 =======================================  ====================  ====================
 signed off (R25)                         1.16 / 0.75           1.34 / 1.75
-worst of the sweep (12.5, 0), run D1     2.25 / 2.08           0.25 / 0.42
+worst of the sweep (12.5, 25), run D2    2.27 / 2.10           0.23 / 0.40
 =======================================  ====================  ====================
 
 7 Estimates and known limits

@@ -188,14 +188,41 @@ VSS, power 55.24 mW, coverage 99.1% and 97.5%, mutants 96.7% and 95.0%.
 The faults check took 138 s against R25's 2,590 s, since the bench now
 builds in minutes (section 4).
 
-6 Not done and known weaknesses
+6 Drop sweep, D2
+================
+
+D2 is ``make ir-sweep`` on the project's build folder, whose views equal
+R26's, run beside R26 from the release commit's sources. It ran
+sign-off's IR check alone at the 20 bump offsets of the integration notes,
+four at a time, in 78 minutes:
+
+.. code-block:: text
+
+   =====  ==========  ==========  ==========  ==========
+   x / y  0           12.5        25          37.5
+   =====  ==========  ==========  ==========  ==========
+   0      1.16, 0.75  1.33, 0.82  1.32, 0.96  1.27, 0.88
+   6.25   2.23, 0.81  2.20, 0.88  2.26, 1.05
+   12.5   2.26, 2.09  2.25, 2.05  2.27, 2.10  2.25, 2.05
+   18.75  1.99, 1.81
+   25     1.66, 1.45  1.66, 1.43  1.70, 1.50  1.62, 1.42
+   37.5   1.00, 1.10  1.19, 1.11  1.25, 1.20  1.11, 1.14
+   =====  ==========  ==========  ==========  ==========
+
+   worst: (12.5, 25) with 2.27% of VDD and 2.10% of VSS, over 20 offsets
+
+Against release 1.3 (run D1) the worst drop rose by 0.02 points on both
+rails, and the rows at x = 0 and 37.5 rose by up to 0.5 points of VDD.
+Every offset stays under the specification's 2.5%.
+
+7 Not done and known weaknesses
 ===============================
 
 - ``.ci/run`` passed in a clean clone of commit eb999c2, which differs
   from c706867 in documents only, with an empty build folder and home: 10
-  checks in 12 minutes, the planted-fault check among them. The drop sweep
-  over the bump offsets on this layout was still running when this
-  section was written.
+  checks in 12 minutes, the planted-fault check among them.
+- The drop sweep samples the bump offsets every 12.5 um, and every 6.25 um
+  in x where the drop peaks; the drop between samples was not computed.
 - ``make bridge-hold`` checks that the answer words hold across the
   crossing window in two-state simulation; it cannot show metastability
   itself. The request words into the core are held by construction and

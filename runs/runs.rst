@@ -68,6 +68,7 @@ R24    8a60cb2   1       metal ECO     56,145      +33.1      0          +9.2   
 D1     8a60cb2   1       metal ECO     56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
 R25    c105daa   1       ECO           58,075      +32.3      0          +9.2       3         0 / 0     9,553     release_1_4
 R26    c706867   1       ECO           58,075      +32.3      0          +9.2       3         0 / 0     9,553     release_1_4
+D2     c706867   1       ECO           58,075      n/r        n/r        n/r        n/r       n/r       n/r       release_1_4
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
@@ -147,7 +148,9 @@ global route left 3 tracks over the adjusted capacity on 3 gcell edges of
 M6, each with free tracks, and detailed routing ended with no marker.
 R26, the release run of version 1.4, rebuilt every result in a clean clone
 of commit c706867 with an empty build folder and the release bars, and
-gave R25's views byte for byte and R25's figures.
+gave R25's views byte for byte and R25's figures. D2 is the drop sweep of
+release 1.4, sign-off's IR check alone at 20 bump offsets, run beside R26
+on the project's build folder, whose views equal R26's.
 
 ``runs/signoff.csv`` holds the main figures that sign-off's ``--record``
 wrote, under ``rodeo_rfc`` last in R23 and under ``rodeo_rfc_eco`` in E1.3.

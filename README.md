@@ -119,7 +119,11 @@ extraction unless marked as an own check.
 
 What passes with notes, and what stays open:
 
-- The drop sweep over the bump offsets on this layout is still running.
+- Static drop was signed off for one bump alignment. The sweep of nineteen
+  other offsets (`make ir-sweep`), run D2 on release 1.4's layout beside
+  R26, gave at most 2.27% of VDD and 2.10% of VSS, at (12.5, 25) um
+  (integration notes, section 6). The drop between the sampled offsets was
+  not computed.
 - Macro timing, power and drop rest on the SRAM macros' typical views
   (sign-off's notes). The constraints derate the macros by 10%.
 - Sign-off's RTL comparison rests on random cycles for 1,080 of its
