@@ -10,7 +10,7 @@ refreshes the group's weights by Cholesky factorization. The block is
 hardened flat in ASAP7 as an L-shaped level, `rodeo_rfc`, at 1.125 GHz,
 with ten SRAM macros.
 
-![Routed layout of release 1.3, cells coloured by unit](doc/images/layout.png)
+![Routed layout of release 1.4, cells coloured by unit](doc/images/layout.png)
 
 The picture is the routed layout of release 1.4 from run R25, drawn by
 `make picture` with the supply straps above M4 hidden. Macros are pale
