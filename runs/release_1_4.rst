@@ -72,6 +72,14 @@ frozen base. The metal-only fix stage (``base/``, ``eco/``,
 tree, outside the build and CI, and runs with the Makefile of commit
 43a808d.
 
+Run P1, the synthesis and floorplan of the mended RTL before it was
+committed, gave 52,245 cells, 11,350 registers and an area of 19,541.8 um2
+(release 1.3's RTL: 50,225, 10,760 and 19,263.1), and a utilization of
+the L of 54.9% at the floorplan, inside the specification's 54% +-1 on the
+frozen outline. Run F2, sign-off's function checks alone on the same
+sources, was stopped after its design check passed, since R25 ran them
+all.
+
 3 Run R25
 =========
 

@@ -66,6 +66,8 @@ R23    40754f0   1       metal ECO     56,145      +33.1      0          +9.2   
 U1     40754f0   1       ECO           56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
 R24    8a60cb2   1       metal ECO     56,145      +33.1      0          +9.2       0         0 / 0     9,164     release_1_3
 D1     8a60cb2   1       metal ECO     56,145      n/r        n/r        n/r        n/r       n/r       n/r       release_1_3
+P1     n/c       1       floorplan     52,245      n/a        n/a        n/a        n/a       n/a       n/r       release_1_4
+F2     n/c       1       RTL           n/a         n/a        n/a        n/a        n/a       n/a       n/a       release_1_4
 R25    c105daa   1       ECO           58,075      +32.3      0          +9.2       3         0 / 0     9,553     release_1_4
 R26    c706867   1       ECO           58,075      +32.3      0          +9.2       3         0 / 0     9,553     release_1_4
 D2     c706867   1       ECO           58,075      n/r        n/r        n/r        n/r       n/r       n/r       release_1_4
@@ -141,7 +143,13 @@ byte and R23's figures. D1 is the drop sweep of release 1.3, sign-off's IR
 check alone at 20 bump offsets, run beside R24 on the build folder of the
 same commit, whose views equal R24's.
 
-R25 lays out release 1.4, which mends five faults of release 1.3's RTL,
+P1 is the synthesis and floorplan of the mended RTL before it was
+committed (the scheduler's mend still in progress), to see whether it fits
+the frozen outline: the utilization of the L was 54.9%, inside 54% +-1.
+F2 is sign-off's design, bench, coverage, mutant and planted-fault checks
+alone on the same sources; it was stopped after the design check passed,
+to leave the cores to R25, which ran all of them. R25 lays out release
+1.4, which mends five faults of release 1.3's RTL,
 from rtl/ in full with the flow, floorplan and clock plan of release 1.2,
 and signed it off with ``--record`` from the project's build folder. Its
 global route left 3 tracks over the adjusted capacity on 3 gcell edges of
