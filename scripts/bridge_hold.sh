@@ -4,8 +4,7 @@
 # ============================================================================
 # SIMULATE=COMMAND scripts/bridge_hold.sh WORK_DIR [RTL_DIR]
 #
-# Runs tests/bridge_hold_tb.sv on the RTL of RTL_DIR (default rtl), whose
-# bridge instance is found in the top module.
+# Runs tests/bridge_hold_tb.sv on the RTL of RTL_DIR (default rtl).
 set -uo pipefail
 
 work=${1:?usage: bridge_hold.sh WORK_DIR [RTL_DIR]}
@@ -26,18 +25,11 @@ rtl=$(cd "$rtl" && pwd)
 # ----------------------------------------------------------------------------
 # File list
 # ----------------------------------------------------------------------------
-bridge=$(perl -0777 -ne 'print $1 if /\brfc_apb_bridge\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(/s' \
-    "$rtl/rodeo_rfc.sv")
-[ -n "$bridge" ] || fail "no instance of rfc_apb_bridge in $rtl/rodeo_rfc.sv"
-
 sources=("$rtl"/*.sv "$rtl"/models/*.sv "$root"/tb/models/*.sv "$root/tests/bridge_hold_tb.sv")
 for file in "${sources[@]}"; do
     [ -f "$file" ] || fail "$file is missing"
 done
-{
-    echo "+define+BRIDGE=$bridge"
-    printf '%s\n' "${sources[@]}"
-} > "$work/files.f"
+printf '%s\n' "${sources[@]}" > "$work/files.f"
 
 # ----------------------------------------------------------------------------
 # Run and verdict

@@ -3,11 +3,6 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
-// The bridge's instance name inside rodeo_rfc
-`ifndef BRIDGE
-`define BRIDGE u_bridge
-`endif
-
 module bridge_hold_tb;
 
     localparam real CLK_PERIOD  = 0.889;
@@ -157,34 +152,34 @@ module bridge_hold_tb;
     int          windows;
     int          hold_breaks;
 
-    always @(dut.`BRIDGE.ack_toggle) begin
+    always @(dut.u_apb.ack_toggle) begin
         if (waiting && !holding) begin
             ack_time = $realtime;
             #0.001;
             holding = 1;
             reported = 0;
             windows++;
-            held_err = dut.`BRIDGE.core_err;
-            held_rdata = dut.`BRIDGE.core_rdata;
-            held_chdata = dut.`BRIDGE.core_chdata;
+            held_err = dut.u_apb.core_err;
+            held_rdata = dut.u_apb.core_rdata;
+            held_chdata = dut.u_apb.core_chdata;
         end
     end
 
-    always @(dut.`BRIDGE.core_err or dut.`BRIDGE.core_rdata or dut.`BRIDGE.core_chdata) begin
-        if (holding && !reported && (dut.`BRIDGE.core_err !== held_err
-                                     || dut.`BRIDGE.core_rdata !== held_rdata
-                                     || dut.`BRIDGE.core_chdata !== held_chdata)) begin
+    always @(dut.u_apb.core_err or dut.u_apb.core_rdata or dut.u_apb.core_chdata) begin
+        if (holding && !reported && (dut.u_apb.core_err !== held_err
+                                     || dut.u_apb.core_rdata !== held_rdata
+                                     || dut.u_apb.core_chdata !== held_chdata)) begin
             hold_breaks++;
             fail($sformatf({"answer words changed %0.3f ns after the acknowledge, before the consuming edge: ",
-                            "core_err %b to %b, core_rdata %h to %h, core_chdata %s"}, $realtime - ack_time, held_err, dut.`BRIDGE.core_err, held_rdata,
-                           dut.`BRIDGE.core_rdata,
-                           dut.`BRIDGE.core_chdata === held_chdata ? "held" : "changed"));
+                            "core_err %b to %b, core_rdata %h to %h, core_chdata %s"}, $realtime - ack_time, held_err, dut.u_apb.core_err, held_rdata,
+                           dut.u_apb.core_rdata,
+                           dut.u_apb.core_chdata === held_chdata ? "held" : "changed"));
             reported = 1;
         end
     end
 
     always @(posedge pclk) begin
-        if (holding && dut.`BRIDGE.complete === 1'b1) begin
+        if (holding && dut.u_apb.complete === 1'b1) begin
             holding = 0;
             waiting = 0;
             consume_time = $realtime;
