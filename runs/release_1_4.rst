@@ -228,7 +228,10 @@ Every offset stays under the specification's 2.5%.
 
 - ``.ci/run`` passed in a clean clone of commit eb999c2, which differs
   from c706867 in documents only, with an empty build folder and home: 10
-  checks in 12 minutes, the planted-fault check among them.
+  checks in 12 minutes, the planted-fault check among them, and again in
+  a clean clone of commit f983294, whose bridge check names the bridge's
+  instance directly: 10 checks in 8 minutes. The bridge check was not
+  repeated inside a whole sign-off run after that change.
 - The drop sweep samples the bump offsets every 12.5 um, and every 6.25 um
   in x where the drop peaks; the drop between samples was not computed.
 - ``make bridge-hold`` checks that the answer words hold across the
