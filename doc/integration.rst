@@ -520,11 +520,11 @@ Decision latency       The slicer must return each decision within 112 cycles of
                        the edge at which the FEQ samples the tone. An entry that
                        waits 126 cycles retires as missing.
 Weight refresh         With one solver lane a group's weights are refreshed every  8
-                       second symbol. The rule holds when symbols of 16,384
-                       tones start no sooner than 20,480 cycles apart and a
-                       group's next tone comes no sooner than 4,608 cycles after
-                       the retire of the last entry of its previous run (its
-                       decision or its time-out).
+                       second symbol. The rule holds when symbols start no
+                       sooner than 20,480 cycles apart and a group's next tone
+                       comes no sooner than 4,608 cycles after the retire of
+                       the last entry of its previous run (its decision or its
+                       time-out).
 =====================  ==========================================================  ===============
 
 8 Spare cells and metal-only fixes

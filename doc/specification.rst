@@ -256,8 +256,8 @@ dropped and counted by the overrun counter. A group that finds the solver
 queue full is merged, but not queued, and is counted too. How many groups
 find the queue full depends on the lane's time for each solve, which is
 bounded only from above, so that count is not specified. Neither happens in
-traffic that keeps to section 3 and starts a symbol of 16,384 tones no
-sooner than 20,480 cycles after the previous one (section 8).
+traffic that keeps to section 3 and starts each symbol no sooner than
+20,480 cycles after the previous one (section 8).
 
 5.5 Solver queue
 ----------------
@@ -421,12 +421,12 @@ cycles in the same way.
 The weights that a group's tones use in symbol ``s + 1`` are those solved
 from the covariance merged for that group in symbol ``s``. With ``LANES = 1`` a
 group is solved only in symbols of its own parity and keeps its weights for
-two symbols. The rule holds in traffic that keeps to section 3 and starts a
-symbol of 16,384 tones no sooner than 20,480 cycles after the previous one
-(256 solves of 80 cycles with one lane, 512 of 40 with two), when a group's
-next tone comes no sooner than 4,608 cycles after the retire of the last
-entry of its previous run (its decision or its time-out). The MGfast symbol
-period of 23,437 cycles gives both.
+two symbols. The rule holds in traffic that keeps to section 3 and starts
+each symbol no sooner than 20,480 cycles after the previous one (at most 256
+solves of 80 cycles with one lane, 512 of 40 with two), when a group's next
+tone comes no sooner than 4,608 cycles after the retire of the last entry of
+its previous run (its decision or its time-out). The MGfast symbol period of
+23,437 cycles gives both.
 
 At each weight read (section 4.2) in symbol ``s`` the tag ``x`` of the word is
 checked. The read is stale if ``(s - x) mod 4`` is greater than 1 (2 with
