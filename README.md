@@ -33,8 +33,9 @@ R26 gave the ten views of run R25 (`make signoff` at commit c105daa, whose
 figures `runs/signoff.csv` records) byte for byte and every figure of
 R25, so the tables below name both. `.ci/run` passed in clean clones of
 commit eb999c2, which differs from c706867 in documents only, and of
-commit f983294, which also drops the bridge check's instance lookup, with
-an empty build folder and home (10 checks in 12 and 8 minutes, the
+commit f983294, which also drops the bridge check's instance lookup, and
+of commit 1831f11, which differs from f983294 in documents only, with an
+empty build folder and home (10 checks in 12, 8 and 6 minutes, the
 planted-fault check among them). Sign-off read the layout from the hand-off folder,
 whose views and checksums are listed in the integration notes
 ([doc/integration.rst](doc/integration.rst)).
@@ -164,7 +165,7 @@ test and the bench with two and three lanes, the flow through legal
 placement, the proof of the placed netlist against rtl/, the early
 sign-off checks on the placed design, and the project's own floorplan,
 SLVT and spare checks. It ends with a count of passed and failed checks,
-and took 12 minutes at commit eb999c2 and 8 at f983294. Where the locked limits are absent,
+and took 12 minutes at commit eb999c2, 8 at f983294 and 6 at 1831f11. Where the locked limits are absent,
 the lock check is not applicable.
 
     make signoff
