@@ -230,8 +230,10 @@ Every offset stays under the specification's 2.5%.
   from c706867 in documents only, with an empty build folder and home: 10
   checks in 12 minutes, the planted-fault check among them, and again in
   a clean clone of commit f983294, whose bridge check names the bridge's
-  instance directly: 10 checks in 8 minutes. The bridge check was not
-  repeated inside a whole sign-off run after that change.
+  instance directly: 10 checks in 8 minutes, and in a clean clone of
+  commit 1831f11, which differs from f983294 in documents only: 10 checks
+  in 6 minutes, 56,266 placed cells (runs C1 to C3). The bridge check was
+  not repeated inside a whole sign-off run after f983294's change.
 - The drop sweep samples the bump offsets every 12.5 um, and every 6.25 um
   in x where the drop peaks; the drop between samples was not computed.
 - ``make bridge-hold`` checks that the answer words hold across the

@@ -71,10 +71,15 @@ F2     n/c       1       RTL           n/a         n/a        n/a        n/a    
 R25    c105daa   1       ECO           58,075      +32.3      0          +9.2       3         0 / 0     9,553     release_1_4
 R26    c706867   1       ECO           58,075      +32.3      0          +9.2       3         0 / 0     9,553     release_1_4
 D2     c706867   1       ECO           58,075      n/r        n/r        n/r        n/r       n/r       n/r       release_1_4
+C1     eb999c2   1       legal place   n/r         n/a        n/a        n/a        n/a       n/a       n/r       release_1_4
+C2     f983294   1       legal place   n/r         n/a        n/a        n/a        n/a       n/a       n/r       release_1_4
+C3     1831f11   1       legal place   56,266      n/a        n/a        n/a        n/a       n/a       n/r       release_1_4
 =====  ========  ======  ============  ==========  =========  =========  =========  ========  ========  ========  ==============
 
 ``n/a`` marks a figure that the stage does not give, and ``n/r`` one that was
-not recorded for that run. The DRC count is the router's own count, then
+not recorded for that run. The C rows are passes of ``.ci/run`` in clean
+clones with an empty build folder and home, which lay the block out through
+legal placement and run sign-off's early checks there, with ideal clocks. The DRC count is the router's own count, then
 the sign-off routing check's. From R06 on, slacks and areas are those of
 whole sign-off runs.
 

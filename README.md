@@ -165,7 +165,7 @@ test and the bench with two and three lanes, the flow through legal
 placement, the proof of the placed netlist against rtl/, the early
 sign-off checks on the placed design, and the project's own floorplan,
 SLVT and spare checks. It ends with a count of passed and failed checks,
-and took 12 minutes at commit eb999c2, 8 at f983294 and 6 at 1831f11. Where the locked limits are absent,
+and took 6 minutes at commit 1831f11. Where the locked limits are absent,
 the lock check is not applicable.
 
     make signoff
